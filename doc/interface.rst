@@ -159,7 +159,7 @@ A sample is transferred in each clk_core cycle in which dm_valid and dm_ready ar
      - angle of 0.8 us (16 samples), 4096 codes per turn, so 305.18 Hz per code and a range of -625 kHz to +624.7 kHz
    * - dm_phase
      - fraction of a 40 MS/s sample at which the on-time chip was interpolated, in 1/512 sample
-     - bit 0 is the decimation phase (history index of the centre tap modulo 2), the other bits are 0
+     - 0, because every output is taken at an even history index
 
 The DSSS estimate removes the data sign of the DBPSK SYNC field, so it is unambiguous only for offsets within about 125 kHz. dm_cfo is taken once per hand-off and holds for its length.
 
@@ -182,7 +182,7 @@ The OFDM path decimates the DC-corrected history samples x[n] (n is the history 
     s = -x[n-6] + 9*x[n-4] + 16*x[n-3] + 9*x[n-2] - x[n]
     y = saturate12(s >>> 3)
 
-where >>> is an arithmetic shift (floor) and saturate12 limits to -2048..2047. I and Q are filtered alike. The output for history index n is the 20 MS/s sample that dm_i/dm_q carry, and the decimation phase is 0 for every output.
+where >>> is an arithmetic shift (floor) and saturate12 limits to -2048..2047. I and Q are filtered alike. The output for history index n is the 20 MS/s sample that dm_i/dm_q carry. Outputs exist only for even n, so the decimation phase never changes, during the search or in a replay.
 
 Sample ingress
 --------------
@@ -218,7 +218,7 @@ The AGC changes agc_gain at most once per window, and agc_strobe pulses in the c
      - 40-sample windows that restart on the DSSS symbol boundary
      - DSSS, from lock until the hand-off starts
 
-The gain step is computed from the window's log2 power against AGC.target and is clamped to 0..127.
+Each window's power is taken as log2 in Q5.3, normalised to 40 samples (a 32-sample window adds log2 1.25). With e = AGC.target - log2 power in Q5.3, the new gain is the old one plus round(e * 193/256) in the coarse state and round(e * 193/512) in the fine and tracking states (round half up). A step of magnitude 2 codes or less is not applied, so the gain holds within 1 dB of its target and the OFDM plateau count is not restarted by small corrections. The result is clamped to 0..127. One Q5.3 step of power is 3.01/8 dB and one gain code 0.5 dB, hence the factor 193/256 (about 0.753). Windows keep running while frozen, but move the gain only while CTRL.enable is 1. After a core reset the gain follows AGC.initial_gain until the first update, and a restart of the search keeps the gain. agc_strobe pulses for every change of agc_gain, a write of AGC.initial_gain included.
 
 Resets
 ------
@@ -231,13 +231,13 @@ Each clock domain has its own reset. rst_core_n and rst_adc_n are asserted async
    * - Reset alone
      - What it does
    * - rst_core_n
-     - clears every clk_core register: the engine, the history write index, AGC (agc_gain returns to AGC.initial_gain, with no strobe), and the read side of the sample FIFO. It also clears the write side of the sample FIFO, whose adc_clk registers are held in reset until rst_core_n is released and synchronized into adc_clk. dm_valid is 0 and dm_mode 0 during the reset. An AHB access to a core-domain register or memory while the core is in reset completes with ERROR. Configuration registers in the hclk domain keep their values and are copied to the core again after release.
+     - clears every clk_core register: the engine, the history write index, AGC (agc_gain returns to its reset value 64 with no strobe, then follows AGC.initial_gain), and the read side of the sample FIFO. It also clears the write side of the sample FIFO, whose adc_clk registers are held in reset until rst_core_n is released and synchronized into adc_clk. dm_valid is 0 and dm_mode 0 during the reset. An AHB access to a core-domain register or memory while the core is in reset completes with ERROR. Configuration registers in the hclk domain keep their values and are copied to the core again after release.
    * - rst_adc_n
-     - clears the ADC port registers and the write side of the sample FIFO at once. The core sees the reset through a synchronizer and, as a synchronous clear, empties the read side of the FIFO, ends any hand-off (dm_valid falls, dm_mode returns to 0) and restarts the search. No sample is lost or repeated after the release, and samples from before and after the reset are never joined in one hand-off. The history write index keeps counting.
+     - clears the ADC port registers at once, so no sample enters the FIFO. The FIFO's write pointer is reset only by rst_core_n, so it never jumps. The core sees rst_adc_n through a synchronizer and, as a synchronous clear, empties the read side of the FIFO, ends any hand-off (dm_valid falls, dm_mode returns to 0) and restarts the search. No sample is lost or repeated after the release, and samples from before and after the reset are never joined in one hand-off. The history write index keeps counting.
    * - hresetn
      - clears the AHB slave and every register in the hclk domain to its reset value. A pending access is abandoned, and each request or acknowledge that crosses to clk_core is cleared on both sides, so the core neither repeats nor loses a later access. The core keeps running with its configuration copied before the reset until the registers are written again.
 
-No port accepts a transfer while the logic behind it is in reset: adc_valid is ignored while either reset is active, dm_valid is 0 while the core is in reset, and hreadyout is 1 with every access ignored while hresetn is 0. The first access after a reset ends is served: an AHB transfer in the first hclk cycle after hresetn rises completes normally, and an ADC sample in the first adc_clk cycle after the synchronized release is written.
+rst_adc_n must stay low for at least two adc_clk cycles. No port accepts a transfer while the logic behind it is in reset: adc_valid is ignored while either reset is active, dm_valid is 0 while the core is in reset, and hreadyout is 1 with every access ignored while hresetn is 0. The first access after a reset ends is served: an AHB transfer in the first hclk cycle after hresetn rises completes normally, and an ADC sample in the first adc_clk cycle after the synchronized release is written.
 
 AHB-Lite slave
 --------------
@@ -291,7 +291,7 @@ The slave accepts 32-bit word transfers (hsize = 2) at word-aligned addresses. A
      - LOSS
      - RW
      - hclk
-     - [7:0] carrier-loss threshold, window log2 power in Q5.3 (0x70 = 14.0), [11:8] windows (2)
+     - [7:0] carrier-loss threshold, window log2 power in Q5.3 (0x8C = 17.5, 6 dB below the default AGC target), [11:8] windows (2)
    * - 0x0020
      - LENGTH
      - RW
@@ -356,7 +356,7 @@ The OFDM metric is evaluated at each 20 MS/s sample, from the lag-16 autocorrela
 
     M_ofdm = min(0xFFFF, floor(256 * |C| / P)),  |z| = max(|re|,|im|) + min(|re|,|im|)/2
 
-and a plateau is 32 consecutive samples with M_ofdm above OFDM_THRESH. DSSS is detected when M_dsss exceeds DSSS_THRESH, OFDM when a plateau is found. If both are detected in the same cycle, the mode with the larger M / THRESH wins, and DSSS wins a tie. A detection of the other mode after the decision is ignored until the next restart.
+and a plateau is 32 consecutive samples with M_ofdm above OFDM_THRESH. The count restarts when the gain field of the samples changes, because C and P then mix two gains. The long training correlator works on samples derotated by the CFO estimate, since an offset of 600 kHz turns the phase by about 12 rad over its 64 taps. DSSS is detected when M_dsss exceeds DSSS_THRESH, OFDM when a plateau is found. If both are detected in the same cycle, the mode with the larger M / THRESH wins, and DSSS wins a tie. A detection of the other mode after the decision is ignored until the next restart.
 
 Requests that meet
 ------------------

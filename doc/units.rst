@@ -13,7 +13,7 @@ Shared definitions (acq_pkg)
      - Value
      - Use
    * - NUM_HYP
-     - top-level parameter, 3 (range 3 to 4)
+     - top-level parameter, 2 (range 2 to 4)
      - correlators, profile macros, hypothesis spacing 1/NUM_HYP chip
    * - history pointer
      - 11 bits
@@ -120,7 +120,7 @@ acq_dsss
      - pulse at each estimated symbol boundary after the first peak, as the boundary chip leaves the interpolator
    * - lock
      - in
-     - pulse: the arbiter chose DSSS. Re-centre the NCO on the best hypothesis, begin tracking and the CFO estimate
+     - pulse: the arbiter chose DSSS. Re-centre the NCO on the best hypothesis, begin tracking and the CFO estimate. With NUM_HYP = 2 the NCO is re-centred so that hypothesis 0 sits a quarter chip before the on-time point and hypothesis 1 a quarter chip after it, and a third Farrow slot interpolates the on-time chip. With 3 or 4 the on-time hypothesis becomes a middle one
    * - cfo_valid, cfo[11:0]
      - out
      - pulse with the CFO estimate, ready before the first hand-off chip
