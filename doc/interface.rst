@@ -281,7 +281,7 @@ The slave accepts 32-bit word transfers (hsize = 2) at word-aligned addresses. A
      - TRACK
      - RW
      - hclk
-     - [7:0] symbols of DSSS tracking before the loop freezes (16), [11:8] proportional shift kp (4), [15:12] integral shift ki (8)
+     - [7:0] symbols of DSSS tracking before the loop freezes (96), [11:8] proportional shift kp (5), [15:12] integral shift ki (10), so 0xA560 after reset
    * - 0x0018
      - AGC
      - RW
@@ -356,7 +356,7 @@ The OFDM metric is evaluated at each 20 MS/s sample, from the lag-16 autocorrela
 
     M_ofdm = min(0xFFFF, floor(256 * |C| / P)),  |z| = max(|re|,|im|) + min(|re|,|im|)/2
 
-and a plateau is 32 consecutive samples with M_ofdm above OFDM_THRESH. The count restarts when the gain field of the samples changes, because C and P then mix two gains. The long training correlator works on samples derotated by the CFO estimate, since an offset of 600 kHz turns the phase by about 12 rad over its 64 taps. DSSS is detected when M_dsss exceeds DSSS_THRESH, OFDM when a plateau is found. If both are detected in the same cycle, the mode with the larger M / THRESH wins, and DSSS wins a tie. A detection of the other mode after the decision is ignored until the next restart.
+and a plateau is 32 consecutive samples with M_ofdm above OFDM_THRESH. The count restarts when the gain field of the samples changes, because C and P then mix two gains. The long training correlator works on samples derotated by the CFO estimate, since an offset of 600 kHz turns the phase by about 12 rad over its 64 taps. DSSS is detected when M_dsss exceeds DSSS_THRESH in four consecutive symbols, so that a packet that starts inside the 16-symbol window is not locked on a partial profile. OFDM is detected when a plateau is found. If both are detected in the same cycle, the mode with the larger M / THRESH wins, and DSSS wins a tie. A detection of the other mode after the decision is ignored until the next restart.
 
 Requests that meet
 ------------------

@@ -31,12 +31,12 @@ What is exact
 
 The radio formula, DC removal, the AGC's log2 table and gain step, the decimator, the magnitude estimate and both metric formulas are bit-exact in model/bitexact.py. ``radio_code``, ``DcRemover.step``, ``decimate_at`` and ``ofdm_metric`` are written to be copied line for line into a testbench. tests/cases/ingress_vectors.txt holds a short run through the first three for checking such a copy. Given the same ADC codes, the model's history, decimated samples, C, P and M_ofdm equal the RTL's.
 
-Everything else is behavioural. The Farrow is a cubic Lagrange interpolator in floating point. The correlators, squarers, early-late detector, loop filter and the CORDIC are floating point, The cycle timing of the engine is modelled only to the sample, so the model's detection and gain-change instants are close to the RTL's but not equal. The closed AGC loop then makes the rest of the history differ too, which is why the cases are checked against tolerances rather than exact values.
+Everything else is behavioural. The Farrow is a cubic Lagrange interpolator in floating point. The correlators, squarers, early-late detector, loop filter and the CORDIC are floating point. The cycle timing of the engine is modelled only to the sample, so the model's detection and gain-change instants are close to the RTL's but not equal. The closed AGC loop then makes the rest of the history differ too, which is why the cases are checked against tolerances rather than exact values.
 
 Choices the specification leaves open
 -------------------------------------
 
-The model has to decide some points that the interface page does not fix. The RTL may decide them differently, but the tolerances assume a decision at least as good as the model's. Every register keeps its reset value unless a case writes it, and NUM_HYP is 2.
+The model has to decide some points that the interface and unit pages do not fix. The RTL may decide them differently, but the tolerances assume a decision at least as good as the model's. Every register keeps its reset value unless a case writes it (TRACK is 0xA560: 96 symbols, kp 5, ki 10), and NUM_HYP is 2.
 
 .. list-table::
    :header-rows: 1
@@ -60,189 +60,207 @@ The model has to decide some points that the interface page does not fix. The RT
    * - hypotheses
      - 0 and 1/2 chip in the search. At the lock the NCO moves so that the best hypothesis becomes the on-time point, with hypothesis 0 a quarter chip (7,447 NCO units) before it and hypothesis 1 a quarter chip after it. The correlators refill for one symbol.
    * - early-late detector
-     - hypothesis 1 (late) minus hypothesis 0 (early) power at the peak lag, times 2^(-(gain - 64) / 6), scaled so that the loop has a slope of 3 NCO units per NCO unit of timing error at gain 96 with the window at AGC.target
+     - hypothesis 1 (late) minus hypothesis 0 (early) power at the peak lag, times 2^((g_lock - g) / 6). g_lock is the gain word of the sample under the on-time point at the lock. The error is scaled so that the loop has a slope of 3 NCO units per NCO unit of timing error with the window at AGC.target.
    * - loop filter
      - the proportional term floor(error / 2^kp) and the whole part floor(I) of the integrator I, which adds error / 2^ki, go into the NCO once a symbol
    * - frozen loop
-     - after TRACK.symbols the detector and the proportional term stop, and floor(I) is still added once a symbol until the hand-off ends
+     - after TRACK.symbols the detector and the proportional term stop, and I is still added once a symbol until the hand-off ends. The fraction of I is carried from symbol to symbol, so the held rate is applied exactly.
    * - on-time chip
      - interpolated a quarter chip after hypothesis 0. dm_phase and the timing checks use this point.
    * - DSSS CFO
      - sum of 8 differential products of the early plus late correlation at the peak lag, each negated when its real part is negative, from the second symbol after the lock. The hand-off starts at the next symbol boundary.
 
-The study options of the model (``--set`` with ``--drift``) change these: el_normalize (gain, gain_lock or power), el_reference_gain, loop_slope, integral_carry (keep the integrator's fraction from symbol to symbol instead of dropping it), held_rate (integral, none, or average of the last average_symbols corrections), restart_codes (smallest gain change that restarts the plateau count) and agc_deadband (largest gain step that is not applied).
+The study options of the model (``--set`` with ``--spread`` or ``--drift``) change these and some rules of the interface page: el_normalize (gain_lock, gain or power), el_reference_gain, loop_slope, integral_carry (none, frozen or always), held_rate (integral, none, or average of the last average_symbols corrections), restart_codes (smallest gain change that restarts the plateau count), agc_deadband (largest gain step that is not applied, 2 by the interface page) and dsss_confirm (consecutive symbols above DSSS_THRESH for a detection, 4 by the interface page).
 
 Results
 -------
 
-With the reset values and the rules of the interface page, the model misses most cases. ``python3 model/gen_cases.py`` prints the seed-0 results and exits with status 1, and ``--spread 8`` gives the same picture on 8 other seeds. The table gives the largest value over those 8 seeds. Timing errors are in samples, on the dm_sym chips of the first 32 handed-off symbols, and drift is the change of the timing error after the freeze.
+``python3 model/gen_cases.py`` regenerates the cases, prints the seed-0 results and exits with status 1, because the model misses the drift target in ``dsss_drift``. The files are the same on every run. ``--spread 48`` runs every case on 48 other seeds (about a minute on 15 cores). The table gives the largest value over those seeds. Timing errors are in samples, on the dm_sym chips of the first 32 handed-off symbols, and drift is the change of the timing error from the freeze (or from symbol 32 when the packet ends before it) to the end of the hand-off.
 
 .. list-table::
    :header-rows: 1
 
    * - Case
-     - Misses of 8
-     - CFO error, largest
-     - Timing error, largest
-     - Drift after the freeze
-     - Cause of the misses
+     - CFO error (codes)
+     - Timing error
+     - Drift (samples)
+     - Over the 0.1-chip drift target
    * - dsss_pos
-     - 8
      - 4
-     - 0.25
-     - 1.42
-     - drift
+     - 0.19
+     - 0.11
+     - 0
    * - dsss_neg
-     - 8
-     - 3
-     - 0.54
-     - 1.02
-     - drift
+     - 5
+     - 0.35
+     - 0.16
+     - 0
    * - dsss_long
-     - 8
-     - 2
-     - 0.33
-     - 6.2, 331 chip slips
-     - drift
+     - 3
+     - 0.23
+     - 0.74
+     - 16 of 48
    * - dsss_drift
      - 8
-     - 4
-     - 0.39
-     - 6.9, 1,160 chip slips
-     - drift
+     - 0.27
+     - 4.93
+     - 44 of 48, 16 with chip slips
    * - workload
-     - 8
-     - 3
-     - 0.71
-     - 6.4, 205 chip slips
-     - timing error and drift
+     - 2
+     - 0.28
+     - 0.28
+     - 0
    * - back_to_back
-     - 8 and 7
-     - 2 and 4
-     - 0.31
-     - 0.53
-     - DSSS drift, OFDM not detected
+     - 2 and 15
+     - 0.09 and 0.6 (LTF)
+     - 0.06
+     - 0
    * - ofdm_pos
      - 8
+     - 0.7 (LTF)
      - 
      - 
-     - 
-     - not detected
    * - ofdm_neg
-     - 0
-     - 17
+     - 28
      - 0.4 (LTF)
      - 
      - 
    * - ofdm_low
-     - 2
-     - 28
-     - 0.9 (LTF)
+     - 45
+     - 1.1 (LTF)
      - 
-     - not detected
+     - 
 
-No run of the noise case, and no other run, made a detection outside a packet. The tolerances written into the cases are unchanged from the earlier model, which had three hypotheses, a 2-code AGC dead band and a loop that stopped at the freeze, and which met all of them over 48 seeds: DSSS CFO 16 codes, OFDM CFO 16 to 72 codes by level, DSSS timing 0.55 samples, long training start 6 samples, hand-off end 50 samples and gain 8 codes. The drift limit is new, 0.1 chip (0.364 samples) over the frozen part of each DSSS hand-off, with no chip slip.
+Every packet was detected in its own mode in every run, and no run of the noise case, or of any other case, made a detection outside a packet. The largest gain error was 4 codes and the largest end error 17 samples.
+
+Each tolerance in the cases is the largest figure over the 48 seeds plus a quarter, rounded up (timing to 1/16 sample). Two have other grounds. The long training tolerance adds 4 samples to the model's spread, for the 3-sample centre of the decimator output and the even ltf_ptr. The end tolerance stays at 50 samples, because the window phase is the RTL's own and moves the end by up to one 40-sample window against the model's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tolerance
+     - Largest over 48 seeds
+     - Written into the cases
+   * - DSSS CFO
+     - 8 codes
+     - 10 codes
+   * - OFDM CFO (ofdm_pos, ofdm_neg, ofdm_low, back_to_back)
+     - 8, 28, 45, 15 codes
+     - 10, 35, 57, 19 codes
+   * - DSSS timing, first 32 symbols
+     - 0.345 samples
+     - 224/512 sample
+   * - drift (dsss_pos, dsss_neg, dsss_long, dsss_drift, back_to_back, workload)
+     - 0.114, 0.158, 0.740, 4.932, 0.055, 0.276 samples
+     - 96, 128, 480, 3168, 64, 192 in 1/512 sample
+   * - gain
+     - 4 codes
+     - 5 codes
+   * - long training start
+     - 1.1 samples
+     - 6 samples
+   * - hand-off end
+     - 17 samples
+     - 50 samples
+
+Drift at 12 dB and 50 ppm. In ``dsss_drift`` the model's timing moves by up to 4.93 samples (1.36 chips) over the 1,500-symbol payload, 1.26 samples on average, and 4.70 samples in the seed-0 file itself. It misses the 0.1-chip target (0.364 samples) in 44 of 48 seeds, and in 16 of them the timing error passes half a chip, so dm_sym leaves chip 0 of its symbol. drift_tol512 in that case is therefore 3,168 (6.19 samples), the model's figure with a quarter of margin, and the case file says so in comments. A DUT that tracks as the model does is expected to fail the chip alignment check on this case. ``dsss_long`` (20 dB, 25 ppm, about 390 frozen symbols) misses the drift target in 16 of 48 seeds, with up to 0.74 samples.
 
 Findings for the specification
 -------------------------------
 
 These came out of the model runs and matter to the RTL and the testbench.
 
-AGC dither and the plateau count. In the coarse state round(e * 193/256) moves the gain for an error of a single Q5.3 step (0.375 dB), so on a short training field the gain moves by a code every window or two. Each move restarts the plateau count, and 32 clean outputs never come. Over 12 seeds per case the model missed OFDM in 12 of 12 runs of ofdm_pos (35 dB), 11 of 12 runs of back_to_back and 3 of 12 runs of ofdm_low. The fix is a small change of either rule:
+Held integral after the freeze. The integrator at the freeze holds the sample clock offset plus two errors. The first is noise, which at 12 dB leaves I up to about 25 NCO units off (25 units a symbol over 1,500 symbols are 4.6 samples). The second is the pull-in transient after the re-centring. The on-time point starts up to a quarter chip (0.91 samples) off, and the integral decays with a time constant of 2^(ki - kp) = 32 symbols, so after 96 symbols it still holds several NCO units. That is why ``workload``, which has no clock offset, drifts by 0.18 samples on average over its 190 frozen symbols. 0.1 chip over 1,500 symbols needs the rate to within 2 NCO units (6 ppm). The drift study (``--drift 16``: long preamble, 1,500 symbols at 50 ppm of either sign, scaled from a 320-symbol run because the frozen drift is exactly linear) gives the largest drift in chips:
 
 .. list-table::
    :header-rows: 1
 
-   * - Rule (12 seeds)
-     - ofdm_pos misses
-     - ofdm_low misses
-     - back_to_back OFDM misses
-   * - interface page
-     - 12
-     - 3
-     - 11
-   * - restart the count only on a change of 2 codes or more
-     - 1
-     - 0
-     - 0
-   * - do not apply a step of 1 code
-     - 1
-     - 0
-     - 0
-   * - do not apply a step of 2 codes or less
-     - 0
-     - 0
-     - 0
-
-The last row is what the earlier model did. A 1-code change (0.5 dB) lowers M_ofdm by about 12% for a few outputs and leaves the angle of C alone, so it does not need to restart the count.
-
-Held integral after the freeze. The integrator holds mostly the pull-in transient after the re-centring, not the sample clock offset. With two hypotheses the on-time point starts up to a quarter chip (0.91 samples) off, and with TRACK at its reset value (16 symbols, kp 4, ki 8) the loop has not settled when it freezes. The held term then moves the timing by up to 6.4 samples over the 290 frozen symbols of workload, which has no clock offset at all and where the nominal step alone would move it by 0.04 samples. The drift study (``--drift 6``: long preamble, 1,500 symbols at 50 ppm of either sign, scaled from a 320-symbol run because the frozen drift is exactly linear) gives the largest drift in chips over 1,500 symbols:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Settings
+   * - Settings (held integral with its fraction)
      - 12 dB
      - 20 dB
      - 35 dB
-   * - reset values (16, kp 4, ki 8), held integral
-     - 2.54
-     - 8.78
-     - 9.08
+   * - 96 symbols, kp 5, ki 10 (reset values)
+     - 1.04
+     - 0.78
+     - 0.57
+   * - 184 symbols, kp 5, ki 10
+     - 0.65
+     - 0.40
+     - 0.22
+   * - 184 symbols, kp 5, ki 11
+     - 0.33
+     - 0.33
+     - 0.35
+   * - 184 symbols, kp 5, ki 12
+     - 0.72
+     - 0.76
+     - 0.78
    * - reset values, integral stopped at the freeze
      - 0.88
      - 0.88
      - 0.88
-   * - 184 symbols, kp 5, ki 10, held integral
-     - 2.20
-     - 1.34
-     - 0.33
-   * - the same, error normalized by gain - gain at lock
-     - 0.69
-     - 
-     - 0.13
-   * - the same, error divided by late plus early power
-     - 0.69
-     - 0.28
-     - 0.13
-   * - 184 symbols, kp 4, ki 8, normalized by gain - gain at lock, mean correction of the last 128 symbols held
-     - 0.51
-     - 
-     - 0.15
 
-0.1 chip over 1,500 symbols needs the rate to within 6.7e-5 chip a symbol, which is 2 NCO units or 6 ppm, 12% of a 50 ppm offset. No combination of TRACK fields that we tried gets there at 12 dB, and even an average over 128 symbols of the corrections leaves 0.5 chip, because the timing the loop settles on still moves by about 0.1 sample from symbol to symbol. The longest tracking available is 184 symbols after a long preamble's lock (SYNC, SFD and the 1 Mb/s header) and about 88 after a short one. The target therefore needs either a loop that keeps tracking through every Barker-coded symbol and freezes only for CCK, or a tighter requirement on the clock offset, or a rate estimate taken by the demodulator. Dropping the integrator's fraction each symbol costs up to 1 NCO unit a symbol, which is 0.05 chip over 1,500 symbols, so the held term should carry its fraction.
+No setting of the TRACK fields reaches 0.1 chip. 184 symbols is the longest tracking that a long preamble allows (SYNC, SFD and the 1 Mb/s header after the lock), and about 88 after a short one. The target needs a loop that keeps tracking through every Barker-coded symbol and freezes only for CCK, a tighter requirement on the clock offset, or a rate estimate taken by the demodulator.
 
-Early-late normalization. Multiplying late minus early power by 2^(-(gain - 64) / 6) refers the error to the antenna, so the loop gain follows the antenna signal power, 2 times for every 3 dB. Between 12 and 35 dB that is a factor of 180, and no pair of shift gains gives a loop that is both stable at the top and settled at the bottom. Normalizing by the gain word relative to the one at the lock, 2^(-(gain - gain at lock) / 6), still follows every gain change and keeps the loop gain constant. The earlier level study (``--levels 6``, a short-preamble packet at 60 kHz, three hypotheses) gave the largest on-time phase error over the first 32 handed-off symbols in samples:
+AGC dither and the plateau count. In the coarse state round(e * 193/256) moves the gain for an error of a single Q5.3 step (0.375 dB), so on a short training field the gain would move by a code every window or two. Each move restarts the plateau count, and 32 clean outputs never come. This is why the interface page skips steps of 2 codes or less. Over 12 seeds (``--spread 12 --set agc_deadband=N``) the OFDM packets that were not detected were:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Steps not applied
+     - ofdm_pos
+     - ofdm_low
+     - back_to_back (OFDM)
+   * - none
+     - 12
+     - 2
+     - 11
+   * - 1 code
+     - 1
+     - 0
+     - 0
+   * - 2 codes or less
+     - 0
+     - 0
+     - 0
+
+Early-late normalization. Multiplying late minus early power by 2^(-(g - 64) / 6) refers the error to the antenna, so the loop gain follows the antenna signal power, 2 times for every 3 dB, and no pair of shift gains is both stable at the top and settled at the bottom. Normalizing relative to the gain word at lock keeps the loop gain constant and still follows every later gain change. The level study (``--levels 6``, a short-preamble packet at 60 kHz) gives the largest on-time phase error over the first 32 handed-off symbols, in samples:
 
 .. list-table::
    :header-rows: 1
 
    * - SNR (dB)
      - Gain word
-     - Gain-word factor
+     - Relative to lock
+     - Relative to 64
      - Divided by late plus early
    * - 12
-     - 124
-     - 0.38
-     - 0.15
+     - 127
+     - 0.29
+     - 0.79
+     - 0.34
    * - 20
      - 110
-     - 0.26
-     - 0.09
+     - 0.35
+     - 0.69
+     - 0.32
    * - 28
-     - 94
-     - 0.10
-     - 0.07
+     - 95
+     - 0.26
+     - 0.22
+     - 0.31
    * - 36
-     - 77
+     - 81
+     - 0.18
+     - 0.15
      - 0.30
-     - 0.07
    * - 44
-     - 60
-     - 13.6 (lock lost)
-     - 0.07
+     - 65
+     - 0.18
+     - 3.58
+     - 0.30
 
-Dividing by late plus early power is kept only as a study option, because the requirements ask for the gain word.
+DSSS detection over four symbols. The profile sums 16 symbols, so a packet that starts inside the window can pass DSSS_THRESH on a partial profile. With four consecutive symbols above the threshold the model decides 9.0 us after the packet starts instead of 6.0 us, and every DSSS hand-off starts one symbol later (model_start_index 960 against 840 before).
 
 DC offset and gain steps. The DC removal has a time constant of 1,024 samples, so when the gain jumps to 127 after a hand-off, the DC offset in the codes jumps with it and stays for tens of microseconds. A constant is periodic, so the lag-16 autocorrelation sees it as a short training field. With a DC offset of 16 antenna units (equal to the noise rms), 2 of 6 runs of dsss_long found a false OFDM plateau after the packet ended, and with 40 units all 6 did. The cases use a DC offset of 8.
 

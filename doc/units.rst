@@ -250,3 +250,8 @@ The flow finds the macros and their groups by these names, so they are fixed:
      - the DSSS loop units
    * - u_ofdm.u_decim, u_ofdm.u_search
      - the OFDM decimator and search
+
+Early-late normalization
+------------------------
+
+The detector's powers are normalized by the gain word of their samples relative to the gain word at lock: each power is multiplied by 2^((g_lock - g)/6), where g is the gain field of the samples and g_lock the gain word in force at lock. A gain code is 0.5 dB, so the power scales by two for every six codes. Relative to lock, the loop gain is the same at every antenna level, because the AGC has brought the ADC power to its target before lock.

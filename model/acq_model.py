@@ -15,6 +15,7 @@ START_BACKOFF = 8
 AGC_DELAY = 6
 CFO_PRODUCTS = 8
 DSSS_FIRST_METRIC = 8
+DSSS_CONFIRM = 4
 PLATEAU = 32
 FIRST_PERIOD = 16
 LTF_WINDOW = 256
@@ -28,25 +29,28 @@ class Config:
     num_hyp: int = 2
     dsss_thresh: int = 0x0400
     ofdm_thresh: int = 0x00B0
-    track_symbols: int = 16
-    kp: int = 4
-    ki: int = 8
+    track_symbols: int = 96
+    kp: int = 5
+    ki: int = 10
     agc_target: int = 0x9C
     initial_gain: int = 64
     loss_threshold: int = 0x8C
     loss_windows: int = 2
 
     # choices the specification leaves open
-    el_normalize: str = "gain"
+    el_normalize: str = "gain_lock"
     el_reference_gain: int = 96
     loop_slope: float = 3.0
-    integral_carry: bool = False
+    integral_carry: str = "frozen"
     held_rate: str = "integral"
     average_symbols: int = 64
     ltf_derotate: bool = True
     plateau_restart: bool = True
     restart_codes: int = 1
-    agc_deadband: int = 0
+
+    # rules of the interface page, kept as options for the studies
+    agc_deadband: int = 2
+    dsss_confirm: int = DSSS_CONFIRM
 
 
 @dataclass
@@ -194,6 +198,7 @@ class DsssEngine:
         self.sums = np.zeros((hyp, 11))
         self.detected = False
         self.metric = 0
+        self.above = 0
         self.boundary_lag = None
         self.locked = False
 
@@ -249,7 +254,8 @@ class DsssEngine:
         if self.symbols >= DSSS_FIRST_METRIC:
             self.metric = metric
             self.best = (int(best[0]), int(best[1]))
-            self.detected = metric > self.config.dsss_thresh
+            self.above = self.above + 1 if metric > self.config.dsss_thresh else 0
+            self.detected = self.above >= self.config.dsss_confirm
         return strobe
 
     def lock(self):
@@ -261,7 +267,7 @@ class DsssEngine:
         self.lines = [[0j] * 11 for _ in range(self.config.num_hyp)]
         self.locked = True
         self.locked_symbols = 0
-        self.lock_gain = None
+        self.lock_gain = self.gains[min(len(self.gains) - 1, self.phase // NCO_ONE)]
         self.integrator = 0.0
         self.residue = 0.0
         self.frozen = False
@@ -291,7 +297,8 @@ class DsssEngine:
     def integral_whole(self):
         # Whole NCO units of the integral term. Without the carry the fraction
         # is dropped every symbol, as the loop filter's floor does.
-        if not self.config.integral_carry:
+        carry = self.config.integral_carry
+        if carry == "none" or (carry == "frozen" and not self.frozen):
             return math.floor(self.integrator)
         self.residue += self.integrator
         whole = math.floor(self.residue)
@@ -312,8 +319,6 @@ class DsssEngine:
                 strobe = "handoff"
         if lag != self.peak_lag:
             return strobe
-        if self.lock_gain is None:
-            self.lock_gain = self.gains[results[self.late][1]]
         self.locked_symbols += 1
         if self.locked_symbols < 2:
             return strobe

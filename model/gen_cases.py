@@ -21,18 +21,38 @@ SYMBOL = 40.0
 GENERATOR = "model/gen_cases.py"
 DEFAULT_LOSS = 0x028C
 
-# Tolerances follow the spread of the model over 48 other seeds (--spread 48).
-# doc/model.rst gives the study and the reasons.
-DSSS_CFO_TOL = 16
-DSSS_PHASE_TOL = 0.55
+# Each tolerance is the model's largest error over 48 other seeds (--spread 48)
+# plus a quarter, rounded up. doc/model.rst gives the figures.
+SPREAD_SEEDS = 48
+MARGIN = 1.25
+STEP512 = 32
 PHASE_SYMBOLS = 32
 CHIP = signals.SAMPLE_RATE / signals.CHIP_RATE
-DRIFT_TOL = 0.1 * CHIP
+DRIFT_TARGET = 0.1 * CHIP
 FREEZE_MARGIN = 2
-LTF_TOL = 6
-END_TOL = 50
-GAIN_TOL = 8
 STF_SAMPLES = 320
+
+
+def margin(worst, step=1):
+    return step * math.ceil(MARGIN * worst / step - 1e-9)
+
+
+def margin512(worst_samples):
+    """Tolerance in 1/512 sample, rounded up to 1/16 sample."""
+    return margin(worst_samples * 512, STEP512)
+
+
+DSSS_CFO_TOL = margin(8)
+DSSS_PHASE_TOL512 = margin512(0.345)
+GAIN_TOL = margin(4)
+
+# The decimator output is centred 3 samples late and ltf_ptr is even, so 4 samples
+# come on top of the model's own spread.
+LTF_TOL = 4 + math.ceil(MARGIN * 1.1)
+
+# The window phase is the RTL's own, so the end can move by a whole 40-sample
+# window against the model's, on top of the model's offset of about 10 samples.
+END_TOL = 50
 
 
 @dataclass
@@ -48,6 +68,7 @@ class Packet:
     phase: float = 0.0
     stream_symbols: int = 0
     cfo_tol: int = DSSS_CFO_TOL
+    drift_worst: float = 0.0
 
 
 @dataclass
@@ -60,29 +81,33 @@ class Case:
     loss: int = DEFAULT_LOSS
 
 
+# cfo_tol and drift_worst (samples) come from the spread of each packet
 CASES = [
-    Case("dsss_pos", 8200, [Packet("dsss", 200.37, 20, 110e3, "long", phase=0.4)],
+    Case("dsss_pos", 8200, [Packet("dsss", 200.37, 20, 110e3, "long", phase=0.4,
+                                    drift_worst=0.114)],
          note="long preamble and 1 Mb/s header"),
-    Case("dsss_neg", 4360, [Packet("dsss", 200.81, 20, -110e3, "short", phase=2.1)],
+    Case("dsss_neg", 4360, [Packet("dsss", 200.81, 20, -110e3, "short", phase=2.1,
+                                    drift_worst=0.158)],
          note="short preamble and 2 Mb/s header"),
-    Case("ofdm_pos", 1960, [Packet("ofdm", 200.3, 35, 600e3, phase=1.0, cfo_tol=16)],
+    Case("ofdm_pos", 1960, [Packet("ofdm", 200.3, 35, 600e3, phase=1.0, cfo_tol=margin(8))],
          note="high level, clips at the search gain"),
-    Case("ofdm_neg", 1960, [Packet("ofdm", 200.6, 22, -600e3, phase=-0.7, cfo_tol=48)],
+    Case("ofdm_neg", 1960, [Packet("ofdm", 200.6, 22, -600e3, phase=-0.7, cfo_tol=margin(28))],
          note="moderate level"),
-    Case("ofdm_low", 1960, [Packet("ofdm", 200.1, 14, -40e3, phase=0.2, cfo_tol=72)],
+    Case("ofdm_low", 1960, [Packet("ofdm", 200.1, 14, -40e3, phase=0.2, cfo_tol=margin(45))],
          note="low level, gain near the top of its range"),
     Case("dsss_long", 20400, [Packet("dsss", 200.52, 20, 50e3, "long", psdu_bytes=38,
-                                     sco_ppm=25.0, phase=-1.3)], dc=8.0,
+                                     sco_ppm=25.0, phase=-1.3, drift_worst=0.740)], dc=8.0,
          note="long preamble, 1 Mb/s PSDU, 25 ppm sample clock offset, DC offset"),
     Case("dsss_drift", 68400, [Packet("dsss", 200.44, 12, 40e3, "long", psdu_bytes=188,
-                                      sco_ppm=50.0, phase=0.5)],
+                                      sco_ppm=50.0, phase=0.5, drift_worst=4.932)],
          note="long preamble, 1,500-symbol 1 Mb/s PSDU at 12 dB, 50 ppm sample clock offset"),
-    Case("back_to_back", 6200, [Packet("dsss", 200.25, 25, -30e3, "short", phase=0.9),
-                                Packet("ofdm", 4440.4, 25, 200e3, phase=2.5, cfo_tol=24)],
+    Case("back_to_back", 6200, [Packet("dsss", 200.25, 25, -30e3, "short", phase=0.9,
+                                        drift_worst=0.055),
+                                Packet("ofdm", 4440.4, 25, 200e3, phase=2.5, cfo_tol=margin(15))],
          note="DSSS, 10 us of noise, OFDM"),
     Case("noise", 1600, [], note="noise only"),
     Case("workload", 12000, [Packet("dsss", 200.68, 25, 70e3, "stream", stream_symbols=300,
-                                    phase=0.3)], dc=8.0,
+                                    phase=0.3, drift_worst=0.276)], dc=8.0,
          note="DBPSK stream past the end of the file"),
 ]
 
@@ -159,6 +184,7 @@ def evaluate(case, packet, truth, handoff, gains):
         if first < len(errors):
             result["drift"] = max((e - errors[first] for e in errors[first:]), key=abs)
             result["chip_slips"] = sum(abs(e) >= CHIP / 2 for e in errors)
+            result["handed_symbols"] = len(errors)
     if handoff.mode == 2:
         result["ltf_error"] = handoff.ltf_index - truth["ltf"]
         result["ltf_literal_error"] = handoff.ltf_literal_index - truth["ltf"]
@@ -172,12 +198,13 @@ def drift_from(handoff):
     return max(PHASE_SYMBOLS, handoff.freeze_symbol + FREEZE_MARGIN)
 
 
-def model_config(case):
-    return acq_model.Config(loss_threshold=case.loss & 0xFF, loss_windows=(case.loss >> 8) & 0xF)
+def model_config(case, overrides=None):
+    return acq_model.Config(loss_threshold=case.loss & 0xFF, loss_windows=(case.loss >> 8) & 0xF,
+                            **(overrides or {}))
 
 
-def run_model(case, words_i, words_q):
-    handoffs, gains, _ = acq_model.Engine(model_config(case)).run(words_i, words_q)
+def run_model(case, words_i, words_q, overrides=None):
+    handoffs, gains, _ = acq_model.Engine(model_config(case, overrides)).run(words_i, words_q)
     return handoffs, gains
 
 
@@ -201,9 +228,10 @@ def within(result, packet, ends):
         return False
     if abs(result.get("gain_error", 99)) > GAIN_TOL:
         return False
-    if packet.kind == "dsss" and abs(result.get("phase_error", 99)) > DSSS_PHASE_TOL:
+    if packet.kind == "dsss" and abs(result.get("phase_error", 99)) * 512 > DSSS_PHASE_TOL512:
         return False
-    if packet.kind == "dsss" and (abs(result.get("drift", 0)) > DRIFT_TOL or result.get("chip_slips", 0)):
+    drift_tol = margin512(packet.drift_worst) / 512
+    if packet.kind == "dsss" and (abs(result.get("drift", 0)) > drift_tol or result.get("chip_slips", 0)):
         return False
     if packet.kind == "ofdm" and abs(result.get("ltf_error", 99)) > LTF_TOL:
         return False
@@ -248,9 +276,10 @@ def write_case(directory, case, words_i, words_q, truth, handoffs, gains):
             lines.append("symbol_period %.6f" % true["period"])
             lines.append("symbols %d" % true["symbols"])
             lines.append("sco_ppm %.1f" % packet.sco_ppm)
-            lines.append("phase_tol512 %d" % round(DSSS_PHASE_TOL * 512))
+            lines.append("phase_tol512 %d" % DSSS_PHASE_TOL512)
             lines.append("phase_symbols %d" % PHASE_SYMBOLS)
-            lines.append("drift_tol512 %d" % round(DRIFT_TOL * 512))
+            lines.extend(drift_comment(packet, evaluate(case, packet, true, handoff, gains)))
+            lines.append("drift_tol512 %d" % margin512(packet.drift_worst))
         else:
             lines.append("ltf_index %d" % round(true["ltf"]))
             lines.append("ltf_tol %d" % LTF_TOL)
@@ -274,6 +303,22 @@ def write_case(directory, case, words_i, words_q, truth, handoffs, gains):
         out.write("\n".join(lines) + "\n")
 
 
+def drift_comment(packet, result):
+    """Comment lines for a drift tolerance that misses the 0.1-chip target."""
+    if packet.drift_worst * MARGIN <= DRIFT_TARGET:
+        return []
+    lines = ["# The model misses the drift target of 0.1 chip here. Its largest drift over %d seeds"
+             % SPREAD_SEEDS,
+             "# is %.2f samples (%.2f chip), and drift_tol512 is that figure plus a quarter."
+             % (packet.drift_worst, packet.drift_worst / CHIP)]
+    if result.get("chip_slips", 0):
+        lines.append("# On this file the model's timing error passes half a chip on %d of its %d"
+                     " handed-off symbols," % (result["chip_slips"], result["handed_symbols"]))
+        lines.append("# so the chip alignment check is expected to fail here for a DUT that"
+                     " tracks as the model does.")
+    return lines
+
+
 def check(case, truth, handoffs, gains):
     """Model results of a case, one line each, and the number of misses."""
     pairs = match(case, truth, handoffs)
@@ -283,7 +328,10 @@ def check(case, truth, handoffs, gains):
         result = evaluate(case, packet, true, handoff, gains)
         ok = within(result, packet, true["end"] < case.samples)
         misses += not ok
-        lines.append(("ok   " if ok else "MISS ") + format_result(result))
+        text = ("ok   " if ok else "MISS ") + format_result(result)
+        if abs(result.get("drift", 0)) > DRIFT_TARGET or result.get("chip_slips", 0):
+            text += " (drift target missed)"
+        lines.append(text)
     extra = len(handoffs) - sum(p is not None for p in pairs)
     if extra:
         misses += extra
@@ -314,9 +362,9 @@ def generate(directory):
 
 
 def spread_run(job):
-    case, seed = job
+    case, seed, overrides = job
     words_i, words_q, truth = build(case, seed)
-    handoffs, gains = run_model(case, words_i, words_q)
+    handoffs, gains = run_model(case, words_i, words_q, overrides)
     pairs = match(case, truth, handoffs)
     _, misses = check(case, truth, handoffs, gains)
     results = [evaluate(case, packet, true, handoff, gains)
@@ -324,8 +372,8 @@ def spread_run(job):
     return misses, results
 
 
-def spread(count):
-    jobs = [(case, seed) for case in CASES for seed in range(1, count + 1)]
+def spread(count, overrides):
+    jobs = [(case, seed, overrides) for case in CASES for seed in range(1, count + 1)]
     with multiprocessing.Pool() as pool:
         outcomes = pool.map(spread_run, jobs)
     for number_case, case in enumerate(CASES):
@@ -340,8 +388,9 @@ def spread(count):
         print("%s: %d seeds, %d outside tolerance" % (case.name, count, misses))
         for (number, key), values in sorted(table.items()):
             values = np.array(values, dtype=float)
-            print("  packet %d %-22s mean %9.3f std %8.3f min %9.3f max %9.3f" % (
-                number, key, values.mean(), values.std(), values.min(), values.max()))
+            print("  packet %d %-22s mean %9.3f std %8.3f min %9.3f max %9.3f nonzero %3d" % (
+                number, key, values.mean(), values.std(), values.min(), values.max(),
+                np.count_nonzero(values)))
 
 
 def ingress_vectors(directory):
@@ -379,16 +428,18 @@ def level_job(job):
 
 
 def levels(count):
-    """On-time phase error of a DSSS packet against its level, for both normalizations."""
+    """On-time phase error of a DSSS packet against its level, for each normalization."""
+    normalizations = ("gain_lock", "gain", "power")
     jobs = [(snr, normalize, seed) for snr in (12, 20, 28, 36, 44)
-            for normalize in ("gain", "power") for seed in range(1, count + 1)]
+            for normalize in normalizations for seed in range(1, count + 1)]
     with multiprocessing.Pool() as pool:
         outcomes = pool.map(level_job, jobs)
-    print("snr_db  gain  max |phase error| in samples (gain-word / power normalization)")
-    for k in range(0, len(jobs), 2 * count):
-        by_gain = [error for error, _ in outcomes[k:k + count]]
-        by_power = [error for error, _ in outcomes[k + count:k + 2 * count]]
-        print("%6d  %4d  %8.3f  %8.3f" % (jobs[k][0], outcomes[k][1], max(by_gain), max(by_power)))
+    print("snr_db  gain  max |phase error| in samples (%s)" % " / ".join(normalizations))
+    group = len(normalizations) * count
+    for k in range(0, len(jobs), group):
+        worst = [max(error for error, _ in outcomes[k + n * count:k + (n + 1) * count])
+                 for n in range(len(normalizations))]
+        print("%6d  %4d  %s" % (jobs[k][0], outcomes[k][1], "  ".join("%8.3f" % w for w in worst)))
 
 
 DRIFT_SNR = (12, 16, 20, 25, 30, 35)
@@ -466,14 +517,14 @@ def main():
                         help="run the early-late level study on this many seeds per level")
     parser.add_argument("--drift", type=int, default=0,
                         help="run the sample clock drift study on this many seeds per level")
-    parser.add_argument("--set", help="model settings for --drift, as key=value,key=value")
+    parser.add_argument("--set", help="model settings for --spread and --drift, as key=value,key=value")
     parser.add_argument("--only", help="comma-separated case names")
     args = parser.parse_args()
     if args.only:
         names = args.only.split(",")
         CASES[:] = [case for case in CASES if case.name in names]
     if args.spread:
-        spread(args.spread)
+        spread(args.spread, parse_overrides(args.set))
         return 0
     if args.levels:
         levels(args.levels)
