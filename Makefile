@@ -1,0 +1,92 @@
+# Portlandite-ACQ build, from RTL through placement
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+
+BUILD := build/acq
+LOGS := $(BUILD)/logs
+RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+SETTINGS := flow/settings.tcl
+OPENROAD := openroad -threads 8 -no_splash -exit
+
+.PHONY: synth floorplan pdn global_place place picture check-floorplan early ci-flow ci cases clean FORCE
+
+synth: $(BUILD)/synth.v
+floorplan: $(BUILD)/floorplan.odb
+pdn: $(BUILD)/pdn.odb
+global_place: $(BUILD)/global_place.odb
+place: $(BUILD)/place.odb
+picture: $(BUILD)/place.png
+
+# Stage inputs by content
+# A checkout sets new dates on every file, while build/ may survive from an
+# earlier one. Each stage therefore depends on a stamp that holds the hash of
+# its inputs and is rewritten only when that hash changes.
+define stamp
+	@mkdir -p $(BUILD)
+	@hash=$$(cat $(2) | sha256sum | cut -d' ' -f1); \
+	if [ ! -f $(1) ] || [ "$$(cat $(1))" != "$$hash" ]; then echo $$hash > $(1); fi
+endef
+
+$(BUILD)/synth.inputs: FORCE
+	$(call stamp,$@,design.json $(RTL) flow/synth.tcl flow/abc_delay.script $(SETTINGS))
+$(BUILD)/floorplan.inputs: FORCE
+	$(call stamp,$@,flow/floorplan.tcl $(SETTINGS))
+$(BUILD)/pdn.inputs: FORCE
+	$(call stamp,$@,flow/pdn.tcl $(SETTINGS))
+$(BUILD)/global_place.inputs: FORCE
+	$(call stamp,$@,flow/global_place.tcl constraints/acq_func.sdc $(SETTINGS))
+$(BUILD)/place.inputs: FORCE
+	$(call stamp,$@,flow/place.tcl constraints/acq_func.sdc $(SETTINGS))
+
+# Stages, each from the previous checkpoint
+$(BUILD)/synth.v: $(BUILD)/synth.inputs
+	@mkdir -p $(LOGS)
+	RTL_FILES="$(RTL)" yosys -c flow/synth.tcl > $(LOGS)/synth.log
+	@cat $(BUILD)/reports/synth_cells.txt
+
+$(BUILD)/floorplan.odb: $(BUILD)/synth.v $(BUILD)/floorplan.inputs
+	@mkdir -p $(LOGS)
+	$(OPENROAD) flow/floorplan.tcl 2>&1 | tee $(LOGS)/floorplan.log
+
+$(BUILD)/pdn.odb: $(BUILD)/floorplan.odb $(BUILD)/pdn.inputs
+	$(OPENROAD) flow/pdn.tcl 2>&1 | tee $(LOGS)/pdn.log
+
+$(BUILD)/global_place.odb: $(BUILD)/pdn.odb $(BUILD)/global_place.inputs
+	$(OPENROAD) flow/global_place.tcl 2>&1 | tee $(LOGS)/global_place.log
+
+$(BUILD)/place.odb: $(BUILD)/global_place.odb $(BUILD)/place.inputs
+	$(OPENROAD) flow/place.tcl 2>&1 | tee $(LOGS)/place.log
+	@cat $(BUILD)/reports/place_slack.txt
+
+$(BUILD)/place.png: $(BUILD)/place.odb flow/picture.tcl flow/picture.py
+	openroad -threads 8 -no_splash -exit flow/picture.tcl > $(LOGS)/picture.log 2>&1
+	$(PYTHON_EXE) flow/picture.py >> $(LOGS)/picture.log 2>&1
+
+# Floorplan and scan targets on a placed database (global placement in CI)
+PLACED ?= $(BUILD)/place.odb
+check-floorplan: $(PLACED)
+	PLACED=$(PLACED) $(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(LOGS)/check_floorplan.log
+
+early: $(PLACED)
+	signoff run signoff/acq.toml --early $(PLACED) --out build/signoff/acq.early
+
+# Test cases from the reference model
+cases:
+	python3 model/gen_cases.py
+
+# CI: the sign-off command's function checks, then the flow through global
+# placement with its floorplan checks and the early sign-off
+ci-flow:
+	$(MAKE) global_place
+	$(MAKE) check-floorplan PLACED=$(BUILD)/global_place.odb
+	$(MAKE) early PLACED=$(BUILD)/global_place.odb
+
+ci:
+	signoff run signoff/acq.toml --only lock,design,bench,mutants -j 8 --out build/signoff/acq.function
+	$(MAKE) ci-flow
+
+clean:
+	rm -rf $(BUILD)
+
+FORCE:
