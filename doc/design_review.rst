@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan in :doc:`specification` was reviewed against the requirements before design work began. Each finding below comes with the case that failed, and the plan was changed for each of them without easing a requirement. Findings R1 to R20 are from the first review. S1 to S6 are from the review of the revised plan.
+The plan in :doc:`specification` was reviewed against the requirements before design work began. Each finding below comes with the case that failed, and the plan was changed for each of them without easing a requirement. Findings R1 to R20 are from the first review. S1 to S6 are from the review of the revised plan. C1 to C5 were found later, in the built design, by synthesis, the benches, the reference model and placement, and each changed the architecture, so they are listed the same way.
 
 The last column names the bench run, RTL assertion or flow run that covers each finding. Runs marked (next) belong to the next milestone, which brings the clock tree, routing and the full sign-off run. All others are in this milestone.
 
@@ -20,7 +20,7 @@ First review
    * - R1
      - One interpolation a cycle puts the late neighbour out of the Farrow in cycle 6 at NUM_HYP = 3, so the loop took 16 cycles (17 at NUM_HYP = 4). Waiting for the next chip step added up to 7 more.
      - serious
-     - Early and late neighbours take the first two Farrow slots, the on-time phase is re-centred to a middle hypothesis, one pre-looked-up gain factor, shift gains in the PI, correction in the next cycle. 13 cycles.
+     - Early and late neighbours take the first two Farrow slots, the on-time phase is re-centred to a middle hypothesis, one pre-looked-up gain factor, shift gains in the PI, correction in the next cycle. 13 cycles. Re-centring revised for NUM_HYP = 2 by C1.
      - loop latency assertion, placement run
    * - R2
      - Counted from the FIFO output, the AGC took 9 cycles, and it had no boundary to settle on during acquisition or the short training field.
@@ -55,12 +55,12 @@ First review
    * - R8
      - rst_adc_n alone moved the FIFO write pointer from 5 to 0, so the reader saw 11 entries. rst_core_n alone made the reader repeat 5 entries.
      - serious
-     - Either reset clears both FIFO sides, each released in its own domain.
+     - Either reset clears both FIFO sides, each released in its own domain. Revised by S6.
      - resets
    * - R9
      - With hresetn through a synchronizer, a write in the first hclk cycle after reset got OKAY and was lost.
      - serious
-     - hresetn drives the hclk domain directly, timed as recovery and removal.
+     - hresetn drives the hclk domain directly, timed as recovery and removal. The core side sees it through an hclk register (C5).
      - resets, ahb
    * - R10
      - A fixed 1-in-4 write slot drains exactly half a sample a cycle, so a 20 ppm fast adc_clk overflowed the FIFO after about 5 ms.
@@ -138,8 +138,8 @@ Review of the revised plan
    * - S2
      - Freezing the loop also dropped its clock-rate correction, so long DSSS payloads drifted off the chip.
      - serious
-     - The freeze stops detector updates and the proportional term only. The held integral term is added once per symbol period until the hand-off ends.
-     - ppm
+     - Partly fixed. The freeze stops detector updates and the proportional term only, and the held integral term is added once per symbol until the hand-off ends. This corrects the mean rate, but the rate estimated from 96 symbols is too noisy for long payloads at low SNR. Over 1,500 symbols at 12 dB and 50 ppm the drift reaches 1.11 chips on a bench of the DSSS group and 1.36 chips in the reference model. Open item 5 of the specification, which also names the candidate fixes.
+     - ppm (open)
    * - S3
      - The AGC's windows suited only 1 us Barker symbols. OFDM fine windows never completed, and DSSS tracking stepped the gain inside CCK symbols.
      - serious
@@ -153,10 +153,48 @@ Review of the revised plan
    * - S5
      - NUM_HYP = 2 has no middle hypothesis, and the loop then takes more than 15 cycles.
      - serious
-     - NUM_HYP is 3, to be confirmed by the first synthesis run. The loop is specified for NUM_HYP 3 or 4, with the quarter-chip re-centring that NUM_HYP = 2 would need stated but not built.
-     - loop latency assertion, synthesis run
+     - NUM_HYP = 2 was chosen by the cell count, and the quarter-chip re-centring is built (C1).
+     - loop latency assertion, dsss_pos, dsss_neg, ppm, back_to_back
    * - S6
      - rst_adc_n cleared clk_core flops asynchronously while the logic they feed kept running.
      - serious
-     - rst_adc_n is synchronized into clk_core and used as a synchronous clear of the FIFO read side, which also ends the hand-off and restarts the search.
+     - rst_adc_n reaches clk_core only through a synchronizer, as a synchronous clear of the FIFO read side, which also ends the hand-off and restarts the search. The FIFO write pointer is reset only by rst_core_n, so it never jumps.
      - resets, sign-off crossings check (next)
+
+Changes after the first synthesis
+---------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 30 19
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - The cell count chose NUM_HYP = 2 (67,276 cells in run synth-2 against 71,702 at 3 in synth-1). Two hypotheses have no middle one, so the early and late neighbours of the on-time phase fall in two chips and the loop passes 15 cycles.
+     - serious
+     - Hypotheses at 0 and 1/2 chip in the search. At lock the NCO is re-centred so that hypothesis 0 sits a quarter chip before the on-time point and hypothesis 1 a quarter chip after it, both in one chip and in the first two Farrow slots. A third Farrow slot interpolates the on-time chip for the hand-off. The CFO product uses the sum of the early and late correlations at the peak lag. 13 cycles on every iteration.
+     - loop latency assertion on every iteration, dsss_pos, dsss_neg, ppm, back_to_back
+   * - C2
+     - With the early-late powers normalized to a fixed reference gain, the loop gain followed the antenna power. The detector slope measured 1,800 at gain word 40, 123 at 64, 3 at 96 and 0.18 at 120, so the loop held over only about 17 dB. Found on a bench of the DSSS group and in the reference model.
+     - serious
+     - The powers are normalized relative to the gain word at lock, by 2^((g_lock - g)/6). The slope then measures 2.75 at gain words 40, 96 and 120, against a design value of 3.
+     - dsss_pos, dsss_neg, ppm, the reference model's el_normalize study
+   * - C3
+     - In the reference model a one-code dither of the AGC changed the gain in every window. Each change restarted the OFDM plateau count, so OFDM was never detected.
+     - serious
+     - Steps of round(e * 193/256) in the coarse state and round(e * 193/512) in fine and tracking. Steps of 2 codes or less are dropped.
+     - ofdm_pos, ofdm_neg, agc_low, AGC latency assertion
+   * - C4
+     - A first DSSS boundary found on noise moved the AGC to fine steps before the OFDM short training arrived, so the gain had not settled for the plateau search.
+     - serious
+     - A DSSS boundary moves the AGC to fine only after a metric above DSSS_THRESH. DSSS detection needs four consecutive metrics above the threshold.
+     - agc_low, ofdm_pos, ofdm_neg, back_to_back
+   * - C5
+     - Timed from the port, the crossing of hresetn into the core-side reset synchronizer included the 13 ns AHB input budget and could never meet its 12.5 ns bound (-2.13 ns in run place-3).
+     - serious
+     - hresetn reaches the synchronizer through an hclk register (host_alive). Nothing changes at the port.
+     - placement run after place-3, resets, ahb, sign-off crossings check (next)

@@ -1,7 +1,7 @@
 Chip integration
 ================
 
-The chip carries one instance of ``acq``, a hard block of about 4,830 x 880 um (open item 2 of :doc:`specification`) in the strip between the analog front-end and the demodulator. Its north edge faces the front-end and its south edge the demodulator. This page lists what the chip needs to place, clock, time and power it. The ports themselves are specified in :doc:`interface`.
+The chip carries one instance of ``acq``, a hard block of 4,671.76 x 867.68 um (a core of 4,651.52 x 845.92 um with a margin of about 10 um for the pins and strap ends, as built in run place-3) in the strip between the analog front-end and the demodulator. Its north edge faces the front-end and its south edge the demodulator. This page lists what the chip needs to place, clock, time and power it. The ports themselves are specified in :doc:`interface`.
 
 Views
 -----
@@ -64,7 +64,7 @@ No clock is generated or divided inside the block, and every port is timed on on
 Resets at the boundary
 ----------------------
 
-rst_core_n and rst_adc_n can be asserted at any time, asynchronously, and are released through synchronizers inside the block. hresetn must be released synchronously to hclk by the SoC, as AHB-Lite requires, because it drives the hclk domain directly. Its release is timed as recovery and removal within the AHB budget below. What each reset alone does, and that no port accepts a transfer while the logic behind it is in reset, is specified in :doc:`interface`.
+rst_core_n and rst_adc_n can be asserted at any time, asynchronously, and are released through synchronizers inside the block. hresetn must be released synchronously to hclk by the SoC, as AHB-Lite requires, because it drives the hclk domain directly. Its release is timed as recovery and removal within the AHB budget below. Inside the block the core side sees hresetn only through an hclk register and a synchronizer, which the chip does not need to time. What each reset alone does, and that no port accepts a transfer while the logic behind it is in reset, is specified in :doc:`interface`.
 
 test_mode and scan_en must be tied or driven to 0 in functional operation. test_mode is static and selects scan_clk for all three domains and bypasses the reset synchronizers.
 
@@ -137,7 +137,7 @@ Power
 
 The block has one supply, 1.8 V, on two nets, VPWR and VGND. Its supply pins are the ends of its met4 straps at the north and south edges, and the chip's grid continues from them into the neighbouring blocks on met4. The block uses met1 to met5, so the chip routes nothing over it.
 
-The planned power is about 62 mW at tt, about 34 mA on each rail, of which 42 mW is the seven macros at 6 mW each and the rest a rough estimate for the standard cells. The power run with the workload's activity replaces the estimate.
+The planned power is about 56 mW at tt, about 31 mA on each rail, of which 36 mW is the six macros at 6 mW each and the rest a rough estimate for the standard cells. The power run with the workload's activity replaces the estimate.
 
 The block's share of the IR-drop budget is 3% of the supply on each rail (54 mV), measured from its supply pins. The chip's own grid drop up to those pins adds to it. The chip must therefore deliver the supply to the block's pins within its total budget less 3%.
 

@@ -210,7 +210,7 @@ The AGC changes agc_gain at most once per window, and agc_strobe pulses in the c
      - from reset and after each restart, until the first boundary estimate
    * - fine
      - windows that restart on the boundary strobe (40 samples DSSS, 32 samples OFDM), so each change lands on a boundary
-     - from the first boundary estimate (first Barker peak, or the 0.8 us short-training period) until acquisition
+     - from the first boundary estimate (the first Barker peak after a DSSS metric above DSSS_THRESH, or the 0.8 us short-training period) until acquisition
    * - frozen
      - no change
      - during timing acquisition, for OFDM from the plateau to the end of the packet, and for DSSS from the start of the hand-off to its end

@@ -222,7 +222,7 @@ The front group's internal interfaces (FIFO, ingress, AGC, history, AHB, registe
 
 - ingress writes each sample into the history (port 0 first) and gives the arbiter the window power and the history index at which each window began.
 - the arbiter drives the clear, start, lock, handoff and stall of both groups, ends hand-offs as the interface page says, and registers the hand-off ports. On restart it issues clear to both groups, waits for both clear_done, then start with start_ptr = wr_ptr - 8 (even).
-- the AGC takes its boundary strobe from the group that the arbiter selects (before a decision, from whichever group first reports first_boundary).
+- the AGC takes its boundary strobe from the group that the arbiter selects. Before a decision it follows the OFDM group's first_boundary, or the DSSS group's once a DSSS metric has exceeded DSSS_THRESH, whichever comes first.
 
 Instance names
 --------------

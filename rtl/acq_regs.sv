@@ -141,9 +141,21 @@ module acq_regs #(
         .rst_n_out (core_rst_h_n)
     );
 
+    // The core sees hresetn through an hclk flop, so the crossing starts at a
+    // register and not at the port with its 13 ns AHB budget.
+    logic host_alive;
+
+    always_ff @(posedge hclk or negedge hresetn) begin
+        if (!hresetn) begin
+            host_alive <= 1'b0;
+        end else begin
+            host_alive <= 1'b1;
+        end
+    end
+
     acq_reset_sync u_host_reset_c (
         .clk       (clk),
-        .rst_n_in  (hresetn),
+        .rst_n_in  (host_alive),
         .bypass    (test_mode),
         .rst_n_out (host_rst_c_n)
     );
