@@ -28,6 +28,9 @@ set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin 0.05
 unset_case_analysis [get_ports test_mode]
 unset_case_analysis [get_ports scan_en]
+
+# Timing repair can leave a few slow edges behind its upsized drivers.
+repair_design
 detailed_placement
 optimize_mirroring
 check_placement -verbose
@@ -65,9 +68,13 @@ foreach unit $loop_units {
 # Loop stages with the planned loop_late offset
 # Only the registers that capture the squarer and the normalization multiply
 # get the offset; the registers that launch into them stay at the mean.
-set late_registers [concat \
-    [get_cells -quiet u_dsss.gen_hyp*.u_corr.power*_reg] \
-    [get_cells -quiet u_dsss.u_el_detector.error_product*_reg]]
+# Flat synthesis names the detector's product after its net in acq_dsss.
+set late_registers {}
+foreach cell [get_cells {u_dsss.gen_hyp*.u_corr.power*_reg u_dsss.error_product*_reg}] {
+    if {[regexp {\.(power|error_product)\[\d+\]_reg$} [get_full_name $cell]]} {
+        lappend late_registers $cell
+    }
+}
 set late_pins [get_pins -of_objects $late_registers -filter "name == CLK"]
 set_clock_latency 0.5 $late_pins
 set late_report $reports/place_loop_late.txt
