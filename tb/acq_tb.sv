@@ -18,6 +18,10 @@ module acq_tb;
   logic clk_core = 1'b0;
   logic adc_clk = 1'b0;
   logic hclk = 1'b0;
+  logic scan_clk = 1'b0;
+  logic test_mode = 1'b0;
+  bit hclk_running = 1'b1;
+  bit scan_running = 1'b0;
   longint core_cycle = 0;
 
   initial begin
@@ -39,8 +43,15 @@ module acq_tb;
 
   initial begin
     #1.7;
-    forever #12.5 hclk = ~hclk;
+    forever #12.5 hclk = hclk_running ? ~hclk : 1'b0;
   end
+
+  initial begin
+    forever #20.0 scan_clk = scan_running ? ~scan_clk : 1'b0;
+  end
+
+  // In test mode scan_clk clocks every domain, the AHB slave included.
+  wire bus_clk = test_mode ? scan_clk : hclk;
 
   always @(posedge clk_core)
     core_cycle <= core_cycle + 1;
@@ -81,7 +92,7 @@ module acq_tb;
     .clk_core   (clk_core),
     .adc_clk    (adc_clk),
     .hclk       (hclk),
-    .scan_clk   (1'b0),
+    .scan_clk   (scan_clk),
     .rst_core_n (rst_core_n),
     .rst_adc_n  (rst_adc_n),
     .hresetn    (hresetn),
@@ -108,7 +119,7 @@ module acq_tb;
     .hreadyout  (hreadyout),
     .hrdata     (hrdata),
     .hresp      (hresp),
-    .test_mode  (1'b0),
+    .test_mode  (test_mode),
     .scan_en    (1'b0),
     .scan_in    (16'h0000),
     .scan_out   (scan_out)
@@ -328,6 +339,32 @@ module acq_tb;
   int gain_from [MAX_PACKETS];
   int gain_until [MAX_PACKETS];
 
+  // Scaling the antenna level by 16 and every gain word by -48 codes gives the same
+  // ADC codes, so a case can be replayed 24 dB stronger against its own expectations.
+  int antenna_scale = 1;
+  int gain_offset = 0;
+
+  // Direct ADC codes near full scale, uniform and then with a large DC offset of
+  // either sign, for the saturation of the DC removal.
+  bit direct_codes = 1'b0;
+  int direct_count = 0;
+  int unsigned direct_state = 32'h1d87_2b41;
+
+  function automatic int direct_code();
+    int draw;
+    int phase;
+    direct_state ^= direct_state << 13;
+    direct_state ^= direct_state >> 17;
+    direct_state ^= direct_state << 5;
+    draw = int'(direct_state % 1024);
+    phase = (direct_count / 400) % 3;
+    if (phase == 0)
+      return draw - 512;
+    if (draw % 4 != 0)
+      return (phase == 1) ? -512 : 511;
+    return (phase == 1) ? 300 + draw % 212 : -300 - draw % 213;
+  endfunction
+
   always @(negedge adc_clk) begin
     int antenna_i;
     int antenna_q;
@@ -351,8 +388,14 @@ module acq_tb;
         end
       end
       file_position++;
-      sent_i[sent_count] = adc_code(antenna_i, int'(agc_gain));
-      sent_q[sent_count] = adc_code(antenna_q, int'(agc_gain));
+      if (direct_codes) begin
+        sent_i[sent_count] = direct_code();
+        sent_q[sent_count] = direct_code();
+        direct_count++;
+      end else begin
+        sent_i[sent_count] = adc_code(antenna_i * antenna_scale, int'(agc_gain));
+        sent_q[sent_count] = adc_code(antenna_q * antenna_scale, int'(agc_gain));
+      end
       adc_i = 10'(sent_i[sent_count]);
       adc_q = 10'(sent_q[sent_count]);
       adc_valid = 1'b1;
@@ -546,16 +589,22 @@ module acq_tb;
     prev_hresetn = hresetn;
   end
 
-  // AHB master, single transfers driven on the falling edge
+  // AHB master, single transfers driven on the falling edge. The register watch runs
+  // as a second thread, so transfers take turns on bus_busy.
+  bit bus_busy = 1'b0;
+
   task automatic ahb_transfer(input bit write, input logic [15:0] address, input logic [31:0] data,
                               input logic [2:0] size, output logic [31:0] read_data, output bit error,
                               output int waits);
     bit error_first;
     int guard;
-    @(negedge hclk);
+    while (bus_busy)
+      @(negedge bus_clk);
+    bus_busy = 1'b1;
+    @(negedge bus_clk);
     guard = 0;
     while (!hreadyout && guard < 400) begin
-      @(negedge hclk);
+      @(negedge bus_clk);
       guard++;
     end
     hsel = 1'b1;
@@ -563,7 +612,7 @@ module acq_tb;
     htrans = 2'b10;
     hwrite = write;
     hsize = size;
-    @(negedge hclk);
+    @(negedge bus_clk);
     hsel = 1'b0;
     htrans = 2'b00;
     hwrite = 1'b0;
@@ -576,7 +625,7 @@ module acq_tb;
         error_first = 1'b1;
       else if (error_first)
         check(0, $sformatf("AHB 0x%04h: hresp fell before hreadyout rose", address));
-      @(negedge hclk);
+      @(negedge bus_clk);
       waits++;
     end
     check(hreadyout, $sformatf("AHB 0x%04h completes within 400 wait states", address));
@@ -586,6 +635,7 @@ module acq_tb;
       check(0, $sformatf("AHB 0x%04h: ERROR response without its first cycle (hreadyout low)", address));
     if (!error && error_first)
       check(0, $sformatf("AHB 0x%04h: first ERROR cycle not followed by the second", address));
+    bus_busy = 1'b0;
   endtask
 
   task automatic ahb_read(input logic [15:0] address, output logic [31:0] data);
@@ -630,6 +680,24 @@ module acq_tb;
           $sformatf("%s: HISTORY[%0d] reads I %0d Q %0d valid %b (0x%08h), expected I %0d Q %0d valid 1",
                     what, h, sign_extend(32'(word[9:0]), 10), sign_extend(32'(word[19:10]), 10), word[27], word,
                     history_i[h], history_q[h]));
+  endtask
+
+  // every word of the history window, with the engine at rest
+  task automatic sweep_history(input string what);
+    logic [31:0] word;
+    int first;
+    int errors;
+    first = (mirror_count > HISTORY_DEPTH) ? mirror_count - HISTORY_DEPTH : 0;
+    errors = 0;
+    for (int h = first; h < mirror_count; h++) begin
+      read_history_word(h, word);
+      if (!(word[19:0] == history_expected(h) && word[27] && word[31:28] == 4'h0) && within_limit(errors, 4))
+        check(0, $sformatf("%s: HISTORY[%0d] reads I %0d Q %0d valid %b (0x%08h), expected I %0d Q %0d valid 1", what, h,
+                           sign_extend(32'(word[9:0]), 10), sign_extend(32'(word[19:10]), 10), word[27], word,
+                           history_i[h], history_q[h]));
+    end
+    check(errors == 0, $sformatf("%s: %0d history words equal the DC-corrected samples, %0d differ", what,
+                                 mirror_count - first, errors));
   endtask
 
   // waits
@@ -718,11 +786,114 @@ module acq_tb;
   task automatic check_gain(input int packet, input string what);
     int want;
     int tolerance;
-    want = expect_int(packet_key(packet, "gain_expected"), 0);
+    want = expect_int(packet_key(packet, "gain_expected"), 0) + gain_offset;
     tolerance = expect_int(packet_key(packet, "gain_tol"), 0);
     check(gain_high[packet] >= 0 && gain_low[packet] >= want - tolerance && gain_high[packet] <= want + tolerance,
           $sformatf("%s: agc_gain from sample %0d to the packet end spans %0d to %0d, expected %0d +- %0d", what,
                     gain_from[packet], gain_low[packet], gain_high[packet], want, tolerance));
+  endtask
+
+  // Cubic Lagrange interpolation of history samples n - 1 to n + 2 at n + mu, scaled by 4
+  function automatic real interpolate(int n, real mu, bit rail_q);
+    real prior;
+    real current;
+    real following;
+    real beyond;
+    prior = real'(history_tap(n - 1, rail_q));
+    current = real'(history_tap(n, rail_q));
+    following = real'(history_tap(n + 1, rail_q));
+    beyond = real'(history_tap(n + 2, rail_q));
+    return 4.0 * (-mu * (mu - 1.0) * (mu - 2.0) / 6.0 * prior + (mu + 1.0) * (mu - 1.0) * (mu - 2.0) / 2.0 * current
+                  - (mu + 1.0) * mu * (mu - 2.0) / 2.0 * following + (mu + 1.0) * mu * (mu - 1.0) / 6.0 * beyond);
+  endfunction
+
+  // dm_phase may be truncated or rounded from the NCO fraction, so mu spans
+  // (phase - 0.5) / 512 to (phase + 1) / 512, and the coefficients may cost 2 LSB.
+  function automatic bit chip_fits(int n, int phase, int value, bit rail_q);
+    real early;
+    real late;
+    real low;
+    real high;
+    if (n < 1 || n + 2 >= mirror_count)
+      return 1'b0;
+    early = interpolate(n, (real'(phase) - 0.5) / 512.0, rail_q);
+    late = interpolate(n, (real'(phase) + 1.0) / 512.0, rail_q);
+    low = ((early < late) ? early : late) - 2.0;
+    high = ((early > late) ? early : late) + 2.0;
+    low = (low < -2048.0) ? -2048.0 : ((low > 2047.0) ? 2047.0 : low);
+    high = (high < -2048.0) ? -2048.0 : ((high > 2047.0) ? 2047.0 : high);
+    return real'(value) >= low && real'(value) <= high;
+  endfunction
+
+  function automatic bit transfer_fits(int t, int n);
+    return chip_fits(n, transfer[t].phase, transfer[t].value_i, 1'b0) &&
+           chip_fits(n, transfer[t].phase, transfer[t].value_q, 1'b1);
+  endfunction
+
+  // History index of chip t, one chip period on from chip t - 1 at index n
+  function automatic int next_chip_index(int t, int n);
+    real position;
+    position = real'(n) + real'(transfer[t - 1].phase) / 512.0 + 29789.0 / 8192.0;
+    return int'($floor(position - real'(transfer[t].phase) / 512.0 + 0.5));
+  endfunction
+
+  // Every handed-off chip must be the interpolation of the history at its dm_phase.
+  // The first chip's index is searched behind the newest sample, and each later chip
+  // is looked for one chip period on, one sample either side.
+  task automatic check_dsss_chips(input int index, input string what);
+    handoff_t h;
+    int newest;
+    int first_index;
+    int n;
+    int candidate;
+    int fitting;
+    int misses;
+    bit run_fits;
+    h = handoff[index];
+    if (h.count < 4)
+      return;
+    newest = history_of_sent(transfer[h.first].sent - 1);
+    first_index = -1;
+    for (int start = newest; start > newest - 1100 && start > 0 && first_index < 0; start--) begin
+      n = start;
+      run_fits = transfer_fits(h.first, n);
+      for (int t = h.first + 1; t < h.first + 4 && run_fits; t++) begin
+        n = next_chip_index(t, n);
+        run_fits = transfer_fits(t, n);
+      end
+      if (run_fits)
+        first_index = start;
+    end
+    check(first_index >= 0, $sformatf("%s: the first chips (I %0d Q %0d phase %0d) are a cubic interpolation of the history",
+                                      what, transfer[h.first].value_i, transfer[h.first].value_q, transfer[h.first].phase));
+    if (first_index < 0)
+      return;
+    n = first_index;
+    fitting = 1;
+    misses = 0;
+    for (int t = h.first + 1; t < h.first + h.count; t++) begin
+      candidate = next_chip_index(t, n);
+      if (candidate + 2 >= mirror_count)
+        break;
+      if (transfer_fits(t, candidate)) begin
+        n = candidate;
+      end else if (transfer_fits(t, candidate - 1)) begin
+        n = candidate - 1;
+      end else if (transfer_fits(t, candidate + 1)) begin
+        n = candidate + 1;
+      end else begin
+        n = candidate;
+        if (within_limit(misses, 3))
+          check(0, $sformatf("%s: chip %0d is I %0d Q %0d at phase %0d, interpolation at history %0d gives I %0.1f Q %0.1f",
+                             what, t - h.first, transfer[t].value_i, transfer[t].value_q, transfer[t].phase, n,
+                             interpolate(n, real'(transfer[t].phase) / 512.0, 1'b0),
+                             interpolate(n, real'(transfer[t].phase) / 512.0, 1'b1)));
+        continue;
+      end
+      fitting++;
+    end
+    note($sformatf("%s: chips from history index %0d, %0d fit the interpolation", what, first_index, fitting));
+    check(misses == 0, $sformatf("%s: every chip is the cubic interpolation at its dm_phase (%0d do not)", what, misses));
   endtask
 
   // DSSS hand-off: mode, CFO, a symbol strobe every 11 chips, dm_phase against the
@@ -843,6 +1014,7 @@ module acq_tb;
     check(judged >= symbols - 40 && good == judged,
           $sformatf("%s: %0d of %0d Barker symbols match above %0.2f, at least %0d of the %0d in the file needed",
                     what, good, judged, BARKER_MATCH_MIN, symbols - 40, symbols));
+    check_dsss_chips(index, what);
 
     // end on carrier loss, with every chip up to the fall of power delivered
     if (expect_int(packet_key(packet, "ends_in_file"), 1) == 0) begin
@@ -948,6 +1120,48 @@ module acq_tb;
     end
   endtask
 
+  // METRICS and CFO read once in each hand-off, after its first transfer
+  bit watching_registers = 1'b0;
+  int watched_total = 0;
+  logic [31:0] watched_metrics [MAX_HANDOFFS];
+  logic [31:0] watched_cfo [MAX_HANDOFFS];
+  logic [31:0] dsss_threshold = 32'h0000_0400;
+  logic [31:0] ofdm_threshold = 32'h0000_00B0;
+
+  task automatic watch_registers();
+    ahb_read(REG_DSSS_THRESH, dsss_threshold);
+    ahb_read(REG_OFDM_THRESH, ofdm_threshold);
+    while (watching_registers && watched_total < MAX_HANDOFFS) begin
+      if (handoff_total > watched_total && handoff[watched_total].count > 0) begin
+        ahb_read(REG_METRICS, watched_metrics[watched_total]);
+        ahb_read(REG_CFO, watched_cfo[watched_total]);
+        watched_total++;
+      end else begin
+        @(negedge clk_core);
+      end
+    end
+  endtask
+
+  // the detecting metric above its threshold, CFO equal to dm_cfo
+  task automatic check_watched(input int index, input string what);
+    int mode;
+    check(index < watched_total, $sformatf("%s: METRICS and CFO were read during hand-off %0d", what, index));
+    if (index >= watched_total || index >= handoff_total)
+      return;
+    mode = handoff[index].mode;
+    if (mode == 1)
+      check(watched_metrics[index][15:0] > dsss_threshold[15:0],
+            $sformatf("%s: METRICS DSSS field 0x%04h during the hand-off, DSSS_THRESH 0x%04h", what,
+                      watched_metrics[index][15:0], dsss_threshold[15:0]));
+    else
+      check(watched_metrics[index][31:16] > ofdm_threshold[15:0],
+            $sformatf("%s: METRICS OFDM field 0x%04h during the hand-off, OFDM_THRESH 0x%04h", what,
+                      watched_metrics[index][31:16], ofdm_threshold[15:0]));
+    check(watched_cfo[index][13:12] == 2'(mode) && watched_cfo[index][11:0] == 12'(handoff[index].cfo),
+          $sformatf("%s: CFO reads code %0d mode %0d during the hand-off, dm_cfo %0d mode %0d", what,
+                    sign_extend(32'(watched_cfo[index][11:0]), 12), watched_cfo[index][13:12], handoff[index].cfo, mode));
+  endtask
+
   // every packet of the case against its hand-off, in order
   task automatic check_case(input string what);
     int mode;
@@ -962,6 +1176,8 @@ module acq_tb;
       else
         check_ofdm_handoff(p, p, 1'b1, label);
       check_gain(p, label);
+      if (watching_registers || watched_total > 0)
+        check_watched(p, label);
       if (p > 0 && p < handoff_total)
         check(handoff[p].start_ns > handoff[p - 1].end_ns, $sformatf("%s: hand-off starts after the previous one ended", label));
     end
@@ -971,17 +1187,30 @@ module acq_tb;
 
   // runs
 
-  task automatic run_packet(input string case_name, input ready_pattern_t pattern);
+  task automatic run_packet(input string case_name, input ready_pattern_t pattern, input int level_scale,
+                            input int level_codes);
     bit ended;
     load_case(case_name);
     bring_up(CTRL_RUN);
+    if (level_scale != 1) begin
+      antenna_scale = level_scale;
+      gain_offset = -level_codes;
+      ahb_write(REG_AGC, 32'((INITIAL_GAIN - level_codes) << 8) | 32'h9C);
+      wait_us(0.5);
+    end
     ready_pattern = pattern;
+    watching_registers = 1'b1;
+    fork
+      watch_registers();
+    join_none
     start_stream();
     wait_file_played(0, 1200.0);
     wait_handoff_end(40.0, ended);
     check(ended, "hand-off ends within 40 us after the case");
     wait_us(2.0);
     streaming = 1'b0;
+    watching_registers = 1'b0;
+    wait_us(1.0);
     check_case(case_name);
   endtask
 
@@ -1103,6 +1332,13 @@ module acq_tb;
                       what, found - first_candidate, bound));
   endtask
 
+  // The release passes two adc_clk flops, so the first sample accepted is the one on
+  // the port at the third rising edge of adc_clk after the reset pin rises.
+  task automatic first_sample_after_release(output int index);
+    repeat (3) @(posedge adc_clk);
+    index = sent_count - 1;
+  endtask
+
   task automatic replay_mirror(input int from_sent);
     for (int k = from_sent; k < sent_count; k++)
       mirror_write(k);
@@ -1116,6 +1352,7 @@ module acq_tb;
     int written;
     int released_at;
     int restart;
+    int first_accepted;
     logic [31:0] count_first;
     logic [31:0] count_second;
 
@@ -1200,8 +1437,12 @@ module acq_tb;
     wait_us(0.7);
     rst_adc_n = 1'b1;
     released_at = sent_count;
+    first_sample_after_release(first_accepted);
     wait_us(0.8);
     locate_restart(written, released_at, 4, "rst_adc_n", restart);
+    check(restart == first_accepted,
+          $sformatf("rst_adc_n: first history word after the release is sample %0d, the first on the port after the synchronized release is %0d",
+                    restart, first_accepted));
     if (restart >= 0)
       replay_mirror(restart);
     else
@@ -1225,9 +1466,13 @@ module acq_tb;
     rst_core_n = 1'b1;
     released_at = sent_count;
     mirror_count = 0;
+    first_sample_after_release(first_accepted);
     wait_us(1.0);
     expect_read(REG_STATUS, 32'h0, STATUS_IN_RESET, "STATUS.core_in_reset after release");
     locate_restart(0, released_at, 6, "rst_core_n", restart);
+    check(restart == first_accepted,
+          $sformatf("rst_core_n: HISTORY[0] is sample %0d, the first on the port after the synchronized release is %0d",
+                    restart, first_accepted));
     if (restart >= 0)
       replay_mirror(restart);
     else
@@ -1242,6 +1487,40 @@ module acq_tb;
           $sformatf("SAMPLE_COUNT %0d after the core reset, %0d samples sent since", count_first, mirror_count));
     for (int h = mirror_count - 8; h < mirror_count; h++)
       expect_history(h, "history after the resets");
+
+    // Test mode: scan_clk clocks every domain with hclk stopped, and the resets act
+    // unsynchronized. The hand-off monitor samples on clk_core, so it is put aside.
+    monitor_armed = 1'b0;
+    rst_core_n = 1'b0;
+    rst_adc_n = 1'b0;
+    @(negedge hclk);
+    hresetn = 1'b0;
+    wait_us(0.2);
+    hclk_running = 1'b0;
+    test_mode = 1'b1;
+    scan_running = 1'b1;
+    wait_us(0.4);
+    @(negedge scan_clk);
+    rst_adc_n = 1'b1;
+    rst_core_n = 1'b1;
+    hresetn = 1'b1;
+    wait_us(0.2);
+    expect_read(REG_ID, 32'h4143_5100, 32'hFFFF_FF00, "ID in test mode");
+    ahb_write(REG_DSSS_THRESH, 32'h0000_0321);
+    expect_read(REG_DSSS_THRESH, 32'h0000_0321, 32'h0000_FFFF, "DSSS_THRESH written in test mode");
+    expect_read(REG_STATUS, 32'h0, STATUS_IN_RESET, "STATUS.core_in_reset in test mode");
+    expect_read(REG_SAMPLE_COUNT, 32'h0, 32'hFFFF_FFFF, "SAMPLE_COUNT after the core reset in test mode");
+    @(negedge scan_clk);
+    rst_core_n = 1'b0;
+    wait_us(0.2);
+    expect_read(REG_STATUS, STATUS_IN_RESET, STATUS_IN_RESET, "STATUS.core_in_reset during rst_core_n in test mode");
+    expect_error(1'b0, REG_SAMPLE_COUNT, 3'd2, "core register during rst_core_n in test mode");
+    @(negedge scan_clk);
+    rst_core_n = 1'b1;
+    wait_us(0.2);
+    expect_read(REG_STATUS, 32'h0, STATUS_IN_RESET, "STATUS.core_in_reset after release in test mode");
+    expect_read(REG_SAMPLE_COUNT, 32'h0, 32'hFFFF_FFFF, "SAMPLE_COUNT after release in test mode");
+    expect_read(REG_DSSS_THRESH, 32'h0000_0321, 32'h0000_FFFF, "DSSS_THRESH kept through rst_core_n in test mode");
   endtask
 
   // dm_ready held low into history overflow
@@ -1500,9 +1779,15 @@ module acq_tb;
       ahb_read(WINDOW_OFDM1 + 16'(4 * w), word);
     end
 
+    // codes near full scale with a DC offset, which saturate after DC removal
+    direct_codes = 1'b1;
+    while (direct_count < 1200)
+      @(negedge adc_clk);
+
     // With the stream stopped the engine rests between chips, so every running sum
     // equals its 16 slots (word 11 s + l, sums at 176 + l).
     streaming = 1'b0;
+    direct_codes = 1'b0;
     wait_us(5.0);
     ahb_read(REG_SAMPLE_COUNT, word);
     check(int'(word) == mirror_count, $sformatf("SAMPLE_COUNT %0d, %0d samples sent", word, mirror_count));
@@ -1525,6 +1810,7 @@ module acq_tb;
         check(profile[w] == 32'h0, $sformatf("profile %0d word %0d unused, reads 0x%08h", p, w, profile[w]));
     end
     check(nonzero, "the Barker profiles hold accumulated power");
+    sweep_history("history after saturating codes");
   endtask
 
   // Noise alone, then a low OFDM packet: no hand-off and the search gain on noise,
@@ -1563,10 +1849,10 @@ module acq_tb;
       end
     join_none
     case (test_name)
-      "dsss_pos": run_packet("dsss_pos", READY_ALWAYS);
-      "dsss_neg": run_packet("dsss_neg", READY_RANDOM);
-      "ofdm_pos": run_packet("ofdm_pos", READY_ALWAYS);
-      "ofdm_neg": run_packet("ofdm_neg", READY_RANDOM);
+      "dsss_pos": run_packet("dsss_pos", READY_ALWAYS, 1, 0);
+      "dsss_neg": run_packet("dsss_neg", READY_RANDOM, 16, 48);
+      "ofdm_pos": run_packet("ofdm_pos", READY_ALWAYS, 1, 0);
+      "ofdm_neg": run_packet("ofdm_neg", READY_RANDOM, 1, 0);
       "workload": run_workload();
       "resets": run_resets();
       "overflow": run_overflow();

@@ -1,0 +1,67 @@
+# Portlandite-ACQ
+
+Portlandite-ACQ is the DSSS/OFDM acquisition engine of an 802.11b/g WLAN chip. It takes the radio's 40 MS/s I/Q samples through a dual-clock FIFO, removes DC and sets the radio gain, searches for an 802.11b Barker preamble and an 802.11a/g short and long training field at the same time, locks the sampling phase with an early-late loop and the carrier offset with a shared CORDIC, and hands aligned samples to the demodulator. It is one flat block in sky130hd at 80 MHz, with six OpenRAM macros (two history banks, two Barker profiles, two OFDM profiles), four clocks and two modes, laid out as a 5.5:1 strip between the analog front-end and the demodulator.
+
+![Placed block, run place-4: registers coloured by unit (blue DSSS, green OFDM, orange ingress and history, red arbiter, purple registers), other cells grey, macros outlined](doc/images/place.png)
+
+The design is **not signed off**. This state ends at placement: the clock tree, routing, GDS and the full sign-off run come next.
+
+## Targets and results
+
+| Target | Limit | Measured | Run | State |
+|---|---|---|---|---|
+| Testbench on the RTL, twelve runs | BENCH PASS | 12 of 12 pass | signoff `--only bench` | met |
+| ADC throughput (100 x core cycles per sample) | at most 200 | 200 | workload run | met |
+| Barker profile interval | at most 1,000 ns | 1,000 ns | workload run | met |
+| Timing loop, interpolator input to NCO step | at most 15 cycles | 13 on every iteration | RTL assertion, all runs | met |
+| AGC, window end to agc_gain | at most 8 cycles | 7 | RTL assertion, all runs | met |
+| Chip steps apart | at least 7 cycles | 7 or more | RTL assertion, all runs | met |
+| Coverage of lines and branches | 90% | passes | signoff `--only coverage` | met |
+| Mutants caught, all modules | 26 of 30 | 17 of 30 | signoff `--only mutants` | open |
+| Mutants caught, control logic | 14 of 20 | passes | signoff `--only mutants` | met |
+| Cell count | about 38,000 (estimate) | 67,168 logic cells at NUM_HYP = 2 | synth of place-4 | over, see runs/numhyp.rst |
+| Core outline | 5.5:1, 46% at the floorplan | 5.47:1, 46.0%, 49.3% placed | place-4 | met |
+| Setup at ss, 1.60 V, 100 C, 5% OCV, 0.35 ns | WNS at least 0 | 0.00 ns at placement, ideal clocks | place-4 | met at placement |
+| Hold at ss and ff, 50 ps | at least 0 | not built | | open |
+| Insertion delay | at most 3.5 ns | no clock tree yet | | open |
+| Skew outside the schedule | at most 0.6 ns | no clock tree yet | | open |
+| Scheduled groups against plan | within 0.25 ns | no clock tree yet | | open |
+| Hold buffers | under 8% of cell area | no hold repair yet | | open |
+| Static IR drop per rail | at most 3% | not run | | open |
+| DRC, LVS, full sign-off | SIGNOFF PASS | not run | | open |
+
+Placement timing uses estimated wires and ideal clocks, and the SRAMs have a typical view only, so every SRAM-dependent figure is an estimate. `signoff/pending` lists each open item that the sign-off command checks. The run table and its records are in `runs/`.
+
+Known weaknesses, each described in the specification: the DSSS payload drift after the loop freezes reaches up to 1.1 chip over 1,500 symbols at 12 dB and 50 ppm (median 0.3 chip), because the rate held after the freeze is estimated from only 96 noisy symbols; the cell count is far above the estimate, mostly in the Farrow's multipliers and the exact dividers; a reset pulse on rst_adc_n shorter than two adc_clk cycles is outside the specification.
+
+## Building and testing
+
+The test command is:
+
+    make ci
+
+It runs the sign-off command's function checks (lock, design, bench, mutants), then synthesis, floorplan, power grid and global placement, the floorplan check script and the early sign-off on the placed database. It takes about 45 minutes on eight cores. `make place` runs the flow through legalized placement with setup repair, `make picture` draws the layout picture, and `make cases` regenerates the test cases from the reference model.
+
+Tools this project needs, all invoked from `PATH`:
+
+- `signoff`, the installed sign-off command, which is the project's sign-off. Only its SIGNOFF PASS counts as signed off.
+- Yosys with `read_slang`, OpenROAD, Verilator 5, and the sky130hd and sky130 SRAM macro views under `$PDK_ROOT`.
+- Python 3 with NumPy for the reference model and the picture (`$PYTHON_EXE`).
+
+## Where things are
+
+| Path | Contents |
+|---|---|
+| `doc/specification.rst` | the specification: units, budgets, clocks and skew schedule, floorplan, power, test |
+| `doc/interface.rst` | everything seen at the ports and registers |
+| `doc/units.rst` | the boundaries between the RTL groups and the fixed instance names |
+| `doc/design_review.rst` | review findings, their fixes and covering tests |
+| `doc/integration.rst` | what chip integration needs |
+| `doc/model.rst` | what the reference model covers |
+| `rtl/` | SystemVerilog, one module per file; top `acq` |
+| `tb/` | the self-checking testbench |
+| `model/`, `tests/cases/` | the reference model and the cases it generates |
+| `constraints/` | SDC for the functional and shift modes |
+| `flow/`, `scripts/`, `Makefile` | the flow, one script per stage, and the floorplan check |
+| `signoff/` | the locked limits, the sign-off configuration and the pending list |
+| `runs/` | the run table and records |
