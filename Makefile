@@ -63,7 +63,7 @@ $(BUILD)/place.png: $(BUILD)/place.odb flow/picture.tcl flow/picture.py
 	openroad -threads 8 -no_splash -exit flow/picture.tcl > $(LOGS)/picture.log 2>&1
 	$(PYTHON_EXE) flow/picture.py >> $(LOGS)/picture.log 2>&1
 
-# Floorplan and scan targets on a placed database (global placement in CI)
+# Floorplan and scan targets on a placed database
 PLACED ?= $(BUILD)/place.odb
 check-floorplan: $(PLACED)
 	PLACED=$(PLACED) $(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(LOGS)/check_floorplan.log
@@ -75,12 +75,14 @@ early: $(PLACED)
 cases:
 	python3 model/gen_cases.py
 
-# CI: the sign-off command's function checks, then the flow through global
-# placement with its floorplan checks and the early sign-off
+# CI: the sign-off command's function checks, then the flow through
+# legalized placement, its floorplan checks and the early sign-off. The
+# floorplan checks need legal cells, which global placement alone leaves
+# inside the macro keep-outs.
 ci-flow:
-	$(MAKE) global_place
-	$(MAKE) check-floorplan PLACED=$(BUILD)/global_place.odb
-	$(MAKE) early PLACED=$(BUILD)/global_place.odb
+	$(MAKE) place
+	$(MAKE) check-floorplan
+	$(MAKE) early
 
 ci:
 	signoff run signoff/acq.toml --only lock,design,bench,mutants -j 8 --out build/signoff/acq.function

@@ -336,14 +336,14 @@ The slave accepts 32-bit word transfers (hsize = 2) at word-aligned addresses. A
      - OFDM_PROFILE0
      - RO
      - clk_core
-     - 256 words, short-training metric window: word (n/2) mod 256 holds [15:0] M_ofdm of the window whose newest decimated sample is the one at history index n, [31:16] 0
+     - 256 words, short-training metric window: word (n/2) mod 256 holds [15:0] M_ofdm of the window whose newest decimated sample is the one at history index n, [31:16] 0. It is written from the start of a search until the OFDM lock, and keeps its words after that
    * - 0x3400
      - OFDM_PROFILE1
      - RO
      - clk_core
      - 256 words, long-training window: word (n/2) mod 256 holds [11:0] I and [23:12] Q of the decimated sample at history index n, [30:24] its long-training magnitude, [31] set while the plateau count is held after a gain change
 
-CTRL.enable starts the search. Clearing it ends any hand-off as an abort does, and stops the search after the clear.
+CTRL.enable starts the search. The first search begins once the profiles have been cleared after the core reset (about 3.2 us), at the writer less 8 samples, and every later search likewise after the clear that follows a hand-off. A profile word is written when the next sample arrives, so the newest word can still hold its previous value, and words whose samples precede the start of the search hold no defined value. Clearing it ends any hand-off as an abort does, and stops the search after the clear.
 
 Metrics and mode decision
 -------------------------

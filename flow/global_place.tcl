@@ -50,4 +50,7 @@ buffer_ports -inputs -outputs -buffer_cell $port_buffer
 set_placement_padding -masters $tie_cell -left 1 -right 1
 global_placement -timing_driven -routability_driven -density 0.55 -pad_left 1 -pad_right 1
 
+# Port buffers and resized cells join the supply nets
+global_connect
+
 write_db $build_dir/global_place.odb

@@ -271,6 +271,7 @@ module acq_tb;
   // accumulators after each write, so a rollback is a count change.
   int sent_i [MAX_SAMPLES];
   int sent_q [MAX_SAMPLES];
+  realtime sent_ns [MAX_SAMPLES];
   int sent_count = 0;
   int stream_origin = 0;
 
@@ -279,6 +280,7 @@ module acq_tb;
   int history_acc_i [MAX_SAMPLES];
   int history_acc_q [MAX_SAMPLES];
   int history_source [MAX_SAMPLES];
+  realtime history_ns [MAX_SAMPLES];
   int mirror_count = 0;
   bit mirror_live = 1'b1;
 
@@ -294,6 +296,7 @@ module acq_tb;
     history_acc_i[mirror_count] = dc_update(sent_i[k], acc_i);
     history_acc_q[mirror_count] = dc_update(sent_q[k], acc_q);
     history_source[mirror_count] = k;
+    history_ns[mirror_count] = sent_ns[k];
     mirror_count++;
   endfunction
 
@@ -399,6 +402,7 @@ module acq_tb;
       adc_i = 10'(sent_i[sent_count]);
       adc_q = 10'(sent_q[sent_count]);
       adc_valid = 1'b1;
+      sent_ns[sent_count] = $realtime;
       if (mirror_live)
         mirror_write(sent_count);
       sent_count++;
@@ -743,6 +747,8 @@ module acq_tb;
     endcase
   endfunction
 
+  realtime core_release_ns = 0.0;
+
   task automatic bring_up(input logic [31:0] control);
     logic [15:0] address;
     #200;
@@ -751,6 +757,7 @@ module acq_tb;
     rst_adc_n = 1'b1;
     #21.7;
     rst_core_n = 1'b1;
+    core_release_ns = $realtime;
     @(negedge hclk);
     hresetn = 1'b1;
     wait_us(0.3);
@@ -1120,6 +1127,151 @@ module acq_tb;
     end
   endtask
 
+  // M_ofdm of the window whose newest decimated sample is at history index n
+  function automatic int metric_at(int n);
+    longint corr_re;
+    longint corr_im;
+    longint power;
+    longint new_i;
+    longint new_q;
+    longint old_i;
+    longint old_q;
+    corr_re = 0;
+    corr_im = 0;
+    power = 0;
+    for (int k = 0; k < 16; k++) begin
+      new_i = decimated(n - 2 * k, 1'b0);
+      new_q = decimated(n - 2 * k, 1'b1);
+      old_i = decimated(n - 2 * k - 32, 1'b0);
+      old_q = decimated(n - 2 * k - 32, 1'b1);
+      corr_re += new_i * old_i + new_q * old_q;
+      corr_im += new_q * old_i - new_i * old_q;
+      power += new_i * new_i + new_q * new_q;
+    end
+    return ofdm_metric(corr_re, corr_im, power);
+  endfunction
+
+  function automatic logic [23:0] decimated_word(int n);
+    return {12'(decimated(n, 1'b1)), 12'(decimated(n, 1'b0))};
+  endfunction
+
+  // Both OFDM profiles against the mirror, read while no sample arrives. Output n sits in
+  // word (n/2) mod 256, and the newest output is at the last even index written. The search
+  // that filled them began within SEARCH_BAND samples of search_start, so older words must
+  // still read 0 from the clear, and a word is compared only when its decimator taps
+  // (profile 1) or its 32 outputs (profile 0) lie after that band. The newest word may
+  // still wait for the next sample and hold its previous value.
+  localparam int SEARCH_BAND = 8;
+
+  task automatic check_ofdm_profiles(input int search_start, input int minimum_samples, input int minimum_metrics,
+                                     input string what);
+    logic [31:0] metric_word [256];
+    logic [31:0] sample_word [256];
+    logic [23:0] want_sample;
+    int want_metric;
+    int newest;
+    int n;
+    int w;
+    int first_written;
+    int last_metric;
+    int cleared_errors;
+    int sample_errors;
+    int metric_errors;
+    int samples_compared;
+    int metrics_compared;
+    bit pending;
+    bit old_sample;
+    bit old_metric;
+
+    for (int word = 0; word < 256; word++) begin
+      ahb_read(WINDOW_OFDM1 + 16'(4 * word), sample_word[word]);
+      ahb_read(WINDOW_OFDM0 + 16'(4 * word), metric_word[word]);
+    end
+
+    newest = (mirror_count - 1) & ~1;
+    last_metric = -1;
+    for (int k = 255; k >= 0; k--)
+      if (newest - 2 * k >= 0 && metric_word[((newest - 2 * k) / 2) % 256] != 32'h0)
+        last_metric = newest - 2 * k;
+    first_written = -1;
+    cleared_errors = 0;
+    sample_errors = 0;
+    metric_errors = 0;
+    samples_compared = 0;
+    metrics_compared = 0;
+    for (int k = 255; k >= 0; k--) begin
+      n = newest - 2 * k;
+      if (n < 0)
+        continue;
+      w = (n / 2) % 256;
+      pending = (k == 0);
+      if (first_written < 0 && (sample_word[w] != 32'h0 || metric_word[w] != 32'h0))
+        first_written = n;
+
+      // cleared before the search began
+      if (n < search_start - SEARCH_BAND) begin
+        if ((sample_word[w] != 32'h0 || metric_word[w] != 32'h0) && within_limit(cleared_errors, 3))
+          check(0, $sformatf("%s: OFDM profile word %0d (history %0d, before the search began near %0d) reads 0x%08h and 0x%08h, expected 0 from the clear",
+                             what, w, n, search_start, metric_word[w], sample_word[w]));
+        continue;
+      end
+      if (metric_word[w][31:16] != 16'h0 && within_limit(metric_errors, 3))
+        check(0, $sformatf("%s: OFDM_PROFILE0 word %0d reads 0x%08h, bits 31:16 must be 0", what, w, metric_word[w]));
+
+      // decimated sample
+      if (n >= search_start + SEARCH_BAND + 6) begin
+        samples_compared++;
+        want_sample = decimated_word(n);
+        old_sample = pending && (sample_word[w][23:0] == 24'h0 || sample_word[w][23:0] == decimated_word(n - 512));
+        if (sample_word[w][23:0] != want_sample && !old_sample && within_limit(sample_errors, 3))
+          check(0, $sformatf("%s: OFDM_PROFILE1 word %0d (history %0d) holds I %0d Q %0d, the decimator gives I %0d Q %0d",
+                             what, w, n, sign_extend(32'(sample_word[w][11:0]), 12),
+                             sign_extend(32'(sample_word[w][23:12]), 12), decimated(n, 1'b0), decimated(n, 1'b1)));
+      end
+
+      // metric over 32 outputs
+      if (n >= search_start + SEARCH_BAND + 68 && n <= last_metric) begin
+        metrics_compared++;
+        want_metric = metric_at(n);
+        old_metric = pending && (metric_word[w][15:0] == 16'h0 || int'(metric_word[w][15:0]) == metric_at(n - 512));
+        if (int'(metric_word[w][15:0]) != want_metric && !old_metric && within_limit(metric_errors, 3))
+          check(0, $sformatf("%s: OFDM_PROFILE0 word %0d (history %0d) holds M_ofdm %0d, the formula gives %0d",
+                             what, w, n, metric_word[w][15:0], want_metric));
+      end
+    end
+
+    note($sformatf("%s: newest OFDM output at history %0d, oldest written word at %0d, search began near %0d; %0d samples and %0d metrics compared",
+                   what, newest, first_written, search_start, samples_compared, metrics_compared));
+    check(cleared_errors == 0, $sformatf("%s: OFDM profile words older than the search read 0 (%0d do not)", what, cleared_errors));
+    check(samples_compared >= minimum_samples && sample_errors == 0,
+          $sformatf("%s: %0d OFDM_PROFILE1 words hold the decimated I and Q (%0d differ, at least %0d needed)", what,
+                    samples_compared, sample_errors, minimum_samples));
+    check(metrics_compared >= minimum_metrics && metric_errors == 0,
+          $sformatf("%s: %0d OFDM_PROFILE0 words hold M_ofdm (%0d differ, at least %0d needed)", what,
+                    metrics_compared, metric_errors, minimum_metrics));
+  endtask
+
+  // A search begins after the 3.2 us clear that follows the core reset or the end of a
+  // hand-off, at the writer less 8.
+  function automatic int search_start_after(realtime event_ns);
+    int written;
+    written = 0;
+    while (written < mirror_count && history_ns[written] <= event_ns + 3200.0)
+      written++;
+    return written - 8;
+  endfunction
+
+  // With the stream stopped soon after the last hand-off, the profiles show the clear.
+  task automatic check_ofdm_profiles_at_rest(input string what);
+    realtime event_ns;
+    event_ns = core_release_ns;
+    if (handoff_total > 0 && handoff[handoff_total - 1].ended)
+      event_ns = handoff[handoff_total - 1].end_ns;
+    while ($realtime < event_ns + 4000.0)
+      @(negedge clk_core);
+    check_ofdm_profiles(search_start_after(event_ns), 0, 0, what);
+  endtask
+
   // METRICS and CFO read once in each hand-off, after its first transfer
   bit watching_registers = 1'b0;
   int watched_total = 0;
@@ -1190,6 +1342,7 @@ module acq_tb;
   task automatic run_packet(input string case_name, input ready_pattern_t pattern, input int level_scale,
                             input int level_codes);
     bit ended;
+    int pause_at;
     load_case(case_name);
     bring_up(CTRL_RUN);
     if (level_scale != 1) begin
@@ -1204,6 +1357,21 @@ module acq_tb;
       watch_registers();
     join_none
     start_stream();
+
+    // In an OFDM case the stream pauses just after the long training field begins, so
+    // the profiles hold the short training field and stand still while they are read.
+    if (expect_int(packet_key(0, "mode"), 0) == 2) begin
+      pause_at = expect_int(packet_key(0, "ltf_index"), 0) + 40;
+      while (file_position < pause_at)
+        @(negedge adc_clk);
+      streaming = 1'b0;
+      check(handoff_total == 0, $sformatf("no hand-off before file sample %0d", pause_at));
+      wait_us(2.0);
+      check_ofdm_profiles(search_start_after(core_release_ns), 200, 100,
+                          $sformatf("%s, search paused at file sample %0d", case_name, pause_at));
+      streaming = 1'b1;
+    end
+
     wait_file_played(0, 1200.0);
     wait_handoff_end(40.0, ended);
     check(ended, "hand-off ends within 40 us after the case");
@@ -1212,6 +1380,7 @@ module acq_tb;
     watching_registers = 1'b0;
     wait_us(1.0);
     check_case(case_name);
+    check_ofdm_profiles_at_rest($sformatf("%s, after the restart", case_name));
   endtask
 
   // Sustained DSSS stream with the hand-off running. Throughput comes from two reads
@@ -1590,6 +1759,7 @@ module acq_tb;
     check(handoff_total >= 1 && handoff[0].count > stall_from + 20,
           $sformatf("samples continue after the stall (%0d before it)", stall_from));
     check_case("stall");
+    check_ofdm_profiles_at_rest("stall, after the restart");
   endtask
 
   // adc_clk 100 ppm fast, then 100 ppm slow, through the long packet
@@ -1630,6 +1800,7 @@ module acq_tb;
     wait_us(2.0);
     streaming = 1'b0;
     check_case("back_to_back");
+    check_ofdm_profiles_at_rest("back_to_back, after the restart");
   endtask
 
   // register map, errors, ends by length, abort and enable, reads that meet writes
@@ -1828,12 +1999,20 @@ module acq_tb;
       @(negedge adc_clk);
     check(handoff_total == 0, $sformatf("no hand-off on noise, saw %0d", handoff_total));
     check(int'(agc_gain) == noise_gain, $sformatf("agc_gain %0d after 40 us of noise, expected %0d", agc_gain, noise_gain));
+
+    // the search over noise, paused before the packet
+    streaming = 1'b0;
+    wait_us(2.0);
+    check_ofdm_profiles(search_start_after(core_release_ns), 200, 150, "agc_low, search paused after the noise");
+    streaming = 1'b1;
+
     wait_file_played(0, 1200.0);
     wait_handoff_end(40.0, ended);
     check(ended, "hand-off ends within 40 us after the case");
     wait_us(2.0);
     streaming = 1'b0;
     check_case("agc_low");
+    check_ofdm_profiles_at_rest("agc_low, after the restart");
   endtask
 
   // run selection and watchdog

@@ -80,6 +80,28 @@ package acq_tb_pkg;
     return saturate(sum >>> 3, 12);
   endfunction
 
+  // max + min/2 estimate of a complex magnitude, the half rounded down
+  function automatic longint magnitude(longint re, longint im);
+    longint larger;
+    longint smaller;
+    larger = (re < 0) ? -re : re;
+    smaller = (im < 0) ? -im : im;
+    if (smaller > larger) begin
+      larger = smaller;
+      smaller = (re < 0) ? -re : re;
+    end
+    return larger + (smaller >>> 1);
+  endfunction
+
+  // OFDM metric from the lag-16 autocorrelation and the power of the newest 16 outputs
+  function automatic int ofdm_metric(longint corr_re, longint corr_im, longint power);
+    longint value;
+    if (power == 0)
+      return 0;
+    value = (256 * magnitude(corr_re, corr_im)) / power;
+    return (value > 65535) ? 65535 : int'(value);
+  endfunction
+
   function automatic int sign_extend(logic [31:0] value, int bits);
     int shift;
     shift = 32 - bits;

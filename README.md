@@ -40,7 +40,7 @@ The test command is:
 
     make ci
 
-It runs the sign-off command's function checks (lock, design, bench, mutants), then synthesis, floorplan, power grid and global placement, the floorplan check script and the early sign-off on the placed database. It takes about 45 minutes on eight cores. `make place` runs the flow through legalized placement with setup repair, `make picture` draws the layout picture, and `make cases` regenerates the test cases from the reference model.
+It runs the sign-off command's function checks (lock, design, bench, mutants), then synthesis, floorplan, power grid, global placement and legalized placement with setup repair, the floorplan check script and the early sign-off on the placed database. It takes about 45 minutes on eight cores. `make place` runs the flow through legalized placement with setup repair, `make picture` draws the layout picture, and `make cases` regenerates the test cases from the reference model.
 
 Tools this project needs, all invoked from `PATH`:
 
