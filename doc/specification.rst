@@ -505,9 +505,9 @@ The reference model (model/) is written from this specification and :doc:`interf
 
 RTL assertions check the loop latency (at most 15 cycles on each loop iteration), the AGC latency (at most 8 cycles, and gain changes only on boundary windows in the fine and tracking states) and the chip step spacing (at least 7 cycles). They are active in all bench runs.
 
-All twelve runs pass on the RTL with the assertions active. The workload run reports sample_cycles_x100 200 and profile_ns 1000, so the block takes one ADC sample every two core cycles and completes one Barker profile per 1 us symbol. Line and branch coverage passes its 90% bar. The mutant check draws 30 mutants over all modules and catches 17, where 26 are needed, so it fails for now (open item 6). The further draw in control logic passes.
+All twelve runs pass on the RTL with the assertions active. The workload run reports sample_cycles_x100 200 and profile_ns 1000, so the block takes one ADC sample every two core cycles and completes one Barker profile per 1 us symbol. Line and branch coverage passes its 90% bar. The mutant check draws 30 mutants over all modules and catches 24, where 26 are needed, so it stays open (open item 6, with each survivor in the runs record). The further draw in control logic passes.
 
-The sign-off command then adds gate-level runs on the synthesized and final netlists, line and branch coverage, mutants, equivalence, clock-domain crossings, timing at both corners in both modes with extracted parasitics, the layout checks, power and IR drop. CI runs the lock, design and bench checks and the flow through global placement on every landing, with the early sign-off check on the placed database.
+The sign-off command then adds gate-level runs on the synthesized and final netlists, line and branch coverage, mutants, equivalence, clock-domain crossings, timing at both corners in both modes with extracted parasitics, the layout checks, power and IR drop. CI runs the lock, design, bench and mutant checks and the flow through legalized placement on every landing, with the floorplan check and the early sign-off check on the placed database.
 
 This milestone covers the RTL, the bench, synthesis, the floorplan, the power grid and placement. The clock tree, routing and the full sign-off run are the next milestone.
 

@@ -17,7 +17,7 @@ The design is **not signed off**. This state ends at placement: the clock tree, 
 | AGC, window end to agc_gain | at most 8 cycles | 7 | RTL assertion, all runs | met |
 | Chip steps apart | at least 7 cycles | 7 or more | RTL assertion, all runs | met |
 | Coverage of lines and branches | 90% | passes | signoff `--only coverage` | met |
-| Mutants caught, all modules | 26 of 30 | 17 of 30 | signoff `--only mutants` | open |
+| Mutants caught, all modules | 26 of 30 | 24 of 30 | signoff `--only mutants` | open |
 | Mutants caught, control logic | 14 of 20 | passes | signoff `--only mutants` | met |
 | Cell count | about 38,000 (estimate) | 67,168 logic cells at NUM_HYP = 2 | synth of place-4 | over, see runs/numhyp.rst |
 | Core outline | 5.5:1, 46% at the floorplan | 5.47:1, 46.0%, 49.3% placed | place-4 | met |
