@@ -138,7 +138,7 @@ Review of the revised plan
    * - S2
      - Freezing the loop also dropped its clock-rate correction, so long DSSS payloads drifted off the chip.
      - serious
-     - Partly fixed. The freeze stops detector updates and the proportional term only, and the held integral term is added once per symbol until the hand-off ends. This corrects the mean rate, but the rate estimated from 96 symbols is too noisy for long payloads at low SNR. Over 1,500 symbols at 12 dB and 50 ppm the drift reaches 1.11 chips on a bench of the DSSS group and 1.36 chips in the reference model. Open item 5 of the specification, which also names the candidate fixes.
+     - Partly fixed. The freeze stops detector updates and the proportional term only, and the held integral term is added once per symbol until the hand-off ends. This corrects the mean rate, but the rate estimated from 96 symbols is too noisy for long payloads at low SNR. Over 1,500 symbols at 12 dB and 50 ppm the drift reaches 1.11 chips on a scratch bench of the DSSS loop (not kept) and 1.36 chips in the reference model. Open item 5 of the specification, which also names the candidate fixes.
      - ppm (open)
    * - S3
      - The AGC's windows suited only 1 us Barker symbols. OFDM fine windows never completed, and DSSS tracking stepped the gain inside CCK symbols.
@@ -179,7 +179,7 @@ Changes after the first synthesis
      - Hypotheses at 0 and 1/2 chip in the search. At lock the NCO is re-centred so that hypothesis 0 sits a quarter chip before the on-time point and hypothesis 1 a quarter chip after it, both in one chip and in the first two Farrow slots. A third Farrow slot interpolates the on-time chip for the hand-off. The CFO product uses the sum of the early and late correlations at the peak lag. 13 cycles on every iteration.
      - loop latency assertion on every iteration, dsss_pos, dsss_neg, ppm, back_to_back
    * - C2
-     - With the early-late powers normalized to a fixed reference gain, the loop gain followed the antenna power. The detector slope measured 1,800 at gain word 40, 123 at 64, 3 at 96 and 0.18 at 120, so the loop held over only about 17 dB. Found on a bench of the DSSS group and in the reference model.
+     - With the early-late powers normalized to a fixed reference gain, the loop gain followed the antenna power. The detector slope measured 1,800 at gain word 40, 123 at 64, 3 at 96 and 0.18 at 120, so the loop held over only about 17 dB. Found on a scratch bench of the DSSS loop (not kept) and in the reference model.
      - serious
      - The powers are normalized relative to the gain word at lock, by 2^((g_lock - g)/6). The slope then measures 2.75 at gain words 40, 96 and 120, against a design value of 3.
      - dsss_pos, dsss_neg, ppm, the reference model's el_normalize study

@@ -199,7 +199,7 @@ Both powers come from the same samples and so carry the same gain word g. Their 
 
 Tracking runs through the SYNC and SFD fields for TRACK.symbols symbols (96 after reset, with kp 5 and ki 10) and then freezes, because a CCK payload carries no Barker code. The freeze stops detector updates and drops the proportional term. The integral term, which by then holds the clock-rate offset, is kept and added into the NCO once per symbol until the hand-off ends. Without it a long payload drifts. With a sampling clock offset of 100 ppm, for example, the sampling point moves by one chip every 0.9 ms, and a 20 ms hand-off would end 22 chips off.
 
-The held term corrects the mean rate, but an estimate from 96 symbols is too noisy for long payloads at low SNR. At 12 dB SNR the detector's noise is about 4,300 NCO units per symbol. Over 1,500 symbols at 12 dB and 50 ppm of either sign, a bench of the DSSS group measured a median drift of 0.30 chip and a worst case of 1.11 chips in 20 runs, and only 3 of the 20 stayed within 0.1 chip. The reference model drifts by up to 1.36 chips over 48 seeds. This is open item 5 below. A lower-noise rate estimate from the running sums, tracking through every Barker-coded symbol, or a rate estimate in the demodulator would fix it.
+The held term corrects the mean rate, but an estimate from 96 symbols is too noisy for long payloads at low SNR. At 12 dB SNR the detector's noise is about 4,300 NCO units per symbol. Over 1,500 symbols at 12 dB and 50 ppm of either sign, a scratch bench of the DSSS loop (not kept in the repository) measured a median drift of 0.30 chip and a worst case of 1.11 chips in 20 runs, and only 3 of the 20 stayed within 0.1 chip. The reference model drifts by up to 1.36 chips over 48 seeds. This is open item 5 below. A lower-noise rate estimate from the running sums, tracking through every Barker-coded symbol, or a rate estimate in the demodulator would fix it.
 
 The CFO comes from the differential product of consecutive symbols' correlations at the peak lag. With two hypotheses neither sits on the on-time point after lock, so each symbol's correlation is taken as the sum of the early and late correlations. The SYNC field is DBPSK, so each product carries a data sign, which is removed by negating the product when its real part is negative. The products are summed over 8 symbols after lock and sent to the shared CORDIC.
 
@@ -541,9 +541,9 @@ These figures and faults wait for a run or a design change. The derivations abov
      - the first IR run
    * - 5
      - DSSS payload drift after the loop freezes
-     - target 0.1 chip over a long payload, measured up to 1.11 chips (bench of the DSSS group) and 1.36 chips (reference model) over 1,500 symbols at 12 dB and 50 ppm
+     - measured up to 1.11 chips (a scratch bench of the DSSS loop, not kept in the repository) and 1.36 chips (reference model) over 1,500 symbols at 12 dB and 50 ppm
      - a lower-noise rate estimate, tracking through every Barker-coded symbol, or a rate estimate in the demodulator
    * - 6
      - mutants caught over all modules
-     - 26 of 30 needed, 17 caught
+     - 26 of 30 needed, 24 caught
      - better tests for the survivors
