@@ -9,7 +9,7 @@ RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.js
 SETTINGS := flow/settings.tcl
 OPENROAD := openroad -threads 8 -no_splash -exit
 
-.PHONY: synth floorplan pdn global_place place picture check-floorplan early ci-flow ci cases clean FORCE
+.PHONY: synth floorplan pdn global_place place picture check-floorplan early xcheck ci-flow ci cases clean FORCE
 
 synth: $(BUILD)/synth.v
 floorplan: $(BUILD)/floorplan.odb
@@ -71,6 +71,10 @@ check-floorplan: $(PLACED)
 early: $(PLACED)
 	signoff run signoff/acq.toml --early $(PLACED) --out build/signoff/acq.early
 
+# Four-state reset simulation of the RTL in Icarus
+xcheck:
+	scripts/reset_xcheck.sh
+
 # Test cases from the reference model
 cases:
 	python3 model/gen_cases.py
@@ -86,6 +90,7 @@ ci-flow:
 
 ci:
 	signoff run signoff/acq.toml --only lock,design,bench,mutants -j 8 --out build/signoff/acq.function
+	$(MAKE) xcheck
 	$(MAKE) ci-flow
 
 clean:

@@ -548,7 +548,9 @@ module acq_arbiter
             dm_phase <= 9'd0;
         end else if (in_valid && stage_slot == 3'd0) begin
             {dm_i, dm_q, dm_sym, dm_phase} <= in_sample;
-        end else if (stage_pop) begin
+        end else if (stage_pop && stage_slot != 3'd0) begin
+            // The last sample stays on the port, so dm_sym never loads an
+            // unwritten stage entry.
             {dm_i, dm_q, dm_sym, dm_phase} <= stage[1];
         end
     end

@@ -44,15 +44,21 @@ reason = "Asserted at once and released through acq_reset_sync in each domain th
 
 [[crossing]]
 scheme = "reset"
-from = ["u_core_reset_sync.released", "hresetn"]
+from = ["u_core_reset_sync.released"]
 modes = ["func"]
-reason = "The AHB side sees the core reset, and the core side hresetn, through acq_reset_sync in its own domain, so that each clears its half of the register handshakes."
+reason = "The synchronized core reset enters hclk only through acq_reset_sync u_regs.u_core_reset_h, which clears the AHB half of the register handshakes at once and releases it after two hclk edges."
+
+[[crossing]]
+scheme = "reset"
+from = ["u_regs.host_alive"]
+modes = ["func"]
+reason = "hresetn is synchronous to hclk and reaches the core only as host_alive, an hclk flop that it clears. host_alive enters clk_core only through acq_reset_sync u_regs.u_host_reset_c, which clears the core half of the register handshakes at once and releases it after two clk_core edges."
 
 [[crossing]]
 scheme = "other"
-from = ["rst_core_n", "rst_adc_n", "u_core_reset_sync.released", "hresetn"]
+from = ["rst_core_n", "rst_adc_n"]
 modes = ["shift"]
-reason = "In test mode the reset synchronizers are bypassed and the tester drives every reset against scan_clk."
+reason = "In test mode the reset synchronizers are bypassed and the tester drives both resets against scan_clk, which clocks every flop."
 
 # Sample FIFO, adc_clk to clk_core
 [[crossing]]
@@ -69,12 +75,48 @@ reason = "FIFO words are read only once the synchronized write pointer shows the
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_regs.cfg_toggle", "u_regs.cfg_taken", "u_regs.rd_request", "u_regs.rd_ack", "u_regs.event_toggle"]
-reason = "Toggle and four-phase handshakes between the AHB register file and the core."
+reason = "Toggle and four-phase handshakes between the AHB register file and the core. Each event_toggle bit is a toggle of its own."
 
 [[crossing]]
 scheme = "synchroniser"
 from = ["stat_handoff", "stat_mode"]
-reason = "Status levels shown in STATUS. Each bit is sampled on its own, and a read during a change returns the old or the new value."
+reason = "Status levels shown in STATUS, each bit sampled on its own. dm_mode passes through idle between hand-offs, so each change of stat_mode moves one bit and a read during it returns the old or the new mode."
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.cfg_hold", "u_regs.abort_hold"]
+reason = "The configuration copy and the abort request load in the hclk cycle that flips cfg_toggle, and only once the synchronized cfg_taken shows the previous copy taken, so they hold until the core has loaded them. The core loads them only in the cycle in which the synchronized cfg_toggle differs from cfg_taken."
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.rd_addr_h", "u_regs.rd_target_h"]
+reason = "Address and target of a core read load in the hclk cycle that raises rd_request and hold until the access has completed. The core takes them only at engine_start, which needs the synchronized rd_request."
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.rd_word_c"]
+reason = "The read word is written a cycle before rd_ack rises and holds until the core has seen rd_request fall, and a new engine read starts only after rd_ack has fallen. The AHB side copies it only in the cycle in which the synchronized rd_ack meets rd_request."
+
+# Unused ports
+[[allow]]
+what = "constant_output"
+names = ["scan_out"]
+reason = "The RTL drives scan_out low, and the flow connects each output to the last flop of its chain when it stitches the chains after placement."
+
+[[allow]]
+what = "unread_input"
+names = ["scan_in"]
+reason = "The RTL leaves scan_in open, and the flow connects each input to the first flop of its chain when it stitches the chains after placement."
+
+[[allow]]
+what = "unread_input"
+names = ["htrans[0]"]
+reason = "The slave serves NONSEQ and SEQ alike and ignores IDLE and BUSY, so only htrans[1] decides whether a transfer is taken. An AHB-Lite slave answers BUSY like IDLE, with a zero-wait OKAY."
+
+[[allow]]
+what = "unread_input"
+names = ["hwdata[16]", "hwdata[17]", "hwdata[18]", "hwdata[19]", "hwdata[20]", "hwdata[21]", "hwdata[22]", "hwdata[23]", "hwdata[24]", "hwdata[25]", "hwdata[26]", "hwdata[27]", "hwdata[28]", "hwdata[29]", "hwdata[30]", "hwdata[31]"]
+reason = "No writable register field lies above bit 15 (LENGTH.max_us and the thresholds end there), so the upper half of every write is discarded."
 
 # Scan
 [[inserted]]
