@@ -9,13 +9,15 @@ RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.js
 SETTINGS := flow/settings.tcl
 OPENROAD := openroad -threads 8 -no_splash -exit
 
-.PHONY: synth floorplan pdn global_place place picture check-floorplan early xcheck ci-flow ci cases clean FORCE
+.PHONY: synth floorplan pdn global_place place scan cts picture check-floorplan clock-report early xcheck ci-flow ci cases clean FORCE
 
 synth: $(BUILD)/synth.v
 floorplan: $(BUILD)/floorplan.odb
 pdn: $(BUILD)/pdn.odb
 global_place: $(BUILD)/global_place.odb
 place: $(BUILD)/place.odb
+scan: $(BUILD)/scan.odb
+cts: $(BUILD)/cts.odb
 picture: $(BUILD)/place.png
 
 # Stage inputs by content
@@ -38,6 +40,10 @@ $(BUILD)/global_place.inputs: FORCE
 	$(call stamp,$@,flow/global_place.tcl constraints/acq_func.sdc $(SETTINGS))
 $(BUILD)/place.inputs: FORCE
 	$(call stamp,$@,flow/place.tcl constraints/acq_func.sdc $(SETTINGS))
+$(BUILD)/scan.inputs: FORCE
+	$(call stamp,$@,flow/scan.tcl constraints/acq_func.sdc $(SETTINGS))
+$(BUILD)/cts.inputs: FORCE
+	$(call stamp,$@,flow/cts.tcl constraints/acq_func.sdc $(SETTINGS))
 
 # Stages, each from the previous checkpoint
 $(BUILD)/synth.v: $(BUILD)/synth.inputs
@@ -59,6 +65,14 @@ $(BUILD)/place.odb: $(BUILD)/global_place.odb $(BUILD)/place.inputs
 	$(OPENROAD) flow/place.tcl 2>&1 | tee $(LOGS)/place.log
 	@cat $(BUILD)/reports/place_slack.txt
 
+$(BUILD)/scan.odb: $(BUILD)/place.odb $(BUILD)/scan.inputs
+	$(OPENROAD) flow/scan.tcl 2>&1 | tee $(LOGS)/scan.log
+	@cat $(BUILD)/reports/scan_chains.txt
+
+$(BUILD)/cts.odb: $(BUILD)/scan.odb $(BUILD)/cts.inputs
+	$(OPENROAD) flow/cts.tcl 2>&1 | tee $(LOGS)/cts.log
+	@cat $(BUILD)/reports/cts_slack.txt
+
 $(BUILD)/place.png: $(BUILD)/place.odb flow/picture.tcl flow/picture.py
 	openroad -threads 8 -no_splash -exit flow/picture.tcl > $(LOGS)/picture.log 2>&1
 	$(PYTHON_EXE) flow/picture.py >> $(LOGS)/picture.log 2>&1
@@ -67,6 +81,12 @@ $(BUILD)/place.png: $(BUILD)/place.odb flow/picture.tcl flow/picture.py
 PLACED ?= $(BUILD)/place.odb
 check-floorplan: $(PLACED)
 	PLACED=$(PLACED) $(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(LOGS)/check_floorplan.log
+
+# Clock targets the sign-off command does not measure: insertion, skew,
+# scheduled groups against their plan, capture-register lag
+CLOCKED ?= $(BUILD)/cts.odb
+clock-report: $(CLOCKED)
+	CLOCKED=$(CLOCKED) $(OPENROAD) scripts/clock_report.tcl 2>&1 | tee $(LOGS)/clock_report.log
 
 early: $(PLACED)
 	signoff run signoff/acq.toml --early $(PLACED) --out build/signoff/acq.early

@@ -1,0 +1,649 @@
+# Clock trees with the skew schedule, then setup and hold repair at ss and ff
+source flow/settings.tcl
+set_thread_count $threads
+
+read_db $build_dir/scan.odb
+define_corners ss ff
+read_liberty -corner ss $lib_slow
+read_liberty -corner ff $lib_fast
+foreach path $sram_libs {
+    read_liberty -corner ss $path
+    read_liberty -corner ff $path
+}
+read_sdc constraints/acq_func.sdc
+source $platform_dir/setRC.tcl
+set_wire_rc -signal -layers {met2 met3}
+set_wire_rc -clock -layers {met3 met4}
+set_dont_use $dont_use
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+
+# Skew schedule at ss, in ns
+# loop_late stays at zero until placement shows the loop multiplies over
+# 95% of the period. A positive value gives their capture registers a
+# branch of their own.
+set mean_latency 2.7
+set schedule {
+    history_early -1.2
+    profile_early -0.6
+    loop_late 0.0
+}
+set late_patterns {
+    {^u_dsss\.gen_hyp\[\d+\]\.u_corr\.power\[\d+\]_reg$}
+    {^u_dsss\.(u_el_detector\.)?error_product\[\d+\]_reg$}
+}
+
+proc driver_of {net} {
+    if {$net eq "NULL"} {
+        return NULL
+    }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return NULL
+}
+
+# The first instance other than a buffer that drives a net
+proc source_of {net} {
+    set driver [driver_of $net]
+    while {$driver ne "NULL"} {
+        set inst [$driver getInst]
+        if {![regexp {__(clk)?buf_} [[$inst getMaster] getName]]} {
+            return $inst
+        }
+        set driver [driver_of [[$inst findITerm A] getNet]]
+    }
+    return ""
+}
+
+proc macro_behind {net} {
+    set inst [source_of $net]
+    if {$inst ne "" && [[$inst getMaster] isBlock]} {
+        return $inst
+    }
+    return ""
+}
+
+proc centre {inst} {
+    set box [$inst getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc domain_mux {port} {
+    global block
+    foreach iterm [[[$block findBTerm $port] getNet] getITerms] {
+        if {[[$iterm getMTerm] getName] eq "A0"} {
+            return [$iterm getInst]
+        }
+    }
+    error "no clock mux behind $port"
+}
+
+# Skew groups
+# Each macro's clock pins and read-capture registers go together, with any
+# lockup latch that the scan chain put behind a capture register.
+set group_of {}
+set capture_of {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        set name [$inst getName]
+        if {[string match u_history.* $name]} {
+            dict set group_of $inst history_early
+        } else {
+            dict set group_of $inst profile_early
+        }
+    }
+}
+foreach inst [$block getInsts] {
+    if {![string match sky130_fd_sc_hd__sdf* [[$inst getMaster] getName]]} continue
+    set macro [macro_behind [[$inst findITerm D] getNet]]
+    if {$macro ne ""} {
+        dict set group_of $inst [dict get $group_of $macro]
+        dict lappend capture_of $macro [$inst findITerm CLK]
+    } elseif {[dict get $schedule loop_late] > 0.0} {
+        foreach pattern $late_patterns {
+            if {[regexp $pattern [$inst getName]]} {
+                dict set group_of $inst loop_late
+            }
+        }
+    }
+}
+foreach inst [$block getInsts] {
+    if {![string match sky130_fd_sc_hd__dlxtn* [[$inst getMaster] getName]]} continue
+    set launch [source_of [[$inst findITerm D] getNet]]
+    if {[dict exists $group_of $launch]} {
+        dict set group_of $inst [dict get $group_of $launch]
+    }
+}
+
+# Buffers and nets of the tree
+proc clock_buffer {name master input x y} {
+    global db block
+    set inst [odb::dbInst_create $block [$db findMaster $master] $name]
+    set core [$block getCoreArea]
+    set x [expr {min(max(round($x), [$core xMin]), [$core xMax] - 10000)}]
+    set y [expr {min(max(round($y), [$core yMin]), [$core yMax] - 3000)}]
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    if {$input ne ""} {
+        [$inst findITerm A] connect $input
+    }
+    set output [odb::dbNet_create $block $name]
+    $output setSigType CLOCK
+    [$inst findITerm X] connect $output
+    return $output
+}
+
+proc move_pin {iterm net} {
+    $iterm disconnect
+    $iterm connect $net
+}
+
+# One level of buffers over a set of loads
+# The loads are halved across the longer side of their bounding box until
+# no part has more than the fanout, and each part gets a buffer at its
+# centroid, or at the given point for buffers that drive long wires. The
+# buffers' inputs are returned unconnected.
+proc cluster_level {loads fanout name master {at ""}} {
+    global block
+    set parts [list $loads]
+    set done {}
+    while {[llength $parts] > 0} {
+        set part [lindex $parts 0]
+        set parts [lrange $parts 1 end]
+        if {[llength $part] <= $fanout} {
+            lappend done $part
+            continue
+        }
+        set keyed [lmap iterm $part {concat [centre [$iterm getInst]] [list $iterm]}]
+        set xs [lmap entry $keyed {lindex $entry 0}]
+        set ys [lmap entry $keyed {lindex $entry 1}]
+        set wide [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+        set high [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+        set sorted [lsort -integer -index [expr {$wide >= $high ? 0 : 1}] $keyed]
+        set half [expr {[llength $sorted] / 2}]
+        lappend parts [lmap entry [lrange $sorted 0 $half-1] {lindex $entry 2}]
+        lappend parts [lmap entry [lrange $sorted $half end] {lindex $entry 2}]
+    }
+    set inputs {}
+    set index 0
+    foreach part $done {
+        set sum_x 0
+        set sum_y 0
+        foreach iterm $part {
+            lassign [centre [$iterm getInst]] x y
+            incr sum_x $x
+            incr sum_y $y
+        }
+        set point [list [expr {$sum_x / [llength $part]}] [expr {$sum_y / [llength $part]}]]
+        if {$at ne ""} {
+            set point $at
+        }
+        set net [clock_buffer ${name}_$index $master "" {*}$point]
+        foreach iterm $part {
+            move_pin $iterm $net
+        }
+        lappend inputs [[$block findInst ${name}_$index] findITerm A]
+        incr index
+    }
+    return $inputs
+}
+
+# Leaves of a skew group: a buffer for each macro's two clock pins and
+# buffers for up to 16 registers, all at the same depth. A macro's clock
+# pins load as much as 40 registers.
+proc group_leaves {iterms name} {
+    set macros {}
+    set registers {}
+    foreach iterm $iterms {
+        if {[[[$iterm getInst] getMaster] isBlock]} {
+            dict lappend macros [$iterm getInst] $iterm
+        } else {
+            lappend registers $iterm
+        }
+    }
+    set inputs [cluster_level $registers 16 ${name}_leaf sky130_fd_sc_hd__clkbuf_8]
+    set index 0
+    dict for {macro pins} $macros {
+        lappend inputs {*}[cluster_level $pins 2 ${name}_macro_$index sky130_fd_sc_hd__clkbuf_16]
+        incr index
+    }
+    return $inputs
+}
+
+# The clock sinks below a buffer input that this script has placed
+proc sinks_below {input} {
+    set found {}
+    foreach iterm [[[[$input getInst] findITerm X] getNet] getITerms] {
+        if {![$iterm isInputSignal]} continue
+        if {[string match clock_* [[$iterm getInst] getName]]} {
+            lappend found {*}[sinks_below $iterm]
+        } else {
+            lappend found $iterm
+        }
+    }
+    return $found
+}
+
+# Floorplan landmarks
+set core [$block getCoreArea]
+set row_bottom [[$block getDieArea] yMax]
+set row_top 0
+set history_boxes {}
+foreach inst [dict keys $group_of] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    set row_bottom [expr {min($row_bottom, [$box yMin])}]
+    set row_top [expr {max($row_top, [$box yMax])}]
+    if {[dict get $group_of $inst] eq "history_early"} {
+        lappend history_boxes [list [$box xMin] [$box xMax]]
+    }
+}
+lassign [lsort -integer -index 0 $history_boxes] west_bank east_bank
+set channel_x [expr {([lindex $west_bank 1] + [lindex $east_bank 0]) / 2}]
+set south_y [expr {([$core yMin] + $row_bottom) / 2}]
+set north_y [expr {($row_top + [$core yMax]) / 2}]
+set middle_y [expr {($row_bottom + $row_top) / 2}]
+set x0 [$core xMin]
+set width [$core dx]
+
+# clk_core trunk
+# A clock stage costs 0.3 to 0.45 ns at ss, so every branch starts from a
+# driver beside the clock mux, and the mux, taken to its strongest drive,
+# drives them all. Four drivers run spines east and west through both
+# bands, the north ones up the channel between the history banks, and each
+# band has eight taps at the middle of its sections. The skew groups and
+# every clock gate have a driver of their own, so that they can run ahead
+# of the taps.
+set core_mux [domain_mux clk_core]
+set core_clock [[$core_mux findITerm X] getNet]
+set core_loads {}
+foreach iterm [$core_clock getITerms] {
+    if {[$iterm isInputSignal]} {
+        lappend core_loads $iterm
+    }
+}
+lassign [centre $core_mux] root_x root_y
+set root_y [expr {$root_y + 5440}]
+$core_mux swapMaster [$db findMaster sky130_fd_sc_hd__mux2_8]
+set root $core_clock
+foreach band {south north} {
+    foreach side {west east} {
+        set spine($band,$side) [clock_buffer clock_${band}_$side sky130_fd_sc_hd__clkbuf_16 $root $root_x $root_y]
+    }
+}
+
+# Branches: {net load_pins group sinks}, each brought to its plan on its
+# own. With no load pins a branch is every load of its net, as for a tap.
+# Every first buffer behind a group driver or a gate starts a branch.
+set branches {}
+
+# Sinks of the root
+set gates {}
+set plain {}
+set early {}
+foreach iterm $core_loads {
+    set inst [$iterm getInst]
+    lassign [centre $inst] x y
+    if {[string match *sdlclkp* [[$inst getMaster] getName]]} {
+        lappend gates $inst
+        continue
+    }
+    set group [expr {[dict exists $group_of $inst] ? [dict get $group_of $inst] : ""}]
+    if {$group in {history_early profile_early}} {
+        dict lappend early $group $iterm
+    } elseif {$group eq "loop_late"} {
+        error "[$inst getName] is a loop_late register on the ungated clock"
+    } else {
+        set band [expr {$y < $middle_y ? "south" : "north"}]
+        set section [expr {min(7, max(0, int(8.0 * ($x - $x0) / $width)))}]
+        dict lappend plain "$band $section" $iterm
+    }
+}
+
+# history_early and the Barker profiles: a driver and one level of leaves
+foreach group {history_early profile_early} name {clock_history clock_barker} {
+    set iterms [dict get $early $group]
+    set net [clock_buffer $name sky130_fd_sc_hd__clkbuf_16 $root $root_x $root_y]
+    foreach input [group_leaves $iterms $name] {
+        $input connect $net
+        dict set branches [[$input getInst] getName] [list $name [list $input] $group [sinks_below $input]]
+    }
+}
+
+# Taps, only where a section holds sinks. The tree builder finishes them.
+set tap_nets {}
+dict for {key iterms} $plain {
+    lassign $key band section
+    set name clock_${band}_tap_$section
+    set net [clock_buffer $name sky130_fd_sc_hd__clkbuf_8 $spine($band,[expr {$section < 4 ? "west" : "east"}]) \
+        [expr {$x0 + (2 * $section + 1) * $width / 16}] [expr {$band eq "south" ? $south_y : $north_y}]]
+    foreach iterm $iterms {
+        move_pin $iterm $net
+    }
+    lappend tap_nets $name
+    dict set branches $name [list $name {} "" $iterms]
+}
+
+# Gated branches
+# Each gate is taken to its strongest drive, moved to the centroid of its
+# sinks (beside the macro row if that falls on it) and given a driver of its
+# own at the root. Behind it, the sinks get leaves of up to 24 registers
+# (16 for a skew group) under buffers beside the gate, which drive the long
+# wires. The tree builder's binary trees were two stages deeper here and
+# put the gated units 1.5 ns behind the taps. Branch buffers halfway to
+# their leaves left the gate a millimetre of wire and came out 1.5 ns
+# later, and the gates where the placer had left them made the loop's far
+# leaves 0.4 ns later. A skew group behind a gate takes its offset from
+# delay stages like every other branch.
+set strong_gate [$db findMaster sky130_fd_sc_hd__sdlclkp_4]
+foreach gate $gates {
+    set stem clock_[string trim [regsub -all {[^A-Za-z0-9]+} [regsub {\.u_cell$} [$gate getName] ""] _] _]
+    $gate swapMaster $strong_gate
+    move_pin [$gate findITerm CLK] [clock_buffer $stem sky130_fd_sc_hd__clkbuf_16 $root $root_x $root_y]
+    set gated [[$gate findITerm GCLK] getNet]
+    set sum_x 0
+    set sum_y 0
+    set count 0
+    foreach iterm [$gated getITerms] {
+        if {![$iterm isInputSignal]} continue
+        lassign [centre [$iterm getInst]] x y
+        incr sum_x $x
+        incr sum_y $y
+        incr count
+    }
+    set y [expr {$sum_y / $count}]
+    if {$y > $row_bottom - 10000 && $y < $row_top + 10000} {
+        set y [expr {$y < $middle_y ? $row_bottom - 10000 : $row_top + 10000}]
+    }
+    $gate setLocation [expr {$sum_x / $count}] $y
+    $gated rename ${stem}_gated
+    $gated setSigType CLOCK
+    set parts {}
+    foreach iterm [$gated getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        dict lappend parts [expr {[dict exists $group_of $inst] ? [dict get $group_of $inst] : ""}] $iterm
+    }
+    dict for {group iterms} $parts {
+        set name ${stem}_[expr {$group eq "" ? "main" : $group}]
+        if {$group eq ""} {
+            set inputs [cluster_level $iterms 24 ${name}_leaf sky130_fd_sc_hd__clkbuf_16]
+            set inputs [cluster_level $inputs 5 ${name}_branch sky130_fd_sc_hd__clkbuf_16 [centre $gate]]
+        } else {
+            set inputs [group_leaves $iterms $name]
+            set inputs [cluster_level $inputs 4 ${name}_branch sky130_fd_sc_hd__clkbuf_16 [centre $gate]]
+        }
+        foreach input $inputs {
+            $input connect $gated
+            dict set branches [[$input getInst] getName] [list ${stem}_gated [list $input] $group [sinks_below $input]]
+        }
+    }
+}
+
+# adc_clk tree
+# The ADC inputs are timed at the adc_clk pin, and their hold allows about
+# 1.7 ns of insertion at ss. The tree is therefore the clock mux at its
+# strongest drive, one root buffer and one level of leaves of up to 24
+# sinks.
+set adc_mux [domain_mux adc_clk]
+$adc_mux swapMaster [$db findMaster sky130_fd_sc_hd__mux2_8]
+set adc_net [[$adc_mux findITerm X] getNet]
+set adc_sinks {}
+foreach iterm [$adc_net getITerms] {
+    if {[$iterm isInputSignal]} {
+        lappend adc_sinks $iterm
+    }
+}
+set inputs [cluster_level $adc_sinks 24 clock_adc_leaf sky130_fd_sc_hd__clkbuf_8]
+lassign [centre [[lindex $inputs 0] getInst]] x y
+set adc_root [clock_buffer clock_adc sky130_fd_sc_hd__clkbuf_16 $adc_net $x $y]
+foreach input $inputs {
+    $input connect $adc_root
+}
+
+# Tree builder
+# It works below the tap nets only, so the trunk and the hand-built levels
+# stay as placed. hclk gets a plain tree behind a buffer at its clock mux,
+# because the tree builder moves a net's driver to the middle of its sinks,
+# and would move the mux into a macro channel. The placer left the mux
+# 1.7 mm from the hclk pin, which cost 2 ns at ss, so it goes beside the
+# pin at its strongest drive.
+set ahb_mux [domain_mux hclk]
+$ahb_mux swapMaster [$db findMaster sky130_fd_sc_hd__mux2_8]
+set ahb_pin [[lindex [[$block findBTerm hclk] getBPins] 0] getBBox]
+$ahb_mux setLocation [expr {[$core xMin] + 2000}] [$ahb_pin yMin]
+set ahb_net [[$ahb_mux findITerm X] getNet]
+set ahb_loads {}
+foreach iterm [$ahb_net getITerms] {
+    if {[$iterm isInputSignal]} {
+        lappend ahb_loads $iterm
+    }
+}
+set ahb_root [clock_buffer clock_ahb sky130_fd_sc_hd__clkbuf_16 $ahb_net {*}[centre $ahb_mux]]
+foreach iterm $ahb_loads {
+    move_pin $iterm $ahb_root
+}
+clock_tree_synthesis -clk_nets [concat $tap_nets [list clock_ahb]] \
+    -buf_list {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16} \
+    -root_buf sky130_fd_sc_hd__clkbuf_16 \
+    -sink_clustering_enable -sink_clustering_size 30 -sink_clustering_max_diameter 100 \
+    -apply_ndr none -dont_use_dummy_load
+set_propagated_clock [all_clocks]
+
+# The gates and the buffers are legalized before anything is measured. A
+# gate moved to the centroid of its sinks can land on a macro, and the
+# legal spot can be 200 um away.
+set_placement_padding -masters $tie_cell -left 1 -right 1
+detailed_placement
+estimate_parasitics -placement
+
+# The moved gates and clock muxes stretch the test_mode, scan_en and
+# scan_clk nets, so electrical repair runs again with the mode pins free.
+unset_case_analysis [get_ports test_mode]
+unset_case_analysis [get_ports scan_en]
+repair_design
+set_case_analysis 0 [get_ports test_mode]
+set_case_analysis 0 [get_ports scan_en]
+detailed_placement
+estimate_parasitics -placement
+
+# Clock arrival at a pin, midway between early and late, in ns
+proc latency {pin corner} {
+    set vertex [lindex [$pin vertices] 0]
+    set found {}
+    foreach side {min max} {
+        set paths [$vertex path_iterator rise $side]
+        while {[$paths has_next]} {
+            set path [$paths next]
+            if {[lindex [$path tag] 1] eq $corner} {
+                lappend found [$path arrival]
+            }
+        }
+        $paths finish
+    }
+    if {[llength $found] == 0} {
+        return ""
+    }
+    return [expr {1e9 * ([tcl::mathfunc::min {*}$found] + [tcl::mathfunc::max {*}$found]) / 2}]
+}
+
+proc branch_mean {iterms corner} {
+    set sum 0.0
+    set count 0
+    foreach iterm $iterms {
+        set value [latency [sta::find_pin [$iterm getName]] $corner]
+        if {$value ne ""} {
+            set sum [expr {$sum + $value}]
+            incr count
+        }
+    }
+    return [expr {$count ? $sum / $count : 0.0}]
+}
+
+# Delay stages
+# Each round puts the longest stage that fits in front of every branch that
+# is short of its plan, measures what the stages gave and corrects the
+# estimate for the next round. The clock delay cells (clkdlybuf4s*) drive
+# too weakly for a branch root and gave up to 1.9 ns at ss, so plain clock
+# buffers are used.
+set delay_cells {
+    sky130_fd_sc_hd__clkbuf_16 0.35
+    sky130_fd_sc_hd__clkbuf_8 0.30
+}
+set tolerance 0.08
+set padding 0
+proc pad {net load_pins short} {
+    global delay_cells tolerance padding
+    foreach {cell delay} $delay_cells {
+        if {$delay <= $short + $tolerance / 2} break
+    }
+    if {$delay > $short + $tolerance} {
+        return ""
+    }
+    set options [list -buffer_cell $cell -buffer_name clock_delay_$padding -net_name clock_pad_$padding]
+    if {[llength $load_pins] > 0} {
+        set net [[[lindex $load_pins 0] getNet] getName]
+        lappend options -load_pins [lmap pin $load_pins {$pin getName}]
+    }
+    insert_buffer -net $net {*}$options
+    incr padding
+    return $cell
+}
+
+proc learn {gains} {
+    global delay_cells
+    dict for {cell values} $gains {
+        dict set delay_cells $cell [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+    }
+}
+
+# Schedule
+# The unscheduled branches are brought up to the planned mean, or to 0.2 ns
+# short of the latest of them if that is later, which keeps their skew
+# within 0.6 ns without delaying the rest more than that needs. Each group
+# goes to that mean plus its offset.
+sta::worst_slack_cmd max
+set natural 0.0
+dict for {name entry} $branches {
+    lassign $entry net load_pins group sinks
+    if {$group eq ""} {
+        set natural [expr {max($natural, [branch_mean $sinks ss])}]
+    }
+}
+set target_mean [expr {max($mean_latency, $natural - 0.2)}]
+puts [format "unscheduled mean target %.3f ns (plan %.3f, latest branch %.3f)" $target_mean $mean_latency $natural]
+
+for {set round 0} {$round < 8} {incr round} {
+    set inserted {}
+    dict for {name entry} $branches {
+        lassign $entry net load_pins group sinks
+        set target [expr {$target_mean + ($group eq "" ? 0.0 : [dict get $schedule $group])}]
+        set mean [branch_mean $sinks ss]
+        puts [format "round %d  %-44s %-14s %4d sinks  %.3f ns, plan %.3f" $round $name $group [llength $sinks] $mean $target]
+        set cell [pad $net $load_pins [expr {$target - $mean}]]
+        if {$cell ne ""} {
+            dict set inserted $name [list $cell $mean]
+        }
+    }
+    if {[dict size $inserted] == 0} break
+    estimate_parasitics -placement
+    sta::worst_slack_cmd max
+    set gains {}
+    dict for {name record} $inserted {
+        lassign $record cell before
+        dict lappend gains $cell [expr {[branch_mean [lindex [dict get $branches $name] 3] ss] - $before}]
+    }
+    learn $gains
+}
+
+# Macro clock pins
+# A macro may not run ahead of its capture registers by more than a little,
+# so each gets delay cells on its clock pins until it sits within 0.1 ns
+# before the mean of its registers.
+for {set round 0} {$round < 4} {incr round} {
+    set inserted {}
+    dict for {macro registers} $capture_of {
+        set pins [lmap name {clk0 clk1} {$macro findITerm $name}]
+        set macro_mean [branch_mean $pins ss]
+        set register_mean [branch_mean $registers ss]
+        puts [format "round %d  %-44s macro %.3f ns, registers %.3f ns" $round [$macro getName] $macro_mean $register_mean]
+        set cell [pad "" $pins [expr {$register_mean - 0.05 - $macro_mean}]]
+        if {$cell ne ""} {
+            dict set inserted $macro [list $cell $macro_mean]
+        }
+    }
+    if {[dict size $inserted] == 0} break
+    estimate_parasitics -placement
+    sta::worst_slack_cmd max
+    set gains {}
+    dict for {macro record} $inserted {
+        lassign $record cell before
+        dict lappend gains $cell [expr {[branch_mean [lmap name {clk0 clk1} {$macro findITerm $name}] ss] - $before}]
+    }
+    learn $gains
+}
+puts "$padding clock delay cells"
+
+# Published schedule
+# The ff plan of each group scales its ss plan by the ratio of the built
+# tree's mean latencies at ff and ss, and both are stored in the database
+# for the clock report of every later stage.
+set unscheduled {}
+dict for {name entry} $branches {
+    if {[lindex $entry 2] eq ""} {
+        lappend unscheduled {*}[lindex $entry 3]
+    }
+}
+set mean_ss [branch_mean $unscheduled ss]
+set mean_ff [branch_mean $unscheduled ff]
+set published [list mean [list $target_mean [expr {$target_mean * $mean_ff / $mean_ss}]]]
+dict for {group offset} $schedule {
+    set plan [expr {$target_mean + $offset}]
+    lappend published $group [list $plan [expr {$plan * $mean_ff / $mean_ss}]]
+}
+odb::dbStringProperty_create $block skew_schedule $published
+puts "published schedule (ss ff): $published"
+
+# Constraints at the built tree
+# Port budgets move to the mean arrival at the registers.
+set ::clock_tree_built 1
+read_sdc constraints/acq_func.sdc
+estimate_parasitics -placement
+
+# Timing repair at ss and ff
+# scan_en is left free, so the shift paths through every chain get hold
+# repair too.
+unset_case_analysis [get_ports scan_en]
+repair_timing -setup -setup_margin 0.05
+repair_timing -hold -hold_margin 0.1
+set_case_analysis 0 [get_ports scan_en]
+
+set_placement_padding -masters $tie_cell -left 1 -right 1
+detailed_placement
+check_placement -verbose
+global_connect
+
+# Reports
+estimate_parasitics -placement
+set reports $build_dir/reports
+file mkdir $reports
+report_clock_skew > $reports/cts_skew.txt
+report_clock_latency >> $reports/cts_skew.txt
+set file [open $reports/cts_slack.txt w]
+foreach corner {ss ff} {
+    foreach side {max min} {
+        set worst [sta::worst_slack_scene [sta::find_scene $corner] $side]
+        set total [sta::total_negative_slack_scene_cmd [sta::find_scene $corner] $side]
+        puts $file [format "%s %s worst %.3f tns %.3f" $corner $side [expr {$worst * 1e9}] [expr {$total * 1e9}]]
+    }
+}
+close $file
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/cts_electrical.txt
+report_checks -path_delay max -group_path_count 20 -format end -scenes ss > $reports/cts_worst.txt
+report_checks -path_delay min -group_path_count 20 -format end -scenes ff >> $reports/cts_worst.txt
+
+write_db $build_dir/cts.odb

@@ -1,0 +1,263 @@
+# Clock insertion, skew and the skew schedule at ss and ff, on a database with a built tree
+source flow/settings.tcl
+set_thread_count $threads
+
+set checked $build_dir/cts.odb
+if {[info exists ::env(CLOCKED)]} {
+    set checked $::env(CLOCKED)
+}
+read_db $checked
+define_corners ss ff
+read_liberty -corner ss $lib_slow
+read_liberty -corner ff $lib_fast
+foreach path $sram_libs {
+    read_liberty -corner ss $path
+    read_liberty -corner ff $path
+}
+read_sdc constraints/acq_func.sdc
+source $platform_dir/setRC.tcl
+set_wire_rc -signal -layers {met2 met3}
+set_wire_rc -clock -layers {met3 met4}
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+sta::worst_slack_cmd max
+
+set block [ord::get_db_block]
+set corners {ss ff}
+set insertion_limit 3.5
+set skew_limit 0.6
+set group_tolerance 0.25
+set lag_limit 0.2
+set failures 0
+
+proc fail {message} {
+    global failures
+    puts "FAIL  $message"
+    incr failures
+}
+
+# Rising clock arrival at a pin for each corner, midway between early and
+# late: {clock {corner ns}}
+proc arrival {iterm} {
+    set vertex [lindex [[sta::find_pin [$iterm getName]] vertices] 0]
+    set found {}
+    foreach side {min max} {
+        set paths [$vertex path_iterator rise $side]
+        while {[$paths has_next]} {
+            set path [$paths next]
+            lassign [$path tag] index corner edge clock
+            dict lappend found $clock $corner [expr {1e9 * [$path arrival]}]
+        }
+        $paths finish
+    }
+    set result {}
+    dict for {clock values} $found {
+        set by_corner {}
+        foreach {corner value} $values {
+            dict lappend by_corner $corner $value
+        }
+        dict for {corner times} $by_corner {
+            dict set result $clock $corner [expr {([tcl::mathfunc::min {*}$times] + [tcl::mathfunc::max {*}$times]) / 2}]
+        }
+    }
+    return $result
+}
+
+proc driver_of {net} {
+    if {$net eq "NULL"} {
+        return NULL
+    }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return NULL
+}
+
+# The first instance other than a buffer that drives a net
+proc source_of {net} {
+    set driver [driver_of $net]
+    while {$driver ne "NULL"} {
+        set inst [$driver getInst]
+        if {![regexp {__(clk)?buf_} [[$inst getMaster] getName]]} {
+            return $inst
+        }
+        set driver [driver_of [[$inst findITerm A] getNet]]
+    }
+    return ""
+}
+
+# The macro output pin behind a net, through repair buffers
+proc macro_pin_behind {net} {
+    set driver [driver_of $net]
+    while {$driver ne "NULL"} {
+        if {[[[$driver getInst] getMaster] isBlock]} {
+            return $driver
+        }
+        if {![regexp {__(clk)?buf_} [[[$driver getInst] getMaster] getName]]} break
+        set driver [driver_of [[[$driver getInst] findITerm A] getNet]]
+    }
+    return NULL
+}
+
+# Published schedule
+set property [odb::dbStringProperty_find $block skew_schedule]
+if {$property eq "NULL"} {
+    fail "no skew schedule published in $checked"
+    set schedule {}
+} else {
+    set schedule [$property getValue]
+}
+
+# Clock sinks and their groups
+# Every macro belongs to a group, history_early for the history banks and
+# profile_early for the rest, together with its read-capture registers and
+# the lockup latches behind them. loop_late holds the registers that
+# capture the squarers and the normalization multiply, once its plan
+# differs from the mean.
+set late_patterns {
+    {^u_dsss\.gen_hyp\[\d+\]\.u_corr\.power\[\d+\]_reg$}
+    {^u_dsss\.(u_el_detector\.)?error_product\[\d+\]_reg$}
+}
+set late_active [expr {[dict exists $schedule loop_late] && [lindex [dict get $schedule loop_late] 0] != [lindex [dict get $schedule mean] 0]}]
+set group_of {}
+set sinks {}
+set captures {}
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[[$inst getMaster] isBlock]} {
+        dict set group_of $inst [expr {[string match u_history.* [$inst getName]] ? "history_early" : "profile_early"}]
+        lappend sinks [$inst findITerm clk0] [$inst findITerm clk1]
+    } elseif {[string match sky130_fd_sc_hd__sdf* $master]} {
+        lappend sinks [$inst findITerm CLK]
+        set pin [macro_pin_behind [[$inst findITerm D] getNet]]
+        if {$pin ne "NULL"} {
+            lappend captures $inst $pin
+        } elseif {$late_active} {
+            foreach pattern $late_patterns {
+                if {[regexp $pattern [$inst getName]]} {
+                    dict set group_of $inst loop_late
+                }
+            }
+        }
+    }
+}
+foreach {inst pin} $captures {
+    dict set group_of $inst [dict get $group_of [$pin getInst]]
+}
+foreach inst [$block getInsts] {
+    if {![string match sky130_fd_sc_hd__dlxtn* [[$inst getMaster] getName]]} continue
+    lappend sinks [$inst findITerm GATE_N]
+    set launch [source_of [[$inst findITerm D] getNet]]
+    if {[dict exists $group_of $launch]} {
+        dict set group_of $inst [dict get $group_of $launch]
+    }
+}
+
+# Arrivals
+set arrivals {}
+set by_clock {}
+set by_group {}
+foreach iterm $sinks {
+    set found [arrival $iterm]
+    if {[dict size $found] == 0} {
+        fail "[$iterm getName] has no clock arrival"
+        continue
+    }
+    dict set arrivals $iterm $found
+    set inst [$iterm getInst]
+    set group [expr {[dict exists $group_of $inst] ? [dict get $group_of $inst] : ""}]
+    dict for {clock times} $found {
+        dict lappend by_clock $clock [list $group [[$inst getMaster] isBlock] $times]
+    }
+    if {$group ne ""} {
+        dict lappend by_group $group $times
+    }
+}
+
+proc spread {entries corner} {
+    set values [lmap times $entries {dict get $times $corner}]
+    set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+    return [list $mean [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] [llength $values]]
+}
+
+# Insertion delay and skew
+# Insertion counts every sink of the clock. Skew counts the flops and
+# latches outside the schedule.
+puts "clock        corner  sinks  mean   min    max    | unscheduled  mean   min    max    skew"
+dict for {clock entries} $by_clock {
+    foreach corner $corners {
+        lassign [spread [lmap entry $entries {lindex $entry 2}] $corner] mean low high count
+        set free [lmap entry $entries {expr {[lindex $entry 0] eq "" && ![lindex $entry 1] ? [lindex $entry 2] : [continue]}}]
+        lassign [spread $free $corner] free_mean free_low free_high free_count
+        set skew [expr {$free_high - $free_low}]
+        puts [format "%-12s %-6s %6d  %.3f  %.3f  %.3f  | %11d  %.3f  %.3f  %.3f  %.3f" \
+            $clock $corner $count $mean $low $high $free_count $free_mean $free_low $free_high $skew]
+        if {$high > $insertion_limit} {
+            fail [format "%s insertion %.3f ns at %s (limit %.1f)" $clock $high $corner $insertion_limit]
+        }
+        if {$skew > $skew_limit} {
+            fail [format "%s skew %.3f ns among unscheduled flops at %s (limit %.1f)" $clock $skew $corner $skew_limit]
+        }
+        if {$clock eq "clk_core"} {
+            set unscheduled_mean($corner) $free_mean
+        }
+    }
+}
+
+# Skew groups
+# Every member of a group lies within the tolerance of the group's
+# published plan at each corner.
+puts ""
+puts "group          corner  plan   mean   min    max    members"
+if {[dict exists $schedule mean]} {
+    foreach corner $corners index {0 1} {
+        puts [format "%-14s %-6s  %.3f  %.3f" mean $corner [lindex [dict get $schedule mean] $index] $unscheduled_mean($corner)]
+    }
+}
+dict for {group entries} $by_group {
+    if {![dict exists $schedule $group]} {
+        fail "group $group has no published plan"
+        continue
+    }
+    foreach corner $corners index {0 1} {
+        set plan [lindex [dict get $schedule $group] $index]
+        lassign [spread $entries $corner] mean low high count
+        puts [format "%-14s %-6s  %.3f  %.3f  %.3f  %.3f  %d" $group $corner $plan $mean $low $high $count]
+        if {$high > $plan + $group_tolerance || $low < $plan - $group_tolerance} {
+            fail [format "%s at %s spans %.3f to %.3f ns, plan %.3f +- %.2f" $group $corner $low $high $plan $group_tolerance]
+        }
+    }
+}
+
+# Read-capture registers
+# A capture register may trail the clock pin of its port by at most the
+# limit, or it can take the macro's precharge value.
+puts ""
+set worst_lag {}
+foreach {inst pin} $captures {
+    set port [string index [[$pin getMTerm] getName] 4]
+    set macro_clock [dict get $arrivals [[$pin getInst] findITerm clk$port]]
+    set register_clock [dict get $arrivals [$inst findITerm CLK]]
+    foreach corner $corners {
+        set lag [expr {[dict get [lindex $register_clock 1] $corner] - [dict get [lindex $macro_clock 1] $corner]}]
+        if {![dict exists $worst_lag $corner] || $lag > [lindex [dict get $worst_lag $corner] 0]} {
+            dict set worst_lag $corner [list $lag [$inst getName]]
+        }
+        if {$lag > $lag_limit} {
+            fail [format "%s trails %s/clk%s by %.3f ns at %s (limit %.1f)" [$inst getName] [[$pin getInst] getName] $port $lag $corner $lag_limit]
+        }
+    }
+}
+foreach corner $corners {
+    if {[dict exists $worst_lag $corner]} {
+        lassign [dict get $worst_lag $corner] lag name
+        puts [format "capture lag  %-6s worst %.3f ns at %s (%d registers)" $corner $lag $name [expr {[llength $captures] / 2}]]
+    }
+}
+
+puts "$failures failures"
+if {$failures > 0} {
+    exit 1
+}

@@ -17,6 +17,8 @@ The design is **not signed off**. This state ends at placement: the clock tree, 
 | AGC, window end to agc_gain | at most 8 cycles | 7 | RTL assertion, all runs | met |
 | Chip steps apart | at least 7 cycles | 7 or more | RTL assertion, all runs | met |
 | Coverage of lines and branches | 90% | passes | signoff `--only coverage` | met |
+| No control output unknown after reset (Icarus, four-state) | none | none | `make xcheck` | met |
+| Clock-domain crossings and netlist structure | every crossing listed | pass on the placed netlist | signoff `--only crossings,structure -D stage=place` | met before scan stitching |
 | Mutants caught, all modules | 26 of 30 | 24 of 30 | signoff `--only mutants` | open |
 | Mutants caught, control logic | 14 of 20 | passes | signoff `--only mutants` | met |
 | Cell count | about 38,000 (estimate) | 67,168 logic cells at NUM_HYP = 2 | synth of place-4 | over, see runs/numhyp.rst |
@@ -40,7 +42,7 @@ The test command is:
 
     make ci
 
-It runs the sign-off command's function checks (lock, design, bench, mutants), then synthesis, floorplan, power grid, global placement and legalized placement with setup repair, the floorplan check script and the early sign-off on the placed database. It takes about 45 minutes on eight cores. `make place` runs the flow through legalized placement with setup repair, `make picture` draws the layout picture, and `make cases` regenerates the test cases from the reference model.
+It runs the sign-off command's function checks (lock, design, bench, mutants), the four-state reset simulation, then synthesis, floorplan, power grid, global placement and legalized placement with setup repair, the floorplan check script and the early sign-off on the placed database. It takes about 45 minutes on eight cores. `make place` runs the flow through legalized placement with setup repair, `make picture` draws the layout picture, and `make cases` regenerates the test cases from the reference model.
 
 Tools this project needs, all invoked from `PATH`:
 
