@@ -117,7 +117,8 @@ foreach inst [$block getInsts] {
 # second stages are the registers they drive directly.
 set sync_flops {}
 dict for {inst branch} $branch_of {
-    if {[regexp {\.meta(\[\d+\])?_reg$} [$inst getName]]} {
+    # Database names escape the brackets of a bus bit (meta\[1\]_reg).
+    if {[regexp {\.meta(\\?\[\d+\\?\])?_reg$} [$inst getName]]} {
         dict set sync_flops $inst 1
         foreach iterm [[[$inst findITerm Q] getNet] getITerms] {
             set load [$iterm getInst]

@@ -59,3 +59,14 @@ What was not checked: six pins still exceed the SDC's 0.75 ns slew limit by up t
     FAIL  macros share their south edge
     FAIL  10155 cells in the 5 um macro keep-outs
     6 failures
+
+place-5
+-------
+
+The same flow after two changes: the arbiter keeps the last hand-off sample on the port instead of loading an unwritten stage entry (found by the four-state simulation), and the constraint on clk_core to adc_clk paths is gone because there are none. Synthesis gives 67,321 logic cells. Setup at ss ends at WNS -0.06 ns and TNS -0.11 ns, within the 0.63 ns (5% of the period) that this stage allows, on one path into the loop filter::
+
+    == u_dsss.u_loop_filter     -0.06   slack (VIOLATED)
+    == u_dsss.u_farrow           0.07   slack (MET)
+    == u_dsss.gen_hyp*           0.48   slack (MET)
+
+The SRAM read paths keep +2.84 ns. The floorplan check passes (53 items). The clock tree run after it is in :doc:`cts`.

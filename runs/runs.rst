@@ -61,5 +61,27 @@ Every run of the flow that reached a checkpoint, newest last. Timing is at ss_10
      - 
      - 49.3%
      - :doc:`place`
+   * - place-5
+     - placement with setup repair
+     - 2
+     - 67,321
+     - -0.06
+     - -0.11
+     - +0.03
+     - 
+     - 
+     - 49.5%
+     - :doc:`place`
+   * - cts-2
+     - scan and clock tree, setup and hold repair
+     - 2
+     - 67,321
+     - +0.009
+     - 0.00
+     - +0.152 ss, +0.048 ff
+     - 
+     - 
+     - 
+     - :doc:`cts`
 
-The hold figure is the worst hold slack with ideal clocks. It says little until the clock tree exists.
+The hold figure is the worst hold slack, with ideal clocks before the clock tree.

@@ -287,31 +287,58 @@ foreach inst $cells {
 }
 check {$plain == 0 && $scan > 0} "$scan scan flops, $plain plain flops"
 
-# follow each chain from its input port through buffers and scan flops
+# follow each chain from its input port through scan flops and lockup latches
+# A scan hop can pass buffers and hold delay cells, and a flop's output also
+# feeds functional buffers, so each hop searches the buffer tree on the net
+# for the one scan input (SCD), lockup latch input or scan output it reaches.
+proc next_hop {net depth} {
+    foreach bterm [$net getBTerms] {
+        if {[string match scan_out* [$bterm getName]]} {
+            return [list port [$bterm getName]]
+        }
+    }
+    foreach iterm [$net getITerms] {
+        set pin [[$iterm getMTerm] getName]
+        set master [[[$iterm getInst] getMaster] getName]
+        if {$pin eq "SCD"} {
+            return [list flop [[[$iterm getInst] findITerm Q] getNet]]
+        }
+        if {$pin eq "D" && [string match sky130_fd_sc_hd__dlxtn* $master]} {
+            return [list latch [[[$iterm getInst] findITerm Q] getNet]]
+        }
+    }
+    if {$depth == 0} {
+        return {}
+    }
+    foreach iterm [$net getITerms] {
+        set master [[[$iterm getInst] getMaster] getName]
+        if {[[$iterm getMTerm] getName] eq "A" && [regexp {__(buf|clkbuf|dlygate|dlymetal)} $master]} {
+            set found [next_hop [[[$iterm getInst] findITerm X] getNet] [expr {$depth - 1}]]
+            if {[llength $found] > 0} {
+                return $found
+            }
+        }
+    }
+    return {}
+}
+
 proc chain_from {net} {
     set length 0
     set seen {}
     while {$net ne "NULL" && $net ni $seen} {
         lappend seen $net
-        foreach bterm [$net getBTerms] {
-            if {[string match scan_out* [$bterm getName]]} {
-                return [list $length [$bterm getName]]
-            }
+        set hop [next_hop $net 24]
+        if {[llength $hop] == 0} {
+            break
         }
-        set next "NULL"
-        foreach iterm [$net getITerms] {
-            set pin [[$iterm getMTerm] getName]
-            set master [[[$iterm getInst] getMaster] getName]
-            if {$pin eq "SCD"} {
-                incr length
-                set next [[[$iterm getInst] findITerm Q] getNet]
-                break
-            }
-            if {$pin eq "A" && [regexp {__(buf|clkbuf|dlygate|dlymetal)} $master]} {
-                set next [[[$iterm getInst] findITerm X] getNet]
-            }
+        lassign $hop kind target
+        if {$kind eq "port"} {
+            return [list $length $target]
         }
-        set net $next
+        if {$kind eq "flop"} {
+            incr length
+        }
+        set net $target
     }
     return [list $length ""]
 }

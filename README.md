@@ -2,9 +2,9 @@
 
 Portlandite-ACQ is the DSSS/OFDM acquisition engine of an 802.11b/g WLAN chip. It takes the radio's 40 MS/s I/Q samples through a dual-clock FIFO, removes DC and sets the radio gain, searches for an 802.11b Barker preamble and an 802.11a/g short and long training field at the same time, locks the sampling phase with an early-late loop and the carrier offset with a shared CORDIC, and hands aligned samples to the demodulator. It is one flat block in sky130hd at 80 MHz, with six OpenRAM macros (two history banks, two Barker profiles, two OFDM profiles), four clocks and two modes, laid out as a 5.5:1 strip between the analog front-end and the demodulator.
 
-![Placed block, run place-4: registers coloured by unit (blue DSSS, green OFDM, orange ingress and history, red arbiter, purple registers), other cells grey, macros outlined](doc/images/place.png)
+![Placed block, run place-5: registers coloured by unit (blue DSSS, green OFDM, orange ingress and history, red arbiter, purple registers), other cells grey, macros outlined](doc/images/place.png)
 
-The design is **not signed off**. This state ends at placement: the clock tree, routing, GDS and the full sign-off run come next.
+The design is **not signed off**. This state ends at the clock tree, which misses its insertion, skew and profile_early targets; routing, GDS and the full sign-off run come next.
 
 ## Targets and results
 
@@ -21,14 +21,16 @@ The design is **not signed off**. This state ends at placement: the clock tree, 
 | Clock-domain crossings and netlist structure | every crossing listed | pass on the placed netlist | signoff `--only crossings,structure -D stage=place` | met before scan stitching |
 | Mutants caught, all modules | 26 of 30 | 24 of 30 | signoff `--only mutants` | open |
 | Mutants caught, control logic | 14 of 20 | passes | signoff `--only mutants` | met |
-| Cell count | about 38,000 (estimate) | 67,168 logic cells at NUM_HYP = 2 | synth of place-4 | over, see runs/numhyp.rst |
-| Core outline | 5.5:1, 46% at the floorplan | 5.47:1, 46.0%, 49.3% placed | place-4 | met |
-| Setup at ss, 1.60 V, 100 C, 5% OCV, 0.35 ns | WNS at least 0 | 0.00 ns at placement, ideal clocks | place-4 | met at placement |
-| Hold at ss and ff, 50 ps | at least 0 | not built | | open |
-| Insertion delay | at most 3.5 ns | no clock tree yet | | open |
-| Skew outside the schedule | at most 0.6 ns | no clock tree yet | | open |
-| Scheduled groups against plan | within 0.25 ns | no clock tree yet | | open |
-| Hold buffers | under 8% of cell area | no hold repair yet | | open |
+| Cell count | about 38,000 (estimate) | 67,321 logic cells at NUM_HYP = 2 | synth of place-5 | over, see runs/numhyp.rst |
+| Core outline | 5.5:1, 46% at the floorplan | 5.50:1, 46.0%, 49.5% placed | place-5 | met |
+| Setup at ss, 1.60 V, 100 C, 5% OCV, 0.35 ns | WNS at least 0 | -0.06 ns at placement, ideal clocks (stage allowance -0.63 ns) | place-5 | open |
+| Setup and hold after the clock tree, ss and ff | at least 0 | setup +0.009 ns ss, hold +0.152 ns ss and +0.048 ns ff (placement parasitics) | cts-2 | estimate, not routed |
+| Insertion delay | at most 3.5 ns | 3.841 ns at ss | cts-2, `make clock-report` | open |
+| Skew outside the schedule | at most 0.6 ns | 0.781 ns at ss | cts-2 | open |
+| Scheduled groups against plan | within 0.25 ns | history_early met; profile_early spans 2.777 to 3.335 ns against 2.866 | cts-2 | open |
+| Read-capture lag behind its macro | at most 0.2 ns | 0.137 ns ss, 0.049 ns ff | cts-2 | met |
+| Hold buffers | under 8% of cell area | 130 cells (cts-1: 0.21%) | cts-2 | met |
+| Scan chains | 16, each in one domain | 16 traced, 188 to 419 flops | cts-2, `make check-floorplan` | met |
 | Static IR drop per rail | at most 3% | not run | | open |
 | DRC, LVS, full sign-off | SIGNOFF PASS | not run | | open |
 
