@@ -524,13 +524,13 @@ These figures and faults wait for a run or a design change. The derivations abov
      - Planned value or state
      - Closed by
    * - 1
-     - loop and SRAM read path slack after setup repair, and whether loop_late is needed
-     - loop multiplies under 95% of the period, macro reads within about 5.3 ns (place-3 before repair: -0.69 ns on clk_core)
-     - the placement run with setup repair (see runs/)
+     - setup slack at placement
+     - place-5 ends at -0.06 ns on one loop filter path, with the loop stages at -0.06 to +2.43 ns and the SRAM reads at +2.84 ns. With +0.5 ns on the multiply capture registers the path out of the normalization product keeps only +0.09 ns, so loop_late is not built
+     - the routed database
    * - 2
-     - achieved latency of each scheduled group at ss and ff
-     - see the skew schedule table
-     - the clock tree run, then the routed database
+     - clock tree: insertion, skew and the scheduled groups at ss and ff
+     - cts-2 (placement parasitics): insertion 3.84 ns against 3.5, skew 0.78 ns against 0.6, history_early within its plan, the OFDM half of profile_early up to 0.47 ns late because those macros sit behind the OFDM clock gate, capture lag 0.137 ns. Some capture registers lie 100 to 350 um from their macros with repair buffers in between, against the rule of no logic there
+     - a shallower gated tree, a gate of their own for the OFDM profiles, capture registers placed beside their macros by script, then the routed database
    * - 3
      - standard-cell power
      - about 20 mW
