@@ -34,9 +34,9 @@ The design is **not signed off**. This state ends at the clock tree, which misse
 | Static IR drop per rail | at most 3% | not run | | open |
 | DRC, LVS, full sign-off | SIGNOFF PASS | not run | | open |
 
-Placement timing uses estimated wires and ideal clocks, and the SRAMs have a typical view only, so every SRAM-dependent figure is an estimate. `signoff/pending` lists each open item that the sign-off command checks. The run table and its records are in `runs/`.
+Placement timing uses estimated wires and ideal clocks, and the SRAMs have a typical view only, so every SRAM-dependent figure is an estimate. `signoff/pending` lists each open item with its figure. The run table and its records are in `runs/`.
 
-Known weaknesses, each described in the specification: the DSSS payload drift after the loop freezes reaches up to 1.1 chip over 1,500 symbols at 12 dB and 50 ppm (median 0.3 chip), because the rate held after the freeze is estimated from only 96 noisy symbols; the cell count is far above the estimate, mostly in the Farrow's multipliers and the exact dividers; a reset pulse on rst_adc_n shorter than two adc_clk cycles is outside the specification.
+Known weaknesses, each described in the specification: the DSSS payload drift after the loop freezes reaches up to 1.1 chip over 1,500 symbols at 12 dB and 50 ppm (median 0.3 chip), because the rate held after the freeze is estimated from only 96 noisy symbols; the cell count is far above the estimate, mostly in the Farrow's multipliers and the exact dividers; a reset pulse on rst_adc_n shorter than two adc_clk cycles is outside the specification; and some SRAM read-capture registers are placed up to 350 um from their macros behind repair buffers, which the flow must prevent before routing.
 
 ## Building and testing
 
