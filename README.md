@@ -2,7 +2,7 @@
 
 Portlandite-ACQ is the DSSS/OFDM acquisition engine of an 802.11b/g WLAN chip. It takes the radio's 40 MS/s I/Q samples through a dual-clock FIFO, removes DC and sets the radio gain, searches for an 802.11b Barker preamble and an 802.11a/g short and long training field at the same time, locks the sampling phase with an early-late loop and the carrier offset with a shared CORDIC, and hands aligned samples to the demodulator. It is one flat block in sky130hd at 80 MHz, with six OpenRAM macros (two history banks, two Barker profiles, two OFDM profiles), four clocks and two modes, laid out as a 5.5:1 strip between the analog front-end and the demodulator.
 
-![Placed block, run place-5: registers coloured by unit (blue DSSS, green OFDM, orange ingress and history, red arbiter, purple registers), other cells grey, macros outlined](doc/images/place.png)
+![Placed block, run place-5: registers coloured by unit (blue DSSS, green OFDM, orange ingress and history, red arbiter, purple registers), other cells grey, macros outlined; drawn by `make picture`](doc/images/place.png)
 
 The design is **not signed off**. This state ends at the clock tree, which misses its insertion, skew and profile_early targets; routing, GDS and the full sign-off run come next.
 
