@@ -335,6 +335,8 @@ module acq_tb;
   localparam int MAX_PACKETS = 4;
   bit streaming = 1'b0;
   bit stream_repeat = 1'b0;
+  bit stream_once = 1'b0;
+  bit exchange_rails = 1'b0;
   int file_position = 0;
   int stream_pass = 0;
   int gain_low [MAX_PACKETS];
@@ -372,7 +374,7 @@ module acq_tb;
     int antenna_i;
     int antenna_q;
     int position;
-    if (streaming && sent_count < MAX_SAMPLES) begin
+    if (streaming && sent_count < MAX_SAMPLES && !(stream_once && file_position >= case_length)) begin
       if (stream_repeat && file_position >= case_length) begin
         file_position = 0;
         stream_pass++;
@@ -380,8 +382,8 @@ module acq_tb;
       antenna_i = 0;
       antenna_q = 0;
       if (file_position < case_length) begin
-        antenna_i = case_i[file_position];
-        antenna_q = case_q[file_position];
+        antenna_i = exchange_rails ? case_q[file_position] : case_i[file_position];
+        antenna_q = exchange_rails ? case_i[file_position] : case_q[file_position];
       end
       position = file_position - lead_in;
       for (int p = 0; p < packet_total && p < MAX_PACKETS; p++) begin
@@ -1514,6 +1516,74 @@ module acq_tb;
     mirror_live = 1'b1;
   endtask
 
+  // The noise case once, from a core reset released at a fixed adc_clk phase, then
+  // every Barker profile word read at rest. The history and the engine restart from
+  // the reset, so two passes differ only in what the radio sends.
+  logic [31:0] noise_profile [2][4][192];
+
+  task automatic noise_profiles(input int pass, input bit exchange, input int hypotheses);
+    rst_core_n = 1'b0;
+    wait_us(0.5);
+    @(negedge adc_clk);
+    #5.0;
+    rst_core_n = 1'b1;
+    core_release_ns = $realtime;
+    mirror_count = 0;
+
+    // The stream starts well before the search does (3.2 us after the release), which
+    // would otherwise begin on history words left by the previous pass.
+    wait_us(1.0);
+    exchange_rails = exchange;
+    stream_once = 1'b1;
+    start_stream();
+    wait_file_played(0, 60.0);
+    wait_us(2.0);
+    streaming = 1'b0;
+    stream_once = 1'b0;
+    exchange_rails = 1'b0;
+
+    for (int h = 0; h < hypotheses; h++)
+      for (int w = 0; w < 192; w++)
+        ahb_read(WINDOW_BARKER + 16'(16'h400 * h + 4 * w), noise_profile[pass][h][w]);
+  endtask
+
+  // I and Q take the same path to the correlators, and a profile word is I^2 + Q^2 of
+  // a correlation, so exchanging the rails of the input leaves every word as it was.
+  task automatic check_rail_exchange();
+    logic [31:0] id;
+    int hypotheses;
+    int handoffs_before;
+    int differing;
+    int sums_zero;
+
+    ahb_read(REG_ID, id);
+    hypotheses = (int'(id[7:4]) > 4) ? 4 : int'(id[7:4]);
+    read_samples("noise", case_i, case_q);
+    case_length = case_i.size();
+    lead_in = 0;
+    packet_total = 0;
+    handoffs_before = handoff_total;
+    noise_profiles(0, 1'b0, hypotheses);
+    noise_profiles(1, 1'b1, hypotheses);
+    check(handoff_total == handoffs_before, $sformatf("no hand-off on noise, saw %0d", handoff_total - handoffs_before));
+
+    differing = 0;
+    sums_zero = 0;
+    for (int h = 0; h < hypotheses; h++) begin
+      for (int w = 0; w < 192; w++) begin
+        if (noise_profile[0][h][w] != noise_profile[1][h][w] && within_limit(differing, 4))
+          check(0, $sformatf("profile %0d word %0d reads 0x%08h on noise and 0x%08h with I and Q exchanged", h, w,
+                             noise_profile[0][h][w], noise_profile[1][h][w]));
+      end
+      for (int l = 0; l < 11; l++)
+        if (noise_profile[0][h][176 + l] == 32'h0)
+          sums_zero++;
+    end
+    check(hypotheses >= 2 && sums_zero == 0,
+          $sformatf("noise fills the running sums of %0d hypotheses (%0d sums read 0)", hypotheses, sums_zero));
+    check(differing == 0, $sformatf("exchanging I and Q leaves the Barker profiles unchanged (%0d words differ)", differing));
+  endtask
+
   // Each reset alone in mid-traffic, in the order hresetn, rst_adc_n, rst_core_n.
   task automatic run_resets();
     bit found;
@@ -1656,6 +1726,9 @@ module acq_tb;
           $sformatf("SAMPLE_COUNT %0d after the core reset, %0d samples sent since", count_first, mirror_count));
     for (int h = mirror_count - 8; h < mirror_count; h++)
       expect_history(h, "history after the resets");
+
+    // two more core resets, with the noise case played straight and then exchanged
+    check_rail_exchange();
 
     // Test mode: scan_clk clocks every domain with hclk stopped, and the resets act
     // unsynchronized. The hand-off monitor samples on clk_core, so it is put aside.
