@@ -1,4 +1,4 @@
-# Portlandite-ACQ build, from RTL through placement
+# Portlandite-ACQ build, from RTL to GDS and sign-off
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 .DELETE_ON_ERROR:
@@ -9,7 +9,7 @@ RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.js
 SETTINGS := flow/settings.tcl
 OPENROAD := openroad -threads 8 -no_splash -exit
 
-.PHONY: synth floorplan pdn global_place place scan cts picture check-floorplan clock-report early xcheck ci-flow ci cases clean FORCE
+.PHONY: synth floorplan pdn global_place place scan cts groute route eco final gds signoff picture check-floorplan clock-report area-report skew-table own-checks early xcheck xcheck-netlist scan-shift ci-flow ci cases clean FORCE
 
 synth: $(BUILD)/synth.v
 floorplan: $(BUILD)/floorplan.odb
@@ -18,6 +18,11 @@ global_place: $(BUILD)/global_place.odb
 place: $(BUILD)/place.odb
 scan: $(BUILD)/scan.odb
 cts: $(BUILD)/cts.odb
+groute: $(BUILD)/groute.odb
+route: $(BUILD)/route.odb
+eco: $(BUILD)/eco.odb
+final: $(BUILD)/final.odb
+gds: $(BUILD)/final.gds
 picture: $(BUILD)/place.png
 
 # Stage inputs by content
@@ -44,6 +49,16 @@ $(BUILD)/scan.inputs: FORCE
 	$(call stamp,$@,flow/scan.tcl constraints/acq_func.sdc $(SETTINGS))
 $(BUILD)/cts.inputs: FORCE
 	$(call stamp,$@,flow/cts.tcl constraints/acq_func.sdc $(SETTINGS))
+$(BUILD)/groute.inputs: FORCE
+	$(call stamp,$@,flow/groute.tcl flow/corners.tcl flow/layers.tcl constraints/acq_func.sdc $(SETTINGS))
+$(BUILD)/route.inputs: FORCE
+	$(call stamp,$@,flow/droute.tcl flow/layers.tcl flow/antennas.tcl $(SETTINGS))
+$(BUILD)/eco.inputs: FORCE
+	$(call stamp,$@,flow/eco.tcl flow/corners.tcl flow/layers.tcl flow/antennas.tcl constraints/acq_func.sdc $(SETTINGS))
+$(BUILD)/final.inputs: FORCE
+	$(call stamp,$@,flow/final.tcl $(SETTINGS))
+$(BUILD)/gds.inputs: FORCE
+	$(call stamp,$@,flow/gds.py)
 
 # Stages, each from the previous checkpoint
 $(BUILD)/synth.v: $(BUILD)/synth.inputs
@@ -73,6 +88,24 @@ $(BUILD)/cts.odb: $(BUILD)/scan.odb $(BUILD)/cts.inputs
 	$(OPENROAD) flow/cts.tcl 2>&1 | tee $(LOGS)/cts.log
 	@cat $(BUILD)/reports/cts_slack.txt
 
+$(BUILD)/groute.odb: $(BUILD)/cts.odb $(BUILD)/groute.inputs
+	$(OPENROAD) flow/groute.tcl 2>&1 | tee $(LOGS)/groute.log
+
+$(BUILD)/route.odb: $(BUILD)/groute.odb $(BUILD)/route.inputs
+	$(OPENROAD) flow/droute.tcl 2>&1 | tee $(LOGS)/route.log
+
+# The ECO works from the sign-off command's own extraction of the routed
+# database, so that it repairs what sign-off will time.
+$(BUILD)/eco.odb: $(BUILD)/route.odb $(BUILD)/eco.inputs
+	signoff run signoff/acq.toml --only parasitics,slack -D stage=route -j 8 --out build/signoff/acq.route > $(LOGS)/route_signoff.log 2>&1 || true
+	$(OPENROAD) flow/eco.tcl 2>&1 | tee $(LOGS)/eco.log
+
+$(BUILD)/final.odb: $(BUILD)/eco.odb $(BUILD)/final.inputs
+	$(OPENROAD) flow/final.tcl 2>&1 | tee $(LOGS)/final.log
+
+$(BUILD)/final.gds: $(BUILD)/final.odb $(BUILD)/gds.inputs
+	$(PYTHON_EXE) flow/gds.py 2>&1 | tee $(LOGS)/gds.log
+
 $(BUILD)/place.png: $(BUILD)/place.odb flow/picture.tcl flow/picture.py
 	openroad -threads 8 -no_splash -exit flow/picture.tcl > $(LOGS)/picture.log 2>&1
 	$(PYTHON_EXE) flow/picture.py >> $(LOGS)/picture.log 2>&1
@@ -88,12 +121,30 @@ CLOCKED ?= $(BUILD)/cts.odb
 clock-report: $(CLOCKED)
 	CLOCKED=$(CLOCKED) $(OPENROAD) scripts/clock_report.tcl 2>&1 | tee $(LOGS)/clock_report.log
 
+area-report: $(CLOCKED)
+	CLOCKED=$(CLOCKED) $(OPENROAD) scripts/area_report.tcl 2>&1 | tee $(LOGS)/area_report.log
+
+# The clock report may fail on its own limits; the table is published all
+# the same, with the failures it lists.
+skew-table: $(CLOCKED)
+	-CLOCKED=$(CLOCKED) $(OPENROAD) scripts/clock_report.tcl > $(LOGS)/clock_report.log 2>&1
+	RUN=$(RUN) tclsh scripts/skew_table.tcl $(BUILD)/reports/clock_summary.txt doc/skew_schedule.rst
+
 early: $(PLACED)
 	signoff run signoff/acq.toml --early $(PLACED) --out build/signoff/acq.early
 
-# Four-state reset simulation of the RTL in Icarus
+# Four-state reset simulation in Icarus, of the RTL or of a database's netlist
 xcheck:
-	scripts/reset_xcheck.sh
+	XCHECK_ODB= scripts/reset_xcheck.sh
+
+XCHECK_ODB ?= $(BUILD)/final.odb
+xcheck-netlist:
+	XCHECK_ODB=$(XCHECK_ODB) scripts/reset_xcheck.sh 2>&1 | tee $(LOGS)/xcheck_netlist.log
+
+# Shift through every scan chain of a database's netlist
+SHIFTED ?= $(BUILD)/final.odb
+scan-shift:
+	SHIFTED=$(SHIFTED) scripts/scan_shift.sh 2>&1 | tee $(LOGS)/scan_shift.log
 
 # Test cases from the reference model
 cases:
@@ -109,9 +160,26 @@ ci-flow:
 	$(MAKE) early
 
 ci:
-	signoff run signoff/acq.toml --only lock,design,bench,mutants -j 8 --out build/signoff/acq.function
+	signoff run signoff/acq.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/acq.function
 	$(MAKE) xcheck
 	$(MAKE) ci-flow
+
+# Sign-off: the sign-off command on the final database and GDS, then the
+# project's own checks on the same database. Each step runs even when an
+# earlier one fails, and the target fails if any did.
+own-checks:
+	status=0; \
+	$(MAKE) xcheck-netlist XCHECK_ODB=$(BUILD)/final.odb || status=1; \
+	$(MAKE) scan-shift SHIFTED=$(BUILD)/final.odb || status=1; \
+	$(MAKE) clock-report CLOCKED=$(BUILD)/final.odb || status=1; \
+	$(MAKE) area-report CLOCKED=$(BUILD)/final.odb || status=1; \
+	exit $$status
+
+signoff: $(BUILD)/final.gds
+	status=0; \
+	signoff run signoff/acq.toml -j 8 --out build/signoff/acq 2>&1 | tee $(LOGS)/signoff.log || status=1; \
+	$(MAKE) own-checks || status=1; \
+	exit $$status
 
 clean:
 	rm -rf $(BUILD)

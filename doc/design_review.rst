@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan in :doc:`specification` was reviewed against the requirements before design work began. Each finding below comes with the case that failed, and the plan was changed for each of them without easing a requirement. Findings R1 to R20 are from the first review. S1 to S6 are from the review of the revised plan. C1 to C5 were found later, in the built design, by synthesis, the benches, the reference model and placement, and each changed the architecture, so they are listed the same way.
+The plan in :doc:`specification` was reviewed against the requirements before design work began. Each finding below comes with the case that failed, and the plan was changed for each of them without easing a requirement. Findings R1 to R20 are from the first review. S1 to S6 are from the review of the revised plan. C1 to C6 were found later, in the built design, by synthesis, the benches, the reference model, placement and the scan shift simulation, and each changed the architecture, so they are listed the same way.
 
 The last column names the bench run, RTL assertion or flow run that covers each finding. Runs marked (next) belong to the next milestone, which brings the clock tree, routing and the full sign-off run. All others are in this milestone.
 
@@ -198,3 +198,8 @@ Changes after the first synthesis
      - serious
      - hresetn reaches the synchronizer through an hclk register (host_alive). Nothing changes at the port.
      - placement run after place-3, resets, ahb, sign-off crossings check (next)
+   * - C6
+     - In test mode the core-side reset synchronizer passed host_alive, itself a scan flop, straight to the core half of the register handshakes. Every 0 shifted through host_alive cleared those flops, which broke scan chains 4 and 7 in the shift simulation of the stitched netlist.
+     - serious
+     - In test mode the synchronizer takes the hresetn pin, which the tester holds, so no scan flop drives an asynchronous reset. The functional path is unchanged.
+     - scan shift simulation (``make scan-shift``), resets, ahb

@@ -131,7 +131,7 @@ proc clock_buffer {name master input x y} {
     if {$input ne ""} {
         [$inst findITerm A] connect $input
     }
-    set output [odb::dbNet_create $block $name]
+    set output [odb::dbNet_create $block ${name}_net]
     $output setSigType CLOCK
     [$inst findITerm X] connect $output
     return $output
@@ -310,7 +310,7 @@ foreach group {history_early profile_early} name {clock_history clock_barker} {
     set net [clock_buffer $name sky130_fd_sc_hd__clkbuf_16 $root $root_x $root_y]
     foreach input [group_leaves $iterms $name] {
         $input connect $net
-        dict set branches [[$input getInst] getName] [list $name [list $input] $group [sinks_below $input]]
+        dict set branches [[$input getInst] getName] [list [$net getName] [list $input] $group [sinks_below $input]]
     }
 }
 
@@ -324,8 +324,8 @@ dict for {key iterms} $plain {
     foreach iterm $iterms {
         move_pin $iterm $net
     }
-    lappend tap_nets $name
-    dict set branches $name [list $name {} "" $iterms]
+    lappend tap_nets [$net getName]
+    dict set branches $name [list [$net getName] {} "" $iterms]
 }
 
 # Gated branches
@@ -427,7 +427,7 @@ set ahb_root [clock_buffer clock_ahb sky130_fd_sc_hd__clkbuf_16 $ahb_net {*}[cen
 foreach iterm $ahb_loads {
     move_pin $iterm $ahb_root
 }
-clock_tree_synthesis -clk_nets [concat $tap_nets [list clock_ahb]] \
+clock_tree_synthesis -clk_nets [concat $tap_nets [list [$ahb_root getName]]] \
     -buf_list {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16} \
     -root_buf sky130_fd_sc_hd__clkbuf_16 \
     -sink_clustering_enable -sink_clustering_size 30 -sink_clustering_max_diameter 100 \

@@ -1,9 +1,9 @@
 """Placed block as a PNG: cell density coloured by unit, macros outlined."""
-import struct
 import sys
-import zlib
 
 import numpy
+
+from png import write_png
 
 boxes_path = sys.argv[1] if len(sys.argv) > 1 else "build/acq/reports/place_boxes.txt"
 picture_path = sys.argv[2] if len(sys.argv) > 2 else "build/acq/place.png"
@@ -66,16 +66,4 @@ for x0, y0, x1, y1 in macros:
     for column in (c0, c1 - 1):
         image[r0:r1, column] = (0, 0, 0)
 
-pixels = image.astype(numpy.uint8)
-raw = b"".join(b"\x00" + pixels[row].tobytes() for row in range(height))
-
-
-def chunk(kind, data):
-    return struct.pack(">I", len(data)) + kind + data + struct.pack(">I", zlib.crc32(kind + data) & 0xFFFFFFFF)
-
-
-with open(picture_path, "wb") as target:
-    target.write(b"\x89PNG\r\n\x1a\n")
-    target.write(chunk(b"IHDR", struct.pack(">IIBBBBB", width, height, 8, 2, 0, 0, 0)))
-    target.write(chunk(b"IDAT", zlib.compress(raw, 9)))
-    target.write(chunk(b"IEND", b""))
+write_png(picture_path, image)

@@ -153,9 +153,12 @@ module acq_regs #(
         end
     end
 
+    // host_alive is itself a scan flop. In test mode the synchronizer passes
+    // its input straight to the core's handshake registers, so it takes the
+    // hresetn pin instead, or a shift would clear half the chains.
     acq_reset_sync u_host_reset_c (
         .clk       (clk),
-        .rst_n_in  (host_alive),
+        .rst_n_in  (test_mode ? hresetn : host_alive),
         .bypass    (test_mode),
         .rst_n_out (host_rst_c_n)
     );

@@ -6,6 +6,15 @@ set checked $build_dir/cts.odb
 if {[info exists ::env(CLOCKED)]} {
     set checked $::env(CLOCKED)
 }
+
+# The summary for the skew schedule table is written only by a run that
+# reaches the end, so an old one never outlives a failed run.
+set summary $build_dir/reports/clock_summary.txt
+if {[info exists ::env(CLOCK_SUMMARY)]} {
+    set summary $::env(CLOCK_SUMMARY)
+}
+file delete $summary
+
 read_db $checked
 define_corners ss ff
 read_liberty -corner ss $lib_slow
@@ -15,12 +24,7 @@ foreach path $sram_libs {
     read_liberty -corner ff $path
 }
 read_sdc constraints/acq_func.sdc
-source $platform_dir/setRC.tcl
-set_wire_rc -signal -layers {met2 met3}
-set_wire_rc -clock -layers {met3 met4}
 set_propagated_clock [all_clocks]
-estimate_parasitics -placement
-sta::worst_slack_cmd max
 
 set block [ord::get_db_block]
 set corners {ss ff}
@@ -35,6 +39,126 @@ proc fail {message} {
     puts "FAIL  $message"
     incr failures
 }
+
+# Routing state
+# A net with two or more pins and no detailed wire leaves a routed database
+# only partly extracted, so that fails.
+set wired 0
+set bare {}
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net getITermCount] + [$net getBTermCount] < 2} continue
+    if {[$net getWire] ne "NULL"} {
+        incr wired
+    } else {
+        lappend bare [$net getName]
+    }
+}
+set routed [expr {$wired > 0}]
+if {$routed && [llength $bare] > 0} {
+    fail "[llength $bare] of [expr {$wired + [llength $bare]}] nets have no detailed wires: [lrange $bare 0 4]"
+}
+
+# Parasitics
+# A routed database takes the sign-off command's SPEF when SPEF_SS and
+# SPEF_FF name it, or else is extracted here with the kit's OpenRCX rules,
+# max RC at ss and min RC at ff as sign-off takes them. A database without
+# detailed wires gets placement estimates.
+set rc_rules $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A
+set spef_files {}
+if {[info exists ::env(SPEF_SS)] || [info exists ::env(SPEF_FF)]} {
+    foreach corner $corners variable {SPEF_SS SPEF_FF} {
+        if {![info exists ::env($variable)] || ![file readable $::env($variable)]} {
+            fail "$variable names no readable SPEF for $corner"
+        } else {
+            dict set spef_files $corner $::env($variable)
+        }
+    }
+    if {!$routed} {
+        fail "SPEF given for $checked, which has no detailed wires"
+    }
+    set parasitics "read from SPEF ([join [dict values $spef_files] {, }])"
+} elseif {$routed} {
+    # The technology LEF has no cut resistance, and the database holds the
+    # flow's estimation values, which are far too low on via3 and via4. Each
+    # cut gets the kit's resistance in ohms, as for sign-off.
+    set tech [[ord::get_db] getTech]
+    foreach {layer ohms} {mcon 9.3 via 4.5 via2 3.41 via3 3.41 via4 0.38} {
+        [$tech findLayer $layer] setResistance $ohms
+    }
+    set spef_dir $build_dir/parasitics
+    if {[info exists ::env(PARASITICS_DIR)]} {
+        set spef_dir $::env(PARASITICS_DIR)
+    }
+    file mkdir $spef_dir
+    foreach corner $corners rc {max min} {
+        define_process_corner -ext_model_index 0 $corner
+        extract_parasitics -ext_model_file $rc_rules.$rc.calibre
+        set spef $spef_dir/[file rootname [file tail $checked]]_$corner.spef
+        write_spef $spef
+        dict set spef_files $corner $spef
+    }
+    set parasitics "extracted by OpenRCX from the routed wires (the kit's max.calibre rules at ss, min.calibre at ff)"
+} else {
+    source $platform_dir/setRC.tcl
+    set_wire_rc -signal -layers {met2 met3}
+    set_wire_rc -clock -layers {met3 met4}
+    estimate_parasitics -placement
+    set parasitics "estimated from placement (no detailed wires)"
+}
+
+# Where flat names hold slashes, the sign-off command writes | as the SPEF
+# divider, and the reader must be told or it looks for modules.
+dict for {corner spef} $spef_files {
+    set divider /
+    set file [open $spef]
+    while {[gets $file line] >= 0} {
+        if {[regexp {^\*DIVIDER\s+(\S)} $line -> divider]} break
+    }
+    close $file
+    sta::set_path_divider $divider
+    read_spef -corner $corner $spef
+    sta::set_path_divider /
+}
+
+# Every driver with a load must be annotated in full. Drivers without one
+# (unused SRAM outputs, the spare pin of a tie cell, unread input ports)
+# have no wire and are passed over.
+if {[dict size $spef_files] > 0} {
+    sta::redirect_string_begin
+    report_parasitic_annotation -report_unannotated
+    set annotation [sta::redirect_string_end]
+    if {![regexp {Found \d+ unannotated drivers} $annotation] || ![regexp {Found \d+ partially unannotated drivers} $annotation]} {
+        fail "parasitic annotation not reported: [string trim $annotation]"
+    }
+    # Drivers are listed with one space of indent, their unannotated loads
+    # with two.
+    set missing {}
+    foreach line [split $annotation \n] {
+        if {![regexp {^ (\S+)$} $line -> name]} continue
+        set slash [string last / $name]
+        set term NULL
+        if {$slash < 0} {
+            set term [$block findBTerm $name]
+        } elseif {[set inst [$block findInst [string range $name 0 $slash-1]]] ne "NULL"} {
+            set term [$inst findITerm [string range $name $slash+1 end]]
+        }
+        if {$term ne "NULL"} {
+            set net [$term getNet]
+            if {$net eq "NULL" || [$net getITermCount] + [$net getBTermCount] < 2} continue
+        }
+        lappend missing $name
+    }
+    if {[llength $missing] > 0} {
+        fail "[llength $missing] drivers with loads lack parasitics in whole or part: [lrange $missing 0 4]"
+    }
+}
+puts "database     $checked"
+puts "parasitics   $parasitics"
+if {$failures > 0} {
+    puts "$failures failures, no timing without complete parasitics"
+    exit 1
+}
+sta::worst_slack_cmd max
 
 # Rising clock arrival at a pin for each corner, midway between early and
 # late: {clock {corner ns}}
@@ -201,7 +325,7 @@ dict for {clock entries} $by_clock {
             fail [format "%s skew %.3f ns among unscheduled flops at %s (limit %.1f)" $clock $skew $corner $skew_limit]
         }
         if {$clock eq "clk_core"} {
-            set unscheduled_mean($corner) $free_mean
+            set unscheduled($corner) [list $free_mean $free_low $free_high $free_count]
         }
     }
 }
@@ -211,9 +335,13 @@ dict for {clock entries} $by_clock {
 # published plan at each corner.
 puts ""
 puts "group          corner  plan   mean   min    max    members"
+set rows {}
 if {[dict exists $schedule mean]} {
     foreach corner $corners index {0 1} {
-        puts [format "%-14s %-6s  %.3f  %.3f" mean $corner [lindex [dict get $schedule mean] $index] $unscheduled_mean($corner)]
+        lassign $unscheduled($corner) mean low high count
+        set plan [lindex [dict get $schedule mean] $index]
+        puts [format "%-14s %-6s  %.3f  %.3f  %.3f  %.3f  %d" mean $corner $plan $mean $low $high $count]
+        lappend rows [list mean $corner $plan $mean $low $high $count]
     }
 }
 dict for {group entries} $by_group {
@@ -225,6 +353,7 @@ dict for {group entries} $by_group {
         set plan [lindex [dict get $schedule $group] $index]
         lassign [spread $entries $corner] mean low high count
         puts [format "%-14s %-6s  %.3f  %.3f  %.3f  %.3f  %d" $group $corner $plan $mean $low $high $count]
+        lappend rows [list $group $corner $plan $mean $low $high $count]
         if {$high > $plan + $group_tolerance || $low < $plan - $group_tolerance} {
             fail [format "%s at %s spans %.3f to %.3f ns, plan %.3f +- %.2f" $group $corner $low $high $plan $group_tolerance]
         }
@@ -256,6 +385,26 @@ foreach corner $corners {
         puts [format "capture lag  %-6s worst %.3f ns at %s (%d registers)" $corner $lag $name [expr {[llength $captures] / 2}]]
     }
 }
+
+# Summary for the skew schedule table
+# Published groups without members (loop_late at the mean) are written
+# with their plan alone.
+dict for {group plans} $schedule {
+    if {$group eq "mean" || [dict exists $by_group $group]} continue
+    foreach corner $corners plan $plans {
+        lappend rows [list $group $corner $plan]
+    }
+}
+file mkdir [file dirname $summary]
+set file [open $summary w]
+puts $file [list database $checked [clock format [file mtime $checked] -format "%Y-%m-%d %H:%M UTC" -gmt 1]]
+puts $file [list parasitics $parasitics]
+puts $file [list tolerance $group_tolerance]
+foreach row $rows {
+    puts $file [concat group $row]
+}
+puts $file [list failures $failures]
+close $file
 
 puts "$failures failures"
 if {$failures > 0} {

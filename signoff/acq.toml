@@ -1,4 +1,4 @@
-include = "signoff/acq.limits.toml"
+include = ["signoff/acq.limits.toml", "signoff/acq.sources.toml"]
 design = "design.json"
 
 [vars]
@@ -9,11 +9,16 @@ synth = "build/acq/synth.v"
 odb = "build/acq/$stage.odb"
 gds = "build/acq/final.gds"
 
+# SRAM abstracts
+# The flow's copies add gate area to every input pin for antenna repair,
+# and are otherwise the kit's.
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+lef = "build/acq/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 
 [[macro]]
 name = "sky130_sram_1kbyte_1rw1r_32x256_8"
+lef = "build/acq/views/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
 
 # Modes
 [[mode]]

@@ -192,6 +192,13 @@ module acq_xcheck_tb;
   reg     read_phase = 1'b0;
   integer index;
 
+  // A stitched netlist shows the last flop of each chain at scan_out. That
+  // is a test output, unknown until data reaches the flop, so the netlist
+  // run leaves it out.
+  reg scan_out_free;
+
+  initial scan_out_free = $test$plusargs("scan_out_free");
+
   task check_known(input integer id, input [31:0] value);
     begin
       checked[id] = checked[id] + 1;
@@ -225,7 +232,8 @@ module acq_xcheck_tb;
         check_known(DM_VALID, dm_valid);
         check_known(DM_MODE, dm_mode);
         check_known(DM_SYM, dm_sym);
-        check_known(SCAN_OUT, scan_out);
+        if (!scan_out_free)
+          check_known(SCAN_OUT, scan_out);
         if (dm_valid === 1'b1) begin
           handoff_cycles = handoff_cycles + 1;
           check_known(DM_I, dm_i);
@@ -250,7 +258,8 @@ module acq_xcheck_tb;
       bus_edges = bus_edges + 1;
       check_known(HREADYOUT, hreadyout);
       check_known(HRESP, hresp);
-      check_known(SCAN_OUT, scan_out);
+      if (!scan_out_free)
+        check_known(SCAN_OUT, scan_out);
       if (read_phase && hready === 1'b1 && hresp === 1'b0)
         check_known(HRDATA, hrdata);
       else
