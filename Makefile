@@ -23,7 +23,7 @@ route: $(BUILD)/route.odb
 eco: $(BUILD)/eco.odb
 final: $(BUILD)/final.odb
 gds: $(BUILD)/final.gds
-picture: $(BUILD)/place.png
+picture: $(BUILD)/place.png $(BUILD)/congestion.png $(BUILD)/route.png
 
 # Stage inputs by content
 # A checkout sets new dates on every file, while build/ may survive from an
@@ -95,18 +95,27 @@ $(BUILD)/route.odb: $(BUILD)/groute.odb $(BUILD)/route.inputs
 	$(OPENROAD) flow/droute.tcl 2>&1 | tee $(LOGS)/route.log
 
 # The ECO works from the sign-off command's own extraction of the routed
-# database, so that it repairs what sign-off will time.
+# database, so that it repairs what sign-off will time. It is not yet part
+# of the chain to the GDS: its detailed route stopped on a pin without an
+# access point (DRT-1231), on a net that the ECO had not touched.
 $(BUILD)/eco.odb: $(BUILD)/route.odb $(BUILD)/eco.inputs
 	signoff run signoff/acq.toml --only parasitics,slack -D stage=route -j 8 --out build/signoff/acq.route > $(LOGS)/route_signoff.log 2>&1 || true
 	$(OPENROAD) flow/eco.tcl 2>&1 | tee $(LOGS)/eco.log
 
-$(BUILD)/final.odb: $(BUILD)/eco.odb $(BUILD)/final.inputs
+$(BUILD)/final.odb: $(BUILD)/route.odb $(BUILD)/final.inputs
 	$(OPENROAD) flow/final.tcl 2>&1 | tee $(LOGS)/final.log
 
 $(BUILD)/final.gds: $(BUILD)/final.odb $(BUILD)/gds.inputs
 	$(PYTHON_EXE) flow/gds.py 2>&1 | tee $(LOGS)/gds.log
 
-$(BUILD)/place.png: $(BUILD)/place.odb flow/picture.tcl flow/picture.py
+$(BUILD)/congestion.png: $(BUILD)/groute.odb scripts/congestion_map.tcl flow/congestion.py flow/png.py
+	$(OPENROAD) scripts/congestion_map.tcl > $(LOGS)/congestion.log 2>&1
+	python3 flow/congestion.py >> $(LOGS)/congestion.log
+
+$(BUILD)/route.png: $(BUILD)/final.gds flow/layout_picture.py
+	$(PYTHON_EXE) flow/layout_picture.py
+
+$(BUILD)/place.png: $(BUILD)/place.odb flow/picture.tcl flow/picture.py flow/png.py
 	openroad -threads 8 -no_splash -exit flow/picture.tcl > $(LOGS)/picture.log 2>&1
 	$(PYTHON_EXE) flow/picture.py >> $(LOGS)/picture.log 2>&1
 

@@ -68,7 +68,7 @@
     {
       "port": "hresetn",
       "active": "low",
-      "sync": true
+      "sync": false
     }
   ],
   "bench": {

@@ -54,6 +54,8 @@ foreach inst [$block getInsts] {
         lappend changed $inst
     }
 }
+# The tie cells' padding steers the new cells only. The routed database
+# already has diodes beside tie cells, so the check runs without it.
 set_placement_padding -masters $tie_cell -left 1 -right 1
 detailed_placement
 foreach inst [$block getInsts] {
@@ -61,6 +63,7 @@ foreach inst [$block getInsts] {
         $inst setPlacementStatus PLACED
     }
 }
+set_placement_padding -masters $tie_cell -left 0 -right 0
 check_placement -verbose
 global_connect
 

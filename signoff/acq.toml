@@ -1,6 +1,9 @@
 include = ["signoff/acq.limits.toml", "signoff/acq.sources.toml"]
 design = "design.json"
 
+# Flat 75,000 cells and six macros: every tool gets four times its time-out.
+patience = 4
+
 [vars]
 stage = "final"
 
@@ -104,16 +107,6 @@ reason = "The read word is written a cycle before rd_ack rises and holds until t
 
 # Unused ports
 [[allow]]
-what = "constant_output"
-names = ["scan_out"]
-reason = "The RTL drives scan_out low, and the flow connects each output to the last flop of its chain when it stitches the chains after placement."
-
-[[allow]]
-what = "unread_input"
-names = ["scan_in"]
-reason = "The RTL leaves scan_in open, and the flow connects each input to the first flop of its chain when it stitches the chains after placement."
-
-[[allow]]
 what = "unread_input"
 names = ["htrans[0]"]
 reason = "The slave serves NONSEQ and SEQ alike and ignores IDLE and BUSY, so only htrans[1] decides whether a transfer is taken. An AHB-Lite slave answers BUSY like IDLE, with a zero-wait OKAY."
@@ -124,8 +117,63 @@ names = ["hwdata[16]", "hwdata[17]", "hwdata[18]", "hwdata[19]", "hwdata[20]", "
 reason = "No writable register field lies above bit 15 (LENGTH.max_us and the thresholds end there), so the upper half of every write is discarded."
 
 # Scan
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "Lockup latches (dlxtn, open while the clock is low) sit where a scan chain passes from one clock branch to another, so that a late capture clock cannot take the next bit. They are transparent only in shift and carry no functional data."
+
+[[crossing]]
+scheme = "other"
+from = ["port_q[8]_reg", "u_regs.event_seen[1]_reg"]
+to = ["scan_out"]
+modes = ["func"]
+reason = "The last flops of the adc_clk chain and of the hclk chain drive scan_out[8] and scan_out[5], which the SDC times against clk_core. scan_out carries nothing in functional mode; the tester reads it only in shift mode, where scan_clk clocks every flop."
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "The flow replaces every flop by its scan twin after the floorplan and stitches the chains after placement. The RTL drives scan_out low."
+
+# The project's own checks, each shown to fail on a damaged copy of the
+# final database
+[[fault]]
+name = "scan_chain_cut"
+build = "env CUT_TO=build/acq/final.odb openroad -no_splash -exit tests/scan/cut_chain.tcl"
+command = "make scan-shift"
+says = "SCAN FAIL"
+needs = ["build/acq/final.odb"]
+
+[[fault]]
+name = "core_reset_sync_untied"
+build = "env CUT_TO=build/acq/final.odb openroad -no_splash -exit tests/xcheck/cut_reset.tcl"
+command = "make xcheck-netlist"
+says = "XCHECK FAIL"
+needs = ["build/acq/final.odb"]
+
+[[fault]]
+name = "hold_buffer_flood"
+build = "env FAULT_DB=build/acq/final.odb FAULT_OUT=build/acq/final.odb openroad -no_splash -exit scripts/faults/hold_flood.tcl"
+command = "make area-report CLOCKED=build/acq/final.odb"
+says = "FAIL  hold buffers"
+needs = ["build/acq/final.odb"]
+
+[[fault]]
+name = "lost_history_bank"
+build = "env FAULT_DB=build/acq/final.odb FAULT_OUT=build/acq/final.odb openroad -no_splash -exit scripts/faults/lost_macro.tcl"
+command = "make area-report CLOCKED=build/acq/final.odb"
+says = "FAIL  core utilization"
+needs = ["build/acq/final.odb"]
+
+# Die outline at RTL freeze, from the specification's floorplan derivation
+[[goal]]
+figure = "die_area_um2"
+max = 4043216
+
+[[goal]]
+figure = "die_width_um"
+max = 4659.80
+
+[[goal]]
+figure = "die_height_um"
+max = 867.68
