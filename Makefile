@@ -121,21 +121,21 @@ $(BUILD)/place.png: $(BUILD)/place.odb flow/picture.tcl flow/picture.py flow/png
 
 # Floorplan and scan targets on a placed database
 PLACED ?= $(BUILD)/place.odb
-check-floorplan: $(PLACED)
+check-floorplan:
 	PLACED=$(PLACED) $(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(LOGS)/check_floorplan.log
 
 # Clock targets the sign-off command does not measure: insertion, skew,
 # scheduled groups against their plan, capture-register lag
 CLOCKED ?= $(BUILD)/cts.odb
-clock-report: $(CLOCKED)
+clock-report:
 	CLOCKED=$(CLOCKED) $(OPENROAD) scripts/clock_report.tcl 2>&1 | tee $(LOGS)/clock_report.log
 
-area-report: $(CLOCKED)
+area-report:
 	CLOCKED=$(CLOCKED) $(OPENROAD) scripts/area_report.tcl 2>&1 | tee $(LOGS)/area_report.log
 
 # The clock report may fail on its own limits; the table is published all
 # the same, with the failures it lists.
-skew-table: $(CLOCKED)
+skew-table:
 	-CLOCKED=$(CLOCKED) $(OPENROAD) scripts/clock_report.tcl > $(LOGS)/clock_report.log 2>&1
 	RUN=$(RUN) tclsh scripts/skew_table.tcl $(BUILD)/reports/clock_summary.txt doc/skew_schedule.rst
 

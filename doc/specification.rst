@@ -359,26 +359,29 @@ At ff the history group is about 0.46 ns ahead of the mean, so the registers tha
 Floorplan
 ---------
 
-The core area is the synthesized standard-cell area, scan flops included, plus the macro area, divided by the 46% starting utilization. The outline is 5.5 times as long as it is high, so the height is the square root of the area divided by 5.5, rounded up to whole rows (2.72 um), and the length is rounded up to the met4 track pitch (0.92 um). The plan's outline of about 4,830 x 880 um was for NUM_HYP = 3 with seven macros. The figures below are those of run place-3 at NUM_HYP = 2.
+The core area is the synthesized standard-cell area, scan flops included, plus the macro area, divided by the 46% starting utilization. The outline is 5.5 times as long as it is high, so the height is the square root of the area divided by 5.5, rounded up to whole rows (2.72 um), and the length is rounded up to the met4 track pitch (0.92 um). The die adds a margin of 11 met4 pitches (10.12 um) at each end and four rows (10.88 um) at top and bottom, which holds the pins and the ends of the supply straps. The plan's outline of about 4,830 x 880 um was for NUM_HYP = 3 with seven macros. The figures below are those of the frozen netlist (synth-3, see RTL freeze below).
 
 .. list-table::
    :header-rows: 1
 
    * - Quantity
      - Derivation
-     - Value at NUM_HYP = 2
+     - Value at RTL freeze
    * - macro area
      - 2 x 683.10 x 416.54 um plus 4 x 479.78 x 397.50 um
      - 1,331,927 um²
    * - standard-cell area
-     - synth-2 (438,252 um²) with the 6,328 flops replaced by scan flops
-     - about 478,000 um²
+     - synth-3 (437,446 um²) with the 6,330 flops replaced by scan flops
+     - 477,150 um²
    * - core area
      - (cells + macros) / 0.46
-     - about 3,935,000 um²
+     - 3,932,776 um² needed, 3,933,257 um² after rounding
    * - core outline
-     - height sqrt(area / 5.5) in whole rows, length area / height
-     - 4,651.52 x 845.92 um (aspect 5.499)
+     - height sqrt(area / 5.5) in whole rows, length area / height in met4 pitches
+     - 4,649.68 x 845.92 um (aspect 5.497)
+   * - die outline
+     - core plus 2 x 10.12 um in length and 2 x 10.88 um in height
+     - 4,669.92 x 867.68 um, die_area_um2 4,051,996
    * - macro row
      - 4 x 479.78 + 2 x 683.10 um plus five channels of about 60 um
      - 3,586 um long, 416.54 um high
@@ -387,7 +390,7 @@ The core area is the synthesized standard-cell area, scan flops included, plus t
      - south 176.80 um, north 252.58 um above the history banks
    * - utilization
      - cells and macros over the core area
-     - 46.0% at the floorplan, 49.5% placed
+     - 46.0% at the floorplan
 
 The six macros form one row along the long axis. From west to east they are Barker profiles 0 and 1, history banks 0 and 1, and OFDM profiles 0 and 1. The history banks are in the middle, next to the clock root. The macros share their south edge, and the row leaves about 530 um of the core's length at each end. The AHB slave and register file sit at the west end.
 
@@ -485,8 +488,8 @@ The reference model (model/) is written from this specification and :doc:`interf
      - a sustained DSSS stream
      - throughput figures sample_cycles_x100 (at most 200) and profile_ns (at most 1,000), activity for power
    * - resets
-     - each reset alone in mid-traffic, accesses in the first cycle after each release, AHB access to the core during a core reset
-     - no sample lost or repeated, dm_valid falls, STATUS.adc_reset, ERROR during the core reset, first transfers served
+     - each reset alone in mid-traffic, accesses in the first cycle after each release, AHB access to the core during a core reset, then noise after two more core resets, once as recorded and once with I and Q swapped
+     - no sample lost or repeated, dm_valid falls, STATUS.adc_reset, ERROR during the core reset, first transfers served, both Barker profiles equal word for word with I and Q swapped
    * - overflow
      - dm_ready held low past 1,008 samples of lag
      - dm_valid falls, STATUS.overflow set, no stale sample delivered
@@ -505,11 +508,16 @@ The reference model (model/) is written from this specification and :doc:`interf
 
 RTL assertions check the loop latency (at most 15 cycles on each loop iteration), the AGC latency (at most 8 cycles, and gain changes only on boundary windows in the fine and tracking states) and the chip step spacing (at least 7 cycles). They are active in all bench runs.
 
-All twelve runs pass on the RTL with the assertions active. The workload run reports sample_cycles_x100 200 and profile_ns 1000, so the block takes one ADC sample every two core cycles and completes one Barker profile per 1 us symbol. Line and branch coverage passes its 90% bar. The mutant check draws 30 mutants over all modules and catches 24, where 26 are needed, so it stays open (open item 6, with each survivor in the runs record). The further draw in control logic passes.
+All twelve runs pass on the RTL with the assertions active. The workload run reports sample_cycles_x100 200 and profile_ns 1000, so the block takes one ADC sample every two core cycles and completes one Barker profile per 1 us symbol. Line and branch coverage passes its 90% bar. The mutant check draws 30 mutants over all modules and catches 26, the number needed, and the further draw in control logic catches 17 of 20. The survivors and why the ports cannot show them are in the runs record.
 
-The sign-off command then adds gate-level runs on the synthesized and final netlists, line and branch coverage, mutants, equivalence, clock-domain crossings, timing at both corners in both modes with extracted parasitics, the layout checks, power and IR drop. CI runs the lock, design, bench and mutant checks and the flow through legalized placement on every landing, with the floorplan check and the early sign-off check on the placed database.
+The sign-off command then adds gate-level runs on the synthesized and final netlists, line and branch coverage, mutants, equivalence, clock-domain crossings, timing at both corners in both modes with extracted parasitics, the layout checks, power and IR drop. CI runs the lock, design, bench, coverage and mutant checks and the flow through legalized placement on every landing, with the floorplan check and the early sign-off check on the placed database.
 
 This milestone covers the RTL, the bench, synthesis, the floorplan, the power grid and placement. The clock tree, routing and the full sign-off run are the next milestone.
+
+RTL freeze
+----------
+
+The RTL is frozen at the netlist of run synth-3, which follows the test-mode reset fix found by the scan shift simulation (review item C6). It has 67,102 logic cells, 6,330 flops and six macros, and gives the die outline above: 4,669.92 x 867.68 um, die_area_um2 4,051,996, with the core at 46.0% at the floorplan. Any later RTL change needs a reason from a report, a review or a failing test, and is recorded in the design review with the run that showed it.
 
 Open items
 ----------
@@ -524,26 +532,22 @@ These figures and faults wait for a run or a design change. The derivations abov
      - Planned value or state
      - Closed by
    * - 1
-     - setup slack at placement
-     - place-5 ends at -0.06 ns on one loop filter path, with the loop stages at -0.06 to +2.43 ns and the SRAM reads at +2.84 ns. With +0.5 ns on the multiply capture registers the path out of the normalization product keeps only +0.09 ns, so loop_late is not built
-     - the routed database
+     - setup and hold after routing
+     - signoff-1: setup -0.353 ns at ss on one endpoint, functional hold -0.254 ns at ss and -0.118 ns at ff, shift-mode hold -1.405 ns at ss on paths that cross domains in functional mode, 737 pins over the slew limit. Placement's wire estimate misses the detours round the macro row and the resistance of met1, so setup fell to -4 ns at global route before repair
+     - the routed ECO in the chain, hold repair in shift mode, and a placement estimate that sees the routed layers
    * - 2
      - clock tree: insertion, skew and the scheduled groups at ss and ff
-     - cts-2 (placement parasitics): insertion 3.84 ns against 3.5, skew 0.78 ns against 0.6, history_early within its plan, the OFDM half of profile_early up to 0.47 ns late because those macros sit behind the OFDM clock gate, capture lag 0.137 ns. Some capture registers lie 100 to 350 um from their macros with repair buffers in between, against the rule of no logic there
-     - a shallower gated tree, a gate of their own for the OFDM profiles, capture registers placed beside their macros by script, then the routed database
+     - route-2 (extracted): insertion 4.72 ns against 3.5, skew 1.36 ns against 0.6, both groups missed at ss, capture lag 0.413 ns against 0.2, clock pin slew 1,004 ps at tt. Placement parasitics had given 3.71 ns, 0.42 ns and 0.135 ns, so routing the trunk's spines and taps cost most of it
+     - a trunk whose spines and taps are routed and timed before the leaves are built, a gate of their own for the OFDM profiles, capture registers placed beside their macros by script
    * - 3
      - standard-cell power
-     - about 20 mW
-     - the power run with the workload's activity
+     - 76.2 mW in signoff-1 on the workload (22.1 mW clock tree, 22.7 mW sequential, 31.4 mW combinational), against an estimate of about 20 mW, plus 57.3 mW in the SRAMs
+     - the estimate was low by a factor of almost four; no requirement bounds the power, so this stays as a figure
    * - 4
      - static IR drop on each rail
-     - a few mV, limit 54 mV
-     - the first IR run
+     - 10.5 mV (0.58%) on each rail in signoff-1, limit 54 mV
+     - met
    * - 5
      - DSSS payload drift after the loop freezes
      - measured up to 1.11 chips (a scratch bench of the DSSS loop, not kept in the repository) and 1.36 chips (reference model) over 1,500 symbols at 12 dB and 50 ppm
      - a lower-noise rate estimate, tracking through every Barker-coded symbol, or a rate estimate in the demodulator
-   * - 6
-     - mutants caught over all modules
-     - 26 of 30 needed, 24 caught
-     - better tests for the survivors

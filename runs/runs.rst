@@ -84,4 +84,71 @@ Every run of the flow that reached a checkpoint, newest last. Timing is at ss_10
      - 
      - :doc:`cts`
 
-The hold figure is the worst hold slack, with ideal clocks before the clock tree.
+   * - synth-3, place-6
+     - placement with setup repair, after the test-mode reset fix
+     - 2
+     - 67,102
+     - +0.01
+     - 0.00
+     - +0.19
+     - 
+     - 
+     - 50.0%
+     - :doc:`route`
+   * - cts-3
+     - scan and clock tree, setup and hold repair
+     - 2
+     - 67,102
+     - -0.016
+     - -0.02
+     - +0.245 ss, +0.076 ff
+     - 
+     - 
+     - 50.0%
+     - :doc:`route`
+   * - groute-1 to groute-5
+     - global route, repair experiments
+     - 2
+     - 67,321 and 67,102
+     - -0.75 to -2.77
+     - 
+     - 
+     - 0 where finished
+     - 
+     - 
+     - :doc:`route`
+   * - groute-6
+     - global route, one repair round, antenna repair
+     - 2
+     - 67,102
+     - -0.751
+     - -1.77
+     - +0.209 ss, -0.163 ff
+     - 0
+     - 
+     - 
+     - :doc:`route`
+   * - route-1
+     - detailed route, 0 violations after 8 iterations, then stopped by the placement check after the first antenna round
+     - 2
+     - 67,102
+     - 
+     - 
+     - 
+     - 0
+     - 0
+     - 
+     - :doc:`signoff`
+   * - route-2, signoff-1
+     - detailed route and antenna rounds, fill, GDS, full sign-off run
+     - 2
+     - 67,102
+     - -0.353
+     - -0.35
+     - -0.254 ss, -0.118 ff
+     - 0
+     - 0 (router and sky130A_mr.drc)
+     - 50.8%
+     - :doc:`signoff`
+
+The hold figure is the worst hold slack, with ideal clocks before the clock tree. From groute-1 on, timing is at ss and ff with global-route parasitics and the built clock tree, and from signoff-1 on it is the sign-off command's, with extracted parasitics, in functional mode.

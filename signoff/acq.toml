@@ -168,11 +168,11 @@ needs = ["build/acq/final.odb"]
 # Die outline at RTL freeze, from the specification's floorplan derivation
 [[goal]]
 figure = "die_area_um2"
-max = 4043216
+max = 4051997
 
 [[goal]]
 figure = "die_width_um"
-max = 4659.80
+max = 4669.92
 
 [[goal]]
 figure = "die_height_um"
