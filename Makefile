@@ -96,8 +96,8 @@ $(BUILD)/route.odb: $(BUILD)/groute.odb $(BUILD)/route.inputs
 
 # The ECO works from the sign-off command's own extraction of the routed
 # database, so that it repairs what sign-off will time. It is not yet part
-# of the chain to the GDS: its detailed route stopped on a pin without an
-# access point (DRT-1231), on a net that the ECO had not touched.
+# of the chain to the GDS: run eco-1 fixed functional hold but lost setup
+# on nets that it routed again.
 $(BUILD)/eco.odb: $(BUILD)/route.odb $(BUILD)/eco.inputs
 	signoff run signoff/acq.toml --only parasitics,slack -D stage=route -j 8 --out build/signoff/acq.route > $(LOGS)/route_signoff.log 2>&1 || true
 	$(OPENROAD) flow/eco.tcl 2>&1 | tee $(LOGS)/eco.log

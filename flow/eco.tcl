@@ -67,13 +67,47 @@ set_placement_padding -masters $tie_cell -left 0 -right 0
 check_placement -verbose
 global_connect
 
-# Nets whose pins changed or moved lose their wires and are routed again.
-set touched {}
+# Nets whose pins changed or moved lose their wires and are routed again,
+# and so do the nets of every cell within 5 um of a changed one. A new cell
+# can cover the access point that a neighbour's old wire uses, and the
+# router then stopped on that pin (DRT-1231) although its net was untouched.
+set dbu [$block getDbUnitsPerMicron]
+set reach [expr {5 * $dbu}]
+set bin [expr {20 * $dbu}]
+set bins {}
+foreach inst [$block getInsts] {
+    lassign [$inst getLocation] x y
+    dict lappend bins "[expr {$x / $bin}] [expr {$y / $bin}]" $inst
+}
+set moved {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
         continue
     }
+    lappend moved $inst
+}
+set rerouted {}
+foreach inst $moved {
+    dict set rerouted [$inst getName] $inst
+    set box [$inst getBBox]
+    lassign [$inst getLocation] x y
+    foreach dx {-1 0 1} {
+        foreach dy {-1 0 1} {
+            set key "[expr {$x / $bin + $dx}] [expr {$y / $bin + $dy}]"
+            if {![dict exists $bins $key]} continue
+            foreach other [dict get $bins $key] {
+                set near [$other getBBox]
+                if {[$near xMax] + $reach >= [$box xMin] && [$near xMin] - $reach <= [$box xMax]
+                    && [$near yMax] + $reach >= [$box yMin] && [$near yMin] - $reach <= [$box yMax]} {
+                    dict set rerouted [$other getName] $other
+                }
+            }
+        }
+    }
+}
+set touched {}
+dict for {name inst} $rerouted {
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
         if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
@@ -92,7 +126,7 @@ dict for {name net} $touched {
         odb::dbWire_destroy $wire
     }
 }
-puts "ECO: [llength $changed] new or resized cells, [dict size $touched] nets rerouted"
+puts "ECO: [llength $changed] new or resized cells, [llength $moved] moved, [dict size $touched] nets rerouted"
 global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
 
 # Detailed route of the touched nets, and antennas

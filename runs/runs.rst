@@ -139,6 +139,17 @@ Every run of the flow that reached a checkpoint, newest last. Timing is at ss_10
      - 0
      - 
      - :doc:`signoff`
+   * - eco-1
+     - routed ECO on route-2, not in the chain
+     - 2
+     - 67,102
+     - -1.414
+     - -2.42
+     - met ss and ff, -0.047 tt
+     - 
+     - 0 (router)
+     - 
+     - :doc:`signoff`
    * - route-2, signoff-1
      - detailed route and antenna rounds, fill, GDS, full sign-off run
      - 2

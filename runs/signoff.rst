@@ -26,7 +26,33 @@ The ECO stage (``make eco``) reads the sign-off command's own SPEF of route.odb,
 
     [ERROR DRT-1231] Pin cfg_dsss_thresh\[14\]_reg/RESET_B does not have access point
 
-on a pin of a net that the ECO had not touched. The known remedy is to take the wires off those nets too and route again, which is not yet scripted, so the ECO is not in the chain to the GDS and signoff-1 ran on route-2 as routed.
+on a pin of a net that the ECO had not touched. A new cell can cover the access point that a neighbour's old wire uses, so the stage now also takes the wires off the nets of every cell within 5 um of a changed one (2,362 nets in all), and run eco-1 then routed without a violation in seven iterations and two antenna rounds.
+
+``signoff run --only parasitics,slack,electrical,routing,antenna -D stage=eco`` on eco-1 (build/signoff/acq.eco):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - route-2 (signoff-1)
+     - eco-1
+   * - setup, func, ss
+     - -0.353 ns, 1 endpoint
+     - -1.414 ns, 5 endpoints (u_regs.engine_target to rd_word_c)
+   * - hold, func, ss / tt / ff
+     - -0.254 / -0.263 / -0.118 ns
+     - met / -0.047 ns (4) / met
+   * - hold, shift, ss
+     - -1.405 ns (78)
+     - -1.383 ns (67)
+   * - slew over 0.75 ns at ss
+     - 737 pins, worst 2.88 ns
+     - 398 pins, worst 4.67 ns (wire39105)
+   * - routing, antennas
+     - clean
+     - clean
+
+The ECO fixed functional hold, but routing 2,362 nets again moved long wires onto slower routes, so setup and the worst slew got worse. It stays out of the chain to the GDS, and signoff-1's figures stand. A repair of only the nets that the ECO changed, with the neighbours' wires kept and only their blocked pins released, is the next step.
 
 Sign-off
 --------
@@ -47,7 +73,7 @@ signoff-1 ended SIGNOFF FAIL. Its checks, in the order they finished::
     N/A   frozen rebuilt levels record
     SIGNOFF FAIL acq (not signed off): 25 passed; failed: rtl, slack, clocks, electrical, goals
 
-Two failures were faults of the configuration, not of the design, and both are corrected. The rtl item: hresetn clears the hclk registers asynchronously, as review item R9 planned, and design.json now says so. The goals: the outline goals were derived with a margin of 11 pitches of 0.46 um, where the floorplan uses the met4 pitch of 0.92 um, so the die is 4,669.92 x 867.68 um (4,051,996 um²), as the floorplan stage built it; the goals and the specification now give that figure. The other failing items stand in ``signoff/pending``. DRC (sky130A_mr.drc, 29 minutes) found no marker, and LVS passed all 11 items. The four planted faults each failed the check they aim at.
+Two failures were faults of the configuration, not of the design, and both are corrected. The rtl item: hresetn clears the hclk registers asynchronously, as review item R9 planned, and design.json now says so. The goals: the outline goals were derived with a margin of 11 pitches of 0.46 um, where the floorplan uses the met4 pitch of 0.92 um, so the die is 4,669.92 x 867.68 um (4,051,996 um²), as the floorplan stage built it; the goals and the specification now give that figure. A rerun after both corrections (fix-1: ``signoff run --only rtl,placement,goals``) passes rtl (7 of 7) and the three outline goals; its two throughput goals had no bench run to read. The other failing items stand in ``signoff/pending``. DRC (sky130A_mr.drc, 29 minutes) found no marker, and LVS passed all 11 items. The four planted faults each failed the check they aim at.
 
 .. list-table::
    :header-rows: 1

@@ -4,7 +4,7 @@ Portlandite-ACQ is the DSSS/OFDM acquisition engine of an 802.11b/g WLAN chip. I
 
 ![Routed block, run route-2: met1 to met5 of the final GDS, drawn by KLayout (`make picture`)](doc/images/route.png)
 
-The design is **not signed off**. The routed GDS of the full design is built by `make gds`, and one full run of the sign-off command has been made on it (run signoff-1, recorded in `runs/signoff.csv`). It ends SIGNOFF FAIL, with every failing item listed in `signoff/pending`: hold in both modes and a single setup endpoint, slew and capacitance, clock slew and port skew, and the clock targets of the project's own clock report. DRC and LVS are given in the table below. The routed ECO that would repair timing and slew from the sign-off command's extraction exists (`make eco`) but is not yet in the chain to the GDS, because its detailed route stops on a pin without an access point.
+The design is **not signed off**. The routed GDS of the full design is built by `make gds`, and one full run of the sign-off command has been made on it (run signoff-1, recorded in `runs/signoff.csv`). It ends SIGNOFF FAIL, with every failing item listed in `signoff/pending`: hold in both modes and a single setup endpoint, slew and capacitance, clock slew and port skew, and the clock targets of the project's own clock report. DRC finds no marker and LVS passes. The routed ECO (`make eco`), which repairs from the sign-off command's own extraction, fixed functional hold in run eco-1 but lost setup on nets that it routed again, so it is not yet in the chain to the GDS.
 
 The RTL is frozen at run synth-3 (see the specification, section RTL freeze). The die outline at that netlist and 46% starting utilization is 4,669.92 x 867.68 um, die_area_um2 4,051,996. Later RTL changes need a reason from a report, a review or a failing test.
 
@@ -26,9 +26,9 @@ Figures from run signoff-1 (`signoff run signoff/acq.toml`, on route-2's final d
 | Mutants caught, all modules | 26 of 30 | 26 of 30 | signoff-1 mutants | met |
 | Mutants caught, control logic | 14 of 20 | 17 of 20 | signoff-1 mutants | met |
 | Equivalence, crossings, structure | pass | pass | signoff-1 | met |
-| Final netlist against the RTL | pass | fails only on design.json's reset flag for hresetn, corrected after the run | signoff-1 rtl | open until the next run |
+| Final netlist against the RTL | pass | signoff-1 failed only on design.json's reset flag for hresetn; passes after the correction (7 of 7) | signoff-1, rerun fix-1 | met |
 | Cell count | about 38,000 (estimate) | 67,102 logic cells at NUM_HYP = 2 | synth-3 | over, see runs/numhyp.rst |
-| Die outline at RTL freeze | 46% at the floorplan, 5.5:1 | 4,669.92 x 867.68 um, 46.0% | synth-3 | met |
+| Die outline at RTL freeze | 46% at the floorplan, 5.5:1 | 4,669.92 x 867.68 um, 46.0% (signoff-1's goals used a wrong margin and failed; they pass in fix-1) | synth-3, fix-1 | met |
 | Setup, func, ss | WNS at least 0 | -0.353 ns, one endpoint | signoff-1 | open |
 | Hold, func, ss / tt / ff | at least 0 | -0.254 / -0.263 / -0.118 ns (6 / 30 / 27 endpoints) | signoff-1 | open |
 | Hold and removal, shift | at least 0 | hold -1.405 ns ss (78 endpoints), removal -0.836 ns ss (37) | signoff-1 | open |
@@ -50,7 +50,7 @@ Figures from run signoff-1 (`signoff run signoff/acq.toml`, on route-2's final d
 
 The SRAMs have a typical view only, so every SRAM-dependent timing figure is an estimate. `signoff/pending` lists each open item with its figure. The run table and its records are in `runs/`.
 
-Known weaknesses, each described in the specification or the run records: the placement's wire estimate sees neither the detours round the macro row nor the resistance of met1, so setup fell from about 0 at the clock tree to -4 ns at global route and was repaired only to -0.75 ns; the clock trunk's spines and taps lost their balance once routed (insertion 4.7 ns, skew 1.36 ns); the flow repairs hold in functional mode only, so paths that cross domains in functional mode miss hold under scan_clk; the routed ECO is not in the chain; the DSSS payload drift after the loop freezes reaches up to 1.1 chip over 1,500 symbols at 12 dB and 50 ppm (median 0.3 chip); the cell count is far above the estimate; a reset pulse on rst_adc_n shorter than two adc_clk cycles is outside the specification; and some SRAM read-capture registers lie far from their macros behind repair buffers.
+Known weaknesses, each described in the specification or the run records: the placement's wire estimate sees neither the detours round the macro row nor the resistance of met1, so setup fell from about 0 at the clock tree to -4 ns at global route and was repaired only to -0.75 ns; the clock trunk's spines and taps lost their balance once routed (insertion 4.7 ns, skew 1.36 ns); the flow repairs hold in functional mode only, so paths that cross domains in functional mode miss hold under scan_clk; the routed ECO is not in the chain, because it lost setup on the nets that it routed again; the DSSS payload drift after the loop freezes reaches up to 1.1 chip over 1,500 symbols at 12 dB and 50 ppm (median 0.3 chip); the cell count is far above the estimate; a reset pulse on rst_adc_n shorter than two adc_clk cycles is outside the specification; and some SRAM read-capture registers lie far from their macros behind repair buffers.
 
 ## Building and testing
 
