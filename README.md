@@ -58,7 +58,7 @@ The test command is:
 
     make ci
 
-It runs the sign-off command's function checks (lock, design, bench, coverage, mutants), the four-state reset simulation on the RTL, then synthesis, floorplan, power grid, global placement and legalized placement with setup repair, the floorplan check script and the early sign-off on the placed database. It takes about 30 minutes on eight cores.
+It runs the sign-off command's function checks (lock, design, bench, coverage, mutants), the four-state reset simulation on the RTL, then synthesis, floorplan, power grid, global placement and legalized placement with setup repair, the floorplan check script and the early sign-off on the placed database. It takes about 40 minutes on eight cores, against an aim of 20, most of it in global placement and placement repair of 75,000 cells.
 
 The whole flow and the sign-off are run by:
 
