@@ -233,9 +233,12 @@ own-checks:
 	$(MAKE) area-report CLOCKED=$(BUILD)/final.odb || status=1; \
 	exit $$status
 
+# SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv.
+SIGNOFF_JOBS ?= 8
+SIGNOFF_ARGS ?=
 signoff: $(BUILD)/final.gds
 	status=0; \
-	signoff run signoff/acq.toml -j 8 --out build/signoff/acq 2>&1 | tee $(LOGS)/signoff.log || status=1; \
+	signoff run signoff/acq.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out build/signoff/acq 2>&1 | tee $(LOGS)/signoff.log || status=1; \
 	$(MAKE) own-checks || status=1; \
 	exit $$status
 
