@@ -143,25 +143,37 @@ proc move_pin {iterm net} {
 
 # One level of buffers over a set of loads
 # The loads are halved across the longer side of their bounding box until
-# no part has more than the fanout, and each part gets a buffer at its
-# centroid, or at the given point for buffers that drive long wires. The
-# buffers' inputs are returned unconnected.
-proc cluster_level {loads fanout name master {at ""}} {
+# no part has more than the fanout and, for leaves, no part's bounding box
+# is longer than the span (half perimeter, um). Each part gets a buffer at
+# its centroid, or at the given point for buffers that drive long wires.
+# The buffers' inputs are returned unconnected.
+# The span bound is there because a part of 16 registers could reach from
+# a macro's south face to its north face through a channel (460 um) or
+# along a 650 um row: such leaves gave up to 782 ps of clock pin slew at tt
+# and 0.709 ns of capture lag in run signoff-3. A bound of 150 um split
+# scattered capture registers into leaves of one or two and put the gated
+# branches up to 0.3 ns later, so the leaves take 250 um. The gates' own
+# leaves keep no bound: with one, the DSSS loop gate drove 31 branch
+# buffers and its branch came 0.35 ns later than any other (experiment on
+# run cts-9's placement).
+proc cluster_level {loads fanout name master {at ""} {span 0}} {
     global block
+    set dbu [$block getDbUnitsPerMicron]
     set parts [list $loads]
     set done {}
     while {[llength $parts] > 0} {
         set part [lindex $parts 0]
         set parts [lrange $parts 1 end]
-        if {[llength $part] <= $fanout} {
-            lappend done $part
-            continue
-        }
         set keyed [lmap iterm $part {concat [centre [$iterm getInst]] [list $iterm]}]
         set xs [lmap entry $keyed {lindex $entry 0}]
         set ys [lmap entry $keyed {lindex $entry 1}]
         set wide [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
         set high [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+        set too_long [expr {$span > 0 && [llength $part] > 1 && $wide + $high > $span * $dbu}]
+        if {[llength $part] <= $fanout && !$too_long} {
+            lappend done $part
+            continue
+        }
         set sorted [lsort -integer -index [expr {$wide >= $high ? 0 : 1}] $keyed]
         set half [expr {[llength $sorted] / 2}]
         lappend parts [lmap entry [lrange $sorted 0 $half-1] {lindex $entry 2}]
@@ -191,9 +203,10 @@ proc cluster_level {loads fanout name master {at ""}} {
     return $inputs
 }
 
-# Leaves of a skew group: a buffer for each macro's two clock pins and
-# buffers for up to 16 registers, all at the same depth. A macro's clock
-# pins load as much as 40 registers.
+# Leaves of a skew group: a buffer for each macro's two clock pins (one for
+# each pin where they lie on opposite corners) and buffers for up to 16
+# registers within 250 um, all at the same depth. A macro's clock pins load
+# as much as 40 registers.
 proc group_leaves {iterms name} {
     set macros {}
     set registers {}
@@ -204,10 +217,10 @@ proc group_leaves {iterms name} {
             lappend registers $iterm
         }
     }
-    set inputs [cluster_level $registers 16 ${name}_leaf sky130_fd_sc_hd__clkbuf_8]
+    set inputs [cluster_level $registers 16 ${name}_leaf sky130_fd_sc_hd__clkbuf_16 "" 250]
     set index 0
     dict for {macro pins} $macros {
-        lappend inputs {*}[cluster_level $pins 2 ${name}_macro_$index sky130_fd_sc_hd__clkbuf_16]
+        lappend inputs {*}[cluster_level $pins 2 ${name}_macro_$index sky130_fd_sc_hd__clkbuf_16 "" 250]
         incr index
     }
     return $inputs
@@ -552,7 +565,7 @@ puts "clock trunk and lines: [llength $trunk_nets] nets"
 # The ADC inputs are timed at the adc_clk pin, and their hold allows about
 # 1.7 ns of insertion at ss. The tree is therefore the clock mux at its
 # strongest drive, one root buffer and one level of leaves of up to 24
-# sinks.
+# sinks within 200 um.
 set adc_mux [domain_mux adc_clk]
 $adc_mux swapMaster [$db findMaster sky130_fd_sc_hd__mux2_8]
 set adc_net [[$adc_mux findITerm X] getNet]
@@ -562,7 +575,7 @@ foreach iterm [$adc_net getITerms] {
         lappend adc_sinks $iterm
     }
 }
-set inputs [cluster_level $adc_sinks 24 clock_adc_leaf sky130_fd_sc_hd__clkbuf_8]
+set inputs [cluster_level $adc_sinks 24 clock_adc_leaf sky130_fd_sc_hd__clkbuf_8 "" 200]
 lassign [centre [[lindex $inputs 0] getInst]] x y
 set adc_root [clock_buffer clock_adc sky130_fd_sc_hd__clkbuf_16 $adc_net $x $y]
 foreach input $inputs {
@@ -573,7 +586,7 @@ foreach input $inputs {
 # The AHB slave and the register file sit at the west end, so hclk gets the
 # adc_clk tree's shape: the clock mux beside the hclk pin at its strongest
 # drive, one root buffer in the middle of the sinks and one level of leaves
-# of up to 24. The tree builder's three levels here put hclk 1.1 ns behind
+# of up to 24 within 200 um. The tree builder's three levels here put hclk 1.1 ns behind
 # adc_clk, and in shift mode, behind the 2.3 mm scan_clk line, up to 0.8 ns
 # behind clk_core (run cts-4). The placer had left the mux 1.7 mm from the
 # pin, which cost 2 ns at ss.
@@ -588,7 +601,7 @@ foreach iterm [$ahb_net getITerms] {
         lappend ahb_loads $iterm
     }
 }
-set inputs [cluster_level $ahb_loads 24 clock_ahb_leaf sky130_fd_sc_hd__clkbuf_8]
+set inputs [cluster_level $ahb_loads 24 clock_ahb_leaf sky130_fd_sc_hd__clkbuf_8 "" 200]
 set ahb_root [clock_buffer clock_ahb sky130_fd_sc_hd__clkbuf_16 $ahb_net {*}[sinks_centre $ahb_loads]]
 foreach input $inputs {
     $input connect $ahb_root
@@ -648,7 +661,9 @@ foreach mux [list $adc_mux $ahb_mux] name {clock_scan_adc clock_scan_ahb} {
 
 # Tree builder
 # It works below the tap nets only, so the trunk and the hand-built levels
-# stay as placed.
+# stay as placed. Clusters of 20 within 80 um added a level below some taps
+# and put the latest branch 0.35 ns later (experiment on run cts-9's
+# placement), so its clusters stay at 30 within 100 um.
 clock_tree_synthesis -clk_nets $tap_nets \
     -buf_list {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16} \
     -root_buf sky130_fd_sc_hd__clkbuf_16 \

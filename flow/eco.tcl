@@ -8,7 +8,12 @@ source flow/wire_rc.tcl
 source flow/layers.tcl
 set reports $build_dir/reports
 file mkdir $reports
+set db [ord::get_db]
 set block [ord::get_db_block]
+proc centre {inst} {
+    set box [$inst getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
 
 # Parasitics
 # The sign-off run on route.odb extracts each corner with the kit's rules,
@@ -77,12 +82,165 @@ foreach net [$block getNets] {
     }
 }
 
+# Nets over the slew or capacitance limit at ss, by name, with how far over
+# they are (the square root of the slew over 0.6 ns, which the wire's
+# length goes with, or the capacitance over the limit)
+proc violating_nets {} {
+    sta::redirect_string_begin
+    report_check_types -max_slew -max_capacitance -violators -scenes ss -digits 4
+    set violators [sta::redirect_string_end]
+    set found {}
+    set check slew
+    foreach line [split $violators "\n"] {
+        if {[string match "max capacitance*" $line]} {
+            set check capacitance
+        }
+        if {![regexp {^\s*(\S+)\s+(\S+)\s+(\S+)\s+\S+\s+\(VIOLATED\)} $line -> name limit value]} continue
+        set pin [get_pins -quiet $name]
+        if {$pin eq ""} continue
+        set net [get_nets -quiet -of_objects $pin]
+        if {$net eq ""} continue
+        set db_net [sta::sta_to_db_net $net]
+        if {[$db_net getSigType] ne "SIGNAL"} continue
+        set ratio [expr {$check eq "capacitance" ? $value / $limit : sqrt($value / 0.6)}]
+        set net_name [$db_net getName]
+        if {![dict exists $found $net_name] || [lindex [dict get $found $net_name] 0] < $ratio} {
+            dict set found $net_name [list $ratio $net]
+        }
+    }
+    return $found
+}
+
 # Repair
 # The weakest buffers are kept out of the ECO. repair_design put a clkbuf_1
 # on a long wire in run eco-1, which then drove 238 fF with 4.4 ns of slew
 # once routed.
 set_dont_use {sky130_fd_sc_hd__buf_1 sky130_fd_sc_hd__clkbuf_1}
+set dbu [$block getDbUnitsPerMicron]
+
+# Nets across the macro row
+# A net whose driver and loads lie on opposite faces of a macro is routed
+# round it through a channel: in run signoff-3 such nets between repair
+# buffers 440 um apart carried 1.6 mm of wire and up to 20 antenna diodes,
+# and reached 1.2 ns of slew at ss. Each gets a buffer at both mouths of
+# the nearest channel, so that its three segments follow the south band,
+# the channel and the north band. Diodes beyond the row go with the far
+# loads, and the antenna round after the route adds what the new segments
+# need.
+# The pass works on the extraction before any repair, with the limit
+# lowered to 0.45 ns, since the estimate that repair_design goes by sees
+# no detour, and a net just under the limit can come back from the ECO's
+# route over it. The buffers go in through the resizer once the incremental
+# route has started, so that the global router follows each change; nets
+# edited in the database before it, or behind its back, stopped it on a pin
+# that no route reached (GRT-0703).
+set_max_transition 0.45 [current_design]
+set candidates [violating_nets]
+set_max_transition 0.75 [current_design]
 global_route -start_incremental
+set macro_boxes {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        set box [$inst getBBox]
+        lappend macro_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+}
+set macro_boxes [lsort -integer -index 0 $macro_boxes]
+set row_low [tcl::mathfunc::min {*}[lmap box $macro_boxes {lindex $box 1}]]
+set row_high [tcl::mathfunc::max {*}[lmap box $macro_boxes {lindex $box 3}]]
+set core_box [$block getCoreArea]
+set channels {}
+set west [$core_box xMin]
+foreach box $macro_boxes {
+    if {[lindex $box 0] > $west} {
+        lappend channels [list $west [lindex $box 0]]
+    }
+    set west [expr {max($west, [lindex $box 2])}]
+}
+if {[$core_box xMax] > $west} {
+    lappend channels [list $west [$core_box xMax]]
+}
+proc in_channel {x} {
+    global channels
+    foreach channel $channels {
+        if {$x >= [lindex $channel 0] && $x <= [lindex $channel 1]} {
+            return 1
+        }
+    }
+    return 0
+}
+proc nearest_channel {x} {
+    global channels
+    set best ""
+    foreach channel $channels {
+        set centre [expr {([lindex $channel 0] + [lindex $channel 1]) / 2}]
+        if {$best eq "" || abs($centre - $x) < abs($best - $x)} {
+            set best $centre
+        }
+    }
+    return $best
+}
+set mouth_inset [expr {30 * $dbu}]
+set crossing 0
+dict for {net_name record} $candidates {
+    set db_net [$block findNet $net_name]
+    set driver ""
+    set loads {}
+    set diodes {}
+    foreach iterm [$db_net getITerms] {
+        set inst [$iterm getInst]
+        if {[string match sky130_fd_sc_hd__diode* [[$inst getMaster] getName]]} {
+            lappend diodes $inst
+        } elseif {[$iterm isOutputSignal]} {
+            set driver [centre $inst]
+        } else {
+            lappend loads $iterm
+        }
+    }
+    if {$driver eq "" || [llength $loads] == 0} continue
+    lassign $driver dx dy
+    if {$dy >= $row_low && $dy <= $row_high} continue
+    set south [expr {$dy < $row_low}]
+    set far {}
+    foreach iterm $loads {
+        lassign [centre [$iterm getInst]] lx ly
+        if {($south && $ly > $row_high) || (!$south && $ly < $row_low)} {
+            lappend far $iterm
+        }
+    }
+    if {[llength $far] == 0} continue
+    # One load in the driver's column of a channel is reached without a detour.
+    lassign [centre [[lindex $far 0] getInst]] lx ly
+    if {[in_channel $dx] || [in_channel $lx]} continue
+    set cx [nearest_channel [expr {($dx + $lx) / 2}]]
+    set near_y [expr {$south ? $row_low + $mouth_inset : $row_high - $mouth_inset}]
+    set far_y [expr {$south ? $row_high - $mouth_inset : $row_low + $mouth_inset}]
+    # Diodes beyond the row go with the far loads, the others stay.
+    foreach inst $diodes {
+        lassign [centre $inst] ix iy
+        if {($south && $iy > $row_high) || (!$south && $iy < $row_low)} {
+            lappend far [$inst findITerm DIODE]
+        }
+    }
+    set far_pins [lmap iterm $far {sta::find_pin [$iterm getName]}]
+    # insert_buffer appends a number to the names that it is given.
+    set net [lindex $record 1]
+    foreach side {near far} y [list $near_y $far_y] {
+        set stem channel_${side}_${crossing}_
+        insert_buffer -buffer_cell sky130_fd_sc_hd__buf_8 -net $net -load_pins $far_pins \
+            -location [list [expr {double($cx) / $dbu}] [expr {double($y) / $dbu}]] \
+            -buffer_name $stem -net_name ${stem}net
+        set buffer [[[lindex $far 0] getNet] getFirstDriverInst]
+        if {$buffer eq "NULL" || ![string match $stem* [$buffer getName]]} {
+            error "ECO: insert_buffer put no $stem* ahead of [[lindex $far 0] getName]"
+        }
+        set net [get_nets [[[$buffer findITerm X] getNet] getName]]
+    }
+    puts [format "ECO: net %s crosses the macro row, %d pins behind a channel at x = %.0f um" \
+        $net_name [llength $far] [expr {double($cx) / $dbu}]]
+    incr crossing
+}
+puts "ECO: $crossing nets across the macro row buffered through a channel"
 
 # The flow constraints leave scan_en and test_mode free. With the
 # functional ones, scan_en is freed here so that shift paths get hold repair.
@@ -99,29 +257,7 @@ repair_design
 # distance. The slew of a wire grows with the square of its length, so
 # the number of segments is the square root of its slew over 0.6 ns, or
 # its capacitance over the limit.
-sta::redirect_string_begin
-report_check_types -max_slew -max_capacitance -violators -scenes ss -digits 4
-set violators [sta::redirect_string_end]
-set long_nets {}
-set check slew
-foreach line [split $violators "\n"] {
-    if {[string match "max capacitance*" $line]} {
-        set check capacitance
-    }
-    if {![regexp {^\s*(\S+)\s+(\S+)\s+(\S+)\s+\S+\s+\(VIOLATED\)} $line -> name limit value]} continue
-    set pin [get_pins -quiet $name]
-    if {$pin eq ""} continue
-    set net [get_nets -quiet -of_objects $pin]
-    if {$net eq ""} continue
-    set db_net [sta::sta_to_db_net $net]
-    if {[$db_net getSigType] ne "SIGNAL"} continue
-    set ratio [expr {$check eq "capacitance" ? $value / $limit : sqrt($value / 0.6)}]
-    set net_name [$db_net getName]
-    if {![dict exists $long_nets $net_name] || [lindex [dict get $long_nets $net_name] 0] < $ratio} {
-        dict set long_nets $net_name [list $ratio $net]
-    }
-}
-set dbu [$block getDbUnitsPerMicron]
+set long_nets [violating_nets]
 dict for {net_name record} $long_nets {
     lassign $record ratio net
     set db_net [$block findNet $net_name]
@@ -153,7 +289,11 @@ dict for {net_name record} $long_nets {
 # Timing
 # Hold takes 0.1 ns of margin at ss and ff because tt, which the flow does
 # not load, came out 0.18 ns below ss on the SRAM address pins in eco-1.
-repair_timing -setup -setup_margin 0.05
+# Removing buffers on a routed net stopped the incremental global route on
+# a pin that no route reached (GRT-0703, on the lockup latch paths into
+# scan inputs), and a clone drags its net's neighbours into the reroute, so
+# setup repair here sizes and buffers only.
+repair_timing -setup -setup_margin 0.05 -skip_buffer_removal -skip_gate_cloning
 repair_timing -hold -hold_margin 0.1
 repair_design
 if {$functional_only} {

@@ -292,7 +292,20 @@ foreach chain $chains index $port_order {
             [$latch findITerm GATE_N] connect [[$launch findITerm CLK] getNet]
             set previous [new_net "scan_lockup_q_${index}_$chain_latches"]
             [$latch findITerm Q] connect $previous
-            place_near $latch {*}[centre $launch]
+            # The latch passes its data on half a cycle after the launch.
+            # Ahead of a read-capture register, which sits beside its macro
+            # and is clocked early, that half cycle cannot also carry the
+            # wire from a launching flop across the strip (-0.872 ns at ss
+            # in run signoff-3, review item C17): the latch then stands
+            # beside the capture register, and the long wire lies on the
+            # launching flop's full-cycle path into the latch.
+            set capture_next [string match "capture *" [lindex [dict get $branch_of $inst] 1]]
+            set capture_launch [string match "capture *" [lindex [dict get $branch_of $launch] 1]]
+            if {$capture_next && !$capture_launch} {
+                place_near $latch {*}[centre $inst]
+            } else {
+                place_near $latch {*}[centre $launch]
+            }
             incr chain_latches
         }
         set scan_data [$inst findITerm SCD]
