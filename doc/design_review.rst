@@ -3,7 +3,7 @@ Design review
 
 The plan in :doc:`specification` was reviewed against the requirements before design work began. Each finding below comes with the case that failed, and the plan was changed for each of them without easing a requirement. Findings R1 to R20 are from the first review. S1 to S6 are from the review of the revised plan. C1 to C6 were found later, in the built design, by synthesis, the benches, the reference model, placement and the scan shift simulation, and each changed the architecture, so they are listed the same way.
 
-The last column names the bench run, RTL assertion or flow run that covers each finding. Flow runs carry their names from the run table, and where a run still misses its target, its figure is given and the finding stays open. signoff-1 is the first full run of the sign-off command, on the routed database of route-2.
+The last column names the bench run, RTL assertion or flow run that covers each finding. Flow runs carry their names from the run table, and where a run still misses its target, its figure is given and the finding stays open. signoff-1 is the first full run of the sign-off command, on the routed database of route-2; release-b (signoff-5) is the run of release 1.0.
 
 First review
 ------------
@@ -207,7 +207,7 @@ Changes after the first synthesis
      - The first routed design's clock trunk drove each spine from one clkbuf_16 over about 2.3 mm of unrepeated wire, and its spines also fed register clock pins, so the global router laid them partly on met1 and met2. Routed, it gave 4.715 ns of insertion, 1.360 ns of skew, 1,004 ps of clock pin slew at tt, both skew groups off their plan and 0.413 ns of capture lag (signoff-1 and its clock report).
      - serious
      - A forked trunk with one clkbuf_16 for each leg of each fork and four stages from the mux to every tap, behind three root buffers; groups and gates fed from the root or the nearest half point over repeated lines; met3 and met4 at twice the width and spacing; every macro on the ungated clock with a branch of its own; a gate for each OFDM unit; read-capture registers placed beside their macro pins.
-     - clock report on cts-7 (met the groups and capture lag) and on signoff-3's database (insertion 3.85 ns, skew 0.90 ns, groups and capture lag missed on single history leaves; open), signoff clocks check
+     - clock report on cts-7 (met the groups and capture lag), on signoff-3's database (insertion 3.85 ns, skew 0.90 ns, groups and capture lag missed on single history leaves) and on release-b's (insertion 4.24 ns and skew 1.22 ns on the OFDM search gate's branch, both groups late, capture lag met; open), signoff clocks check
    * - C8
      - Every repair in the flow used the functional constraints, so signoff-1 found shift-mode hold at -1.405 ns and hresetn removal at -0.836 ns, on paths that cross domains in functional mode and share scan_clk in shift.
      - serious
@@ -227,7 +227,7 @@ Changes after the first synthesis
      - Slew and capacitance were repaired before the antenna diodes went in: 737 pins over 0.75 ns and 9 over capacitance in signoff-1.
      - serious
      - Electrical repair in the routed ECO on the sign-off command's own extraction, after the antenna rounds.
-     - signoff-3 electrical check: 394 pins over at ss, one SRAM output over capacitance; open
+     - signoff-3 electrical check: 394 pins over at ss, one SRAM output over capacitance; release-b with C18 and C19: 85 pins, the same SRAM output; open
    * - C12
      - The routed ECO released the wires of every neighbour within 5 um of a changed cell (2,362 nets in eco-1) and lost setup on them, so it was kept out of the chain.
      - serious
@@ -256,8 +256,18 @@ Changes after the first synthesis
    * - C17
      - The flow's constraints kept the scan inputs (SCD) out of the functional clocks on the reasoning that functional mode holds scan_en at 0, but sign-off's functional mode times them, and a lockup latch's path into a history capture register's scan input missed setup by 1.477 ns (signoff-2).
      - serious
-     - Open. Timing the scan inputs under the functional clocks in the flow showed -5.18 ns on the same endpoint in the ECO's own estimate, so the path and its lockup latch need placing beside their chain neighbour; not yet done.
-     - signoff setup check; open
+     - A lockup latch ahead of a read-capture register stands beside that register, so the chain hop's wire (about 3.5 mm here) lies on the full-cycle path into the latch, not on the half cycle after it. The flow times the scan inputs under the functional clocks, except the paths through the lockup latches, which with scan_en free are timed as borrowing (-1.75 ns in the flow's constraints, +3.0 ns in the functional ones, on cts-11).
+     - release-b (signoff-5): setup met at ss, tt and ff in both modes (+0.188 ns at ss); the latch paths are timed by sign-off's functional mode. Closed
+   * - C18
+     - Leaves of a skew group held up to 16 registers wherever they lay, so one reached from a history macro's south face to its north face through a channel (20 x 443 um, 11 antenna diodes), and an hclk leaf reached 656 um along the row: 782 ps of clock pin slew at tt, 1.21 ns at ss and 0.709 ns of capture lag on ``u_history.dout0[20]`` (signoff-3).
+     - serious
+     - The leaves of the skew groups are bounded to 250 um of span, those of adc_clk and hclk to 200 um; a macro whose clock pins lie on opposite corners gets a leaf for each. The gates' leaves stay unbounded, since a bound there put the DSSS loop gate's branch 0.35 ns later than any other (cts-10, cts-11).
+     - cts-12 on placement parasitics (capture lag 0.102 ns); release-b, extracted: capture lag 0.094 ns at ss and 0.026 ns at ff (met), clock pin slew 782 to 329 ps at tt (474 pins still over, on the gates' and the tree builder's leaves, which carry no bound; open). The bounded leaves put more leaf inputs on each group's line: 17 on the far history bank's, whose net reached 1.23 ns of slew at ss
+   * - C19
+     - Nets between placement repeaters on opposite faces of a macro were routed round it through the nearest channel (``net46365``: 440 um apart, 319 fF and 1,536 ohm extracted, 20 antenna diodes), and made most of signoff-3's 394 slew misses at ss; the routed ECO's segmenting by driver-to-load distance put its new buffers on the same two faces.
+     - serious
+     - The routed ECO gives each net across the row with more than 0.45 ns of extracted slew a buffer at both mouths of the nearest channel, before its other repairs; eco-7 on route-4 did so for 59 nets and brought the slew misses at ss from 394 to 190 pins, the rest on clock leaves (C18).
+     - eco-7 on route-4; release-b (signoff-5): 85 pins over at ss, 55 of them on clock nets (open)
 
 Review of the closure redesign
 ------------------------------

@@ -45,7 +45,7 @@ The three functional clocks are asynchronous to one another. There are no genera
 
 There are two modes. In ``func`` test_mode and scan_en are 0. In ``shift`` both are 1, and one acq_clock_mux per domain replaces clk_core, adc_clk and hclk by scan_clk. Clock gates take their test enable from scan_en, so gated registers shift too.
 
-Sign-off times each mode with its own constraints (acq_func.sdc and acq_shift.sdc). The flow's timing repair works against one set that holds both (acq_flow.sdc): the functional constraints with test_mode and scan_en left free and scan_clk added, physically exclusive with the functional clocks. Every clock mux then passes both clocks, so the repair sees the functional paths under their own clocks and every path, including the functional crossings, under scan_clk, where it is a same-clock path with a hold check. With scan_en free, the functional D paths are also timed under scan_clk. That is the capture cycle of a scan test (test_mode 1, scan_en 0), which sign-off doesn't time, but a scan test needs its hold, so the flow repairs it too, and its hold buffers count in the 8% budget. Two false paths keep paths of one mode out of the other. Scan inputs (SCD) are not timed from the functional clocks, on the reasoning that functional mode holds scan_en at 0. Sign-off's functional mode times them all the same, and run signoff-2 found one such path at -1.477 ns, from a lockup latch into a history capture register's scan input (review item C17, open). hresetn, with its functional input delay against hclk, is not timed into flops that clk_core captures, because it reaches core-side flops only through the test-mode reset bypass. Its input delay against scan_clk, and its recovery and removal there, stay timed.
+Sign-off times each mode with its own constraints (acq_func.sdc and acq_shift.sdc). The flow's timing repair works against one set that holds both (acq_flow.sdc): the functional constraints with test_mode and scan_en left free and scan_clk added, physically exclusive with the functional clocks. Every clock mux then passes both clocks, so the repair sees the functional paths under their own clocks and every path, including the functional crossings, under scan_clk, where it is a same-clock path with a hold check. With scan_en free, the functional D paths are also timed under scan_clk. That is the capture cycle of a scan test (test_mode 1, scan_en 0), which sign-off doesn't time, but a scan test needs its hold, so the flow repairs it too, and its hold buffers count in the 8% budget. Scan inputs (SCD) are timed under the functional clocks too, since a scan flop's setup check on its scan input holds whatever scan_en is and sign-off's functional mode times it: runs signoff-2 and signoff-3 found a lockup latch's path into a history capture register's scan input at -1.477 and -0.872 ns, which the flow had kept out on the reasoning that functional mode holds scan_en at 0 (review item C17). A lockup latch ahead of a read-capture register now stands beside that register, so the half cycle after the latch carries no wire across the strip. Only the paths through the lockup latches stay out of the flow's constraints: with scan_en free the latch is timed as if it borrowed most of a half cycle, which showed those paths at -1.75 ns, while the functional constraints gave the same paths +3.0 ns and more (runs/release.rst). One false path keeps a path of one mode out of the other: hresetn, with its functional input delay against hclk, is not timed into flops that clk_core captures, because it reaches core-side flops only through the test-mode reset bypass. Its input delay against scan_clk, and its recovery and removal there, stay timed.
 
 Under scan_clk the three domains are one clock, and the requirements hold insertion (3.5 ns) and skew (0.6 ns among unscheduled flops) in both modes, but the domains' trees differ in depth. adc_clk and hclk each have a shallow tree beside their pins, the clock mux, a root buffer and one level of leaves (about 1.5 ns at ss), while clk_core's is about 3.2 ns deep, and scan_clk reaches the hclk mux over a 2.3 mm line from the south edge to the west edge. The scan_clk inputs of the adc_clk and hclk muxes therefore get clock buffers as delay stages until each domain's mean scan_clk arrival is within one stage (about 0.2 ns at ss) of clk_core's. They sit on the scan_clk lines only, so functional timing doesn't see them. With hclk first built by the tree builder in three levels, its flops came up to 0.8 ns after clk_core's in shift mode, with 4.3 ns of insertion and 0.95 ns of skew (run cts-4). What crossings remain unbalanced get hold buffers from the flow's repair.
 
@@ -444,7 +444,7 @@ The distribution has three parts, all built by the clock tree stage from the pla
 
 Trunk. The mux drives three clkbuf_16 beside it, one for each band and one for the drivers of the lines. Each band's buffer drives the middle of its band. There one clock buffer for each direction drives a half leg of 1,162 um east or west. At each half point two buffers drive quarter legs of 581 um, and at each quarter point two tap buffers drive 290 um to the middle of an eighth of the band. Every fork holds one buffer for each of its legs, so each buffer drives one leg alone, and every tap is four clkbuf_16 stages from the mux. Loaded with every band and line driver at once, the mux alone would see about 350 fF and give close to 1 ns with 0.9 ns of slew at ss. The north band is reached through the channel between the history banks, about 750 um from the root. The tree builder finishes each eighth below its tap, in about three levels of clock buffers for 200 to 400 flops. Trunk and line nets get a non-default rule of twice the width and spacing on met3 and met4 (0.6 um), which halves their resistance and keeps neighbours off them. The detailed router left 15 of them open at antenna diodes in run route-4, so the routed ECO takes the rule off and routes them again at the default width (review item C16).
 
-Lines. Each macro branch of a skew group and each clock gate has a driver of its own at the root or at the nearest half point of the trunk. The driver is the line's first stage, and a clkbuf_16 repeater follows every further 1,500 um or part of it up to the middle of the branch's sinks. A line that changes band crosses the macro row in the channel nearest its target. Behind a gate the sinks get leaves of up to 24 registers (16 in a skew group), and where a gate has more than four or five leaves, branch buffers beside the gate drive the long wires to them.
+Lines. Each macro branch of a skew group and each clock gate has a driver of its own at the root or at the nearest half point of the trunk. The driver is the line's first stage, and a clkbuf_16 repeater follows every further 1,500 um or part of it up to the middle of the branch's sinks. A line that changes band crosses the macro row in the channel nearest its target. Behind a gate the sinks get leaves of up to 24 registers (16 within 250 um in a skew group), and where a gate has more than four or five leaves, branch buffers beside the gate drive the long wires to them. The span bound keeps a skew group's leaf on one face of its macro: without it, leaves of 16 registers reached from one face to the other through a channel and gave 782 ps of clock pin slew at tt and 0.709 ns of capture lag (signoff-3, review item C18). The gates' leaves keep no such bound, because the DSSS loop gate then drove 31 branch buffers and came 0.35 ns later than any other branch (run cts-11).
 
 Stage delays. The table gives each stage's delay from the kit's Liberty at 0.15 to 0.2 ns input slew, with met3 wire at 0.215 fF/um and two clkbuf_16 inputs at each leg's end.
 
@@ -576,6 +576,8 @@ The outline was fixed at RTL freeze, and the floorplan stage builds it from its 
 The six macros form one row along the long axis. From west to east they are Barker profiles 0 and 1, history banks 0 and 1, and OFDM profiles 0 and 1. The history banks are in the middle, next to the clock root, and the macros share their south edge. The row starts 150 um from the west edge of the core, which leaves room for the AHB slave and the register file beside their pins, and ends about 50 um from the east edge, where the last macro's port 1 control pins face the edge and need room to be reached. The first routed design had a row of 3,586 um with 60 um channels, centred, and its layout showed the 530 um at each end almost empty while every cell crowded into the two bands, which then carried all of the strip's horizontal traffic at their full met1 and met3 share. The row now spans the core, and the length that the ends lost goes to the channels.
 
 The five channels are 232.48 um wide. Each holds logic that joins the two bands: the placer puts there the units that talk to both (the loop cluster beside the history, the decimator and the arbiter's read paths between the history and the OFDM profiles, the correlators' accumulators between the Barker profiles), so fewer nets run round the row. A channel also carries met4 supply straps, the port 0 control pins on the west face of one macro and the port 1 pins on the east face of its neighbour. Those pins need free tracks, so a soft placement blockage 20 um wide runs along each macro's east and west face, outside its 5 um keep-out. The placer keeps logic out of it and repair can still put buffers there. The 150 um at the west end is open to the placer.
+
+A net whose driver and load lie on opposite faces of a macro, away from a channel, is routed round the macro through the nearest channel, and placement's repeaters, set on the straight line between them, end up at the two faces. In signoff-3 such nets carried up to 1.6 mm of wire for 440 um of distance, with up to 20 antenna diodes, and made most of the signal slew misses. The routed ECO therefore gives every net across the row with more than 0.45 ns of extracted slew at ss a buffer at each mouth of the nearest channel (review item C19).
 
 The OpenRAM macros' pins are not on a track grid relative to the macro edge. We therefore place each macro so that its met3 pins sit on the met3 tracks, rather than putting its edge on the grid, and take the next macro's position from where the last one landed. That is why the channels can differ by a fraction of a pitch.
 
@@ -718,19 +720,19 @@ Each item gives its figure from the latest run that measured it. The derivations
      - Closed by
    * - 1
      - setup and hold after routing
-     - signoff-3: every functional data path meets setup; one lockup latch's path into a scan input misses by 0.872 ns at ss, because the flow's constraints keep scan inputs out of the functional clocks (review item C17). Hold and removal are met at ss, tt and ff in both modes. 394 pins over the slew limit at ss and one SRAM output over its capacitance
-     - timing the scan inputs in the flow and placing the lockup latch beside its chain neighbour; slew repair after the last antenna round
+     - release-b (signoff-5): setup, hold, recovery and removal met at ss, tt and ff in both modes (setup +0.188 ns at ss); port-register skew met (0.497 ns at ss). 85 pins over the slew limit at ss, 55 of them on clock nets, and one SRAM output over its capacitance (36.8 fF against 27.6 fF)
+     - slew on clock nets by the clock tree (bounded leaves behind the gates, lines sized for the leaves they drive); a buffer beside the SRAM output in the ECO (run eco-8 cleared it on route-4)
    * - 2
      - clock tree: insertion, skew and the scheduled groups at ss and ff
-     - signoff-3's database (extracted): insertion 3.85 ns against 3.5, skew 0.90 ns against 0.6, history_early up to 3.83 ns against 2.0, profile_early up to 3.38 ns against 2.6, capture lag 0.71 ns on one history leaf, clock pin slew 782 ps at tt; in shift mode 4.21 ns and 1.21 ns. On placement parasitics (cts-7) the groups and the capture lag met their plan and insertion was 3.61 ns
-     - a tree without the trunk's wide rule from the start, the tree builder's stray flops padded like branches, leaves sized for their routed wires, and a shorter scan_clk path to the hclk mux
+     - release-b's database (extracted): insertion 4.24 ns against 3.5 and skew 1.22 ns against 0.6, both on the OFDM search gate's branch, whose sinks lie up to 1.3 mm from the gate; history_early 2.12 to 3.30 ns against 2.0, profile_early 2.71 to 3.43 ns against 2.6; capture lag met (0.094 ns); clock pin slew 329 ps at tt; in shift mode 4.27 ns and 1.24 ns. On placement parasitics (cts-12) insertion was 3.39 ns, skew 0.45 ns, and profile_early and the capture lag met
+     - a bound on the gates' leaves that does not multiply their branch buffers, history_early fed from the root with a finer stage for the macro leaves (cts-13 met the group but missed the capture lag by 0.023 ns), a tree without the trunk's wide rule from the start, and a shorter scan_clk path to the hclk mux
    * - 3
      - standard-cell power
      - 76.2 mW in signoff-1 on the workload (22.1 mW clock tree, 22.7 mW sequential, 31.4 mW combinational), against an estimate of about 20 mW, plus 57.3 mW in the SRAMs
      - the estimate was low by a factor of almost four; no requirement bounds the power, so this stays as a figure
    * - 4
      - static IR drop on each rail
-     - 7.4 mV (0.41%) in signoff-3, limit 54 mV (10.5 mV, 0.58%, in signoff-1)
+     - 7.4 mV (0.41%) in signoff-5 (release-b), limit 54 mV (10.5 mV, 0.58%, in signoff-1)
      - met
    * - 5
      - DSSS payload drift after the loop freezes

@@ -473,7 +473,15 @@ dict for {macro iterms} $macro_members {
     if {$y > $row_bottom - 10000 && $y < $row_top + 10000} {
         set y [expr {$y < $middle_y ? $row_bottom - 10000 : $row_top + 10000}]
     }
-    lassign [nearest_source $x $y] source sx sy
+    # Experiment (run cts-13), off unless ACQ_HISTORY_ROOT is 1: history_early
+    # is planned 1.2 ns before the mean, and its far bank's branch, fed from a
+    # half point, arrives 0.8 ns after its plan; fed from the root it meets the
+    # plan, but the near bank's capture lag then misses (runs/release.rst).
+    if {$group eq "history_early" && [info exists ::env(ACQ_HISTORY_ROOT)] && $::env(ACQ_HISTORY_ROOT) eq "1"} {
+        lassign [list $root $root_x $root_y] source sx sy
+    } else {
+        lassign [nearest_source $x $y] source sx sy
+    }
     set driver [clock_buffer $name sky130_fd_sc_hd__clkbuf_16 $source $sx $sy]
     lappend trunk_nets $driver
     set net [clock_line $driver $sx $sy $x $y ${name}_line]

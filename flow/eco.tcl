@@ -258,9 +258,37 @@ repair_design
 # the number of segments is the square root of its slew over 0.6 ns, or
 # its capacitance over the limit.
 set long_nets [violating_nets]
+set macro_outputs 0
+set macro_output_buffers [expr {[info exists ::env(ACQ_ECO_MACRO_OUTPUTS)] && $::env(ACQ_ECO_MACRO_OUTPUTS) eq "1"}]
 dict for {net_name record} $long_nets {
     lassign $record ratio net
     set db_net [$block findNet $net_name]
+    # Experiment (run eco-8), off unless ACQ_ECO_MACRO_OUTPUTS is 1: a macro
+    # output is left as it is by the segmenting below (run eco-7:
+    # u_ofdm.u_ltf_corr.u_profile.u_macro/dout1[4] stayed at 34.5 fF), so the
+    # loads more than 50 um from the pin get a buffer beside it.
+    set source [$db_net getFirstOutput]
+    if {$macro_output_buffers && $source ne "NULL" && [[[$source getInst] getMaster] isBlock]} {
+        set pin_box [$source getBBox]
+        set px [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+        set py [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+        set far {}
+        foreach iterm [$db_net getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            lassign [centre [$iterm getInst]] lx ly
+            if {abs($lx - $px) + abs($ly - $py) > 50 * $dbu} {
+                lappend far [sta::find_pin [$iterm getName]]
+            }
+        }
+        if {[llength $far] > 0} {
+            insert_buffer -buffer_cell sky130_fd_sc_hd__buf_4 -net $net -load_pins $far \
+                -location [list [expr {double($px) / $dbu}] [expr {double($py) / $dbu}]] \
+                -buffer_name macro_out_${macro_outputs}_ -net_name macro_out_${macro_outputs}_net
+            puts "ECO: macro output $net_name, [llength $far] loads beyond 50 um behind a buffer at the pin"
+            incr macro_outputs
+        }
+        continue
+    }
     set driver ""
     set loads {}
     foreach iterm [$db_net getITerms] {

@@ -305,4 +305,104 @@ Every run of the flow that reached a checkpoint, newest last. Timing is at ss_10
      - 51.6%
      - :doc:`closure`
 
+   * - cts-10, cts-11
+     - clock tree on place-11 with every leaf bounded in span (150 um, then 250 um); latch beside the capture register
+     - 2
+     - 68,854
+     - -1.799, -1.753 (lockup latch paths in the flow's constraints)
+     - -16.67, -22.41
+     - +0.281, +0.332 ss
+     - 
+     - 
+     - 
+     - :doc:`release`
+   * - cts-12
+     - clock tree on place-11, leaves of the skew groups, adc_clk and hclk bounded in span (the configuration of release-b)
+     - 2
+     - 68,854
+     - -1.953 (the same latch paths)
+     - -19.33
+     - +0.205 ss, +0.094 ff
+     - 
+     - 
+     - 
+     - :doc:`release`
+   * - cts-13
+     - cts-12 with history_early fed from the root (``ACQ_HISTORY_ROOT=1``)
+     - 2
+     - 68,854
+     - -0.371
+     - -3.73
+     - +0.201 ss, +0.088 ff
+     - 
+     - 
+     - 
+     - :doc:`release`
+   * - eco-7
+     - routed ECO on route-4 with the channel pass (59 nets), routed in one session, partial sign-off
+     - 2
+     - 68,854
+     - -0.651
+     - -0.65
+     - +0.077
+     - 
+     - 0 (router)
+     - 
+     - :doc:`release`
+   * - eco-8
+     - eco-7 with a buffer beside a macro output over its capacitance (``ACQ_ECO_MACRO_OUTPUTS=1``), partial sign-off
+     - 2
+     - 68,854
+     - -0.852
+     - -0.85
+     - +0.076
+     - 
+     - 0 (router)
+     - 
+     - :doc:`release`
+   * - release-a: place-12, cts-14, groute-13, route-5, eco-9, signoff-4
+     - ``make signoff SIGNOFF_ARGS=--record`` on commit 29fce59 (signoff-3's scripts) from a clean checkout with an empty build folder; every stage and every figure equal to signoff-3's
+     - 2
+     - 68,854
+     - -0.872
+     - -0.87
+     - met ss, tt and ff in both modes
+     - 0
+     - 0 (router and sky130A_mr.drc)
+     - 51.6%
+     - :doc:`release`
+   * - ci-5
+     - ``.ci/run`` on commit bbcbff6 in a fresh clone, empty home folder: every step passed in 12 min 40 s
+     - 2
+     - 68,854
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - README
+   * - release-b: place-13, cts-15, groute-14, route-6, eco-10, signoff-5
+     - ``make signoff SIGNOFF_ARGS=--record`` on commit bbcbff6 from a clean checkout with an empty build folder (latch beside the capture register, bounded group leaves, channel buffers in the ECO); placed -0.09, clock tree -0.176, global route -0.490 ns at ss, routed +0.230 ns before the ECO (60 channel nets, 268 cells, 601 nets routed again); signoff-5 SIGNOFF FAIL on two pending rows with nothing left under them, electrical open
+     - 2
+     - 68,854
+     - +0.188
+     - 0
+     - met ss, tt and ff in both modes
+     - 0
+     - 0 (router and sky130A_mr.drc)
+     - 51.7%
+     - :doc:`release`
+   * - signoff-6
+     - the sign-off command on release-b's database with the pending list of commit 74ae881: SIGNOFF OPEN (28 passed; clocks and electrical open); then ``--release`` on the same database: SIGNOFF FAIL (clocks, electrical, and the record, which still held signoff-3's figures); views-3 (``make views`` on the same database, read back within 2 ps)
+     - 2
+     - 68,854
+     - +0.188
+     - 
+     - 
+     - 
+     - 
+     - 51.7%
+     - :doc:`release`
+
 The hold figure is the worst hold slack, with ideal clocks before the clock tree. From groute-1 on, timing is at ss and ff with global-route parasitics and the built clock tree, and from signoff-1 on it is the sign-off command's, with extracted parasitics, in functional mode (both modes for hold from signoff-2 on).

@@ -1,16 +1,16 @@
 name,figure,value
 acq,bench_profile_ns,1000
 acq,bench_sample_cycles_x100,200
-acq,cell_area_um2,656608
+acq,cell_area_um2,659750
 acq,core_area_um2,3.93326e+06
 acq,die_area_um2,4.052e+06
-acq,excepted_endpoints,460
+acq,excepted_endpoints,474
 acq,exceptions,12
-acq,hold_slack_ns,0.096731
+acq,hold_slack_ns,0.047756
 acq,max_delays_ns,12.5
 acq,period_ns,12.5
-acq,power_mw,133.927
-acq,setup_slack_ns,-0.872309
+acq,power_mw,134.756
+acq,setup_slack_ns,0.188171
 acq,synth_cells,70905
-acq,timed_endpoints,29674
-acq,wire_length_um,3.64469e+06
+acq,timed_endpoints,29681
+acq,wire_length_um,3.63169e+06

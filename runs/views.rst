@@ -128,7 +128,7 @@ The netlist with supply pins was not read back, since LVS is its consumer. The n
 Read-back on the database of signoff-3
 --------------------------------------
 
-``make views`` on the final database of route-4 with eco-6 wrote every view again, and the read-back gave::
+Run views-2, ``make views`` on the final database of route-4 with eco-6, wrote every view again, and the read-back gave::
 
     lef: acq 4669.92 x 867.68 um, class BLOCK
     lef: north edge, 31 signal pins, in the order of the pin order file
@@ -160,5 +160,45 @@ Read-back on the database of signoff-3
      - +0.0982
      - +0.0998
      - +1.6
+
+All four agree within the stated 50 ps.
+
+Read-back on the database of release-b
+--------------------------------------
+
+The views of release 1.0: ``make views`` in release-b's checkout, on its final database and GDS (views-3, OpenROAD at four threads), after its ``make signoff``. The read-back gave::
+
+    lef: acq 4669.92 x 867.68 um, class BLOCK
+    lef: north edge, 31 signal pins, in the order of the pin order file
+    lef: south edge, 87 signal pins, in the order of the pin order file
+    lef: west edge, 92 signal pins, in the order of the pin order file
+    liberty: acq_ss_100C_1v60, 227 pins, 273 arc sets with 541 arcs
+    liberty: acq_ff_n40C_1v95, 227 pins, 273 arc sets with 541 arcs
+    sta: func ss_100C_1v60, worst setup 0.1886 ns, worst hold 0.3592 ns
+    sta: func ff_n40C_1v95, worst setup 3.9250 ns, worst hold 0.0849 ns
+
+.. list-table::
+   :header-rows: 1
+
+   * - Functional mode
+     - signoff-5 (ns)
+     - Read-back (ns)
+     - Difference (ps)
+   * - Setup at ss
+     - +0.1882
+     - +0.1886
+     - +0.4
+   * - Hold at ss
+     - +0.3610
+     - +0.3592
+     - -1.8
+   * - Setup at ff
+     - +3.9264
+     - +3.9250
+     - -1.4
+   * - Hold at ff
+     - +0.0829
+     - +0.0849
+     - +2.0
 
 All four agree within the stated 50 ps.

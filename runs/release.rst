@@ -1,0 +1,157 @@
+The release runs
+================
+
+Runs cts-10 to cts-12 and eco-7 judged three changes against what signoff-3 left open: the lockup latch's place (review item C17), the span of the clock leaves (C18) and nets that cross the macro row (C19). Each was judged at the clock tree or on route-4's routed database, before any full run. The two runs after them are whole ``make signoff`` runs, each from a clean checkout with an empty build folder, at eight OpenROAD threads and eight sign-off jobs, with ``SIGNOFF_ARGS=--record``: release-a on the scripts of signoff-3, release-b on the scripts with the three changes.
+
+What signoff-3 left
+-------------------
+
+Its slew misses at ss (394 pins) were of three kinds, counted from its max_slew report: 223 antenna diode pins on about 30 nets, about 120 register clock pins and clock buffer inputs, and about 40 repair buffers (``placeNNN``, ``wireNNN``). The diodes sat mostly on two-pin nets between repair buffers on opposite faces of a macro: ``net46365``, from ``wire46451`` at (1,873.6, 212.2) to ``wire46450`` at (1,870.4, 652.8), 440 um apart, was extracted at 319 fF and 1,536 ohm, about 1.6 mm of wire round the macro, with 20 diodes. The clock pins sat on leaves whose 16 registers reached from one macro face to the other through a channel: ``clock_history_4_leaf_2_net`` spans 20 x 443 um, carries 11 diodes and gave 782 ps at tt and 1.21 ns at ss on ``u_history.dout0[20]``, which is also the capture lag of 0.709 ns. ``clock_ahb_leaf_0_net`` spans 656 um along the row.
+
+The setup miss, ``scan_lockup_6_0`` into ``u_history.dout0[32]/SCD``, is a chain hop of about 3.5 mm from ``u_regs.ofdm_word[28]`` to a history capture register. The latch stood beside the launching flop, so the half cycle after it carried 16 repeaters of wire into a register that is clocked early.
+
+Clock tree experiments on place-11
+----------------------------------
+
+Each ran the scan and clock tree stages on place-11's database (the netlist of synth-4), and the clock report on placement parasitics. cts-12 is the configuration that release-b runs. cts-10 and cts-11 ran on intermediate versions of flow/cts.tcl, which differ from the committed one only in the span arguments of ``cluster_level`` and the tree builder's cluster settings given in the table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Change
+     - Latest branch, mean plan (ss)
+     - Insertion / skew (ss)
+     - history_early / profile_early (ss)
+     - Capture lag (ss)
+   * - cts-9 (signoff-3's tree)
+     - none
+     - 3.358, 3.200
+     - not reported at this stage
+     - history_4 leaves 2.68 to 3.16 against 2.0 (clock tree log)
+     - not reported at this stage
+   * - cts-10
+     - every leaf within 150 um; the tree builder's clusters 20 within 80 um; latch beside the capture register; scan inputs timed under the functional clocks
+     - 3.707, 3.507
+     - 3.800 / 0.663
+     - 2.269 to 3.117 against 2.307 / 2.891 to 3.072 against 2.907
+     - 0.213
+   * - cts-11
+     - every leaf within 250 um; the tree builder's clusters back at 30 within 100 um
+     - 3.702, 3.502
+     - 3.722 / 0.584
+     - 2.228 to 3.093 against 2.302 / 2.808 to 3.054 against 2.902
+     - 0.246
+   * - cts-12
+     - leaves of the skew groups within 250 um, of adc_clk and hclk within 200 um; the gates' leaves unbounded
+     - 3.358, 3.200
+     - 3.394 / 0.454
+     - 1.971 to 3.092 against 2.000 / 2.547 to 2.804 against 2.600
+     - 0.102 (0.030 at ff)
+
+In cts-10 and cts-11 the latest branch is the DSSS loop gate's: bounded in span, its leaves grew in number until the gate drove 28 and 31 branch buffers (16 in cts-12, as in cts-9), and that branch came 0.35 ns after any other and lifted the mean plan with it. cts-12 keeps the bound where signoff-3's clock pins failed, and meets insertion, skew, profile_early and the capture lag on placement parasitics; history_early misses on the far bank's branch, as in cts-9 (its line from the root arrives at 2.8 to 3.1 ns, and delay stages can only make the near bank later).
+
+cts-13 tried one more change on top of cts-12, behind a switch that is off by default (``ACQ_HISTORY_ROOT=1`` in the clock tree stage), so the release runs do not contain it: history_early's branches driven from the root instead of the nearest half point, which saves the band buffer and the half leg. history_early then met its plan (1.850 to 2.088 ns against 2.000 at ss, 0.747 to 0.842 against 0.781 at ff), with insertion 3.389 ns and skew 0.445 ns, but the capture lag came to 0.223 ns at ss on 34 history registers: the near bank's registers were padded to 2.08 ns and its macro pins stayed at 1.94 ns, because the smallest delay stage (about 0.3 ns) cannot close a gap of 0.15 ns. A finer stage for the macro leaves (a clkbuf_2 or a longer wire) is the next attempt.
+
+The latch beside the capture register: under the flow's constraints, which leave scan_en free, cts-10 to cts-12 still showed the latch paths into scan inputs at -1.75 to -1.95 ns at ss, with the latch timed as borrowing most of a half cycle (``time given to startpoint 5.514``). Timed with the functional constraints, which sign-off applies, the same database (cts-11) gave every latch path +3.0 ns or more (``u_history.dout0[32]_reg/SCD``: arrival 10.905 ns, required 14.170 ns). The flow's constraints therefore time the scan inputs under the functional clocks but leave out the paths through the lockup latches.
+
+eco-7 on route-4
+----------------
+
+The routed ECO with the channel pass, on route-4's database and the sign-off command's extraction of it, then a partial sign-off (``--only parasitics,slack,electrical,clocks -D stage=eco``).
+
+- The pass, at 0.45 ns on the extraction, found 59 nets that cross the macro row away from a channel and gave each a buf_8 at both mouths of the nearest channel; 390 cells were new, resized or moved and 743 nets were routed again. The route took one session (14 minutes), with no pin without access and no antenna violation after it.
+- The first attempts stopped the incremental global route on a pin that no route reached (``GRT-0703``): with the nets edited in the database, before or after the incremental route had started, and then in setup repair, whose buffer removal on the lockup latch paths did the same. The buffers now go in through ``insert_buffer`` after the incremental route has started, and setup repair in the ECO sizes and buffers only.
+- Slew at ss: 394 pins over in signoff-3, 190 after eco-7; the worst are now the diodes of ``clock_history_4_leaf_2_net`` (1.208 ns), a clock net that the ECO cannot repair and that cts-12's bound splits.
+- Capacitance: unchanged, one pin (``u_ofdm.u_ltf_corr.u_profile.u_macro/dout1[4]``, 34.54 fF against 27.56). The ECO's segmenting of long nets (``repair_net_cmd``) leaves a net driven by a macro pin as it is.
+- Setup -0.651 ns on the latch path of the old placement; clock pin slew 598 pins at tt; port skew 0.676 ns. Neither changes without a new tree.
+
+eco-8 repeated eco-7 with a buffer beside a macro output that is over its limit, behind a switch that is off by default (``ACQ_ECO_MACRO_OUTPUTS=1`` in the ECO), so the release runs do not contain it: the loads more than 50 um from the pin (two here, on a net that reaches 480 um to the long training correlator's read path) go behind a buf_4 at the pin. The partial sign-off then found no pin over its capacitance at any corner, and slew at ss at 189 pins; setup -0.852 ns on the old latch path.
+
+release-a
+---------
+
+``make signoff SIGNOFF_ARGS=--record`` on commit 29fce59, whose flow is the one that made signoff-3, from a clean checkout with an empty build folder: every stage from synthesis to the GDS, the sign-off command (signoff-4) and the own checks. It repeats signoff-3 exactly, stage by stage (clock tree -0.204 ns at ss, global route -0.523 ns, 572 nets routed again in the ECO) and in every sign-off figure (setup -0.87231 ns on the same latch path, 394 slew pins at ss, 782 ps of clock pin slew), so the flow repeats at a fixed thread count. Its verdict differs from signoff-3's only in the lock check, which passes in a checkout that sits beside the locked limits::
+
+    SIGNOFF OPEN acq (not signed off): 27 passed; open: slack, clocks, electrical; not applicable: frozen, rebuilt, levels, record
+
+release-b
+---------
+
+``make signoff SIGNOFF_ARGS=--record`` on commit bbcbff6, from a clean checkout with an empty build folder, beside release-a for its first hour. Stage by stage at ss: placed -0.09 ns, clock tree -0.176 ns (cts-9: -0.204), global route -0.490 ns with no overflow (4.86 m, 30.8% of the resources), routed +0.230 ns on the sign-off command's extraction before the ECO. The ECO buffered 60 nets across the macro row through a channel, changed 268 cells and routed 601 nets again in one session. The flow took 1 h 23 min to the GDS, the sign-off command (signoff-5) about 30 minutes and the own checks about 8::
+
+    SIGNOFF FAIL acq (not signed off): 27 passed; failed: slack, clocks; open: electrical; not applicable: frozen, rebuilt, levels, record
+
+Both failures are pending rows with nothing left under them: setup at ss is met (+0.188 ns, every endpoint), and so is port-register skew (0.497 ns at ss against 0.5, ``u_dsss.gen_hyp[0].u_corr.dout0[0]``). The sign-off command asked for the two rows to go. Against signoff-3:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - signoff-3
+     - signoff-5
+   * - setup, func, ss / tt / ff
+     - -0.872 / +2.293 / +3.577 ns
+     - +0.188 / +2.766 / +3.926 ns
+   * - hold, worst of both modes and three corners
+     - +0.097 ns
+     - +0.048 ns (shift, ff)
+   * - slew at ss, pins over 0.75 ns
+     - 394 (worst 1.317 ns)
+     - 85 (worst 1.264 ns; 55 on clock nets)
+   * - capacitance
+     - 1 pin, 34.5 fF against 27.6
+     - the same pin, 36.8 fF
+   * - clock pin slew at tt
+     - 782 ps, 612 of 6,576 pins
+     - 329 ps, 474 pins
+   * - port-register skew at ss, func / shift
+     - 0.676 / 0.832 ns
+     - 0.497 / 0.861 ns
+   * - IR drop, power
+     - 0.41%, 133.9 mW
+     - 0.41% (7.4 mV), 134.8 mW (22.5 mW clock)
+
+The own checks on release-b's database: the four-state reset simulation of the final netlist and the scan shift through all 16 chains pass, the area report passes (51.7%, hold buffers 0.29%, 193 cells), and the clock report fails in both modes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (extracted, ss)
+     - signoff-3's database
+     - release-b's database
+   * - insertion, func
+     - 3.852 ns
+     - 4.235 ns
+   * - skew among unscheduled flops, func
+     - 0.899 ns
+     - 1.221 ns (0.394 ns at ff)
+   * - history_early against 2.000
+     - 2.294 to 3.834 ns
+     - 2.115 to 3.299 ns
+   * - profile_early against 2.600
+     - 2.612 to 3.379 ns
+     - 2.707 to 3.430 ns
+   * - capture lag
+     - 0.709 ns (0.308 at ff)
+     - 0.094 ns (0.026 at ff), met
+   * - insertion and skew, shift
+     - 4.205 / 1.205 ns
+     - 4.274 / 1.235 ns
+
+The late tail is one gate's branch: the 109 flops over 3.6 ns at ss are behind the OFDM search gate, whose sinks (``ofdm_metric``, ``ofdm_boundary``, the search state) lie up to 1.3 mm from the gate, with one leaf 650 um long (``clock_u_ofdm_u_search_clock_gate_main_leaf_2_net``, 1,818 to 2,472 um) and 1.26 ns of slew at the leaves' inputs. The other unscheduled flops lie between 3.015 and 3.6 ns. On placement parasitics the same tree was at 3.394 ns (cts-12). The gates' leaves carry no bound on their span (C18), and this is where one is needed next, in a form that does not multiply the gate's branch buffers.
+
+signoff-6 and the release bars
+------------------------------
+
+With the two rows gone (commit 74ae881), the sign-off command ran again on release-b's database, in the same checkout (``signoff run signoff/acq.toml -j 8 --record``)::
+
+    SIGNOFF OPEN acq (not signed off): 28 passed; open: clocks, electrical; not applicable: frozen, rebuilt, levels, record
+
+Every figure equals signoff-5's. The record (``runs/signoff.csv``) holds this run's figures.
+
+``signoff run signoff/acq.toml --release -j 5``, on the same database::
+
+    SIGNOFF FAIL acq (not signed off): 28 passed; failed: clocks, electrical, record; not applicable: frozen, rebuilt, levels
+
+Under the release bars an open item fails, so clocks and electrical fail. The record check failed on two of 17 figures (``setup_slack_ns: 0.18817, recorded as -0.87231``; ``excepted_endpoints: 474, recorded as 460``) because this run started before signoff-6 had rewritten the record, and compared with signoff-3's figures, which the checkout then held. It was not run again with the new record.
