@@ -404,5 +404,16 @@ Every run of the flow that reached a checkpoint, newest last. Timing is at ss_10
      - 
      - 51.7%
      - :doc:`release`
+   * - ci-6
+     - ``.ci/run`` on the release commit in a fresh clone, empty home folder: every step passed in 14 min 10 s
+     - 2
+     - 68,854
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - README
 
 The hold figure is the worst hold slack, with ideal clocks before the clock tree. From groute-1 on, timing is at ss and ff with global-route parasitics and the built clock tree, and from signoff-1 on it is the sign-off command's, with extracted parasitics, in functional mode (both modes for hold from signoff-2 on).

@@ -201,4 +201,4 @@ The views of release 1.0: ``make views`` in release-b's checkout, on its final d
      - +0.0849
      - +2.0
 
-All four agree within the stated 50 ps.
+All four agree within the stated 50 ps. The GDS, read once in KLayout's Python module, has one top cell, acq, with a bounding box of 0,0 to 4669.92,867.68 um and 496 cells in all.

@@ -65,7 +65,7 @@ Open items and known weaknesses, each described in the specification, the design
 
 ## Release
 
-Release 1.0 is the commit titled "Release 1.0", **not signed off**. Its flow and constraints are those of commit bbcbff6, apart from two experiment switches that are off unless set (runs/release.rst, runs cts-13 and eco-8), which run release-b built from a clean checkout with an empty build folder in one `make signoff SIGNOFF_ARGS=--record` (2 h: the flow to the GDS in 1 h 23 min at eight threads, beside another full run, then the sign-off command in about 30 minutes at eight jobs and the own checks). That sign-off, signoff-5, ended SIGNOFF FAIL with 27 checks passed: setup and port skew now met, so the two pending rows that covered them had nothing left to cover, and it asked for them to go; electrical stayed open. Commit 74ae881 removed those rows and brought the others to signoff-5's figures, and signoff-6, the sign-off command again on the same database (`signoff run signoff/acq.toml -j 8 --record`, recorded in `runs/signoff.csv`), ended SIGNOFF OPEN: 28 checks passed, and what fails, clocks (clock pin slew) and electrical (slew, one SRAM output's capacitance), is all on the pending list. `signoff run signoff/acq.toml --release -j 5` on the same database, started before signoff-6 had rewritten the record, said `SIGNOFF FAIL acq (not signed off): 28 passed; failed: clocks, electrical, record`: under the release bars an open item fails, and the record check compared the run with the figures then in the checkout, which were still signoff-3's (`setup_slack_ns: 0.18817, recorded as -0.87231`, `excepted_endpoints: 474, recorded as 460`). The record now holds signoff-6's figures, which equal release-b's.
+Release 1.0 is the commit titled "Release 1.0", **not signed off**. Its flow and constraints are those of commit bbcbff6, from which run release-b built everything in a clean checkout with an empty build folder, in one `make signoff SIGNOFF_ARGS=--record` (2 h: the flow to the GDS in 1 h 23 min at eight threads, beside another full run, then the sign-off command in about 30 minutes at eight jobs and the own checks). Since then only documents, records and the pending list have changed, and two experiment switches were added that are off unless set (runs cts-13 and eco-8 in runs/release.rst). That sign-off, signoff-5, ended SIGNOFF FAIL with 27 checks passed: setup and port skew now met, so the two pending rows that covered them had nothing left to cover, and it asked for them to go; electrical stayed open. Commit 74ae881 removed those rows and brought the others to signoff-5's figures, and signoff-6, the sign-off command again on the same database (`signoff run signoff/acq.toml -j 8 --record`, recorded in `runs/signoff.csv`), ended SIGNOFF OPEN: 28 checks passed, and what fails, clocks (clock pin slew) and electrical (slew, one SRAM output's capacitance), is all on the pending list. `signoff run signoff/acq.toml --release -j 5` on the same database, started before signoff-6 had rewritten the record, said `SIGNOFF FAIL acq (not signed off): 28 passed; failed: clocks, electrical, record`: under the release bars an open item fails, and the record check compared the run with the figures then in the checkout, which were still signoff-3's (`setup_slack_ns: 0.18817, recorded as -0.87231`, `excepted_endpoints: 474, recorded as 460`). The record now holds signoff-6's figures, which equal release-b's.
 
 The hand-off views (`make views`: GDS, LEF, Liberty at ss, tt and ff, netlists with and without supplies, SPEF at ss, tt and ff, SDC per mode) were built from release-b's database and read back once (runs/views.rst). `doc/integration.rst` and `doc/skew_schedule.rst` carry that database's figures.
 
@@ -89,6 +89,8 @@ The budget is four threads, two sign-off jobs for the function checks and two Op
 | floorplan check on the globally placed database | 0 failures, 2 checks skipped (cells in keep-outs and chains, which need legal cells and the scan stage) | seconds |
 | early sign-off: lock, placement, exceptions, constrained, sdc | 5 passed | 98 s |
 | `.ci/run`, both halves | pass | 12 min 40 s |
+
+Run ci-6 repeated it on the release commit, on an otherwise idle machine: every step passed in 14 min 10 s.
 
 The whole flow and the sign-off are run by:
 
