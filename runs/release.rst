@@ -139,7 +139,7 @@ The own checks on release-b's database: the four-state reset simulation of the f
      - 4.205 / 1.205 ns
      - 4.274 / 1.235 ns
 
-The late tail is one gate's branch: the 109 flops over 3.6 ns at ss are behind the OFDM search gate, whose sinks (``ofdm_metric``, ``ofdm_boundary``, the search state) lie up to 1.3 mm from the gate, with one leaf 650 um long (``clock_u_ofdm_u_search_clock_gate_main_leaf_2_net``, 1,818 to 2,472 um) and 1.26 ns of slew at the leaves' inputs. The other unscheduled flops lie between 3.015 and 3.6 ns. On placement parasitics the same tree was at 3.394 ns (cts-12). The gates' leaves carry no bound on their span (C18), and this is where one is needed next, in a form that does not multiply the gate's branch buffers.
+The late tail is one gate's branch: the 109 flops over 3.6 ns at ss are behind the OFDM search gate, whose sinks (``ofdm_metric``, ``ofdm_boundary``, the search state) lie up to 1.3 mm from the gate, with one leaf 650 um long (``clock_u_ofdm_u_search_clock_gate_main_leaf_2_net``, 1,818 to 2,472 um) and 1.26 ns of slew at the leaves' inputs. The other unscheduled flops lie between 3.015 and 3.6 ns. On placement parasitics the same tree was at 3.394 ns (cts-12). Two causes show in the routed database. The gates' leaves carry no bound on their span (C18), and this is where one is needed next, in a form that does not multiply the gate's branch buffers. And the branch net (``clock_u_ofdm_u_search_clock_gate_main_branch_0_net``) has 2,059 um of wire, 1,008 um of it on met1, 698 on met2, 325 on met3 and 27 on met4 (``report_wire_length -detailed_route`` on route.odb and eco.odb alike); its leaf_2 net has 425 um on met1 of 1,198. Global route's guides already held 1.1 mm of met1 for the branch net, although ``flow/layers.tcl`` gives clock nets met3 to met4 (``set_routing_layers -clock met3-met4``, and the global router found 762 clock nets) and the clock tree stage estimates clock wires on those layers. Why the range did not hold for these nets was not found in this pass; it is the first thing to look at, since met1 has 5.6 times met3's resistance.
 
 signoff-6 and the release bars
 ------------------------------
