@@ -136,6 +136,13 @@ proc clock_buffer {name master input x y} {
     return $output
 }
 
+# A load's position: the middle of its pin, which for a macro's clock pin
+# lies on the macro's edge rather than at its centre
+proc pin_point {iterm} {
+    set box [$iterm getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
 proc move_pin {iterm net} {
     $iterm disconnect
     $iterm connect $net
@@ -152,10 +159,10 @@ proc move_pin {iterm net} {
 # along a 650 um row: such leaves gave up to 782 ps of clock pin slew at tt
 # and 0.709 ns of capture lag in run signoff-3. A bound of 150 um split
 # scattered capture registers into leaves of one or two and put the gated
-# branches up to 0.3 ns later, so the leaves take 250 um. The gates' own
-# leaves keep no bound: with one, the DSSS loop gate drove 31 branch
-# buffers and its branch came 0.35 ns later than any other (experiment on
-# run cts-9's placement).
+# branches up to 0.3 ns later, so the leaves take 250 um. A single DSSS
+# loop gate with bounded leaves drove 31 branch buffers and its branch came
+# 0.35 ns later than any other (experiment on run cts-9's placement); with
+# the gates copied by region (below) their leaves take 300 um.
 proc cluster_level {loads fanout name master {at ""} {span 0}} {
     global block
     set dbu [$block getDbUnitsPerMicron]
@@ -164,7 +171,7 @@ proc cluster_level {loads fanout name master {at ""} {span 0}} {
     while {[llength $parts] > 0} {
         set part [lindex $parts 0]
         set parts [lrange $parts 1 end]
-        set keyed [lmap iterm $part {concat [centre [$iterm getInst]] [list $iterm]}]
+        set keyed [lmap iterm $part {concat [pin_point $iterm] [list $iterm]}]
         set xs [lmap entry $keyed {lindex $entry 0}]
         set ys [lmap entry $keyed {lindex $entry 1}]
         set wide [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
@@ -185,7 +192,7 @@ proc cluster_level {loads fanout name master {at ""} {span 0}} {
         set sum_x 0
         set sum_y 0
         foreach iterm $part {
-            lassign [centre [$iterm getInst]] x y
+            lassign [pin_point $iterm] x y
             incr sum_x $x
             incr sum_y $y
         }
@@ -206,7 +213,11 @@ proc cluster_level {loads fanout name master {at ""} {span 0}} {
 # Leaves of a skew group: a buffer for each macro's two clock pins (one for
 # each pin where they lie on opposite corners) and buffers for up to 16
 # registers within 250 um, all at the same depth. A macro's clock pins load
-# as much as 40 registers.
+# as much as 40 registers. Loads are clustered by their pins' positions:
+# clustered by instance, both pins of a macro looked like one point, and
+# one buffer beside the macro's middle drove both corners over 0.9 to 1.8 mm
+# of routed wire (run signoff-5's database), which put the far history bank
+# 1.3 ns behind its plan.
 proc group_leaves {iterms name} {
     set macros {}
     set registers {}
@@ -473,11 +484,12 @@ dict for {macro iterms} $macro_members {
     if {$y > $row_bottom - 10000 && $y < $row_top + 10000} {
         set y [expr {$y < $middle_y ? $row_bottom - 10000 : $row_top + 10000}]
     }
-    # Experiment (run cts-13), off unless ACQ_HISTORY_ROOT is 1: history_early
-    # is planned 1.2 ns before the mean, and its far bank's branch, fed from a
-    # half point, arrives 0.8 ns after its plan; fed from the root it meets the
-    # plan, but the near bank's capture lag then misses (runs/release.rst).
-    if {$group eq "history_early" && [info exists ::env(ACQ_HISTORY_ROOT)] && $::env(ACQ_HISTORY_ROOT) eq "1"} {
+    # history_early is planned 1.2 ns before the mean, and its far bank's
+    # branch, fed from a half point, arrived 0.8 ns after its plan (run
+    # cts-12), so that group is fed from the root. In run cts-13 the near
+    # bank's capture lag then missed by 0.023 ns; with a leaf buffer at each
+    # macro clock pin it is met (0.077 ns at ss on placement parasitics).
+    if {$group eq "history_early"} {
         lassign [list $root $root_x $root_y] source sx sy
     } else {
         lassign [nearest_source $x $y] source sx sy
@@ -507,18 +519,91 @@ dict for {key iterms} $plain {
     dict set branches $name [list [$net getName] {} "" $iterms]
 }
 
+# Clock gate copies
+# The gates' sinks lie along most of the strip (the DSSS loop gate's over
+# 2.5 mm, the OFDM search gate's 206 registers over 2.4 mm), so one gate
+# at their centroid left leaves and branch wires of up to 1.3 mm, and the
+# search gate's branch came 0.6 ns after every other (run signoff-5's
+# database). Each gate's sinks are split by band, then halved across the
+# longer side until no part spans more than gate_span (half perimeter);
+# every part past the first gets a copy of the gate, with the same enable
+# and test enable, which the next step places and feeds like any gate.
+set gate_span 900
+set gate_leaf_span 300
+proc gate_parts {iterms} {
+    global middle_y block gate_span
+    set dbu [$block getDbUnitsPerMicron]
+    set parts {}
+    set bands {}
+    foreach iterm $iterms {
+        lassign [pin_point $iterm] x y
+        dict lappend bands [expr {$y < $middle_y}] [list $x $y $iterm]
+    }
+    set queue [dict values $bands]
+    while {[llength $queue] > 0} {
+        set part [lindex $queue 0]
+        set queue [lrange $queue 1 end]
+        set xs [lmap entry $part {lindex $entry 0}]
+        set ys [lmap entry $part {lindex $entry 1}]
+        set wide [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+        set high [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+        if {[llength $part] < 2 || $wide + $high <= $gate_span * $dbu} {
+            lappend parts [lmap entry $part {lindex $entry 2}]
+            continue
+        }
+        set sorted [lsort -integer -index [expr {$wide >= $high ? 0 : 1}] $part]
+        set half [expr {[llength $sorted] / 2}]
+        lappend queue [lrange $sorted 0 $half-1] [lrange $sorted $half end]
+    }
+    return $parts
+}
+set copies {}
+foreach gate $gates {
+    set gated [[$gate findITerm GCLK] getNet]
+    set sinks {}
+    foreach iterm [$gated getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend sinks $iterm
+        }
+    }
+    set parts [gate_parts $sinks]
+    set index 0
+    foreach part [lrange $parts 1 end] {
+        incr index
+        set copy [odb::dbInst_create $block [$gate getMaster] [$gate getName]_copy$index]
+        foreach term {GATE SCE} {
+            set net [[$gate findITerm $term] getNet]
+            if {$net ne "NULL"} {
+                [$copy findITerm $term] connect $net
+            }
+        }
+        set net [odb::dbNet_create $block [$gated getName]_copy$index]
+        $net setSigType CLOCK
+        [$copy findITerm GCLK] connect $net
+        $copy setLocation {*}[centre $gate]
+        $copy setPlacementStatus PLACED
+        foreach iterm $part {
+            move_pin $iterm $net
+        }
+        lappend copies $copy
+    }
+    puts "[$gate getName]: [llength $sinks] sinks in [llength $parts] parts"
+}
+lappend gates {*}$copies
+
 # Gated branches
-# Each gate is taken to its strongest drive, moved to the centroid of its
-# sinks (beside the macro row if that falls on it) and fed by a repeated
-# line from a driver of its own at the root or the nearest half point. Behind it, the sinks get leaves
-# of up to 24 registers (16 for a skew group), under buffers beside the gate
-# that drive the long wires where there are more than a few leaves. The tree builder's binary trees were two
-# stages deeper here and put the gated units 1.5 ns behind the taps. A skew
-# group behind a gate takes its offset from delay stages like every other
-# branch.
+# Each gate and gate copy is taken to its strongest drive, moved to the
+# centroid of its sinks (beside the macro row if that falls on it) and fed
+# by a repeated line from a driver of its own at the root or the nearest
+# half point. Behind it, the sinks get leaves of up to 24 registers within
+# gate_leaf_span (16 within 250 um for a skew group), under branch buffers
+# beside the gate for up to five leaves each. The tree builder's
+# binary trees were two stages deeper here and put the gated units 1.5 ns
+# behind the taps. A skew group behind a gate takes its offset from delay
+# stages like every other branch.
 set strong_gate [$db findMaster sky130_fd_sc_hd__sdlclkp_4]
 foreach gate $gates {
-    set stem clock_[string trim [regsub -all {[^A-Za-z0-9]+} [regsub {\.u_cell$} [$gate getName] ""] _] _]
+    set stem clock_[string trim [regsub -all {[^A-Za-z0-9]+} [regsub {\.u_cell} [$gate getName] ""] _] _]
     $gate swapMaster $strong_gate
     set gated [[$gate findITerm GCLK] getNet]
     set sinks {}
@@ -546,13 +631,21 @@ foreach gate $gates {
     dict for {group iterms} $parts {
         set name ${stem}_[expr {$group eq "" ? "main" : $group}]
         if {$group eq ""} {
-            set inputs [cluster_level $iterms 24 ${name}_leaf sky130_fd_sc_hd__clkbuf_16]
+            set inputs [cluster_level $iterms 24 ${name}_leaf sky130_fd_sc_hd__clkbuf_16 "" $gate_leaf_span]
             set fanout 5
         } else {
             set inputs [group_leaves $iterms $name]
             set fanout 4
         }
-        if {[llength $inputs] > $fanout} {
+        # The gate drives its leaves itself only where there are few and
+        # they lie close together; otherwise it drives branch buffers
+        # beside it. Driving five leaves spread over 900 um, a gate copy of
+        # the long training correlator's carried 0.28 pF at 1.25 ns of slew
+        # and came 0.4 ns after every other branch (runs cts-16, groute-15).
+        set xs [lmap input $inputs {lindex [pin_point $input] 0}]
+        set ys [lmap input $inputs {lindex [pin_point $input] 1}]
+        set spread [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+        if {[llength $inputs] > $fanout || $spread > $gate_leaf_span * $dbu} {
             set inputs [cluster_level $inputs $fanout ${name}_branch sky130_fd_sc_hd__clkbuf_16 [centre $gate]]
         }
         foreach input $inputs {
@@ -679,6 +772,59 @@ clock_tree_synthesis -clk_nets $tap_nets \
     -apply_ndr none -dont_use_dummy_load
 set_propagated_clock [all_clocks]
 
+# The tree builder puts a root buffer of its own beside each tap, which
+# then drives nothing else: 0.28 ns at ss on the latest branch, behind a tap
+# that drives 10 um of wire (run cts-16, on release-b's placement). That
+# buffer goes, and the tap drives the tree builder's first level itself.
+set merged 0
+foreach name $tap_nets {
+    set net [$block findNet $name]
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend loads $iterm
+        }
+    }
+    if {[llength $loads] != 1} continue
+    set inst [[lindex $loads 0] getInst]
+    if {![string match clkbuf_0_* [$inst getName]]} continue
+    set below [[$inst findITerm X] getNet]
+    foreach iterm [$below getITerms] {
+        if {[$iterm isInputSignal]} {
+            move_pin $iterm $net
+        }
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $below
+    incr merged
+}
+puts "tree builder root buffers merged into their taps: $merged of [llength $tap_nets]"
+
+# The tree builder can hang a register on a net of its first level, beside
+# the leaf buffers, where it came 0.25 ns before every other register of
+# its tap and set the skew (``dsss_bus_addr[5]``, runs cts-20 and groute-18,
+# as in cts-7). Such a register gets a leaf buffer of its own.
+set lifted 0
+estimate_parasitics -placement
+foreach net [$block getNets] {
+    if {![string match clknet_* [$net getName]]} continue
+    set buffers 0
+    set registers {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        if {[string match *__clkbuf_* [[[$iterm getInst] getMaster] getName]]} {
+            incr buffers
+        } else {
+            lappend registers [$iterm getName]
+        }
+    }
+    if {$buffers == 0 || [llength $registers] == 0} continue
+    insert_buffer -net [$net getName] -load_pins $registers -buffer_cell sky130_fd_sc_hd__clkbuf_16 \
+        -buffer_name clock_lift_$lifted -net_name clock_lift_${lifted}_net
+    incr lifted
+}
+puts "registers beside the tree builder's leaf buffers given a leaf of their own: $lifted nets"
+
 # The gates and the buffers are legalized before anything is measured. A
 # gate moved to the centroid of its sinks can land on a macro, and the
 # legal spot can be 200 um away.
@@ -745,8 +891,15 @@ set padding 0
 proc pad {net load_pins short} {
     global delay_cells tolerance padding
     set cells {}
+    # A stage in front of a whole net (a tap) drives the tree below it, so
+    # it is a clkbuf_16: a clkbuf_8 there drove eight buffers at 0.46 ns of
+    # slew (run groute-16).
+    set allowed $delay_cells
+    if {[llength $load_pins] == 0} {
+        set allowed [list sky130_fd_sc_hd__clkbuf_16 [dict get $delay_cells sky130_fd_sc_hd__clkbuf_16]]
+    }
     while {1} {
-        foreach {cell delay} $delay_cells {
+        foreach {cell delay} $allowed {
             if {$delay <= $short + $tolerance / 2} break
         }
         if {$delay > $short + $tolerance} {
@@ -823,27 +976,30 @@ for {set round 0} {$round < 8} {incr round} {
 
 # Macro clock pins
 # A macro may not run ahead of its capture registers by more than a little,
-# so each gets delay cells on its clock pins until it sits within 0.1 ns
-# before the mean of its registers.
+# so each of its clock pins, which have a leaf buffer each, gets delay cells
+# until it sits within 0.1 ns before the mean of its registers.
 for {set round 0} {$round < 4} {incr round} {
     set inserted {}
     dict for {macro registers} $capture_of {
-        set pins [lmap name {clk0 clk1} {$macro findITerm $name}]
-        set macro_mean [branch_mean $pins ss]
         set register_mean [branch_mean $registers ss]
-        puts [format "round %d  %-44s macro %.3f ns, registers %.3f ns" $round [$macro getName] $macro_mean $register_mean]
-        set cell [pad "" $pins [expr {$register_mean - 0.05 - $macro_mean}]]
-        if {$cell ne ""} {
-            dict set inserted $macro [list $cell $macro_mean]
+        foreach name {clk0 clk1} {
+            set pin [$macro findITerm $name]
+            set pin_mean [branch_mean [list $pin] ss]
+            puts [format "round %d  %-44s %s %.3f ns, registers %.3f ns" $round [$macro getName] $name $pin_mean $register_mean]
+            set cell [pad "" [list $pin] [expr {$register_mean - 0.05 - $pin_mean}]]
+            if {$cell ne ""} {
+                dict set inserted [list $macro $name] [list $cell $pin_mean]
+            }
         }
     }
     if {[dict size $inserted] == 0} break
     estimate_parasitics -placement
     sta::worst_slack_cmd max
     set gains {}
-    dict for {macro record} $inserted {
+    dict for {key record} $inserted {
+        lassign $key macro name
         lassign $record cell before
-        lappend gains $cell [expr {[branch_mean [lmap name {clk0 clk1} {$macro findITerm $name}] ss] - $before}]
+        lappend gains $cell [expr {[branch_mean [list [$macro findITerm $name]] ss] - $before}]
     }
     learn $gains
 }

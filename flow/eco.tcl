@@ -259,14 +259,14 @@ repair_design
 # its capacitance over the limit.
 set long_nets [violating_nets]
 set macro_outputs 0
-set macro_output_buffers [expr {[info exists ::env(ACQ_ECO_MACRO_OUTPUTS)] && $::env(ACQ_ECO_MACRO_OUTPUTS) eq "1"}]
+set macro_output_buffers 1
 dict for {net_name record} $long_nets {
     lassign $record ratio net
     set db_net [$block findNet $net_name]
-    # Experiment (run eco-8), off unless ACQ_ECO_MACRO_OUTPUTS is 1: a macro
-    # output is left as it is by the segmenting below (run eco-7:
+    # A macro output is left as it is by the segmenting below (run eco-7:
     # u_ofdm.u_ltf_corr.u_profile.u_macro/dout1[4] stayed at 34.5 fF), so the
-    # loads more than 50 um from the pin get a buffer beside it.
+    # loads more than 50 um from the pin get a buffer beside it; run eco-8
+    # cleared the capacitance miss so.
     set source [$db_net getFirstOutput]
     if {$macro_output_buffers && $source ne "NULL" && [[[$source getInst] getMaster] isBlock]} {
         set pin_box [$source getBBox]

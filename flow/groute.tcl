@@ -9,6 +9,21 @@ file mkdir $reports
 
 source flow/layers.tcl
 
+# Die margins
+# Between the die's edge and the core lie 10.9 um with no cells. There the
+# global router ran nets along met1 (5.6 times met3's resistance) for up to
+# 1.3 mm, the scan clock's line and the OFDM search gate's branch among
+# them, although clock nets between buffers are given met3 and met4: 2.4 mm
+# of clock wire and 9 mm of signal wire lay on met1 in the bottom row of
+# gcells (global route on run release-b's clock tree). met1 is blocked in
+# the south and north margins; the ports use met2 and met3.
+set block [ord::get_db_block]
+set die [$block getDieArea]
+set core [$block getCoreArea]
+set met1 [[ord::get_db_tech] findLayer met1]
+odb::dbObstruction_create $block $met1 [$die xMin] [$die yMin] [$die xMax] [$core yMin]
+odb::dbObstruction_create $block $met1 [$die xMin] [$core yMax] [$die xMax] [$die yMax]
+
 # Global route
 # The corridor of the south band under history bank 0 carries most of the
 # strip's east-west traffic, and there the router kept 82 edges in
