@@ -684,10 +684,10 @@ foreach input $inputs {
 }
 
 # hclk tree
-# The AHB slave and the register file sit at the west end, so hclk gets the
-# adc_clk tree's shape: the clock mux beside the hclk pin at its strongest
-# drive, one root buffer in the middle of the sinks and one level of leaves
-# of up to 24 within 200 um. The tree builder's three levels here put hclk 1.1 ns behind
+# The AHB slave and the register file sit at the west end: the clock mux
+# beside the hclk pin at its strongest drive, a root buffer and line to the
+# middle of the sinks, branch buffers there and one level of leaves of up
+# to 24 within 200 um. The tree builder's three levels here put hclk 1.1 ns behind
 # adc_clk, and in shift mode, behind the 2.3 mm scan_clk line, up to 0.8 ns
 # behind clk_core (run cts-4). The placer had left the mux 1.7 mm from the
 # pin, which cost 2 ns at ss.
@@ -702,10 +702,19 @@ foreach iterm [$ahb_net getITerms] {
         lappend ahb_loads $iterm
     }
 }
+# The root buffer stands beside the mux and drives a line to the middle of
+# the sinks, where branch buffers drive up to five leaves each: with the
+# mux driving 0.39 pF of wire to a root in the middle (0.89 ns) and that
+# root driving 21 leaves (1.05 ns), hclk took 2.70 ns at ss and, behind the
+# scan_clk line, set the insertion in shift mode (4.35 ns, run groute-19).
 set inputs [cluster_level $ahb_loads 24 clock_ahb_leaf sky130_fd_sc_hd__clkbuf_8 "" 200]
-set ahb_root [clock_buffer clock_ahb sky130_fd_sc_hd__clkbuf_16 $ahb_net {*}[sinks_centre $ahb_loads]]
+lassign [sinks_centre $ahb_loads] ahb_x ahb_y
+set inputs [cluster_level $inputs 5 clock_ahb_branch sky130_fd_sc_hd__clkbuf_16 [list $ahb_x $ahb_y]]
+lassign [centre $ahb_mux] mux_x mux_y
+set ahb_root [clock_buffer clock_ahb sky130_fd_sc_hd__clkbuf_16 $ahb_net $mux_x $mux_y]
+set ahb_line [clock_line $ahb_root $mux_x $mux_y $ahb_x $ahb_y clock_ahb_line]
 foreach input $inputs {
-    $input connect $ahb_root
+    $input connect $ahb_line
 }
 
 # Scan clock lines

@@ -166,6 +166,17 @@ proc is_sync {inst} {
     return [dict exists $sync_flops $inst]
 }
 
+# Nor may it start or end on a read-capture register. The first and last
+# flops of a chain are port registers (scan_in and scan_out), which the
+# sign-off command holds within 0.5 ns of the mean clock arrival, and a
+# capture register is planned 0.6 or 1.2 ns before it: release-b's chain
+# ending on u_dsss.gen_hyp[0].u_corr.dout0[0] passed by 3 ps only because
+# its group came late.
+proc end_barred {inst} {
+    global branch_of
+    return [expr {[is_sync $inst] || [string match "capture *" [lindex [dict get $branch_of $inst] 1]]}]
+}
+
 set chains {}
 dict for {domain members} $domain_flops {
     set branches {}
@@ -194,28 +205,42 @@ dict for {domain members} $domain_flops {
         lappend sequence {*}$run
     }
 
-    # keep synchronizer stages off both ends of the domain
+    # keep synchronizer stages and capture registers off both ends of the
+    # domain
     foreach end {0 end} {
-        if {![is_sync [lindex $sequence $end]]} continue
+        if {![end_barred [lindex $sequence $end]]} continue
         set order [expr {$end eq "0" ? [lrange $sequence 1 end] : [lreverse [lrange $sequence 0 end-1]]}]
         foreach inst $order {
-            if {![is_sync $inst]} break
+            if {![end_barred $inst]} break
         }
         set sequence [lsearch -all -inline -not -exact $sequence $inst]
         set sequence [expr {$end eq "0" ? [linsert $sequence 0 $inst] : [linsert $sequence end $inst]}]
     }
 
-    # cut into chains of equal length, each boundary moved by up to a few
-    # flops where it would fall on a synchronizer stage
+    # cut into chains of equal length, each boundary moved where it would
+    # fall on a synchronizer stage or a capture register (a macro's capture
+    # registers run together, up to 64 of them)
     set count [dict get $chains_of $domain]
     set total [llength $sequence]
     set start 0
+    set shifts {0}
+    for {set shift 1} {$shift <= 100} {incr shift} {
+        lappend shifts $shift -$shift
+    }
     for {set index 1} {$index <= $count} {incr index} {
         set cut [expr {($total * $index) / $count}]
         if {$index < $count} {
-            foreach shift {0 1 -1 2 -2 3 -3 4 -4} {
+            set found 0
+            foreach shift $shifts {
                 set boundary [expr {$cut + $shift}]
-                if {![is_sync [lindex $sequence $boundary-1]] && ![is_sync [lindex $sequence $boundary]]} break
+                if {$boundary <= $start + 1 || $boundary >= $total - 1} continue
+                if {![end_barred [lindex $sequence $boundary-1]] && ![end_barred [lindex $sequence $boundary]]} {
+                    set found 1
+                    break
+                }
+            }
+            if {!$found} {
+                error "no chain boundary near flop $cut of domain $domain"
             }
             set cut $boundary
         }

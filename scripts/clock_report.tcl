@@ -112,6 +112,14 @@ if {[info exists ::env(SPEF_SS)] || [info exists ::env(SPEF_FF)]} {
         dict set spef_files $corner $spef
     }
     set parasitics "extracted by OpenRCX from the routed wires (the kit's max.calibre rules at ss, min.calibre at ff)"
+} elseif {[info exists ::env(CLOCK_PARASITICS)] && $::env(CLOCK_PARASITICS) eq "global_route"} {
+    # A globally routed database (groute.odb) can be read on its guides,
+    # layer by layer, which tells more than the placement estimate about
+    # leaves that the router lays on met1 and met2.
+    source $platform_dir/setRC.tcl
+    source flow/layers.tcl
+    estimate_parasitics -global_routing
+    set parasitics "estimated from global-route guides (no detailed wires)"
 } else {
     source $platform_dir/setRC.tcl
     set_wire_rc -signal -layers {met2 met3}
