@@ -207,7 +207,7 @@ Changes after the first synthesis
      - The first routed design's clock trunk drove each spine from one clkbuf_16 over about 2.3 mm of unrepeated wire, and its spines also fed register clock pins, so the global router laid them partly on met1 and met2. Routed, it gave 4.715 ns of insertion, 1.360 ns of skew, 1,004 ps of clock pin slew at tt, both skew groups off their plan and 0.413 ns of capture lag (signoff-1 and its clock report).
      - serious
      - A forked trunk with one clkbuf_16 for each leg of each fork and four stages from the mux to every tap, behind three root buffers; groups and gates fed from the root or the nearest half point over repeated lines; met3 and met4 at twice the width and spacing; every macro on the ungated clock with a branch of its own; a gate for each OFDM unit; read-capture registers placed beside their macro pins.
-     - clock report on cts-7 (met the groups and capture lag), on signoff-3's database (insertion 3.85 ns, skew 0.90 ns, groups and capture lag missed on single history leaves) and on release-b's (insertion 4.24 ns and skew 1.22 ns on the OFDM search gate's branch, both groups late, capture lag met; open), signoff clocks check
+     - clock report on cts-7 (met the groups and capture lag), on signoff-3's database (insertion 3.85 ns, skew 0.90 ns, groups and capture lag missed on single history leaves) on release-b's (insertion 4.24 ns and skew 1.22 ns on the OFDM search gate's branch, both groups late, capture lag met) and on release-c's after C20 to C26 (insertion 3.43 ns and skew 0.47 ns, met; both groups about 0.2 ns late at ss, open), signoff clocks check
    * - C8
      - Every repair in the flow used the functional constraints, so signoff-1 found shift-mode hold at -1.405 ns and hresetn removal at -0.836 ns, on paths that cross domains in functional mode and share scan_clk in shift.
      - serious
@@ -227,7 +227,7 @@ Changes after the first synthesis
      - Slew and capacitance were repaired before the antenna diodes went in: 737 pins over 0.75 ns and 9 over capacitance in signoff-1.
      - serious
      - Electrical repair in the routed ECO on the sign-off command's own extraction, after the antenna rounds.
-     - signoff-3 electrical check: 394 pins over at ss, one SRAM output over capacitance; release-b with C18 and C19: 85 pins, the same SRAM output; open
+     - signoff-3 electrical check: 394 pins over at ss, one SRAM output over capacitance; release-b with C18 and C19: 85 pins, the same SRAM output; release-c: 111 pins, 67 on the skew groups' lines, and another SRAM output by 0.6 fF; open
    * - C12
      - The routed ECO released the wires of every neighbour within 5 um of a changed cell (2,362 nets in eco-1) and lost setup on them, so it was kept out of the chain.
      - serious
@@ -262,12 +262,47 @@ Changes after the first synthesis
      - Leaves of a skew group held up to 16 registers wherever they lay, so one reached from a history macro's south face to its north face through a channel (20 x 443 um, 11 antenna diodes), and an hclk leaf reached 656 um along the row: 782 ps of clock pin slew at tt, 1.21 ns at ss and 0.709 ns of capture lag on ``u_history.dout0[20]`` (signoff-3).
      - serious
      - The leaves of the skew groups are bounded to 250 um of span, those of adc_clk and hclk to 200 um; a macro whose clock pins lie on opposite corners gets a leaf for each. The gates' leaves stay unbounded, since a bound there put the DSSS loop gate's branch 0.35 ns later than any other (cts-10, cts-11).
-     - cts-12 on placement parasitics (capture lag 0.102 ns); release-b, extracted: capture lag 0.094 ns at ss and 0.026 ns at ff (met), clock pin slew 782 to 329 ps at tt (474 pins still over, on the gates' and the tree builder's leaves, which carry no bound; open). The bounded leaves put more leaf inputs on each group's line: 17 on the far history bank's, whose net reached 1.23 ns of slew at ss
+     - cts-12 on placement parasitics (capture lag 0.102 ns); release-b, extracted: capture lag 0.094 ns at ss and 0.026 ns at ff (met), clock pin slew 782 to 329 ps at tt (474 pins still over, on the gates' and the tree builder's leaves, which carried no bound), and 192 ps on 89 pins in release-c after C20 (open). The bounded leaves put more leaf inputs on each group's line: 17 on the far history bank's, whose net reached 1.23 ns of slew at ss
    * - C19
      - Nets between placement repeaters on opposite faces of a macro were routed round it through the nearest channel (``net46365``: 440 um apart, 319 fF and 1,536 ohm extracted, 20 antenna diodes), and made most of signoff-3's 394 slew misses at ss; the routed ECO's segmenting by driver-to-load distance put its new buffers on the same two faces.
      - serious
      - The routed ECO gives each net across the row with more than 0.45 ns of extracted slew a buffer at both mouths of the nearest channel, before its other repairs; eco-7 on route-4 did so for 59 nets and brought the slew misses at ss from 394 to 190 pins, the rest on clock leaves (C18).
      - eco-7 on route-4; release-b (signoff-5): 85 pins over at ss, 55 of them on clock nets (open)
+   * - C20
+     - The clock gates' sinks lie along most of the strip (the DSSS loop gate's 1,239 registers over 2.5 mm, the OFDM search gate's 206 over 2.4 mm), so one gate at their centroid left leaves and branch wires of up to 1.3 mm: the search gate's branch set release-b's insertion (4.235 ns) and skew (1.221 ns), with 1.26 ns of slew at its leaves' inputs.
+     - serious
+     - Each gate's sinks are split by band and halved until no part spans more than 900 um, and every part past the first gets a copy of the gate with the same enable and test enable (38 copies of 8 gates), placed and fed like any gate. Gate leaves are bounded to 300 um, and a gate drives its leaves itself only where there are at most five within 300 um. The sign-off command's equivalence check proves gates as enables.
+     - cts-16 to cts-21 and groute-15 to groute-19 (runs/clock.rst); release-c (signoff-7's database, extracted): insertion 3.432 ns and skew 0.467 ns at ss, met
+   * - C21
+     - A macro's two clock pins lie on opposite corners, but the leaves were clustered by instance centre, so both pins looked like one point and one buffer beside the macro's middle drove both corners over 0.9 to 1.8 mm of routed wire (release-b's database). C18's leaf per pin had not been built. The far history bank came 1.3 ns behind its plan.
+     - serious
+     - Loads are clustered by pin position, so each clock pin has its own leaf buffer beside it, and each pin is brought to its registers' mean on its own. history_early is fed from the root, which cts-13 had shown meets the group; with the pin leaves the near bank's capture lag is met as well.
+     - cts-16, cts-21, groute-19 (history_early 2.008 to 2.367 ns against 2.128 to 3.308 ns in groute-14); release-c: history_early 2.086 to 2.455 ns at ss, 0.2 ns late on the far bank's line (open), met at ff; capture lag 0.098 ns
+   * - C22
+     - The global router ran nets along met1 in the 10.9 um between the die's edge and the core, where no cell stands: the scan clock's line for 1.3 mm and the OFDM search gate's branch, although non-leaf clock nets are given met3 and met4, and 9.0 mm of signal wire (global route of release-b's tree).
+     - minor
+     - met1 is blocked in the south and north die margins before global route; the ports use met2 and met3.
+     - groute-15 and later: no wire on met1 in the margins
+   * - C23
+     - The tree builder put a root buffer beside each tap that drives nothing else (0.28 ns at ss on the latest branches), hung a register on a first-level net beside the leaf buffers (0.25 ns before its tap, as in cts-7), and the delay stage in front of a tap could be a clkbuf_8 that drove the whole tap tree (0.46 ns of slew).
+     - minor
+     - The root buffer is merged into its tap; such a register gets a leaf buffer of its own; a stage in front of a whole net is a clkbuf_16.
+     - cts-18 to cts-21: skew 0.852 to 0.436 ns at ss on global-route parasitics; release-c: skew 0.467 ns at ss, extracted
+   * - C24
+     - The routed ECO's segmenting left a net driven by an SRAM output as it was, so one output stayed over its capacitance (36.8 fF against 27.6 fF in signoff-5).
+     - minor
+     - The loads more than 50 um from such an output go behind a buffer at the pin (eco-8, now in the chain).
+     - eco-8 on route-4; release-c: signoff-5's pin is under its limit; another SRAM output, ``u_history.u_bank1.u_macro/dout1[27]``, came 0.6 fF over once the ECO routed again, where its estimate had been under (open)
+   * - C25
+     - In shift mode hclk's flops came last, behind the scan_clk line and an hclk tree of 2.70 ns at ss: the clock mux drove 0.39 pF of wire to a root buffer in the middle of the sinks (0.89 ns) and that root drove 21 leaves (1.05 ns). Shift-mode insertion 4.35 ns and skew 1.20 ns on global-route parasitics (groute-19); 4.27 and 1.24 ns in release-b.
+     - serious
+     - A root buffer beside the mux drives a line to the middle of the sinks, where branch buffers drive up to five leaves each.
+     - cts-23, groute-21 (shift mode 3.84 and 0.69 ns on global-route parasitics); release-c: hclk 1.84 ns at ss; shift mode 3.646 ns and 0.634 ns at ss (open)
+   * - C26
+     - Each chain's first and last flops are port registers (scan_in, scan_out), which the sign-off command holds within 0.5 ns of the mean clock arrival, and the stitching let chains start and end on read-capture registers, which the skew schedule puts 0.6 or 1.2 ns before the mean. release-b's port skew passed by 3 ps (``u_dsss.gen_hyp[0].u_corr.dout0[0]``, 0.497 ns) only because its profile group came late.
+     - serious
+     - Chains neither start nor end on a capture register, as on a synchronizer stage; a boundary moves by up to 100 flops to avoid one.
+     - scan stage on place-13 (no chain end on a capture register; three ends moved); release-c (signoff-7): port-register skew 0.193 ns at ss, 0.390 ns in shift
 
 Review of the closure redesign
 ------------------------------

@@ -43,7 +43,58 @@ cts-7 (synth-4, place-9, the final netlist)
 cts-8 (place-10, bands of equal height)
     Run from a copy of the constraints in which the reset ports' functional 12.5 ns bound also applied under scan_clk, on top of the 10 ns tester budget, so recovery paths showed -5.14 ns and the stage's setup repair worked on them. The fault was corrected in the constraints before the routed ECO of the final run; cts-8's timing is void.
 
+Gate copies and macro pin leaves (after release-b)
+--------------------------------------------------
+
+release-b's database missed insertion (4.235 ns), skew (1.221 ns), both groups and the clock pin slew once extracted. Read from that database and from a global route of its clock tree (``make clock-report CLOCKED=build/acq/groute.odb`` with ``CLOCK_PARASITICS=global_route`` in the environment, which times the guides layer by layer):
+
+- The gates' sinks lie along most of the strip: the DSSS loop gate's 1,239 registers over 2.5 mm, the OFDM search gate's 206 over 2.4 mm, the long training correlator's 355 over 1.7 mm. One gate at their centroid gave leaves and branch wires of up to 1.3 mm.
+- Each macro's two clock pins sit on opposite corners (up to 650 um apart in x and 375 um in y), but the leaves were clustered by instance centre, so both pins looked like one point: one buffer beside the macro's middle drove both corners over 0.9 to 1.8 mm of routed wire with up to 30 antenna diodes (``clock_history_5_macro_0_0_net``: 1,283 um, 780 um of it on met1). That put the far history bank 1.3 ns behind its plan. Review item C18 had said such a macro gets a leaf per pin; the script did not do it.
+- The global router gives the clock layers (met3, met4) only to clock nets that feed no register: of the 762 clock nets, the 427 leaf nets had 74.9 mm of guides on met1 and 66.2 mm on met2 against 14.9 mm on met3 and met4. That is the router's rule, and short leaves suffer little from it; long leaves do.
+- Between the die's edge and the core (10.9 um) the router ran nets along met1 in the bottom row of gcells, where no cell is: the scan clock's line for 1.3 mm and the OFDM search gate's branch, although both are non-leaf clock nets with met3 and met4 as their layers; 2.4 mm of clock and 9.0 mm of signal wire lay there.
+
+Runs, each from release-b's placement (place-13), clock tree and global route only; figures are the clock report's at ss, on placement parasitics for cts and on global-route parasitics for groute. release-b's own global route, measured the same way (groute-14): insertion 3.841 ns, skew 0.852 ns, profile_early 2.798 to 3.453 ns, history_early 2.128 to 3.308 ns, capture lag 0.090 ns.
+
+cts-16, groute-15
+    Each gate's sinks split by band and then halved until no part spans more than 900 um (half perimeter), with a copy of the gate (same enable and test enable) for every part past the first: 38 copies of 8 gates. Gate leaves bounded to 300 um. Leaves clustered by pin position, so each macro pin has its own leaf buffer. met1 blocked in the south and north die margins before global route. Placement: insertion 3.473 ns, skew 0.445 ns, history_early 2.016 to 3.093 ns (far bank, fed from a half point). Global route: insertion 3.797 ns, skew 0.713 ns, profile_early 2.771 to 3.293 ns, history_early 2.176 to 3.186 ns; setup -0.559 ns at ss (-0.577 ns in groute-14). No clock or signal wire on met1 in the margins. The latest branches were a gate copy of the long training correlator that drove five leaves spread over 900 um itself (0.28 pF, 1.25 ns of slew, 1.16 ns through the gate), and the taps, behind a root buffer that the tree builder puts beside each tap and that drives nothing else (0.28 ns). The half points' nets drove up to 17 loads (0.44 pF, 0.66 ns of slew).
+
+cts-17
+    cts-16 with the tree builder's root buffers merged into the taps, history_early fed from the root, and the gates fed through one feed buffer at each half point. history_early met its plan (2.198 to 2.357 ns against 2.286) and the capture lag was 0.151 ns, but the feed added a stage to every gated branch, and the gated ones came last: insertion 3.698 ns, mean target 3.486 ns. Not taken.
+
+cts-18, groute-16
+    cts-17 without the feed buffers, and a gate drives its leaves itself only if there are at most five within 300 um, else through branch buffers beside it. Placement: insertion 3.499 ns, skew 0.669 ns, history_early met, profile_early 2.497 to 2.916 ns. Global route: insertion 3.644 ns, skew 0.763 ns, profile_early 2.579 to 3.172 ns, history_early 2.018 to 2.283 ns, capture lag 0.112 ns. The latest was a tap whose padding stage was a clkbuf_8 that drove the tap's whole tree (eight buffers, 0.46 ns of slew). The long training correlator's profile branch: its driver carried the line and 14 leaves (0.70 pF, 1.05 ns of slew, 1.15 ns).
+
+cts-19, groute-17
+    cts-18 with a buffer at the end of each group's line to drive the leaves. It added a stage where the groups have none to spare: global route gave profile_early 2.632 to 3.498 ns and history_early 2.256 to 2.864 ns. Not taken.
+
+cts-20, groute-18
+    cts-18 with clkbuf_16 as the only delay stage in front of a whole net (a tap). Placement: insertion 3.347 ns, skew 0.517 ns. Global route: insertion 3.529 ns, skew 0.664 ns, profile_early 2.580 to 3.183 ns, history_early 2.092 to 2.368 ns, capture lag 0.117 ns; setup -0.527 ns. The skew came from one register, ``dsss_bus_addr[5]``, that the tree builder hung on a first-level net beside 11 leaf buffers, 0.25 ns before the rest of its tap (as in cts-7).
+
+cts-21, groute-19 (taken: commit "Flow: clock gates copied by region ...")
+    cts-20 with such registers given a leaf buffer of their own (one here). Placement: insertion 3.347 ns, skew 0.337 ns, profile_early 2.502 to 2.916 ns, history_early 1.997 to 2.156 ns (met), capture lag 0.096 ns. Global route::
+
+        clk_core     ss       6121  3.252  2.008  3.530  |        5779  3.287  3.095  3.530  0.436
+        clk_core     ff       6121  1.267  0.716  1.414  |        5779  1.279  1.205  1.414  0.209
+        profile_early  ss      2.600  2.885  2.580  3.184  226
+        history_early  ss      2.000  2.265  2.008  2.367  116
+        capture lag  ss     worst 0.176 ns at u_history.dout1\[32\]_reg (325 registers)
+        scan_clk     ss       6588  3.356  2.067  4.350  |        6246  3.390  3.154  4.350  1.196   (shift mode)
+
+    Setup -0.534 ns at ss, hold -0.118 ns at ss before the routed ECO. In shift mode the hclk domain comes last: its own tree takes 2.70 ns at ss (the clock mux drives 0.39 pF of wire to a root buffer in the middle of the sinks, 0.89 ns, and that root drives 21 leaves, 1.05 ns), behind the scan_clk line.
+
+cts-22, groute-20
+    cts-21 with separate drivers and lines for each group's macro pin leaves and its register leaves. profile_early 2.571 to 3.138 ns, but the capture lag rose to 0.313 ns at ss (``u_ofdm.ltf_bus_data[16]``): the two lines no longer share their delay. Not taken.
+
+cts-23, groute-21 (taken: commit "Flow: hclk tree driven from a root buffer ...")
+    cts-21 with the hclk tree rebuilt: a root buffer beside the clock mux drives a line to the middle of the sinks, where branch buffers drive up to five leaves each. Placement: hclk 1.746 ns at ss (2.354 ns in cts-21), shift-mode insertion 3.490 ns and skew 0.432 ns (3.955 and 0.715 ns). Global route::
+
+        clk_core     ss       6121  3.255  2.027  3.546  |        5779  3.288  3.095  3.546  0.451
+        hclk         ss        279  1.927  1.871  2.236  |         279  1.927  1.871  2.236  0.365
+        scan_clk     ss       6588  3.320  2.082  3.840  |        6246  3.351  3.149  3.840  0.691   (shift mode)
+
+    The clk_core tree is built by the same script as in cts-21, but the route near the first history bank differed: history_early came to 2.027 to 2.592 ns and the capture lag of that bank's port 1 registers to 0.273 ns at ss (0.176 ns in groute-19). The groups and the capture lag move by 0.1 to 0.2 ns between global routes of the same tree, so a figure near its bound at global route is not a margin.
+
 Not checked
 -----------
 
-Every figure above is on placement parasitics, and the SRAMs have a typical view only, so their clock pins' arrivals at ss and ff are estimates.
+Every figure above is on placement parasitics or, where marked, global-route parasitics, and the SRAMs have a typical view only, so their clock pins' arrivals at ss and ff are estimates.

@@ -49,7 +49,7 @@ Same frozen outline. groute-6 and groute-7 use the old wire estimate at placemen
 The wider row took 5% off the wire and halved the setup miss before repair. The met1 share stayed where it was, because the short nets inside each unit still run on met1; the gain is in the long nets, which now cross the row in a channel near their units. The worst path before repair in groute-7 ends at ``u_dsss.u_search.partial[21]``, inside the DSSS search, where groute-6's crossed the strip from the register file to the arbiter. The congestion map of groute-7 shows the horizontal load spread along both bands, with the densest vertical traffic in the channel between Barker profile 1 and history bank 0, where the timing loop sits (peak 1.09 horizontal and 1.04 vertical of the open tracks in single gcells, 93 gcells over).
 
 The final netlist on the revised row
------------------------------------
+------------------------------------
 
 synth-4 added about 1,750 logic cells (the registers beside the consumers and the drift tracking), and the fitted wire estimate and the 600 um limit added about 5,000 buffers at placement, so cts-7 carried 86,864 cells where cts-4 had 79,913. Its global route did not converge:
 
@@ -87,7 +87,7 @@ synth-4 added about 1,750 logic cells (the registers beside the consumers and th
      - 0 after 11 extra iterations
      - placement WNS -0.09 ns against place-9's -0.60 ns; its clock tree and route timing are void (constraints with the reset bound fault, see the clock record)
 
-``doc/images/congestion.png`` is the congestion map of groute-12, and ``doc/images/place.png`` the placement of place-11. The congestion map of groute-8 shows where the earlier bands failed: the south band under history bank 0, where most of the strip's east-west traffic passes, and the channel between Barker profile 1 and history bank 0, which holds the timing loop. Bands of equal height give the south band 40 um more, and the same netlist then routed without overflow. Experiments used the same scripts as the final run but from their own copies, and groute-11 used a copy of the constraints that still carried a fault found afterwards, so only its placement and its global route's usage and overflow stand.
+``doc/images/congestion.png`` is now the congestion map of groute-22 (release-c) and ``doc/images/place.png`` the placement of place-14 (release-c, the same placement as release-b's); the figures of this record are groute-12's and place-11's. The congestion map of groute-8 shows where the earlier bands failed: the south band under history bank 0, where most of the strip's east-west traffic passes, and the channel between Barker profile 1 and history bank 0, which holds the timing loop. Bands of equal height give the south band 40 um more, and the same netlist then routed without overflow. Experiments used the same scripts as the final run but from their own copies, and groute-11 used a copy of the constraints that still carried a fault found afterwards, so only its placement and its global route's usage and overflow stand.
 
 Not checked
 -----------

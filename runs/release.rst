@@ -155,3 +155,88 @@ Every figure equals signoff-5's. The record (``runs/signoff.csv``) holds this ru
     SIGNOFF FAIL acq (not signed off): 28 passed; failed: clocks, electrical, record; not applicable: frozen, rebuilt, levels
 
 Under the release bars an open item fails, so clocks and electrical fail. The record check failed on two of 17 figures (``setup_slack_ns: 0.18817, recorded as -0.87231``; ``excepted_endpoints: 474, recorded as 460``) because this run started before signoff-6 had rewritten the record, and compared with signoff-3's figures, which the checkout then held. It was not run again with the new record.
+
+What release-b's clock misses were
+----------------------------------
+
+The global route of release-b's tree, read layer by layer (``CLOCK_PARASITICS=global_route``, runs/clock.rst), answered the question left above. The search gate's branch net ran 1.3 mm along met1 in the bottom row of gcells, which lies in the 10.9 um between the die's edge and the core, where no cell stands; the scan clock's line did the same. Both are non-leaf clock nets and were given met3 and met4, and elsewhere the router kept to that. The leaf nets, which feed register clock pins, are routed on the signal layers by the router's own rule (74.9 mm of their guides on met1 and 66.2 mm on met2, against 14.9 mm on met3 and met4); that costs little on short leaves and much on long ones. Two causes in the clock tree stage made the long ones: the gates' sinks spread along most of the strip behind one gate each, and the macro clock pins, which lie on opposite corners, shared one leaf buffer because the leaves were clustered by instance centre. The runs that judged the fixes, cts-16 to cts-23 and groute-15 to groute-21, are in runs/clock.rst; the fixes are review items C20 to C26.
+
+release-c
+---------
+
+``make signoff SIGNOFF_ARGS=--record`` on commit 340dc74, from a clean checkout with an empty build folder, alone on the machine, at eight OpenROAD threads and eight sign-off jobs. An earlier start on commit b1ebfdc was stopped during its global route, when the port-register finding (C26) and the hclk tree (C25) came up, and its build folder was emptied. Stage by stage at ss: placed -0.09 ns (place-14, the same placement as release-b's), clock tree -0.245 ns (cts-24), global route -0.471 ns with no overflow (4.89 m, 31.3% of the resources; groute-22), routed +0.191 ns on the sign-off command's extraction before the ECO (route-7). The ECO (eco-11) buffered 61 nets across the macro row through a channel, repaired 128 slew misses and one capacitance miss, changed 294 cells, took the wide rule off 131 trunk nets and routed 663 nets again in one session. The flow took 1 h 30 min to the GDS.
+
+The clock report on the routed database before the ECO, on the sign-off command's extraction (route.odb with its route-stage SPEF)::
+
+    clk_core     ss       6123  3.142  2.047  3.414  |        5780  3.176  2.959  3.414  0.455
+    clk_core     ff       6123  1.168  0.751  1.296  |        5780  1.181  1.108  1.296  0.188
+    profile_early  ss      2.600  2.766  2.480  2.977  227
+    history_early  ss      2.000  2.224  2.047  2.402  116
+    capture lag  ss     worst 0.100 ns at u_history.dout1\[47\]_reg (325 registers)
+    scan_clk     ss       6590  3.200  2.094  3.688  |        6247  3.231  3.007  3.688  0.681   (shift mode)
+
+The sign-off command (signoff-7, recorded in runs/signoff.csv) took about 30 minutes::
+
+    SIGNOFF OPEN acq (not signed off): 28 passed; open: clocks, electrical; not applicable: frozen, rebuilt, levels, record
+
+Every failure is under a pending row, and every pending row had failures under it, so no row had to go. Against signoff-5:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - signoff-5 (release-b)
+     - signoff-7 (release-c)
+   * - setup, func, ss / tt / ff
+     - +0.188 / +2.766 / +3.926 ns
+     - +0.183 / +2.876 / +3.934 ns
+   * - hold, worst of both modes and three corners
+     - +0.048 ns (shift, ff)
+     - +0.094 ns (ff)
+   * - slew at ss, pins over 0.75 ns
+     - 85 (worst 1.264 ns; 55 on clock nets)
+     - 111 (worst 0.920 ns; 67 on clock nets, 27 antenna diodes, 17 signal repeaters); none at tt
+   * - capacitance
+     - 1 pin, ``u_ofdm.u_ltf_corr.u_profile.u_macro/dout1[4]``, 36.8 fF against 27.6
+     - 1 pin, ``u_history.u_bank1.u_macro/dout1[27]``, 28.2 fF against 27.56
+   * - clock pin slew at tt
+     - 329 ps, 474 of 6,576 pins
+     - 192 ps, 89 of 6,578 pins
+   * - port-register skew at ss, func / shift
+     - 0.497 / 0.861 ns
+     - 0.193 / 0.390 ns
+   * - IR drop, power
+     - 0.41% (7.4 mV), 134.8 mW (22.5 mW clock)
+     - 0.41% (7.4 mV), 138.7 mW (26.3 mW clock)
+
+The own checks on release-c's database: the four-state reset simulation of the final netlist and the scan shift through all 16 chains pass, the area report passes (52.0%, hold buffers 0.30%, 201 cells), and the clock report (OpenRCX extraction) fails on the groups at ss and on shift mode:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (extracted, ss)
+     - release-b's database
+     - release-c's database
+   * - insertion, func
+     - 4.235 ns
+     - 3.432 ns, met (1.296 ns at ff)
+   * - skew among unscheduled flops, func
+     - 1.221 ns (0.394 ns at ff)
+     - 0.467 ns (0.208 ns at ff), met
+   * - history_early against 2.000
+     - 2.115 to 3.299 ns
+     - 2.086 to 2.455 ns (met at ff: 0.761 to 0.903 against 0.783)
+   * - profile_early against 2.600
+     - 2.707 to 3.430 ns
+     - 2.545 to 3.028 ns (met at ff: 0.953 to 1.116 against 1.017)
+   * - capture lag
+     - 0.094 ns (0.026 at ff)
+     - 0.098 ns (0.044 at ff), met
+   * - insertion and skew, shift
+     - 4.274 / 1.235 ns
+     - 3.646 / 0.634 ns
+
+What is left on the clock nets comes from the skew groups' lines. A group's line ends in every leaf of its macro: up to 19 leaf buffers, since the capture registers stand along the macro's face and the leaves are bounded to 250 um. The far history bank's line, driven from the root over about 2 mm, reaches its leaves at 0.92 ns of slew, which makes the slew misses on clock nets and keeps both groups 0.2 ns late at ss. A buffer at the line's end costs the groups a stage (cts-19), and separate lines for the pin and register leaves lose the capture lag (cts-22); a line that forks into two or three branch buffers, each driving the leaves of one face, before the last repeater stage is the next thing to judge at global route.
+
+Not done for this release: ``signoff run --release`` was not run on release-c's database (under the release bars an open item fails, so its verdict would be FAIL); the views were built from release-c's database (views-4, runs/views.rst).
+

@@ -415,5 +415,105 @@ Every run of the flow that reached a checkpoint, newest last. Timing is at ss_10
      - 
      - 
      - README
+   * - cts-16, groute-15
+     - clock tree and global route on release-b's placement (place-13): gate copies by region, leaf buffer per macro clock pin, met1 blocked in the die margins; global-route clock report: insertion 3.797 ns, skew 0.713 ns
+     - 2
+     - 68,854
+     - -0.559 (global route)
+     - -30.40
+     - -0.211 ss, -0.149 ff
+     - 0
+     - 
+     - 
+     - :doc:`clock`
+   * - cts-17
+     - cts-16 with tap root buffers merged, history_early from the root and a feed buffer for the gates at each half point; insertion 3.698 ns on placement parasitics, not taken
+     - 2
+     - 68,854
+     - -0.270
+     - -3.55
+     - +0.211 ss, +0.094 ff
+     - 
+     - 
+     - 
+     - :doc:`clock`
+   * - cts-18, groute-16
+     - cts-17 without the feed buffers, gate leaves driven through branch buffers unless few and close; global-route clock report: insertion 3.644 ns, skew 0.763 ns
+     - 2
+     - 68,854
+     - -0.609 (global route)
+     - -35.05
+     - -0.058 ss, -0.064 ff
+     - 0
+     - 
+     - 
+     - :doc:`clock`
+   * - cts-19, groute-17
+     - cts-18 with a buffer at the end of each group line; both groups later, not taken
+     - 2
+     - 68,854
+     - -0.537 (global route)
+     - -30.25
+     - -0.163 ss, -0.122 ff
+     - 0
+     - 
+     - 
+     - :doc:`clock`
+   * - cts-20, groute-18
+     - cts-18 with clkbuf_16 delay stages in front of whole taps; global-route clock report: insertion 3.529 ns, skew 0.664 ns
+     - 2
+     - 68,854
+     - -0.527 (global route)
+     - -27.44
+     - -0.118 ss, -0.113 ff
+     - 0
+     - 
+     - 
+     - :doc:`clock`
+   * - cts-21, groute-19
+     - cts-20 with stray first-level registers given a leaf of their own (taken); global-route clock report: insertion 3.530 ns, skew 0.436 ns, history_early 2.008 to 2.367 ns, profile_early 2.580 to 3.184 ns
+     - 2
+     - 68,854
+     - -0.534 (global route)
+     - -27.97
+     - -0.101 ss, -0.093 ff
+     - 0
+     - 
+     - 
+     - :doc:`clock`
+   * - cts-22, groute-20
+     - cts-21 with separate lines for each group's pin leaves and register leaves; capture lag 0.313 ns, not taken
+     - 2
+     - 68,854
+     - -0.754 (global route)
+     - -29.54
+     - -0.126 ss, -0.112 ff
+     - 0
+     - 
+     - 
+     - :doc:`clock`
+   * - cts-23, groute-21
+     - cts-21 with the hclk tree driven from a root buffer beside its mux through a line and branch buffers (taken); global-route clock report: shift-mode insertion 3.840 ns and skew 0.691 ns (4.350 and 1.196 ns in groute-19), clk_core 3.546 ns and 0.451 ns
+     - 2
+     - 68,854
+     - -0.561 (global route)
+     - -27.50
+     - +0.134 ss, +0.003 ff
+     - 0
+     - 
+     - 
+     - :doc:`clock`
+
+   * - release-c: place-14, cts-24, groute-22, route-7, eco-11, signoff-7
+     - ``make signoff SIGNOFF_ARGS=--record`` on commit 340dc74 from a clean checkout with an empty build folder (gate copies, pin leaves, history from the root, merged tap roots, hclk tree, chain ends off the capture registers, met1 out of the die margins, macro outputs in the ECO); placed -0.09, clock tree -0.245, global route -0.471 ns at ss, routed +0.191 ns before the ECO (61 channel nets, 294 cells, 663 nets routed again); signoff-7 SIGNOFF OPEN (28 passed; clocks and electrical open); clock report: insertion 3.432 ns, skew 0.467 ns at ss, met. An earlier start on commit b1ebfdc was stopped during its global route
+     - 2
+     - 68,854
+     - +0.183
+     - 0
+     - met ss, tt and ff in both modes
+     - 0
+     - 0 (router and sky130A_mr.drc)
+     - 52.0%
+     - :doc:`release`
 
 The hold figure is the worst hold slack, with ideal clocks before the clock tree. From groute-1 on, timing is at ss and ff with global-route parasitics and the built clock tree, and from signoff-1 on it is the sign-off command's, with extracted parasitics, in functional mode (both modes for hold from signoff-2 on).

@@ -202,3 +202,44 @@ The views of release 1.0: ``make views`` in release-b's checkout, on its final d
      - +2.0
 
 All four agree within the stated 50 ps. The GDS, read once in KLayout's Python module, has one top cell, acq, with a bounding box of 0,0 to 4669.92,867.68 um and 496 cells in all.
+
+Read-back on the database of release-c
+--------------------------------------
+
+The views of release 1.1: ``make views`` in release-c's checkout, on its final database and GDS (views-4, OpenROAD at eight threads), after its ``make signoff``. The read-back gave::
+
+    lef: acq 4669.92 x 867.68 um, class BLOCK
+    lef: north edge, 31 signal pins, in the order of the pin order file
+    lef: south edge, 87 signal pins, in the order of the pin order file
+    lef: west edge, 92 signal pins, in the order of the pin order file
+    liberty: acq_ss_100C_1v60, 227 pins, 273 arc sets with 541 arcs
+    liberty: acq_tt_025C_1v80, 227 pins, 273 arc sets with 541 arcs
+    liberty: acq_ff_n40C_1v95, 227 pins, 273 arc sets with 541 arcs
+    sta: func ss_100C_1v60, worst setup 0.1844 ns, worst hold 0.3715 ns
+    sta: func ff_n40C_1v95, worst setup 3.9336 ns, worst hold 0.0924 ns
+
+.. list-table::
+   :header-rows: 1
+
+   * - Functional mode
+     - signoff-7 (ns)
+     - Read-back (ns)
+     - Difference (ps)
+   * - Setup at ss
+     - +0.1829
+     - +0.1844
+     - +1.5
+   * - Hold at ss
+     - +0.3724
+     - +0.3715
+     - -0.9
+   * - Setup at ff
+     - +3.9337
+     - +3.9336
+     - -0.1
+   * - Hold at ff
+     - +0.0938
+     - +0.0924
+     - -1.4
+
+All four agree within the stated 50 ps. The GDS, read once in KLayout's Python module, has one top cell, acq, with a bounding box of 0,0 to 4669.92,867.68 um and 496 cells in all.

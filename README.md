@@ -2,11 +2,11 @@
 
 Portlandite-ACQ is the DSSS/OFDM acquisition engine of an 802.11b/g WLAN chip. It takes the radio's 40 MS/s I/Q samples through a dual-clock FIFO, removes DC and sets the radio gain, searches for an 802.11b Barker preamble and an 802.11a/g short and long training field at the same time, locks the sampling phase with an early-late loop and the carrier offset with a shared CORDIC, and hands aligned samples to the demodulator. It is one flat block in sky130hd at 80 MHz, with six OpenRAM macros (two history banks, two Barker profiles, two OFDM profiles), four clocks and two modes, laid out as a 5.5:1 strip between the analog front-end and the demodulator.
 
-![Routed block, run release-b: met1 to met5 of the final GDS, drawn by KLayout (`make picture`)](doc/images/route.png)
+![Routed block, run release-c: met1 to met5 of the final GDS, drawn by KLayout (`make picture`)](doc/images/route.png)
 
-The design is **not signed off**. Release 1.0 (below) is the routed block of run release-b, one `make signoff` from a clean checkout with an empty build folder. Its sign-off meets setup, hold and removal at ss, tt and ff in both modes, port-register skew, routing, DRC, LVS, antennas, IR and every function check, and leaves three classes open: slew (85 pins at ss, mostly on clock nets), one SRAM output over its capacitance limit, and clock pin slew (329 ps at tt against 150 ps). The project's own clock report fails on insertion, skew and both skew groups. Each open item is in `signoff/pending` with its figure and cause, and at the end of this page.
+The design is **not signed off**. Release 1.1 (below) is the routed block of run release-c, one `make signoff` from a clean checkout with an empty build folder. Its sign-off (signoff-7, SIGNOFF OPEN) meets setup, hold and removal at ss, tt and ff in both modes, port-register skew, routing, DRC, LVS, antennas, IR and every function check, and leaves three items open: slew (111 pins at ss, none at tt, most on the skew groups' clock lines), one SRAM output 0.6 fF over its capacitance limit, and clock pin slew (192 ps at tt against 150 ps). The project's own clock report now meets insertion (3.43 ns) and skew (0.47 ns) and the capture lag, and fails on both skew groups at ss (about 0.2 ns late) and on shift-mode insertion and skew (3.65 ns, 0.63 ns). Each open item is in `signoff/pending` with its figure and cause, and at the end of this page.
 
-The first full pass (route-2, signoff-1) ended SIGNOFF FAIL on setup and hold in both modes, slew, capacitance, clock slew and port skew. The closure work since then, each change judged at the clock tree or at global route before a detailed route: the macro row spans the strip with wide channels and bands of equal height, the clk_core trunk is repeated with one buffer per leg and the same number of stages to every tap, the flow's repair sees both modes, placement times wires with an estimate fitted to the extracted route, the routed ECO repairs on the sign-off command's own extraction and is in the chain to the GDS, a lockup latch ahead of a read-capture register stands beside it, the leaves of the skew groups are bounded in span, and the ECO buffers nets that cross the macro row through the nearest channel. The runs and their figures are in `runs/` and the table below.
+The first full pass (route-2, signoff-1) ended SIGNOFF FAIL on setup and hold in both modes, slew, capacitance, clock slew and port skew. The closure work since then, each change judged at the clock tree or at global route before a detailed route: the macro row spans the strip with wide channels and bands of equal height, the clk_core trunk is repeated with one buffer per leg and the same number of stages to every tap, the flow's repair sees both modes, placement times wires with an estimate fitted to the extracted route, the routed ECO repairs on the sign-off command's own extraction and is in the chain to the GDS, a lockup latch ahead of a read-capture register stands beside it, the leaves of the skew groups are bounded in span, the ECO buffers nets that cross the macro row through the nearest channel, each clock gate is copied for each 900 um region of its sinks, each macro clock pin has its own leaf, the history group is fed from the root, the tree builder's idle root buffers are merged into the taps, hclk's tree is driven through a line and branch buffers, scan chains keep their ends off the read-capture registers, and met1 is blocked in the die margins, where the router had run clock and signal wires. The runs and their figures are in `runs/` and the table below.
 
 The RTL was frozen at run synth-3 (see the specification, section RTL freeze), which fixed the die outline at 4,669.92 x 867.68 um, die_area_um2 4,051,996. Three RTL changes followed, each from a finding of the routed design and recorded in the design review: registers beside the consumers of static configuration and a word register per memory source in the core read path (C13), tracking through every Barker-coded symbol after the DSSS loop freezes, which brings the payload drift to 0.046 chip (C14), and the OFDM group's clocking (C7, D1). The netlist of run synth-4 has 68,854 logic cells and fills 46.3% of the frozen outline.
 
@@ -14,60 +14,62 @@ The design is one flat level, so there is no hierarchy to time flat.
 
 ## Targets and results
 
-Figures from run release-b: `make signoff SIGNOFF_ARGS=--record` on commit bbcbff6 in a clean checkout with an empty build folder, which built every stage, ran the sign-off command (signoff-5, recorded in `runs/signoff.csv`) and the project's own checks on the final database. signoff-6 is the same sign-off command on the same database with the pending list brought up to date (commit 74ae881), and gives the verdict.
+Figures from run release-c: `make signoff SIGNOFF_ARGS=--record` on commit 340dc74 in a clean checkout with an empty build folder, which built every stage, ran the sign-off command (signoff-7, recorded in `runs/signoff.csv`) and the project's own checks on the final database.
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
-| Testbench on the RTL, twelve runs | BENCH PASS | 18 of 18 items | signoff-5 | met |
-| Testbench on the synthesized and final netlists | pass | 24 of 24 | signoff-5 gatesim | met |
+| Testbench on the RTL, twelve runs | BENCH PASS | 18 of 18 items | signoff-7 | met |
+| Testbench on the synthesized and final netlists | pass | 24 of 24 | signoff-7 gatesim | met |
 | ADC throughput (100 x core cycles per sample) | at most 200 | 200 | workload run | met |
 | Barker profile interval | at most 1,000 ns | 1,000 ns | workload run | met |
 | Timing loop, interpolator input to NCO step | at most 15 cycles | 13 on every iteration | RTL assertion, all runs | met |
 | AGC, window end to agc_gain | at most 8 cycles | 7 | RTL assertion, all runs | met |
 | DSSS payload drift, 1 Mb/s | at most 0.1 chip (the specification's) | 0.046 chip (936 symbols at 80 ppm); model 0.063 worst over 48 seeds | bench ppm run, drift study | met |
-| Coverage of lines and branches | 90% | 98.1% lines, 97.4% branches | signoff-5 coverage | met |
-| Mutants caught, all modules / control logic | 26 of 30; 14 of 20 | 26 of 30; 17 of 20 | signoff-5 mutants | met |
-| Equivalence, crossings, structure, RTL rules | pass | pass | signoff-5 | met |
+| Coverage of lines and branches | 90% | 98.1% lines, 97.4% branches | signoff-7 coverage | met |
+| Mutants caught, all modules / control logic | 26 of 30; 14 of 20 | 26 of 30; 17 of 20 | signoff-7 mutants | met |
+| Equivalence, crossings, structure, RTL rules | pass | pass | signoff-7 | met |
 | Cell count | about 38,000 (estimate) | 68,854 logic cells at NUM_HYP = 2 | synth-4 | over, see runs/numhyp.rst |
-| Die outline | fixed at RTL freeze | 4,669.92 x 867.68 um, goals pass | signoff-5 goals | met |
-| Setup, func and shift, ss / tt / ff | WNS at least 0 | +0.188 / +2.766 / +3.926 ns in func, +13.958 ns at ss in shift | signoff-5 | met |
-| Hold, func and shift, ss / tt / ff | at least 0 | met at every corner in both modes (worst +0.048 ns, shift at ff) | signoff-5 | met |
-| Removal and recovery | at least 0 | met | signoff-5 | met |
-| Slew and capacitance | Liberty's and the SDC's | 85 pins over 0.75 ns at ss (14 at tt), 55 of them on clock nets; one SRAM output at 36.8 fF against 27.6 | signoff-5 electrical | open |
-| Clock pin slew | 150 ps at tt | 329 ps (474 of 6,576 pins over) | signoff-5 clocks | open |
-| Port-register skew | 0.5 ns (func), 1.2 ns (shift) | 0.497 ns at ss; 0.861 ns in shift | signoff-5 clocks | met |
-| Insertion delay, func | at most 3.5 ns | 4.235 ns at ss, 1.536 ns at ff | release-b's database, `make clock-report` | open |
-| Skew outside the schedule, func | at most 0.6 ns | 1.221 ns at ss, 0.394 ns at ff | same | open |
-| Insertion and skew, shift | 3.5 ns; 0.6 ns | 4.274 ns; 1.235 ns at ss | same, `CLOCK_MODE=shift` | open |
-| Scheduled groups against plan | within 0.25 ns at ss and ff | history_early 2.115 to 3.299 ns against 2.000 at ss; profile_early 2.707 to 3.430 ns against 2.600 | same | open |
-| Read-capture lag behind its macro | at most 0.2 ns | 0.094 ns at ss, 0.026 ns at ff | same | met |
-| Utilization, hold buffers | 46% to 55%; under 8% of cell area | 51.7%; 0.29% (193 cells) | same, `make area-report` | met |
-| Scan chains, shift simulation | 16 chains shift bit for bit | 16 pass, 188 to 436 flops | same, `make scan-shift` | met |
+| Die outline | fixed at RTL freeze | 4,669.92 x 867.68 um, goals pass | signoff-7 goals | met |
+| Setup, func and shift, ss / tt / ff | WNS at least 0 | +0.183 / +2.876 / +3.934 ns in func, +13.997 ns at ss in shift | signoff-7 | met |
+| Hold, func and shift, ss / tt / ff | at least 0 | met at every corner in both modes (worst +0.094 ns, at ff) | signoff-7 | met |
+| Removal and recovery | at least 0 | met | signoff-7 | met |
+| Slew and capacitance | Liberty's and the SDC's | 111 pins over 0.75 ns at ss (none at tt), 67 of them on the skew groups' clock lines; one SRAM output at 28.2 fF against 27.56 | signoff-7 electrical | open |
+| Clock pin slew | 150 ps at tt | 192 ps (89 of 6,578 pins over) | signoff-7 clocks | open |
+| Port-register skew | 0.5 ns (func), 1.2 ns (shift) | 0.193 ns at ss; 0.390 ns in shift | signoff-7 clocks | met |
+| Insertion delay, func | at most 3.5 ns | 3.432 ns at ss, 1.296 ns at ff | release-c's database, `make clock-report` | met |
+| Skew outside the schedule, func | at most 0.6 ns | 0.467 ns at ss, 0.208 ns at ff | same | met |
+| Insertion and skew, shift | 3.5 ns; 0.6 ns | 3.646 ns; 0.634 ns at ss (1.353 ns; 0.247 ns at ff) | same, `CLOCK_MODE=shift` | open |
+| Scheduled groups against plan | within 0.25 ns at ss and ff | history_early 2.086 to 2.455 ns against 2.000 at ss; profile_early 2.545 to 3.028 ns against 2.600; both met at ff | same | open |
+| Read-capture lag behind its macro | at most 0.2 ns | 0.098 ns at ss, 0.044 ns at ff | same | met |
+| Utilization, hold buffers | 46% to 55%; under 8% of cell area | 52.0%; 0.30% (201 cells) | same, `make area-report` | met |
+| Scan chains, shift simulation | 16 chains shift bit for bit | 16 pass, 188 to 445 flops | same, `make scan-shift` | met |
 | No control output unknown after reset (Icarus, four-state) | none | none, on the RTL and on the final netlist | `make xcheck`, `make xcheck-netlist` | met |
-| Placement, macros, grid, routing, antennas, parasitics | pass | pass, no open net | signoff-5 | met |
-| Static IR drop per rail | at most 3% | 0.41% (7.4 mV), fed at the met4 strap ends | signoff-5 ir | met |
-| DRC, LVS | no marker; every pin on its net | 0 markers (sky130A_mr.drc); 11 of 11 LVS items | signoff-5 drc, lvs | met |
-| Power on the workload | (estimate about 20 mW of standard cells) | 134.8 mW: 57.2 mW of SRAMs, 77.5 mW of standard cells (22.5 clock) | signoff-5 power | measured |
-| Own checks planted as faults | each fails on its damaged copy | 4 of 4 | signoff-5 faults | met |
-| Full sign-off | SIGNOFF PASS | SIGNOFF OPEN: 28 checks pass, clocks and electrical open on their pending rows | signoff-6 | open |
+| Placement, macros, grid, routing, antennas, parasitics | pass | pass, no open net | signoff-7 | met |
+| Static IR drop per rail | at most 3% | 0.41% (7.4 mV), fed at the met4 strap ends | signoff-7 ir | met |
+| DRC, LVS | no marker; every pin on its net | 0 markers (sky130A_mr.drc); 11 of 11 LVS items | signoff-7 drc, lvs | met |
+| Power on the workload | (estimate about 20 mW of standard cells) | 138.7 mW: 57.2 mW of SRAMs, 81.5 mW of standard cells (26.3 clock) | signoff-7 power | measured |
+| Own checks planted as faults | each fails on its damaged copy | 4 of 4 | signoff-7 faults | met |
+| Full sign-off | SIGNOFF PASS | SIGNOFF OPEN: 28 checks pass, clocks and electrical open on their pending rows | signoff-7 | open |
 
-The SRAMs have a typical view only, so every SRAM-dependent timing figure is an estimate. The port-register skew at ss passes by 3 ps. The run table and its records are in `runs/`; the closure work is in `runs/floorplan.rst`, `runs/clock.rst`, `runs/correlation.rst`, `runs/span.rst`, `runs/eco.rst`, `runs/closure.rst` and `runs/release.rst`.
+The SRAMs have a typical view only, so every SRAM-dependent timing figure is an estimate. The clock report's own extraction (OpenRCX) and the sign-off command's differ slightly: on the routed database before the ECO, with the sign-off command's extraction, insertion was 3.414 ns and skew 0.455 ns. The run table and its records are in `runs/`; the closure work is in `runs/floorplan.rst`, `runs/clock.rst`, `runs/correlation.rst`, `runs/span.rst`, `runs/eco.rst`, `runs/closure.rst` and `runs/release.rst`.
 
 Open items and known weaknesses, each described in the specification, the design review or the run records:
 
-- The clock tree meets its plan on placement parasitics (run cts-12: insertion 3.394 ns, skew 0.454 ns, profile_early and the capture lag met) but not once routed: insertion 4.235 ns and skew 1.221 ns at ss, on one gate's branch (the OFDM search gate, whose sinks lie up to 1.3 mm from it, one leaf 650 um long); history_early misses on the far bank's branch, which comes from a half point; profile_early is late on the lines that cross the row. Clock pin slew is 329 ps at tt on the gates' and the tree builder's leaves, which carry no bound on their span.
-- Slew: 85 pins over at ss, 55 of them on clock nets that no repair touches; one SRAM output (u_ofdm.u_ltf_corr.u_profile.u_macro/dout1[4]) over its capacitance limit, because the ECO leaves a net driven by a macro pin as it is.
+- The skew groups' lines: each ends in every leaf of its macro, up to 19 leaf buffers, because the capture registers stand along the macro's face and the leaves are bounded to 250 um. The far history bank's line reaches them at 0.92 ns of slew at ss. That makes most of the slew misses on clock nets and keeps history_early (up to 2.455 ns against 2.25) and profile_early (up to 3.028 ns against 2.85) late at ss; both meet their plan at ff. A buffer at the line's end (cts-19) and separate lines for pins and registers (cts-22) were tried and lost.
+- Clock pin slew is 192 ps at tt on 89 pins; the worst sits on a first-level net of the tree builder that drives registers directly; the others were not broken down by leaf.
+- One SRAM output (u_history.u_bank1.u_macro/dout1[27]) is 0.6 fF over its capacitance limit: the ECO buffers a macro output only where its estimate is over, and this one came over once routed again.
+- In shift mode hclk's tree (0.39 ns of spread) sits behind the scan_clk line and is padded to clk_core's mean, so shift-mode insertion (3.646 ns) and skew (0.634 ns) miss (D5, C25).
+- The groups and the capture lag move by 0.1 to 0.2 ns between global routes of the same tree (runs/clock.rst), so a figure near its bound at global route is not a margin.
 - The trunk's rule of twice the width and spacing broke at antenna diodes (15 open nets in signoff-2), so the ECO takes it off; the clock tree stage still assigns it (review item C16).
-- In shift mode the hclk domain sits behind a 2.7 mm scan_clk line, and the OFDM search gate's branch is late as in functional mode, so shift-mode insertion and skew miss (D5).
 - Repair at global route is left to the ECO.
 - CCK payloads still run on the held rate after the DSSS loop freezes (worst 1.0 chip over 1,500 symbols at 12 dB); the interface page lists the RTL's questionable behaviours found by its review (the dropped tail at carrier loss, an OFDM hand-off that waits when ofdm_enable is cleared before it starts, TRACK.symbols = 0).
 - The cell count is far above the estimate, and a reset pulse on rst_adc_n shorter than two adc_clk cycles is outside the specification.
 
 ## Release
 
-Release 1.0 is the commit titled "Release 1.0", **not signed off**. Its flow and constraints are those of commit bbcbff6, from which run release-b built everything in a clean checkout with an empty build folder, in one `make signoff SIGNOFF_ARGS=--record` (2 h: the flow to the GDS in 1 h 23 min at eight threads, beside another full run, then the sign-off command in about 30 minutes at eight jobs and the own checks). Since then only documents, records and the pending list have changed, and two experiment switches were added that are off unless set (runs cts-13 and eco-8 in runs/release.rst). That sign-off, signoff-5, ended SIGNOFF FAIL with 27 checks passed: setup and port skew now met, so the two pending rows that covered them had nothing left to cover, and it asked for them to go; electrical stayed open. Commit 74ae881 removed those rows and brought the others to signoff-5's figures, and signoff-6, the sign-off command again on the same database (`signoff run signoff/acq.toml -j 8 --record`, recorded in `runs/signoff.csv`), ended SIGNOFF OPEN: 28 checks passed, and what fails, clocks (clock pin slew) and electrical (slew, one SRAM output's capacitance), is all on the pending list. `signoff run signoff/acq.toml --release -j 5` on the same database, started before signoff-6 had rewritten the record, said `SIGNOFF FAIL acq (not signed off): 28 passed; failed: clocks, electrical, record`: under the release bars an open item fails, and the record check compared the run with the figures then in the checkout, which were still signoff-3's (`setup_slack_ns: 0.18817, recorded as -0.87231`, `excepted_endpoints: 474, recorded as 460`). The record now holds signoff-6's figures, which equal release-b's.
+Release 1.1 is the commit titled "Release 1.1", **not signed off**. Its flow and constraints are those of commit 340dc74, from which run release-c built everything in a clean checkout with an empty build folder, in one `make signoff SIGNOFF_ARGS=--record`, alone on the machine: the flow to the GDS in 1 h 30 min at eight threads, the sign-off command in about 30 minutes at eight jobs, then the own checks. Since then only documents, records and the pending list have changed. That sign-off, signoff-7 (recorded in `runs/signoff.csv`), ended `SIGNOFF OPEN acq (not signed off): 28 passed; open: clocks, electrical`: what fails, clock pin slew, slew and one SRAM output's capacitance, is all on the pending list, and every pending row had a failure under it. The pending list was then brought to signoff-7's figures; the rows for the clock report's insertion and skew went, since both are met. `signoff run --release` was not run on this database: under the release bars an open item fails. Release 1.0 (run release-b, signoff-5 and signoff-6) is described in runs/release.rst.
 
-The hand-off views (`make views`: GDS, LEF, Liberty at ss, tt and ff, netlists with and without supplies, SPEF at ss, tt and ff, SDC per mode) were built from release-b's database and read back once (runs/views.rst). `doc/integration.rst` and `doc/skew_schedule.rst` carry that database's figures.
+The hand-off views (`make views`: GDS, LEF, Liberty at ss, tt and ff, netlists with and without supplies, SPEF at ss, tt and ff, SDC per mode) were built from release-c's database (views-4, runs/views.rst). `doc/integration.rst` and `doc/skew_schedule.rst` carry that database's figures.
 
 The whole release is rebuilt by `make signoff`, then `make views`, from a clean checkout.
 
@@ -96,7 +98,7 @@ The whole flow and the sign-off are run by:
 
     make signoff
 
-It builds every stage from a clean checkout (synth, floorplan, pdn, global_place, place, scan, cts, groute, route, eco, final, gds), then runs the sign-off command on the final database and GDS and the project's own checks on the same database (`make own-checks`: the four-state reset simulation of the final netlist, the scan shift simulation, the clock report and the area report). The eco stage has the sign-off command extract the routed database, repairs on that extraction and routes the changed nets again. In run release-b the flow to the GDS took 1 h 23 min at eight threads beside another full run (global placement 13 minutes, clock tree 8, global route 7, detailed route with the antenna rounds 30, the ECO with its extraction 19), and the sign-off run about 30 minutes at eight jobs, most of it in DRC. `SIGNOFF_ARGS=--record` records the run's figures in `runs/signoff.csv`. Each stage keeps its database under `build/acq/` and is rerun only when the content of its inputs changes. `make picture` draws the pictures in `doc/images/` (copied there by hand), `make skew-table RUN=...` writes `doc/skew_schedule.rst` from a database, and `make cases` regenerates the test cases from the reference model.
+It builds every stage from a clean checkout (synth, floorplan, pdn, global_place, place, scan, cts, groute, route, eco, final, gds), then runs the sign-off command on the final database and GDS and the project's own checks on the same database (`make own-checks`: the four-state reset simulation of the final netlist, the scan shift simulation, the clock report and the area report). The eco stage has the sign-off command extract the routed database, repairs on that extraction and routes the changed nets again. In run release-c the flow to the GDS took 1 h 30 min at eight threads (global placement 12 minutes, clock tree 10, global route 8, detailed route with the antenna rounds 41, the ECO with its extraction 16), and the sign-off run about 30 minutes at eight jobs, most of it in DRC. `SIGNOFF_ARGS=--record` records the run's figures in `runs/signoff.csv`. Each stage keeps its database under `build/acq/` and is rerun only when the content of its inputs changes. `make picture` draws the pictures in `doc/images/` (copied there by hand), `make skew-table RUN=...` writes `doc/skew_schedule.rst` from a database, and `make cases` regenerates the test cases from the reference model.
 
 Tools this project needs, all invoked from `PATH`:
 
