@@ -516,4 +516,16 @@ Every run of the flow that reached a checkpoint, newest last. Timing is at ss_10
      - 52.0%
      - :doc:`release`
 
+   * - ci-7
+     - ``.ci/run`` on the release 1.1 commit (2ac0529) in a fresh clone, empty home folder: every step passed in 16 min 14 s
+     - 2
+     - 68,854
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - README
+
 The hold figure is the worst hold slack, with ideal clocks before the clock tree. From groute-1 on, timing is at ss and ff with global-route parasitics and the built clock tree, and from signoff-1 on it is the sign-off command's, with extracted parasitics, in functional mode (both modes for hold from signoff-2 on).
