@@ -365,6 +365,28 @@ set band_root(north) [clock_buffer clock_root_north sky130_fd_sc_hd__clkbuf_16 $
 set root [clock_buffer clock_root sky130_fd_sc_hd__clkbuf_16 $core_clock $root_x $root_y]
 lappend trunk_nets $band_root(south) $band_root(north) $root
 
+# Skew group feed
+# The skew groups' drivers hang on a copy of the clock mux beside it, with
+# the same inputs and select, one stage ahead of the root buffers. Fed from
+# the root buffer (history_early) or a half point (profile_early), the
+# groups came up to 0.55 ns after their plans at global route (run
+# groute-22). Runs groute-25 and groute-26 fed them from the mux itself,
+# 0.4 ns sooner, but the six more loads slowed the mux by 0.11 ns for every
+# sink, and clk_core's insertion rose to 3.62 ns.
+set group_mux [odb::dbInst_create $block [$core_mux getMaster] [$core_mux getName]_copy1]
+foreach term {A0 A1 S} {
+    set net [[$core_mux findITerm $term] getNet]
+    if {$net ne "NULL"} {
+        [$group_mux findITerm $term] connect $net
+    }
+}
+set group_clock [odb::dbNet_create $block clock_group_feed_net]
+$group_clock setSigType CLOCK
+[$group_mux findITerm X] connect $group_clock
+$group_mux setLocation {*}[$core_mux getLocation]
+$group_mux setPlacementStatus PLACED
+lappend trunk_nets $group_clock
+
 set centre_x [expr {$x0 + $width / 2}]
 set tap_positions {}
 set sources [list [list $root $root_x $root_y]]
@@ -484,20 +506,23 @@ dict for {macro iterms} $macro_members {
     if {$y > $row_bottom - 10000 && $y < $row_top + 10000} {
         set y [expr {$y < $middle_y ? $row_bottom - 10000 : $row_top + 10000}]
     }
-    # history_early is planned 1.2 ns before the mean, and its far bank's
-    # branch, fed from a half point, arrived 0.8 ns after its plan (run
-    # cts-12), so that group is fed from the root. In run cts-13 the near
-    # bank's capture lag then missed by 0.023 ns; with a leaf buffer at each
-    # macro clock pin it is met (0.077 ns at ss on placement parasitics).
-    if {$group eq "history_early"} {
-        lassign [list $root $root_x $root_y] source sx sy
-    } else {
-        lassign [nearest_source $x $y] source sx sy
-    }
+    # Every group driver stands at the root on the group feed (above).
+    lassign [list $group_clock $root_x $root_y] source sx sy
     set driver [clock_buffer $name sky130_fd_sc_hd__clkbuf_16 $source $sx $sy]
     lappend trunk_nets $driver
     set net [clock_line $driver $sx $sy $x $y ${name}_line]
-    foreach input [group_leaves $iterms $name] {
+    # The line ends in fork buffers beside its last stage, each for up to
+    # five leaves within 400 um. Driving up to 19 leaves round both faces
+    # of its macro itself, a line's last stage carried 0.6 pF at 0.92 ns of
+    # slew at ss, which slowed that stage and every leaf behind it (run
+    # signoff-7's database). With the forks at the middle of their leaves
+    # instead, the last stage still carried the wire round the macro and
+    # the groups came 0.2 ns later (run groute-23).
+    set inputs [group_leaves $iterms $name]
+    if {[llength $inputs] > 1} {
+        set inputs [cluster_level $inputs 5 ${name}_fork sky130_fd_sc_hd__clkbuf_16 [list $x $y] 400]
+    }
+    foreach input $inputs {
         $input connect $net
         dict set branches [[$input getInst] getName] [list [$net getName] [list $input] $group [sinks_below $input]]
     }
@@ -665,8 +690,9 @@ puts "clock trunk and lines: [llength $trunk_nets] nets"
 # adc_clk tree
 # The ADC inputs are timed at the adc_clk pin, and their hold allows about
 # 1.7 ns of insertion at ss. The tree is therefore the clock mux at its
-# strongest drive, one root buffer and one level of leaves of up to 24
-# sinks within 200 um.
+# strongest drive, one root buffer and one level of clkbuf_16 leaves of up
+# to 24 sinks within 200 um (clkbuf_8 leaves gave 152 ps of clock pin slew
+# at tt, run signoff-7).
 set adc_mux [domain_mux adc_clk]
 $adc_mux swapMaster [$db findMaster sky130_fd_sc_hd__mux2_8]
 set adc_net [[$adc_mux findITerm X] getNet]
@@ -676,7 +702,7 @@ foreach iterm [$adc_net getITerms] {
         lappend adc_sinks $iterm
     }
 }
-set inputs [cluster_level $adc_sinks 24 clock_adc_leaf sky130_fd_sc_hd__clkbuf_8 "" 200]
+set inputs [cluster_level $adc_sinks 24 clock_adc_leaf sky130_fd_sc_hd__clkbuf_16 "" 200]
 lassign [centre [[lindex $inputs 0] getInst]] x y
 set adc_root [clock_buffer clock_adc sky130_fd_sc_hd__clkbuf_16 $adc_net $x $y]
 foreach input $inputs {
@@ -684,17 +710,28 @@ foreach input $inputs {
 }
 
 # hclk tree
-# The AHB slave and the register file sit at the west end: the clock mux
-# beside the hclk pin at its strongest drive, a root buffer and line to the
-# middle of the sinks, branch buffers there and one level of leaves of up
-# to 24 within 200 um. The tree builder's three levels here put hclk 1.1 ns behind
-# adc_clk, and in shift mode, behind the 2.3 mm scan_clk line, up to 0.8 ns
-# behind clk_core (run cts-4). The placer had left the mux 1.7 mm from the
-# pin, which cost 2 ns at ss.
+# The AHB slave and the register file sit in the west half, about 1.4 mm
+# from the hclk pin on the west edge. A root buffer beside the pin drives
+# a line to the middle of the sinks, where the clock mux, at its strongest
+# drive, feeds one buffer, which drives branch buffers, each at the middle
+# of up to five leaves within 300 um; the clkbuf_16 leaves take up to 24
+# sinks within 200 um.
+# - With the mux beside the pin, scan_clk in shift mode ran 2.3 mm west to
+#   it and hclk 1.4 mm back east, and the hclk registers set the insertion
+#   in shift mode (3.646 ns at ss, run signoff-7's database; 3.73 ns at
+#   global route with the branch buffers at their leaves, run groute-24).
+# - With all branch buffers at the middle of the sinks, the one that drove
+#   the port registers' leaves 750 um to the west drove three leaves beside
+#   it as well, and those five came 0.3 ns after the rest (hclk spread
+#   0.385 ns at ss, run signoff-7's database).
+# - Driving the branch buffers itself, the mux gave 0.8 ns of slew at ss,
+#   and a clkbuf_8 leaf of 17 sinks 155 ps of clock pin slew at tt (global
+#   route, run groute-27).
+# - The tree builder's three levels here put hclk 1.1 ns behind adc_clk
+#   (run cts-4), and a mux left 1.7 mm from the pin with no buffer ahead
+#   of it cost 2 ns at ss.
 set ahb_mux [domain_mux hclk]
 $ahb_mux swapMaster [$db findMaster sky130_fd_sc_hd__mux2_8]
-set ahb_pin [[lindex [[$block findBTerm hclk] getBPins] 0] getBBox]
-$ahb_mux setLocation [expr {[$core xMin] + 2000}] [$ahb_pin yMin]
 set ahb_net [[$ahb_mux findITerm X] getNet]
 set ahb_loads {}
 foreach iterm [$ahb_net getITerms] {
@@ -702,20 +739,19 @@ foreach iterm [$ahb_net getITerms] {
         lappend ahb_loads $iterm
     }
 }
-# The root buffer stands beside the mux and drives a line to the middle of
-# the sinks, where branch buffers drive up to five leaves each: with the
-# mux driving 0.39 pF of wire to a root in the middle (0.89 ns) and that
-# root driving 21 leaves (1.05 ns), hclk took 2.70 ns at ss and, behind the
-# scan_clk line, set the insertion in shift mode (4.35 ns, run groute-19).
-set inputs [cluster_level $ahb_loads 24 clock_ahb_leaf sky130_fd_sc_hd__clkbuf_8 "" 200]
+set inputs [cluster_level $ahb_loads 24 clock_ahb_leaf sky130_fd_sc_hd__clkbuf_16 "" 200]
 lassign [sinks_centre $ahb_loads] ahb_x ahb_y
-set inputs [cluster_level $inputs 5 clock_ahb_branch sky130_fd_sc_hd__clkbuf_16 [list $ahb_x $ahb_y]]
-lassign [centre $ahb_mux] mux_x mux_y
-set ahb_root [clock_buffer clock_ahb sky130_fd_sc_hd__clkbuf_16 $ahb_net $mux_x $mux_y]
-set ahb_line [clock_line $ahb_root $mux_x $mux_y $ahb_x $ahb_y clock_ahb_line]
+set inputs [cluster_level $inputs 5 clock_ahb_branch sky130_fd_sc_hd__clkbuf_16 "" 300]
+set ahb_local [clock_buffer clock_ahb_local sky130_fd_sc_hd__clkbuf_16 $ahb_net $ahb_x $ahb_y]
 foreach input $inputs {
-    $input connect $ahb_line
+    $input connect $ahb_local
 }
+set ahb_pin [[lindex [[$block findBTerm hclk] getBPins] 0] getBBox]
+set pin_x [expr {[$core xMin] + 2000}]
+set pin_y [expr {([$ahb_pin yMin] + [$ahb_pin yMax]) / 2}]
+set ahb_root [clock_buffer clock_ahb sky130_fd_sc_hd__clkbuf_16 [[$block findBTerm hclk] getNet] $pin_x $pin_y]
+move_pin [$ahb_mux findITerm A0] [clock_line $ahb_root $pin_x $pin_y $ahb_x $ahb_y clock_ahb_line]
+$ahb_mux setLocation $ahb_x $ahb_y
 
 # Scan clock lines
 # scan_clk enters beside clk_core and reaches the adc_clk and hclk muxes,
@@ -833,6 +869,44 @@ foreach net [$block getNets] {
     incr lifted
 }
 puts "registers beside the tree builder's leaf buffers given a leaf of their own: $lifted nets"
+
+# The tree builder left leaves that break the clock pin slew limit at tt:
+# a first-level buffer under south tap 5 drove 11 registers over 505 um
+# (192 ps), and a leaf 30 registers within 170 um (152 ps, run signoff-7).
+# A leaf net of more than 24 registers, or spanning more than 250 um (half
+# perimeter), is split by position into parts within those bounds, each
+# with a clkbuf_16 of its own on the old driver's input net, so that the
+# depth stays the same.
+set split 0
+foreach net [$block getNets] {
+    if {![string match clknet_* [$net getName]]} continue
+    set registers {}
+    set driver ""
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+        } elseif {[$iterm isInputSignal]} {
+            if {[string match *__clkbuf_* [[[$iterm getInst] getMaster] getName]]} {
+                set registers {}
+                break
+            }
+            lappend registers $iterm
+        }
+    }
+    if {$driver eq "" || [llength $registers] < 2} continue
+    set xs [lmap iterm $registers {lindex [pin_point $iterm] 0}]
+    set ys [lmap iterm $registers {lindex [pin_point $iterm] 1}]
+    set spread [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {[llength $registers] <= 24 && $spread <= 250 * [$block getDbUnitsPerMicron]} continue
+    set parent [[$driver findITerm A] getNet]
+    foreach input [cluster_level $registers 24 clock_split_$split sky130_fd_sc_hd__clkbuf_16 "" 250] {
+        $input connect $parent
+    }
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+    incr split
+}
+puts "tree builder leaves split by position: $split"
 
 # The gates and the buffers are legalized before anything is measured. A
 # gate moved to the centroid of its sinks can land on a macro, and the
@@ -1046,7 +1120,12 @@ estimate_parasitics -placement
 # 1.5 ns against clk_core near 3 ns at ss). Delay stages on the adc_clk and
 # hclk muxes' scan inputs bring each domain's mean scan_clk arrival to
 # within a stage of clk_core's. Functional mode doesn't pass through them.
+# hclk is brought to 0.3 ns short of it: at global route its domain came
+# 0.35 ns after its placement estimate in shift mode, clk_core's within
+# 0.05 ns, and it set the shift-mode insertion (3.76 ns at ss, run
+# groute-30).
 set scan_targets [list clock_scan_adc $adc_sinks clock_scan_ahb $ahb_loads]
+set scan_lead {clock_scan_adc 0.0 clock_scan_ahb 0.3}
 for {set round 0} {$round < 6} {incr round} {
     sta::worst_slack_cmd max
     set core_mean [branch_mean $unscheduled ss scan_clk]
@@ -1054,7 +1133,7 @@ for {set round 0} {$round < 6} {incr round} {
     dict for {name sinks} $scan_targets {
         set mean [branch_mean $sinks ss scan_clk]
         puts [format "shift round %d  %-16s %.3f ns, clk_core %.3f ns" $round $name $mean $core_mean]
-        set cell [pad "" [list [dict get $scan_mux_inputs $name]] [expr {$core_mean - $mean}]]
+        set cell [pad "" [list [dict get $scan_mux_inputs $name]] [expr {$core_mean - [dict get $scan_lead $name] - $mean}]]
         if {$cell ne ""} {
             dict set inserted $name [list $cell $mean]
         }

@@ -250,43 +250,73 @@ if {$functional_only} {
 }
 repair_design
 
+# Macro outputs
+# A macro output is left as it is by the segmenting below (run eco-7:
+# u_ofdm.u_ltf_corr.u_profile.u_macro/dout1[4] stayed at 34.5 fF), so its
+# loads more than 50 um from the pin get a buffer beside it; run eco-8
+# cleared the capacitance miss so. Buffered only where over the limit,
+# u_history.u_bank1.u_macro/dout1[27] came out of the reroute at 28.2 fF
+# against 27.56 (run signoff-7), so every macro output over 15 fF at ss
+# (55% of the SRAM outputs' limit; seven pins of run signoff-7's database)
+# is buffered, and any other still over a limit below.
+set macro_outputs 0
+proc buffer_macro_output {db_net net} {
+    global dbu macro_outputs
+    set source [$db_net getFirstOutput]
+    set pin_box [$source getBBox]
+    set px [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+    set py [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+    set far {}
+    foreach iterm [$db_net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        lassign [centre [$iterm getInst]] lx ly
+        if {abs($lx - $px) + abs($ly - $py) > 50 * $dbu} {
+            lappend far [sta::find_pin [$iterm getName]]
+        }
+    }
+    if {[llength $far] == 0} {
+        return
+    }
+    insert_buffer -buffer_cell sky130_fd_sc_hd__buf_4 -net $net -load_pins $far \
+        -location [list [expr {double($px) / $dbu}] [expr {double($py) / $dbu}]] \
+        -buffer_name macro_out_${macro_outputs}_ -net_name macro_out_${macro_outputs}_net
+    puts "ECO: macro output [$db_net getName], [llength $far] loads beyond 50 um behind a buffer at the pin"
+    incr macro_outputs
+}
+proc is_macro_output {db_net} {
+    set source [$db_net getFirstOutput]
+    return [expr {$source ne "NULL" && [[[$source getInst] getMaster] isBlock]}]
+}
+set scene_ss [sta::find_scene ss]
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+        set db_net [$iterm getNet]
+        set net [sta::find_net [$db_net getName]]
+        if {$net ne "NULL" && [$net capacitance $scene_ss max] > 15e-15} {
+            buffer_macro_output $db_net $net
+        }
+    }
+}
+
 # Long nets still over the limits
 # repair_design finds a net by its extracted slew but buffers it by the
 # estimate, which knows nothing of its detours, so the longest routed nets
 # stay over. Each of those is cut into segments by its driver-to-load
 # distance. The slew of a wire grows with the square of its length, so
 # the number of segments is the square root of its slew over 0.6 ns, or
-# its capacitance over the limit.
+# its capacitance over the limit. The limit is lowered to 0.65 ns here:
+# 44 signal and diode pins on nets that this pass had left under 0.75 ns
+# came out of the ECO's route at up to 0.92 ns (run signoff-7).
+set_max_transition 0.65 [current_design]
 set long_nets [violating_nets]
-set macro_outputs 0
-set macro_output_buffers 1
+set_max_transition 0.75 [current_design]
 dict for {net_name record} $long_nets {
     lassign $record ratio net
     set db_net [$block findNet $net_name]
-    # A macro output is left as it is by the segmenting below (run eco-7:
-    # u_ofdm.u_ltf_corr.u_profile.u_macro/dout1[4] stayed at 34.5 fF), so the
-    # loads more than 50 um from the pin get a buffer beside it; run eco-8
-    # cleared the capacitance miss so.
-    set source [$db_net getFirstOutput]
-    if {$macro_output_buffers && $source ne "NULL" && [[[$source getInst] getMaster] isBlock]} {
-        set pin_box [$source getBBox]
-        set px [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
-        set py [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
-        set far {}
-        foreach iterm [$db_net getITerms] {
-            if {[$iterm isOutputSignal]} continue
-            lassign [centre [$iterm getInst]] lx ly
-            if {abs($lx - $px) + abs($ly - $py) > 50 * $dbu} {
-                lappend far [sta::find_pin [$iterm getName]]
-            }
-        }
-        if {[llength $far] > 0} {
-            insert_buffer -buffer_cell sky130_fd_sc_hd__buf_4 -net $net -load_pins $far \
-                -location [list [expr {double($px) / $dbu}] [expr {double($py) / $dbu}]] \
-                -buffer_name macro_out_${macro_outputs}_ -net_name macro_out_${macro_outputs}_net
-            puts "ECO: macro output $net_name, [llength $far] loads beyond 50 um behind a buffer at the pin"
-            incr macro_outputs
-        }
+    if {[is_macro_output $db_net]} {
+        buffer_macro_output $db_net $net
         continue
     }
     set driver ""
