@@ -1120,12 +1120,13 @@ estimate_parasitics -placement
 # 1.5 ns against clk_core near 3 ns at ss). Delay stages on the adc_clk and
 # hclk muxes' scan inputs bring each domain's mean scan_clk arrival to
 # within a stage of clk_core's. Functional mode doesn't pass through them.
-# hclk is brought to 0.3 ns short of it: at global route its domain came
-# 0.35 ns after its placement estimate in shift mode, clk_core's within
-# 0.05 ns, and it set the shift-mode insertion (3.76 ns at ss, run
-# groute-30).
+# Both are brought to 0.3 ns short of it: at global route the hclk domain
+# came 0.35 ns after its placement estimate in shift mode, clk_core's
+# within 0.05 ns, and set the shift-mode insertion (3.76 ns at ss, run
+# groute-30); with hclk so brought, adc_clk's domain, 0.3 ns after its
+# estimate, set it instead (3.64 ns, run groute-31).
 set scan_targets [list clock_scan_adc $adc_sinks clock_scan_ahb $ahb_loads]
-set scan_lead {clock_scan_adc 0.0 clock_scan_ahb 0.3}
+set scan_lead {clock_scan_adc 0.3 clock_scan_ahb 0.3}
 for {set round 0} {$round < 6} {incr round} {
     sta::worst_slack_cmd max
     set core_mean [branch_mean $unscheduled ss scan_clk]
