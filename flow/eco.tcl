@@ -105,7 +105,7 @@ proc violating_nets {} {
         set ratio [expr {$check eq "capacitance" ? $value / $limit : sqrt($value / 0.6)}]
         set net_name [$db_net getName]
         if {![dict exists $found $net_name] || [lindex [dict get $found $net_name] 0] < $ratio} {
-            dict set found $net_name [list $ratio $net $check]
+            dict set found $net_name [list $ratio $net]
         }
     }
     return $found
@@ -306,17 +306,15 @@ foreach inst [$block getInsts] {
 # stay over. Each of those is cut into segments by its driver-to-load
 # distance. The slew of a wire grows with the square of its length, so
 # the number of segments is the square root of its slew over 0.6 ns, or
-# its capacitance over the limit. The slew limit is lowered to 0.65 ns for
-# nets whose farthest load is 200 um away or more: 44 signal and diode pins
-# on nets that this pass had left under 0.75 ns came out of the ECO's route
-# at up to 0.92 ns (run signoff-7). With the lower limit on every net, 167
-# nets were cut, most of them short nets that rerouting hardly changes
-# (trial on release-c's routed database).
-set_max_transition 0.65 [current_design]
+# its capacitance over the limit. A lower limit (0.65 ns for nets whose
+# farthest load is 200 um away or more) was tried on release-c's routed
+# database, where 44 pins on nets then under 0.75 ns had come out of the
+# ECO's route over it: it cut 102 nets (3 in eco-11) and left those 44
+# pins over, mostly on nets between repeaters on opposite faces of a macro
+# (runs eco-12 and eco-13).
 set long_nets [violating_nets]
-set_max_transition 0.75 [current_design]
 dict for {net_name record} $long_nets {
-    lassign $record ratio net check
+    lassign $record ratio net
     set db_net [$block findNet $net_name]
     if {[is_macro_output $db_net]} {
         buffer_macro_output $db_net $net
@@ -338,7 +336,6 @@ dict for {net_name record} $long_nets {
         set length [expr {abs([lindex $load 0] - [lindex $driver 0]) + abs([lindex $load 1] - [lindex $driver 1])}]
         set distance [expr {max($distance, $length)}]
     }
-    if {$check eq "slew" && $ratio < sqrt(0.75 / 0.6) && $distance < 200 * $dbu} continue
     set segments [expr {int(ceil($ratio))}]
     if {$segments < 2} {
         set segments 2
