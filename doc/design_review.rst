@@ -303,6 +303,31 @@ Changes after the first synthesis
      - serious
      - Chains neither start nor end on a capture register, as on a synchronizer stage; a boundary moves by up to 100 flops to avoid one.
      - scan stage on place-13 (no chain end on a capture register; three ends moved); release-c (signoff-7): port-register skew 0.193 ns at ss, 0.390 ns in shift
+   * - C27
+     - Each skew group's line ended in up to 21 leaf buffers round both faces of its macro, so its last stage carried about 0.6 pF: 0.9 to 1.0 ns of slew at ss on 67 clock pins (release-c, the bulk of the electrical check's slew misses), 0.7 to 1.05 ns in that one stage, and both groups up to 0.55 ns after their plans at global route (groute-22), 0.2 ns at ss once extracted.
+     - serious
+     - The groups' line drivers hang on a copy of the clock mux beside it (same inputs and select), one stage ahead of the root buffers; each line ends in fork buffers beside its last stage, each for up to five leaves within 400 um. On the mux itself the six drivers slowed every sink by 0.11 ns (groute-25, groute-26); forks at the middle of their leaves left the wire on the line's last stage (groute-23).
+     - cts-25 to cts-34 and groute-23 to groute-31 (runs/clock.rst); release-d (signoff-8's database, extracted): no clock net over the slew limit at ss (67 pins in release-c), insertion 3.475 ns and skew 0.360 ns (met); profile_early 2.474 to 2.959 ns and history_early 1.955 to 2.658 ns at ss, both still late (met at ff), and the capture lag missed at 0.268 ns on history bank 1's far-face forks (open); the mux copy broke the port rule (C31)
+   * - C28
+     - 89 register clock pins over 150 ps at tt in release-c: a first-level net of the tree builder's that drove 11 registers over 505 um (192 ps), a leaf of 30 registers, and two clkbuf_8 adc_clk leaves of 24.
+     - minor
+     - Tree builder leaves of more than 24 registers or 250 um are split by position under clkbuf_16 of their own on the same input net; adc_clk and hclk leaves are clkbuf_16.
+     - groute-23 and later: register clock pins over 150 ps at tt on global-route parasitics 328 (groute-22) to none (groute-30); release-d (signoff-8): 121 ps at tt, no pin over (met)
+   * - C29
+     - With hclk's mux beside its pin on the west edge, scan_clk ran 2.3 mm to it and hclk 1.4 mm back to its sinks, so in shift mode the hclk registers set the insertion (3.646 ns at ss in release-c, 3.73 ns at global route in groute-24), and one branch buffer at the middle of the sinks drove the port registers' leaves 750 um away together with three leaves beside it (hclk spread 0.385 ns).
+     - serious
+     - A root buffer at the pin drives a line to the middle of the sinks, where the mux and one buffer beside it drive branch buffers at the middle of their leaves; the scan_clk delay stages bring hclk to 0.3 ns short of clk_core's scan_clk mean, since at global route hclk came 0.35 ns after its placement estimate.
+     - groute-24 (hclk spread 0.176 ns), groute-27 (shift mode 3.552 ns and 0.367 ns), groute-30 (3.763 ns, before the lead), groute-31 (3.637 ns, adc_clk then last, so it got the lead too); release-d: shift mode 3.526 ns (open, on clk_core's own flops) and 0.467 ns (met), hclk spread 0.157 ns
+   * - C30
+     - The routed ECO buffered an SRAM output only where its estimate was over the capacitance limit, and segmented only nets over the slew limit, so one output came out of the ECO route at 28.2 fF against 27.56 fF, and 44 signal and diode pins at 0.75 to 0.92 ns (release-c).
+     - minor
+     - Every SRAM output over 15 fF at ss (seven in release-c's routed database) gets its far loads behind a buffer at the pin. Segmenting nets of 200 um and more from 0.65 ns instead of 0.75 ns was tried and dropped: it cut 102 nets and left the same pins over (46 against 44), mostly on nets between repeaters on opposite faces of a macro, which stay open.
+     - eco-12 and eco-13 on release-c's routed database, with the sign-off command's electrical check on eco-13 (nothing under the capacitance row; slew as before); release-d (signoff-8): no capacitance miss (met), 49 signal and diode pins over the slew limit at ss (open)
+   * - C31
+     - The skew groups' feed (C27) is a copy of the clk_core clock mux with the same inputs, so the clk_core port drives two cells, and the sign-off command's electrical check fails its rule of a buffer or pad at each port that switches (signoff-8, release-d), outside the pending list.
+     - serious
+     - Open. A clock buffer at the pin ahead of both muxes meets the rule and costs one stage on every clk_core sink (cts-36, groute-33); the alternatives, the groups on the mux itself (0.11 ns more on every sink, cts-27) or back on the root buffer and half points (the groups up to 0.55 ns late), were judged at global route.
+     - signoff-8: port_buffers fails on clk_core (passed in signoff-7)
 
 Review of the closure redesign
 ------------------------------

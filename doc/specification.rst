@@ -47,7 +47,7 @@ There are two modes. In ``func`` test_mode and scan_en are 0. In ``shift`` both 
 
 Sign-off times each mode with its own constraints (acq_func.sdc and acq_shift.sdc). The flow's timing repair works against one set that holds both (acq_flow.sdc): the functional constraints with test_mode and scan_en left free and scan_clk added, physically exclusive with the functional clocks. Every clock mux then passes both clocks, so the repair sees the functional paths under their own clocks and every path, including the functional crossings, under scan_clk, where it is a same-clock path with a hold check. With scan_en free, the functional D paths are also timed under scan_clk. That is the capture cycle of a scan test (test_mode 1, scan_en 0), which sign-off doesn't time, but a scan test needs its hold, so the flow repairs it too, and its hold buffers count in the 8% budget. Scan inputs (SCD) are timed under the functional clocks too, since a scan flop's setup check on its scan input holds whatever scan_en is and sign-off's functional mode times it: runs signoff-2 and signoff-3 found a lockup latch's path into a history capture register's scan input at -1.477 and -0.872 ns, which the flow had kept out on the reasoning that functional mode holds scan_en at 0 (review item C17). A lockup latch ahead of a read-capture register now stands beside that register, so the half cycle after the latch carries no wire across the strip. Only the paths through the lockup latches stay out of the flow's constraints: with scan_en free the latch is timed as if it borrowed most of a half cycle, which showed those paths at -1.75 ns, while the functional constraints gave the same paths +3.0 ns and more (runs/release.rst). One false path keeps a path of one mode out of the other: hresetn, with its functional input delay against hclk, is not timed into flops that clk_core captures, because it reaches core-side flops only through the test-mode reset bypass. Its input delay against scan_clk, and its recovery and removal there, stay timed.
 
-Under scan_clk the three domains are one clock, and the requirements hold insertion (3.5 ns) and skew (0.6 ns among unscheduled flops) in both modes, but the domains' trees differ in depth. adc_clk and hclk each have a shallow tree beside their pins (about 1.5 ns at ss for adc_clk: the clock mux, a root buffer and one level of leaves; about 1.8 ns for hclk, whose mux drives a root buffer beside it and a line to branch buffers in the middle of its sinks, review item C25), while clk_core's is about 3.2 ns deep, and scan_clk reaches the hclk mux over a 2.3 mm line from the south edge to the west edge. The scan_clk inputs of the adc_clk and hclk muxes therefore get clock buffers as delay stages until each domain's mean scan_clk arrival is within one stage (about 0.2 ns at ss) of clk_core's. They sit on the scan_clk lines only, so functional timing doesn't see them. With hclk first built by the tree builder in three levels, its flops came up to 0.8 ns after clk_core's in shift mode, with 4.3 ns of insertion and 0.95 ns of skew (run cts-4). What crossings remain unbalanced get hold buffers from the flow's repair.
+Under scan_clk the three domains are one clock, and the requirements hold insertion (3.5 ns) and skew (0.6 ns among unscheduled flops) in both modes, but the domains' trees differ in depth. adc_clk and hclk each have a shallow tree (about 1.5 ns at ss for adc_clk beside its pin: the clock mux, a root buffer and one level of leaves; about 2.6 ns for hclk: a root buffer beside the pin drives a 1.4 mm line to the middle of its sinks, where the mux stands with one buffer that drives branch buffers at the middle of their leaves, review items C25 and C29), while clk_core's is about 3.2 ns deep. scan_clk reaches the hclk mux over a line of about 1.2 mm from the south edge; with the mux beside the pin on the west edge it had run 2.3 mm to it, and hclk 1.4 mm back, and the hclk registers set the shift-mode insertion (3.65 ns at ss in release-c). The scan_clk inputs of the adc_clk and hclk muxes therefore get clock buffers as delay stages until each domain's mean scan_clk arrival is within one stage (about 0.2 ns at ss) of 0.3 ns before clk_core's, since at global route the hclk and adc_clk domains came 0.3 to 0.35 ns after their placement estimates in shift mode and clk_core's within 0.05 ns (runs groute-30 and groute-31). They sit on the scan_clk lines only, so functional timing doesn't see them. With hclk first built by the tree builder in three levels, its flops came up to 0.8 ns after clk_core's in shift mode, with 4.3 ns of insertion and 0.95 ns of skew (run cts-4). What crossings remain unbalanced get hold buffers from the flow's repair.
 
 Resets
 ------
@@ -442,11 +442,11 @@ clk_core enters at the middle of the south edge, beside scan_clk, and its clock 
 
 The distribution has three parts, all built by the clock tree stage from the placed design: a trunk for the ungated flops, a repeated line to each skew group and each clock gate, and the tree builder's leaves below the trunk's taps.
 
-Trunk. The mux drives three clkbuf_16 beside it, one for each band and one for the drivers of the lines. Each band's buffer drives the middle of its band. There one clock buffer for each direction drives a half leg of 1,162 um east or west. At each half point two buffers drive quarter legs of 581 um, and at each quarter point two tap buffers drive 290 um to the middle of an eighth of the band. Every fork holds one buffer for each of its legs, so each buffer drives one leg alone, and every tap is four clkbuf_16 stages from the mux. Loaded with every band and line driver at once, the mux alone would see about 350 fF and give close to 1 ns with 0.9 ns of slew at ss. The north band is reached through the channel between the history banks, about 750 um from the root. The tree builder finishes each eighth below its tap, in two or three levels of clock buffers for 200 to 400 flops. It puts a root buffer of its own beside the tap, which then drives nothing else and costs 0.28 ns at ss, so that buffer is merged into the tap; a register that it hangs on a first-level net beside the leaf buffers, 0.25 ns before the rest of its tap, gets a leaf buffer of its own (review item C23). Trunk and line nets get a non-default rule of twice the width and spacing on met3 and met4 (0.6 um), which halves their resistance and keeps neighbours off them. The detailed router left 15 of them open at antenna diodes in run route-4, so the routed ECO takes the rule off and routes them again at the default width (review item C16).
+Trunk. The mux drives three clkbuf_16 beside it, one for each band and one for the drivers of the lines. Each band's buffer drives the middle of its band. There one clock buffer for each direction drives a half leg of 1,162 um east or west. At each half point two buffers drive quarter legs of 581 um, and at each quarter point two tap buffers drive 290 um to the middle of an eighth of the band. Every fork holds one buffer for each of its legs, so each buffer drives one leg alone, and every tap is four clkbuf_16 stages from the mux. Loaded with every band and line driver at once, the mux alone would see about 350 fF and give close to 1 ns with 0.9 ns of slew at ss. The north band is reached through the channel between the history banks, about 750 um from the root. The tree builder finishes each eighth below its tap, in two or three levels of clock buffers for 200 to 400 flops. It puts a root buffer of its own beside the tap, which then drives nothing else and costs 0.28 ns at ss, so that buffer is merged into the tap; a register that it hangs on a first-level net beside the leaf buffers, 0.25 ns before the rest of its tap, gets a leaf buffer of its own (review item C23). A leaf of the tree builder's with more than 24 registers, or spanning more than 250 um, is split by position, each part under a clkbuf_16 of its own on the same input net, so that its depth stays the same: a first-level buffer that drove 11 registers over 505 um gave 192 ps of clock pin slew at tt (release-c, review item C28). Trunk and line nets get a non-default rule of twice the width and spacing on met3 and met4 (0.6 um), which halves their resistance and keeps neighbours off them. The detailed router left 15 of them open at antenna diodes in run route-4, so the routed ECO takes the rule off and routes them again at the default width (review item C16).
 
 Gate copies. A gate's registers lie where its unit's logic lies, and for most units that is along most of the strip (the DSSS loop gate's 1,239 registers over 2.5 mm, the OFDM search gate's 206 over 2.4 mm). One gate at their centroid left leaves and branch wires of up to 1.3 mm, and the search gate's branch set release-b's insertion and skew. The clock tree stage therefore splits each gate's sinks by band and halves them until no part spans more than 900 um (half perimeter), and gives every part past the first a copy of the gate with the same enable and test enable: 38 copies of the 8 gates. A copy is a gate like any other, and the sign-off command's equivalence check proves gates as enables (review item C20).
 
-Lines. Each macro branch of a skew group and each clock gate or gate copy has a driver of its own at the nearest half point of the trunk, or at the root for history_early (below). The driver is the line's first stage, and a clkbuf_16 repeater follows every further 1,500 um or part of it up to the middle of the branch's sinks. A line that changes band crosses the macro row in the channel nearest its target. Behind a gate the sinks get leaves of up to 24 registers within 300 um (16 within 250 um in a skew group). A gate drives its leaves itself where there are at most five within 300 um, and otherwise through branch buffers beside it, each for up to five leaves: a gate copy that drove five leaves over 900 um itself carried 0.28 pF at 1.25 ns of slew (run groute-15). The span bound keeps a skew group's leaf on one face of its macro: without it, leaves of 16 registers reached from one face to the other through a channel and gave 782 ps of clock pin slew at tt and 0.709 ns of capture lag (signoff-3, review item C18). Leaves are clustered by the position of their loads' pins, so that a macro's two clock pins, which lie on opposite corners, get a leaf buffer each (review item C21).
+Lines. Each clock gate or gate copy has a driver of its own at the nearest half point of the trunk. Each macro branch of a skew group has one at the root on the group feed, a copy of the clock mux beside it with the same inputs and select, one stage ahead of the root buffers (below, review item C27). The driver is the line's first stage, and a clkbuf_16 repeater follows every further 1,500 um or part of it up to the middle of the branch's sinks. A line that changes band crosses the macro row in the channel nearest its target. Behind a gate the sinks get leaves of up to 24 registers within 300 um (16 within 250 um in a skew group). A gate drives its leaves itself where there are at most five within 300 um, and otherwise through branch buffers beside it, each for up to five leaves: a gate copy that drove five leaves over 900 um itself carried 0.28 pF at 1.25 ns of slew (run groute-15). The span bound keeps a skew group's leaf on one face of its macro: without it, leaves of 16 registers reached from one face to the other through a channel and gave 782 ps of clock pin slew at tt and 0.709 ns of capture lag (signoff-3, review item C18). Leaves are clustered by the position of their loads' pins, so that a macro's two clock pins, which lie on opposite corners, get a leaf buffer each (review item C21). A skew group's line ends in fork buffers beside its last stage, each for up to five leaves within 400 um: driving up to 19 leaves round both faces of its macro itself, a line's last stage carried 0.6 pF at 0.92 ns of slew at ss (release-c), and forks at the middle of their leaves still left that stage the wire round the macro (run groute-23, review item C27).
 
 Stage delays. The table gives each stage's delay from the kit's Liberty at 0.15 to 0.2 ns input slew, with met3 wire at 0.215 fF/um and two clkbuf_16 inputs at each leg's end.
 
@@ -535,7 +535,7 @@ The early groups give their advance to the paths that start at the capture regis
 
 Every macro, with the read-capture registers in its wrapper, is on the ungated clock and stays idle through its chip selects. The OFDM profile macros were first behind the OFDM group's gate, where they missed profile_early in the first routed design, and a copy of that gate for both macros still put them 0.5 to 0.7 ns later than the plan (run cts-4). A gate adds 0.73 ns to a branch that has only about 0.3 ns to spare. The units' gates stay open while a chip select is active, so a macro never sees a write or read held across a closed gate.
 
-Each read-capture register must be clocked at most 0.2 ns later than its macro's clock pin, at every corner, because the macro drops its read data about 1 ns after its next rising edge in the typical view, and perhaps 0.4 ns at ff if that figure scales like the cells. The clock report checks this bound for every pair of capture register and macro. Each macro's branch is one driver and line with a leaf for each of the macro's two clock pins and leaves of up to 16 capture registers, so all of them come from one net, and the clock tree stage brings each macro pin to within 0.1 ns before the mean of its registers. Separate lines for the pin leaves and the register leaves were tried and lost that shared delay: 0.313 ns of capture lag (run groute-20). history_early is planned 1.2 ns before the mean, and from a half point its far bank arrived 0.8 to 1.3 ns late, so both history branches are driven from the root (run cts-21). Placement pulls a capture register toward the logic it feeds, up to 350 um from its macro, so the placement stage puts every register whose D input is driven by a macro pin beside that pin, 6 um outside the macro, before legalization.
+Each read-capture register must be clocked at most 0.2 ns later than its macro's clock pin, at every corner, because the macro drops its read data about 1 ns after its next rising edge in the typical view, and perhaps 0.4 ns at ff if that figure scales like the cells. The clock report checks this bound for every pair of capture register and macro. Each macro's branch is one driver and line with a leaf for each of the macro's two clock pins and leaves of up to 16 capture registers, so all of them come from one net, and the clock tree stage brings each macro pin to within 0.1 ns before the mean of its registers. Separate lines for the pin leaves and the register leaves were tried and lost that shared delay: 0.313 ns of capture lag (run groute-20). history_early is planned 1.2 ns before the mean, and from a half point its far bank arrived 0.8 to 1.3 ns late (run cts-12); from the root buffer both groups still came up to 0.55 ns after their plans at global route (run groute-22). Every group branch is therefore driven from the group feed, the copy of the clock mux, one stage sooner. Hung on the mux itself, the six line drivers slowed it by 0.11 ns for every sink and took the insertion to 3.62 ns (runs groute-25 and groute-26). Placement pulls a capture register toward the logic it feeds, up to 350 um from its macro, so the placement stage puts every register whose D input is driven by a macro pin beside that pin, 6 um outside the macro, before legalization.
 
 The registers that take data from a group's capture registers lose the group's advance as hold margin: 1.2 ns at ss and about 0.46 ns at ff behind the history group, 0.6 and 0.23 ns behind the profiles. Most of those paths have more logic than that between the registers, and the flow's repair buffers the rest. In shift mode a chain hop out of a capture register has no logic at all, so each such hop needs its whole advance in hold buffers. Hold buffers must stay under 8% of the standard-cell area (about 38,000 um²). The first routed design used 0.29%, and the area report checks every run.
 
@@ -722,12 +722,12 @@ Each item gives its figure from the latest run that measured it. The derivations
      - Closed by
    * - 1
      - setup and hold after routing
-     - release-c (signoff-7): setup, hold, recovery and removal met at ss, tt and ff in both modes (setup +0.183 ns at ss); port-register skew met (0.193 ns at ss). 111 pins over the slew limit at ss (none at tt), 67 of them on the skew groups' lines, and one SRAM output 0.6 fF over its capacitance limit
-     - slew on the groups' lines by a line that forks into branch buffers before its leaves; a buffer beside that SRAM output in the ECO, which now buffers only outputs whose estimate is over the limit
+     - release-d (signoff-8): setup, hold, recovery and removal met at ss, tt and ff in both modes (setup +0.264 ns at ss); port-register skew met (0.232 ns at ss); no SRAM output over its capacitance limit and no clock net over the slew limit (review items C27, C30); 49 signal and antenna diode pins over the slew limit at ss (none at tt), on nets between repeaters on either side of a macro; the clk_core port drives two clock muxes and fails the rule of a buffer at each port (C31). Release 1.1 (release-c, signoff-7) had 111 pins over, 67 on clock nets, and one SRAM output over its capacitance limit
+     - the nets round the macros by repeaters at the macros' corners or through the channels in the routed ECO; the group feed from one cell on the port
    * - 2
      - clock tree: insertion, skew and the scheduled groups at ss and ff
-     - release-c's database (extracted): insertion 3.43 ns and skew 0.47 ns at ss, met (review items C20 to C23); history_early 2.09 to 2.46 ns against 2.0 and profile_early 2.55 to 3.03 ns against 2.6 at ss, both met at ff; capture lag met (0.098 ns); clock pin slew 192 ps at tt on 89 pins; in shift mode 3.65 ns and 0.63 ns (hclk behind the scan_clk line)
-     - the groups' lines as in item 1 (a buffer at the line's end, cts-19, and separate lines for pins and registers, cts-22, were tried and lost), a shorter scan_clk path to the hclk mux or hclk's leaves balanced in shift mode
+     - release-d's database (extracted): insertion 3.48 ns and skew 0.36 ns at ss, met; clock pin slew 121 ps at tt, met (C28); history_early 1.96 to 2.66 ns against 2.0 and profile_early 2.47 to 2.96 ns against 2.6 at ss, both met at ff; capture lag 0.268 ns at ss on history bank 1 (met in release-c, 0.098 ns); in shift mode 3.53 ns (clk_core's own flops) and 0.47 ns, met (C29)
+     - the forks that reach a macro's far face: a line or repeater of their own for each face, and delay stages set on global-route parasitics (a buffer at the line's end, cts-19, separate lines for pins and registers, cts-22, and forks at the leaves or the line's end fed from the root, the mux or its copy, cts-25 to cts-36, were tried)
    * - 3
      - standard-cell power
      - 76.2 mW in signoff-1 on the workload (22.1 mW clock tree, 22.7 mW sequential, 31.4 mW combinational), against an estimate of about 20 mW, plus 57.3 mW in the SRAMs

@@ -94,6 +94,64 @@ cts-23, groute-21 (taken: commit "Flow: hclk tree driven from a root buffer ..."
 
     The clk_core tree is built by the same script as in cts-21, but the route near the first history bank differed: history_early came to 2.027 to 2.592 ns and the capture lag of that bank's port 1 registers to 0.273 ns at ss (0.176 ns in groute-19). The groups and the capture lag move by 0.1 to 0.2 ns between global routes of the same tree, so a figure near its bound at global route is not a margin.
 
+Release-c's misses at global route
+-----------------------------------
+
+Release-c's database missed the slew limit at ss on 67 clock pins, the clock pin slew limit at tt on 89, both skew groups at ss and the shift-mode insertion. Its own global route (groute-22), read by the same clock report and by two counts from global-route parasitics (clock-net input pins over 0.75 ns at ss, register clock pins over 150 ps at tt; the latter counts 328 pins where the extraction gave 89, on the same nets), shows the causes:
+
+- the skew groups' lines ended in up to 21 leaf buffers round both faces of their macro, so each line's last stage carried about 0.6 pF (history bank 1's: 1,641 um of pins' spread and 19 leaves), with 0.9 to 1.0 ns of slew at its leaves and 0.7 to 1.05 ns of delay in that one stage; the leaves behind it lost another 0.3 ns to that slew;
+- register clock pin slew at tt: of the 89 pins, 11 hang on one first-level net of the tree builder under south tap 5 that drove registers over 505 um itself, 30 on a tree builder leaf of 30 registers, and 48 on two clkbuf_8 adc_clk leaves of 24;
+- in shift mode scan_clk ran 2.3 mm from the south edge to the hclk mux at the west edge, and hclk 1.4 mm back east to its sinks, so the hclk registers came last.
+
+Every run below starts from release-c's placed and scanned database (place-14 and its scan stage); figures are on global-route parasitics at ss. groute-22, release-c's own global route::
+
+    clk_core     ss       6121  ...                    max 3.526
+    profile_early  ss      2.600  2.925  2.570  3.152  226
+    history_early  ss      2.000  2.246  2.122  2.390  116
+    capture lag  ss     worst 0.097 ns
+
+cts-25, groute-23
+    Each group's line ends in fork buffers at the middle of up to six leaves within 400 um; leaves of the tree builder over 24 registers or 250 um split by position under clkbuf_16 of their own on the same input net; adc_clk leaves clkbuf_16. Register clock pins over 150 ps at tt: 328 to 17 (all on one clkbuf_8 hclk leaf). But the line's last stage still carried the wire round the macro to the forks (0.62 pF on the second Barker profile's), and the fork added a stage: profile_early 2.624 to 3.343 ns, history_early 2.175 to 2.489 ns. 15 group pins over 0.75 ns at ss. Not taken.
+
+cts-26, groute-24
+    cts-25 with hclk's branch buffers at the middle of their leaves: hclk's spread 0.385 to 0.176 ns, shift-mode insertion 3.932 to 3.734 ns and skew 0.749 to 0.546 ns; hclk still came last in shift mode. Taken in part (the branch buffers).
+
+cts-27, groute-25
+    The groups' line drivers on the clock mux's output, 0.45 ns sooner than from the root or a half point at placement, and the forks beside the line's last stage, each for up to five leaves within 400 um. Group pins over 0.75 ns at ss: 6 (none on the groups). profile_early 2.548 to 2.923 ns; history_early 1.901 to 2.567 ns and capture lag 0.356 ns at history bank 0, whose far forks carried 0.3 to 0.35 pF round the macro; clk_core's insertion 3.623 ns, since the six more loads slowed the mux by 0.11 ns (0.30 to 0.41 ns) for every sink. Not taken.
+
+cts-28, groute-26
+    cts-25's forks with cts-27's feed from the mux: history_early 2.029 to 2.362 ns, profile_early 2.638 to 3.025 ns, capture lag 0.149 ns, insertion 3.635 ns, 20 pins over 0.75 ns at ss. Not taken.
+
+cts-29, groute-27
+    cts-26 with hclk's mux moved beside its sinks, fed by a root buffer at the pin and a 1.4 mm line, so that scan_clk reaches it over about 1.2 mm. Shift-mode insertion 3.552 ns and skew 0.367 ns; hclk's mean 2.642 ns in functional mode (1.927 ns before), but the mux then drove the branch buffers itself, with 0.8 ns of slew on the way to the port registers' branch, 750 um to the west. Taken with a buffer beside the mux.
+
+cts-30, groute-28
+    Forks beside the line's last stage with the old feed (root and half points) and lines repeated every 700 um: profile_early 2.594 to 3.274 ns, history_early 1.976 to 2.778 ns. Not taken.
+
+cts-31
+    Forks at the middle of up to ten leaves within 600 um with 700 um line segments; its placement estimate put every group later than cts-25's, and its global route was stopped.
+
+cts-32, groute-29
+    The group drivers on a copy of the clock mux beside it (same inputs and select), which leaves the mux's load as it was, and forks beside the line's last stage for up to five leaves within 250 um. A fork for a single macro-pin leaf on the far corner carried 0.58 pF: history_early up to 3.046 ns and capture lag 0.809 ns. Not taken.
+
+cts-33, groute-30 (taken: commit "Flow: skew groups fed from a copy of the clock mux ...")
+    cts-32 with forks for up to five leaves within 400 um, a buffer beside the hclk mux, and clkbuf_16 hclk leaves::
+
+        clk_core     ss       6123  3.263  1.964  3.490  |        5780  3.302  3.142  3.490  0.347
+        hclk         ss        279  2.595  2.469  2.636  |         279  2.595  2.469  2.636  0.167
+        profile_early  ss      2.600  2.779  2.604  2.958  227
+        history_early  ss      2.000  2.256  1.964  2.493  116
+        capture lag  ss     worst 0.184 ns at u_ofdm.autocorr_bus_data\[1\]_reg (325 registers)
+        scan_clk     ss       6590  3.342  2.018  3.763  |        6247  3.379  3.197  3.763  0.566   (shift mode)
+
+    No clock pin over 0.75 ns at ss and no register clock pin over 150 ps at tt. Both groups are still late at ss: the forks that reach the far face of their macro carry 0.2 to 0.37 pF, whose wire round the macro the placement estimate that sets the delay stages does not see, and they come 0.2 to 0.4 ns after the forks beside the line's end. The mux copy passed the sign-off command's equivalence, structure and crossings checks on this run's clock tree database. In shift mode the hclk domain came 0.35 ns after its placement estimate (clk_core within 0.05 ns), so the tree stage brings hclk to 0.3 ns short of clk_core's scan_clk mean (run cts-34). Setup at global route -0.665 ns (``u_ofdm.u_ltf_corr.turned_q[11]``, between two copies of the long training correlator's gate, 0.33 ns of skew), against -0.471 ns in groute-22.
+
+cts-34, groute-31
+    cts-33 with hclk brought to 0.3 ns short of clk_core's scan_clk mean. Shift mode 3.637 ns and 0.436 ns at ss: adc_clk's domain, 0.3 ns after its placement estimate, now came last, so adc_clk gets the same lead (taken: commit "Flow: adc_clk 0.3 ns ahead in shift mode too", not run before the release run). Functional mode: insertion 3.458 ns, skew 0.319 ns, profile_early 2.608 to 2.961 ns, history_early 1.935 to 2.535 ns, capture lag 0.214 ns at history bank 0 (0.184 ns in groute-30, from the same script: the global routes differ), no clock pin over the slew limits.
+
+cts-36, groute-33
+    After release-d (signoff-8) failed the port rule on clk_core, which now drives the clock mux and its copy (review item C31): cts-34's script with adc_clk's lead and a clkbuf_16 at the clk_core pin ahead of both muxes. The stage moved every sink: the latest unscheduled branch 3.486 ns before padding (3.266 ns in cts-33), the mean target 3.286 ns, insertion 3.723 ns and skew 0.578 ns at global route. history_early reached 3.105 ns and the capture lag 0.800 ns (``u_history.dout1[27]``), on a fork that serves only the far bank's macro pin leaf on the far corner, as in cts-32. Not taken.
+
 Not checked
 -----------
 

@@ -105,3 +105,13 @@ The sign-off runs on eco-3 and eco-4 fail the pending rows for functional setup 
 Hold at tt is not in the ECO's own timing, which loads ss and ff only. It met in eco-3 and eco-4 with a hold margin of 0.1 ns at both corners, in eco-4 by 9 ps.
 
 On eco-4 we also ran the rest of the chain by hand: flow/final.tcl read eco.odb and placed 275,354 filler cells, flow/gds.py streamed the GDS, and ``signoff run --only drc,lvs -D stage=final`` passed both (DRC 3 of 3 items in 25 minutes, LVS 11 of 11). The extraction that ``make eco`` itself asks for (``--only parasitics -D stage=route``) was run once on route-2 and wrote the three SPEF files, but the runs here read signoff-1's SPEF instead. ``make signoff`` has not been run through the new chain, so the full sign-off and the project's own checks on the ECO'd database are still to come.
+
+SRAM outputs and a slew margin: eco-12 and eco-13
+-------------------------------------------------
+
+Release-c's sign-off (signoff-7) found one SRAM output over its capacitance limit, ``u_history.u_bank1.u_macro/dout1[27]`` at 28.2 fF against 27.56 fF, which the ECO had not buffered because its estimate was under, and 44 signal and antenna diode pins between 0.75 and 0.92 ns at ss on nets that the ECO had left under 0.75 ns (``net37675`` from ``place37761`` at (1,386, 402) to ``place37760`` at (838, 405), 548 um along the row through a Barker profile macro, and ``net42181`` from (971, 176) to (945, 631), across it). Both runs start from release-c's routed database with its route-stage extraction and run ``flow/eco.tcl`` and ``flow/eco_route.tcl``.
+
+- eco-12: every SRAM output over 15 fF at ss gets a buffer beside its pin for its loads beyond 50 um (seven outputs, all of the long training correlator's profile and the one above), and the segmenting limit is 0.65 ns for every net: 167 nets cut (3 in eco-11), most of them short. Not routed.
+- eco-13: the same with the 0.65 ns limit only on nets whose farthest load is 200 um away or more: 102 nets cut, 498 cells new, resized or moved and 969 nets routed again (663 in eco-11); the ECO route took 29 minutes. The sign-off command's parasitics and electrical checks on the result (``--only parasitics,electrical -D stage=eco``): no pin over its capacitance limit (the capacitance row had nothing under it), and 113 pins over 0.75 ns at ss, 46 of them signal and diode pins against 44, on the same nets, worst ``wire47713/A`` at 1.229 ns, a repeater pair on opposite faces of the same macro.
+
+The SRAM output pass stays in the flow; the slew margin does not.

@@ -240,3 +240,85 @@ What is left on the clock nets comes from the skew groups' lines. A group's line
 
 Not done for this release: ``signoff run --release`` was not run on release-c's database (under the release bars an open item fails, so its verdict would be FAIL); the views were built from release-c's database (views-4, runs/views.rst).
 
+release-d
+---------
+
+Runs cts-25 to cts-34 (runs/clock.rst) and eco-12 and eco-13 (runs/eco.rst) judged the changes against what signoff-7 left open, on release-c's placed database and on its routed one. release-d is ``make signoff SIGNOFF_ARGS=--record`` in a clean checkout with an empty build folder, alone on the machine but for experiment runs of four to six threads beside it, at eight OpenROAD threads and eight sign-off jobs. It started on commit f1b342b and was stopped in its clock tree stage when cts-34 showed adc_clk last in shift mode; after commit ac60a59 (adc_clk's lead) it restarted in the same folder, where synthesis, floorplan, grid, placement and scan were kept since their inputs had not changed (their databases are byte for byte those of release-c: the same netlist and placement). During its detailed route the ECO changes of commits 05f153f and f982831 (the latter back to the 0.75 ns segmenting limit) were pulled into the checkout, before its ECO stage read them, so the run as a whole is that of commit f982831. The flow took about 1 h 35 min to the GDS.
+
+Stage by stage at ss: clock tree -0.294 ns (cts-35, 364 delay stages, 15 tree builder leaves split), global route -0.679 ns with no overflow (4.89 m, 31.3% of the resources; groute-32), routed +0.186 ns on the sign-off command's extraction before the ECO (route-8). The ECO (eco-14) buffered 60 nets across the macro row through a channel, seven SRAM outputs over 15 fF and one long net, changed 315 cells, took the wide rule off 165 trunk and line nets and routed 754 nets again.
+
+The sign-off command (signoff-8, recorded in runs/signoff.csv) took about 32 minutes::
+
+    SIGNOFF FAIL acq (not signed off): 28 passed; failed: clocks, electrical; not applicable: frozen, rebuilt, levels, record
+
+clocks failed only on its pending row for clock pin slew, under which nothing fails any more, and electrical on its capacitance row for the same reason, on slew (pending) and on one new item: ``port_buffers: 1 ports meet logic with no buffer or pad between: clk_core``. The clk_core port now drives the clock mux and its copy for the skew groups (review item C31). Against signoff-7:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - signoff-7 (release-c)
+     - signoff-8 (release-d)
+   * - setup, func, ss / tt / ff
+     - +0.183 / +2.876 / +3.934 ns
+     - +0.264 / +2.896 / +3.948 ns
+   * - hold, worst of both modes and three corners
+     - +0.094 ns (ff)
+     - +0.076 ns (shift, ff)
+   * - slew at ss, pins over 0.75 ns
+     - 111 (67 on clock nets)
+     - 49 (none on clock nets; 36 antenna diodes, 13 signal repeaters), worst 0.949 ns
+   * - capacitance
+     - 1 pin, 28.2 fF against 27.56
+     - none
+   * - clock pin slew at tt
+     - 192 ps, 89 of 6,578 pins
+     - 121 ps, none over
+   * - port buffers
+     - pass
+     - clk_core fails (two clock muxes on the port)
+   * - port-register skew at ss, func / shift
+     - 0.193 / 0.390 ns
+     - 0.232 / 0.239 ns
+   * - IR drop, power
+     - 0.41% (7.4 mV), 138.7 mW (26.3 mW clock)
+     - 0.41% (7.5 mV), 141.3 mW (28.9 mW clock)
+
+The own checks on release-d's database: the four-state reset simulation of the final netlist and the scan shift through all 16 chains pass, the area report passes (52.0%, hold buffers 0.38%, 253 cells), and the clock report (OpenRCX extraction)::
+
+    clk_core     ss       6123  3.242  1.955  3.475  |        5780  3.282  3.116  3.475  0.360
+    clk_core     ff       6123  1.197  0.734  1.297  |        5780  1.211  1.141  1.297  0.156
+    hclk         ss        279  2.442  2.330  2.487  |         279  2.442  2.330  2.487  0.157
+    profile_early  ss      2.600  2.683  2.474  2.959  227
+    history_early  ss      2.000  2.311  1.955  2.658  116
+    capture lag  ss     worst 0.268 ns at u_history.dout1\[14\]_reg (325 registers)
+    scan_clk     ss       6590  3.285  2.006  3.526  |        6247  3.322  3.059  3.526  0.467   (shift mode)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (extracted, ss)
+     - release-c's database
+     - release-d's database
+   * - insertion, func
+     - 3.432 ns, met
+     - 3.475 ns, met (1.297 ns at ff)
+   * - skew among unscheduled flops, func
+     - 0.467 ns, met
+     - 0.360 ns (0.156 ns at ff), met
+   * - history_early against 2.000
+     - 2.086 to 2.455 ns
+     - 1.955 to 2.658 ns (met at ff: 0.734 to 0.978 against 0.782)
+   * - profile_early against 2.600
+     - 2.545 to 3.028 ns
+     - 2.474 to 2.959 ns (met at ff: 0.932 to 1.103 against 1.016)
+   * - capture lag
+     - 0.098 ns, met
+     - 0.268 ns at history bank 1's port 1 (0.083 ns at ff)
+   * - insertion and skew, shift
+     - 3.646 / 0.634 ns
+     - 3.526 / 0.467 ns
+
+release-d clears the sign-off command's clock pin slew and capacitance and every slew miss on a clock net, and meets shift-mode skew, but it is no release: the port rule fails outside the pending list, so the verdict is SIGNOFF FAIL, and the capture lag, met in release-c, is missed. Both come from the skew groups' new distribution. The group feed's mux copy is the port's second load; a clock buffer at the clk_core pin ahead of both muxes satisfies the rule at the cost of one stage on every clk_core sink (run cts-36, below). The capture lag and the late end of history_early come from the forks that reach a macro's far face: their wire round the macro is invisible to the placement estimate on which the delay stages are set, so those registers come 0.2 to 0.4 ns after the forks beside the line's end and after their macro pin. Release 1.1 (release-c) therefore stays the release.
+
+Not done: ``signoff run --release`` and ``make views`` were not run on release-d's database.

@@ -528,4 +528,160 @@ Every run of the flow that reached a checkpoint, newest last. Timing is at ss_10
      - 
      - README
 
+
+   * - cts-25, groute-23
+     - release-c's placement; group lines end in forks at the middle of their leaves, tree builder leaves split by position, clkbuf_16 adc_clk leaves; global-route clock report: profile_early 2.624 to 3.343 ns, history_early 2.175 to 2.489 ns, register clock pins over 150 ps at tt 17 (328 in groute-22)
+     - 2
+     - 68,854
+     - -0.557 (global route)
+     - -26.12
+     - +0.016 ss, -0.082 ff
+     - 0
+     - 
+     - 
+     - :doc:`clock`
+   * - cts-26, groute-24
+     - cts-25 with hclk's branch buffers at the middle of their leaves; shift-mode insertion 3.734 ns and skew 0.546 ns (3.932 and 0.749 ns in groute-23)
+     - 2
+     - 68,854
+     - -0.557 (global route)
+     - -28.08
+     - -0.105 ss, -0.053 ff
+     - 0
+     - 
+     - 
+     - :doc:`clock`
+   * - cts-27, groute-25
+     - group drivers on the clock mux, forks beside each line's last stage; profile_early 2.548 to 2.923 ns, history_early 1.901 to 2.567 ns, capture lag 0.356 ns, insertion 3.623 ns; not taken
+     - 2
+     - 68,854
+     - -0.522 (global route)
+     - -25.71
+     - -0.083 ss, -0.057 ff
+     - 0
+     - 
+     - 
+     - :doc:`clock`
+   * - cts-28, groute-26
+     - cts-25's forks fed from the clock mux; history_early 2.029 to 2.362 ns, profile_early 2.638 to 3.025 ns, insertion 3.635 ns; not taken
+     - 2
+     - 68,854
+     - -0.575 (global route)
+     - -26.09
+     - -0.236 ss, -0.107 ff
+     - 0
+     - 
+     - 
+     - :doc:`clock`
+   * - cts-29, groute-27
+     - cts-26 with hclk's mux beside its sinks; shift-mode insertion 3.552 ns and skew 0.367 ns
+     - 2
+     - 68,854
+     - -0.566 (global route)
+     - -28.19
+     - +0.133 ss, +0.062 ff
+     - 0
+     - 
+     - 
+     - :doc:`clock`
+   * - cts-30, groute-28
+     - forks beside the line's last stage, old feed, 700 um line segments; history_early 1.976 to 2.778 ns; not taken
+     - 2
+     - 68,854
+     - -0.564 (global route)
+     - -27.06
+     - +0.207 ss, +0.055 ff
+     - 0
+     - 
+     - 
+     - :doc:`clock`
+   * - cts-31
+     - forks for up to ten leaves within 600 um, 700 um segments; global route stopped
+     - 2
+     - 68,854
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - :doc:`clock`
+   * - cts-32, groute-29
+     - group drivers on a copy of the clock mux, forks for five leaves within 250 um; history_early up to 3.046 ns, capture lag 0.809 ns; not taken
+     - 2
+     - 68,854
+     - -0.707 (global route)
+     - -29.14
+     - +0.027 ss, -0.017 ff
+     - 0
+     - 
+     - 
+     - :doc:`clock`
+   * - cts-33, groute-30
+     - cts-32 with forks within 400 um, a buffer beside the hclk mux, clkbuf_16 hclk leaves (taken); insertion 3.490 ns, skew 0.347 ns, profile_early 2.604 to 2.958 ns, history_early 1.964 to 2.493 ns, capture lag 0.184 ns, no clock pin over the slew limits; shift mode 3.763 and 0.566 ns
+     - 2
+     - 68,854
+     - -0.665 (global route)
+     - -26.09
+     - -0.047 ss, -0.010 ff
+     - 0
+     - 
+     - 
+     - :doc:`clock`
+   * - cts-34, groute-31
+     - cts-33 with hclk 0.3 ns ahead in shift mode; shift mode 3.637 and 0.436 ns (adc_clk last); insertion 3.458 ns, skew 0.319 ns, profile_early 2.608 to 2.961 ns, history_early 1.935 to 2.535 ns, capture lag 0.214 ns
+     - 2
+     - 68,854
+     - -0.636 (global route)
+     - -28.15
+     - +0.277 ss, +0.050 ff
+     - 0
+     - 
+     - 
+     - :doc:`clock`
+   * - eco-12
+     - ECO on release-c's routed database: SRAM outputs over 15 fF buffered (seven), long nets segmented from 0.65 ns (167 nets); not routed
+     - 2
+     - 68,854
+     - +0.220 (estimated after repair)
+     - 0
+     - +0.102 ff (estimated)
+     - 
+     - 
+     - 
+     - :doc:`eco`
+   * - eco-13
+     - eco-12 with the 0.65 ns limit only on nets of 200 um and more (102 nets), routed; sign-off electrical check on it: no capacitance miss, 113 slew misses at ss (46 signal and diode pins, as before); the margin dropped
+     - 2
+     - 68,854
+     - 
+     - 
+     - 
+     - 
+     - 0 (router)
+     - 
+     - :doc:`eco`
+   * - release-d: place-15, cts-35, groute-32, route-8, eco-14, signoff-8
+     - ``make signoff SIGNOFF_ARGS=--record`` on commit f982831 in a clean checkout (see runs/release.rst for the restart at the clock tree and the ECO commits pulled during the detailed route): group feed on a copy of the clock mux, forks at the lines' ends, tree builder leaves split, hclk mux beside its sinks, shift-mode leads, SRAM outputs over 15 fF buffered; clock tree -0.294, global route -0.679 ns, routed +0.186 ns before the ECO; signoff-8 SIGNOFF FAIL (28 passed; clock pin slew and capacitance met, 49 slew misses at ss, none on clock nets; the clk_core port drives two muxes, port rule failed); clock report: insertion 3.475 ns, skew 0.360 ns, capture lag 0.268 ns (missed), shift 3.526 / 0.467 ns
+     - 2
+     - 68,854
+     - +0.264
+     - 0
+     - met ss, tt and ff in both modes (+0.076 ns)
+     - 0
+     - 0 (router and sky130A_mr.drc)
+     - 52.0%
+     - :doc:`release`
+   * - cts-36, groute-33
+     - release-d's script with a clock buffer at the clk_core pin ahead of both muxes; insertion 3.723 ns, skew 0.578 ns, history_early up to 3.105 ns, capture lag 0.800 ns at global route; not taken
+     - 2
+     - 68,854
+     - -0.487 (global route)
+     - -22.97
+     - +0.047 ss, +0.000 ff
+     - 0
+     - 
+     - 
+     - :doc:`clock`
+
 The hold figure is the worst hold slack, with ideal clocks before the clock tree. From groute-1 on, timing is at ss and ff with global-route parasitics and the built clock tree, and from signoff-1 on it is the sign-off command's, with extracted parasitics, in functional mode (both modes for hold from signoff-2 on).

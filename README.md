@@ -4,9 +4,11 @@ Portlandite-ACQ is the DSSS/OFDM acquisition engine of an 802.11b/g WLAN chip. I
 
 ![Routed block, run release-c: met1 to met5 of the final GDS, drawn by KLayout (`make picture`)](doc/images/route.png)
 
-The design is **not signed off**. Release 1.1 (below) is the routed block of run release-c, one `make signoff` from a clean checkout with an empty build folder. Its sign-off (signoff-7, SIGNOFF OPEN) meets setup, hold and removal at ss, tt and ff in both modes, port-register skew, routing, DRC, LVS, antennas, IR and every function check, and leaves three items open: slew (111 pins at ss, none at tt, most on the skew groups' clock lines), one SRAM output 0.6 fF over its capacitance limit, and clock pin slew (192 ps at tt against 150 ps). The project's own clock report now meets insertion (3.43 ns) and skew (0.47 ns) and the capture lag, and fails on both skew groups at ss (about 0.2 ns late) and on shift-mode insertion and skew (3.65 ns, 0.63 ns). Each open item is in `signoff/pending` with its figure and cause, and at the end of this page.
+The design is **not signed off**. Release 1.1 (below) is the routed block of run release-c, one `make signoff` from a clean checkout with an empty build folder. Its sign-off (signoff-7, SIGNOFF OPEN) meets setup, hold and removal at ss, tt and ff in both modes, port-register skew, routing, DRC, LVS, antennas, IR and every function check, and leaves three items open: slew (111 pins at ss, none at tt, most on the skew groups' clock lines), one SRAM output 0.6 fF over its capacitance limit, and clock pin slew (192 ps at tt against 150 ps). The project's own clock report now meets insertion (3.43 ns) and skew (0.47 ns) and the capture lag, and fails on both skew groups at ss (about 0.2 ns late) and on shift-mode insertion and skew (3.65 ns, 0.63 ns). Release 1.1's pending list, with each open item's figure and cause, is the one in its commit.
 
-The first full pass (route-2, signoff-1) ended SIGNOFF FAIL on setup and hold in both modes, slew, capacitance, clock slew and port skew. The closure work since then, each change judged at the clock tree or at global route before a detailed route: the macro row spans the strip with wide channels and bands of equal height, the clk_core trunk is repeated with one buffer per leg and the same number of stages to every tap, the flow's repair sees both modes, placement times wires with an estimate fitted to the extracted route, the routed ECO repairs on the sign-off command's own extraction and is in the chain to the GDS, a lockup latch ahead of a read-capture register stands beside it, the leaves of the skew groups are bounded in span, the ECO buffers nets that cross the macro row through the nearest channel, each clock gate is copied for each 900 um region of its sinks, each macro clock pin has its own leaf, the history group is fed from the root, the tree builder's idle root buffers are merged into the taps, hclk's tree is driven through a line and branch buffers, scan chains keep their ends off the read-capture registers, and met1 is blocked in the die margins, where the router had run clock and signal wires. The runs and their figures are in `runs/` and the table below.
+The flow has moved on since, and its latest full run, release-d (`make signoff SIGNOFF_ARGS=--record` on commit f982831 in a clean checkout, runs/release.rst), is **no release**: its sign-off, signoff-8, ends **SIGNOFF FAIL**. It clears clock pin slew (121 ps at tt), the SRAM output capacitance and every slew miss on a clock net (49 pins left at ss, all on signal nets round the macros), with setup +0.264 ns at ss, but the skew groups' new feed, a copy of the clk_core clock mux, puts a second cell on the clk_core port, which fails the electrical check's rule of a buffer or pad at each port (review item C31, not on the pending list). Its own clock report meets insertion (3.48 ns), skew (0.36 ns) and shift-mode skew (0.47 ns), misses shift-mode insertion by 0.026 ns, both groups at ss, and the capture lag (0.268 ns against 0.2, met in release 1.1). `signoff/pending` at this commit holds release-d's open items; its port failure and the open items are listed at the end of this page.
+
+The first full pass (route-2, signoff-1) ended SIGNOFF FAIL on setup and hold in both modes, slew, capacitance, clock slew and port skew. The closure work since then, each change judged at the clock tree or at global route before a detailed route: the macro row spans the strip with wide channels and bands of equal height, the clk_core trunk is repeated with one buffer per leg and the same number of stages to every tap, the flow's repair sees both modes, placement times wires with an estimate fitted to the extracted route, the routed ECO repairs on the sign-off command's own extraction and is in the chain to the GDS, a lockup latch ahead of a read-capture register stands beside it, the leaves of the skew groups are bounded in span, the ECO buffers nets that cross the macro row through the nearest channel, each clock gate is copied for each 900 um region of its sinks, each macro clock pin has its own leaf, the history group is fed from the root, the tree builder's idle root buffers are merged into the taps, hclk's tree is driven through a line and branch buffers, scan chains keep their ends off the read-capture registers, and met1 is blocked in the die margins, where the router had run clock and signal wires. Since release 1.1 (release-d): the skew groups' lines end in fork buffers and are fed from a copy of the clock mux, the tree builder's wide leaves are split, hclk's mux stands beside its sinks, the scan_clk delay stages keep adc_clk and hclk 0.3 ns ahead of clk_core in shift mode, and the ECO buffers every SRAM output over 15 fF. The runs and their figures are in `runs/` and the table below.
 
 The RTL was frozen at run synth-3 (see the specification, section RTL freeze), which fixed the die outline at 4,669.92 x 867.68 um, die_area_um2 4,051,996. Three RTL changes followed, each from a finding of the routed design and recorded in the design review: registers beside the consumers of static configuration and a word register per memory source in the core read path (C13), tracking through every Barker-coded symbol after the DSSS loop freezes, which brings the payload drift to 0.046 chip (C14), and the OFDM group's clocking (C7, D1). The netlist of run synth-4 has 68,854 logic cells and fills 46.3% of the frozen outline.
 
@@ -14,7 +16,7 @@ The design is one flat level, so there is no hierarchy to time flat.
 
 ## Targets and results
 
-Figures from run release-c: `make signoff SIGNOFF_ARGS=--record` on commit 340dc74 in a clean checkout with an empty build folder, which built every stage, ran the sign-off command (signoff-7, recorded in `runs/signoff.csv`) and the project's own checks on the final database.
+Figures of release 1.1, from run release-c: `make signoff SIGNOFF_ARGS=--record` on commit 340dc74 in a clean checkout with an empty build folder, which built every stage, ran the sign-off command (signoff-7, recorded in `runs/signoff.csv`) and the project's own checks on the final database.
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
@@ -51,15 +53,33 @@ Figures from run release-c: `make signoff SIGNOFF_ARGS=--record` on commit 340dc
 | Own checks planted as faults | each fails on its damaged copy | 4 of 4 | signoff-7 faults | met |
 | Full sign-off | SIGNOFF PASS | SIGNOFF OPEN: 28 checks pass, clocks and electrical open on their pending rows | signoff-7 | open |
 
+The latest full run, release-d (signoff-8 and the own checks on its database), where it differs from release 1.1:
+
+| Target | Limit | release-c (release 1.1) | release-d | State in release-d |
+|---|---|---|---|---|
+| Setup, func, ss / tt / ff | WNS at least 0 | +0.183 / +2.876 / +3.934 ns | +0.264 / +2.896 / +3.948 ns | met |
+| Hold, both modes, three corners | at least 0 | +0.094 ns | +0.076 ns (shift, ff) | met |
+| Slew at ss | 0.75 ns | 111 pins over (67 on clock nets) | 49 pins over (36 diodes, 13 signal repeaters, none on clock nets) | open |
+| Capacitance | Liberty's | one SRAM output at 28.2 fF | none over | met |
+| Clock pin slew at tt | 150 ps | 192 ps, 89 pins over | 121 ps | met |
+| A buffer or pad at each port | every port that switches | pass | clk_core drives the clock mux and its copy | failed |
+| Insertion / skew, func, ss | 3.5 ns / 0.6 ns | 3.432 / 0.467 ns | 3.475 / 0.360 ns | met |
+| Insertion / skew, shift, ss | 3.5 ns / 0.6 ns | 3.646 / 0.634 ns | 3.526 / 0.467 ns | insertion open |
+| history_early / profile_early at ss | plan +- 0.25 ns | 2.086-2.455 / 2.545-3.028 ns | 1.955-2.658 / 2.474-2.959 ns | open (met at ff) |
+| Read-capture lag | 0.2 ns | 0.098 ns | 0.268 ns (history bank 1, port 1) | open |
+| Utilization, hold buffers | 46-55%; under 8% | 52.0%; 0.30% | 52.0%; 0.38% (253 cells) | met |
+| Power on the workload | | 138.7 mW | 141.3 mW (28.9 mW clock) | measured |
+| Full sign-off | SIGNOFF PASS | SIGNOFF OPEN | SIGNOFF FAIL (28 passed; clocks only on a pending row with nothing under it, since removed; electrical on the port rule) | failed |
+
 The SRAMs have a typical view only, so every SRAM-dependent timing figure is an estimate. The clock report's own extraction (OpenRCX) and the sign-off command's differ slightly: on the routed database before the ECO, with the sign-off command's extraction, insertion was 3.414 ns and skew 0.455 ns. The run table and its records are in `runs/`; the closure work is in `runs/floorplan.rst`, `runs/clock.rst`, `runs/correlation.rst`, `runs/span.rst`, `runs/eco.rst`, `runs/closure.rst` and `runs/release.rst`.
 
-Open items and known weaknesses, each described in the specification, the design review or the run records:
+Open items and known weaknesses at this commit, each described in the specification, the design review or the run records:
 
-- The skew groups' lines: each ends in every leaf of its macro, up to 19 leaf buffers, because the capture registers stand along the macro's face and the leaves are bounded to 250 um. The far history bank's line reaches them at 0.92 ns of slew at ss. That makes most of the slew misses on clock nets and keeps history_early (up to 2.455 ns against 2.25) and profile_early (up to 3.028 ns against 2.85) late at ss; both meet their plan at ff. A buffer at the line's end (cts-19) and separate lines for pins and registers (cts-22) were tried and lost.
-- Clock pin slew is 192 ps at tt on 89 pins; the worst sits on a first-level net of the tree builder that drives registers directly; the others were not broken down by leaf.
-- One SRAM output (u_history.u_bank1.u_macro/dout1[27]) is 0.6 fF over its capacitance limit: the ECO buffers a macro output only where its estimate is over, and this one came over once routed again.
-- In shift mode hclk's tree (0.39 ns of spread) sits behind the scan_clk line and is padded to clk_core's mean, so shift-mode insertion (3.646 ns) and skew (0.634 ns) miss (D5, C25).
-- The groups and the capture lag move by 0.1 to 0.2 ns between global routes of the same tree (runs/clock.rst), so a figure near its bound at global route is not a margin.
+- The clk_core port drives the clock mux and the copy that feeds the skew groups, and signoff-8 fails the rule of a buffer or pad at each port (C31). A clock buffer at the pin ahead of both muxes costs one stage on every sink (insertion 3.72 ns at global route, cts-36); the groups on the mux itself cost 0.11 ns on every sink (cts-27); fed from the root buffer and half points they came up to 0.55 ns late.
+- The skew groups and the capture lag: the forks at a line's end that reach a macro's far face carry 0.2 to 0.37 pF of wire round the macro, which the placement estimate that sets the delay stages does not see, so their registers come 0.2 to 0.4 ns late: history_early up to 2.658 ns against 2.25, profile_early up to 2.959 ns against 2.85, capture lag 0.268 ns against 0.2 (release-d; met at ff). A single fork for a far-corner macro pin leaf gave 0.8 ns of capture lag at global route in two runs (cts-32, cts-36). A line or repeater of its own for each face, and delay stages set on global-route parasitics, are the next attempts; the attempts so far are in runs/clock.rst.
+- Slew: 49 signal and antenna diode pins at up to 0.949 ns at ss, on nets between repeaters on either side of a macro whose routes detour round it; the ECO segments nets by straight-line distance, and a lower segmenting limit left the same pins over (eco-13).
+- Shift-mode insertion is 3.526 ns at ss, on clk_core's own flops behind the scan_clk input of its mux (functional insertion 3.475 ns).
+- The groups and the capture lag move by 0.1 to 0.2 ns, and a far-corner fork by much more, between global routes of the same kind of tree (runs/clock.rst), so a figure near its bound at global route is not a margin.
 - The trunk's rule of twice the width and spacing broke at antenna diodes (15 open nets in signoff-2), so the ECO takes it off; the clock tree stage still assigns it (review item C16).
 - Repair at global route is left to the ECO.
 - CCK payloads still run on the held rate after the DSSS loop freezes (worst 1.0 chip over 1,500 symbols at 12 dB); the interface page lists the RTL's questionable behaviours found by its review (the dropped tail at carrier loss, an OFDM hand-off that waits when ofdm_enable is cleared before it starts, TRACK.symbols = 0).
@@ -71,7 +91,7 @@ Release 1.1 is the commit titled "Release 1.1", **not signed off**. Its flow and
 
 The hand-off views (`make views`: GDS, LEF, Liberty at ss, tt and ff, netlists with and without supplies, SPEF at ss, tt and ff, SDC per mode) were built from release-c's database (views-4, runs/views.rst). `doc/integration.rst` and `doc/skew_schedule.rst` carry that database's figures.
 
-The whole release is rebuilt by `make signoff`, then `make views`, from a clean checkout.
+The whole release is rebuilt by `make signoff`, then `make views`, from a clean checkout of its commit. At later commits `make signoff` builds the flow as it now stands: its last full run, release-d on commit f982831, ended SIGNOFF FAIL on the port rule (above and runs/release.rst), so release 1.1 stays the release, and no views were built from release-d.
 
 ## Building and testing
 
