@@ -683,5 +683,16 @@ Every run of the flow that reached a checkpoint, newest last. Timing is at ss_10
      - 
      - 
      - :doc:`clock`
+   * - ci-8
+     - ``.ci/run`` on commit bd61cdb in a fresh clone, empty home folder, beside an eight-thread clock tree run: every step passed in 17 min 7 s
+     - 2
+     - 68,854
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - README
 
 The hold figure is the worst hold slack, with ideal clocks before the clock tree. From groute-1 on, timing is at ss and ff with global-route parasitics and the built clock tree, and from signoff-1 on it is the sign-off command's, with extracted parasitics, in functional mode (both modes for hold from signoff-2 on).
