@@ -307,7 +307,7 @@ Changes after the first synthesis
      - Each skew group's line ended in up to 21 leaf buffers round both faces of its macro, so its last stage carried about 0.6 pF: 0.9 to 1.0 ns of slew at ss on 67 clock pins (release-c, the bulk of the electrical check's slew misses), 0.7 to 1.05 ns in that one stage, and both groups up to 0.55 ns after their plans at global route (groute-22), 0.2 ns at ss once extracted.
      - serious
      - The groups' line drivers hang on a copy of the clock mux beside it (same inputs and select), one stage ahead of the root buffers; each line ends in fork buffers beside its last stage, each for up to five leaves within 400 um. On the mux itself the six drivers slowed every sink by 0.11 ns (groute-25, groute-26); forks at the middle of their leaves left the wire on the line's last stage (groute-23).
-     - cts-25 to cts-34 and groute-23 to groute-31 (runs/clock.rst); release-d (signoff-8's database, extracted): no clock net over the slew limit at ss (67 pins in release-c), insertion 3.475 ns and skew 0.360 ns (met); profile_early 2.474 to 2.959 ns and history_early 1.955 to 2.658 ns at ss, both still late (met at ff), and the capture lag missed at 0.268 ns on history bank 1's far-face forks (open); the mux copy broke the port rule (C31)
+     - cts-25 to cts-34 and groute-23 to groute-31 (runs/clock.rst); release-d (signoff-8's database, extracted): no clock net over the slew limit at ss (67 pins in release-c), insertion 3.475 ns and skew 0.360 ns (met); profile_early 2.474 to 2.959 ns and history_early 1.955 to 2.658 ns at ss, both still late (met at ff), and the capture lag missed at 0.268 ns on history bank 1's far-face forks (open); the mux copy broke the port rule (C31). At global route only: delay stages set on global-route parasitics met profile_early (cts-38), and a line for each face of the row brought history_early to 1.947 to 2.368 ns and the capture lag to 0.237 ns (cts-39)
    * - C28
      - 89 register clock pins over 150 ps at tt in release-c: a first-level net of the tree builder's that drove 11 registers over 505 um (192 ps), a leaf of 30 registers, and two clkbuf_8 adc_clk leaves of 24.
      - minor

@@ -152,6 +152,31 @@ cts-34, groute-31
 cts-36, groute-33
     After release-d (signoff-8) failed the port rule on clk_core, which now drives the clock mux and its copy (review item C31): cts-34's script with adc_clk's lead and a clkbuf_16 at the clk_core pin ahead of both muxes. The stage moved every sink: the latest unscheduled branch 3.486 ns before padding (3.266 ns in cts-33), the mean target 3.286 ns, insertion 3.723 ns and skew 0.578 ns at global route. history_early reached 3.105 ns and the capture lag 0.800 ns (``u_history.dout1[27]``), on a fork that serves only the far bank's macro pin leaf on the far corner, as in cts-32. Not taken.
 
+cts-37
+    release-d's script with each group's leaves split by the face of the macro row they lie on: the near face's forks beside the line's end as before, the far face's forks at the middle of their leaves behind one buffer at the line's end, so that the wire round the macro has a stage of its own. On placement parasitics, before any delay stage, the far faces' branches came one stage too late for their plans: the far history bank's at 2.259 ns against 2.000, the long training correlator's profile at 2.944 ns against 2.600. Its global route stopped in the groute stage with EST-0005 (no global route to estimate from) after the antenna repair's reroute, which no other run has shown; not taken.
+
+cts-38, groute-34
+    release-d's script with the delay stages of the branches and macro pins set on global-route parasitics: the clock tree stage routes the design globally (75 s a round at eight threads) before it measures the branches and again after each round of delay stages, in place of the placement estimate. The shift-mode stages stay on placement parasitics with their 0.3 ns lead. The stage took 16 minutes (7 in cts-34)::
+
+        clk_core     ss       6123  3.201  1.847  3.509  |        5780  3.246  3.077  3.509  0.432
+        profile_early  ss      2.600  2.650  2.474  2.788  227
+        history_early  ss      2.000  2.057  1.847  2.752  116
+        capture lag  ss     worst 0.698 ns at u_history.dout1\[27\]_reg (325 registers)
+        scan_clk     ss       6590  3.247  1.901  3.564  |        6247  3.288  3.015  3.564  0.549   (shift mode)
+
+    profile_early meets its plan at global route for the first time, and every history fork but one lies within 1.847 to 2.289 ns; the one left is a fork for a single leaf, the far history bank's capture register ``u_history.dout1[27]``, which stands beside its SRAM pin on the bank's south face while the line ends on the north face: 0.567 pF of wire round the macro, 2.752 ns. The same register made cts-32's and cts-36's capture lag. The global routes inside the stage differ from round to round by up to 0.14 ns on a branch that no delay stage touched. Not taken yet: it needs a full run.
+
+cts-39, groute-35
+    cts-38 with a line of its own for each face of the macro row that a group's leaves lie on, each from its own driver on the group feed to the middle of that face's leaves, with its forks at its end::
+
+        clk_core     ss       6123  3.213  1.947  3.529  |        5780  3.259  3.059  3.529  0.471
+        profile_early  ss      2.603  2.598  2.478  2.777  227
+        history_early  ss      2.003  2.127  1.947  2.368  116
+        capture lag  ss     worst 0.237 ns at u_dsss.gen_hyp\[0\].u_corr.bus_rd_data\[29\]_reg (325 registers)
+        scan_clk     ss       6590  3.271  2.009  3.592  |        6247  3.313  3.110  3.592  0.481   (shift mode)
+
+    The far-face register is gone from the late end (history_early's latest 2.368 ns against 2.752 in groute-34), and profile_early meets its plan again; the latest history branch is now the near bank's north face, whose line from the root crosses the row through a channel (2.29 to 2.36 ns on the stage's own global route, before any delay stage). Insertion 3.529 ns and setup -0.740 ns at global route (-0.616 ns in groute-34). Not taken yet: the north faces' lines and the insertion need work, then a full run.
+
 Not checked
 -----------
 

@@ -694,5 +694,38 @@ Every run of the flow that reached a checkpoint, newest last. Timing is at ss_10
      - 
      - 
      - README
+   * - cts-37
+     - release-d's script with the far face's forks behind a buffer of their own; on placement parasitics the far faces' branches are one stage too late (2.259 ns against 2.000, 2.944 against 2.600); global route stopped with EST-0005 after antenna repair; not taken
+     - 2
+     - 68,854
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - :doc:`clock`
+   * - cts-38, groute-34
+     - release-d's script with the delay stages set on global-route parasitics; profile_early 2.474 to 2.788 ns (met), history_early 1.847 to 2.752 ns (one single-leaf fork late), capture lag 0.698 ns on that register, insertion 3.509 ns, skew 0.432 ns, shift 3.564 / 0.549 ns
+     - 2
+     - 68,854
+     - -0.616 (global route)
+     - -27.03
+     - +0.317 ss, +0.047 ff
+     - 0
+     - 
+     - 
+     - :doc:`clock`
+   * - cts-39, groute-35
+     - cts-38 with a line for each face of the row that a group's leaves lie on; profile_early 2.478 to 2.777 ns (met), history_early 1.947 to 2.368 ns, capture lag 0.237 ns, insertion 3.529 ns, skew 0.471 ns, shift 3.592 / 0.481 ns
+     - 2
+     - 68,854
+     - -0.740 (global route)
+     - -39.38
+     - +0.217 ss, +0.027 ff
+     - 0
+     - 
+     - 
+     - :doc:`clock`
 
 The hold figure is the worst hold slack, with ideal clocks before the clock tree. From groute-1 on, timing is at ss and ff with global-route parasitics and the built clock tree, and from signoff-1 on it is the sign-off command's, with extracted parasitics, in functional mode (both modes for hold from signoff-2 on).

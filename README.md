@@ -76,7 +76,7 @@ The SRAMs have a typical view only, so every SRAM-dependent timing figure is an 
 Open items and known weaknesses at this commit, each described in the specification, the design review or the run records:
 
 - The clk_core port drives the clock mux and the copy that feeds the skew groups, and signoff-8 fails the rule of a buffer or pad at each port (C31). A clock buffer at the pin ahead of both muxes costs one stage on every sink (insertion 3.72 ns at global route, cts-36); the groups on the mux itself cost 0.11 ns on every sink (cts-27); fed from the root buffer and half points they came up to 0.55 ns late.
-- The skew groups and the capture lag: the forks at a line's end that reach a macro's far face carry 0.2 to 0.37 pF of wire round the macro, which the placement estimate that sets the delay stages does not see, so their registers come 0.2 to 0.4 ns late: history_early up to 2.658 ns against 2.25, profile_early up to 2.959 ns against 2.85, capture lag 0.268 ns against 0.2 (release-d; met at ff). A single fork for a far-corner macro pin leaf gave 0.8 ns of capture lag at global route in two runs (cts-32, cts-36). A line or repeater of its own for each face, and delay stages set on global-route parasitics, are the next attempts; the attempts so far are in runs/clock.rst.
+- The skew groups and the capture lag: the forks at a line's end that reach a macro's far face carry 0.2 to 0.37 pF of wire round the macro, which the placement estimate that sets the delay stages does not see, so their registers come 0.2 to 0.4 ns late: history_early up to 2.658 ns against 2.25, profile_early up to 2.959 ns against 2.85, capture lag 0.268 ns against 0.2 (release-d; met at ff). A single fork for a far-corner macro pin leaf gave 0.8 ns of capture lag at global route in two runs (cts-32, cts-36). Two attempts after release-d point the way, at global route only (runs/clock.rst): delay stages set on the clock tree stage's own global routes met profile_early and left one far-face register late (cts-38), and a line for each face of the row as well met profile_early, brought history_early to 1.947 to 2.368 ns and the capture lag to 0.237 ns, but left insertion at 3.529 ns (cts-39). Neither has had a full run.
 - Slew: 49 signal and antenna diode pins at up to 0.949 ns at ss, on nets between repeaters on either side of a macro whose routes detour round it; the ECO segments nets by straight-line distance, and a lower segmenting limit left the same pins over (eco-13).
 - Shift-mode insertion is 3.526 ns at ss, on clk_core's own flops behind the scan_clk input of its mux (functional insertion 3.475 ns).
 - The groups and the capture lag move by 0.1 to 0.2 ns, and a far-corner fork by much more, between global routes of the same kind of tree (runs/clock.rst), so a figure near its bound at global route is not a margin.
