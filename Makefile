@@ -10,7 +10,7 @@ RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.js
 SETTINGS := flow/settings.tcl
 OPENROAD := openroad -threads 8 -no_splash -exit
 
-.PHONY: synth floorplan pdn global_place place scan cts groute route eco final gds views signoff picture check-floorplan clock-report area-report skew-table own-checks early xcheck xcheck-netlist scan-shift ci-flow ci cases clean FORCE
+.PHONY: synth floorplan pdn global_place place scan cts groute route eco eco2 final gds views signoff picture check-floorplan clock-report area-report skew-table own-checks early xcheck xcheck-netlist scan-shift ci-flow ci cases clean FORCE
 
 synth: $(BUILD)/synth.v
 floorplan: $(BUILD)/floorplan.odb
@@ -22,6 +22,7 @@ cts: $(BUILD)/cts.odb
 groute: $(BUILD)/groute.odb
 route: $(BUILD)/route.odb
 eco: $(BUILD)/eco.odb
+eco2: $(BUILD)/eco2.odb
 final: $(BUILD)/final.odb
 gds: $(BUILD)/final.gds
 picture: $(BUILD)/place.png $(BUILD)/congestion.png $(BUILD)/route.png
@@ -55,6 +56,8 @@ $(BUILD)/groute.inputs: FORCE
 $(BUILD)/route.inputs: FORCE
 	$(call stamp,$@,flow/droute.tcl flow/layers.tcl flow/antennas.tcl $(SETTINGS))
 $(BUILD)/eco.inputs: FORCE
+	$(call stamp,$@,flow/eco.tcl flow/eco_route.tcl flow/corners.tcl flow/wire_rc.tcl flow/layers.tcl flow/antennas.tcl constraints/acq_func.sdc constraints/acq_flow.sdc $(SETTINGS))
+$(BUILD)/eco2.inputs: FORCE
 	$(call stamp,$@,flow/eco.tcl flow/eco_route.tcl flow/corners.tcl flow/wire_rc.tcl flow/layers.tcl flow/antennas.tcl constraints/acq_func.sdc constraints/acq_flow.sdc $(SETTINGS))
 $(BUILD)/final.inputs: FORCE
 	$(call stamp,$@,flow/final.tcl $(SETTINGS))
@@ -109,7 +112,18 @@ $(BUILD)/eco.odb: $(BUILD)/route.odb $(BUILD)/eco.inputs
 	done; \
 	echo "ECO: still no access point after six rounds"; exit 1
 
-$(BUILD)/final.odb: $(BUILD)/eco.odb $(BUILD)/final.inputs
+# A second round repairs what the first one's route left over the limits,
+# from the sign-off command's extraction of eco.odb.
+$(BUILD)/eco2.odb: $(BUILD)/eco.odb $(BUILD)/eco2.inputs
+	signoff run signoff/acq.toml --only parasitics -D stage=eco -j 8 --out $(abspath $(BUILD)/..)/signoff/acq.eco > $(LOGS)/eco_signoff.log 2>&1
+	ECO_STAGE=eco2 ECO_SPEF_DIR=$(abspath $(BUILD)/..)/signoff/acq.eco/parasitics $(OPENROAD) flow/eco.tcl 2>&1 | tee $(LOGS)/eco2.log
+	for round in 1 2 3 4 5 6; do \
+	    ECO_STAGE=eco2 $(OPENROAD) flow/eco_route.tcl 2>&1 | tee -a $(LOGS)/eco2.log && exit 0; \
+	    [ $${PIPESTATUS[0]} -eq 3 ] || exit 1; \
+	done; \
+	echo "ECO: still no access point after six rounds"; exit 1
+
+$(BUILD)/final.odb: $(BUILD)/eco2.odb $(BUILD)/final.inputs
 	$(OPENROAD) flow/final.tcl 2>&1 | tee $(LOGS)/final.log
 
 $(BUILD)/final.gds: $(BUILD)/final.odb $(BUILD)/gds.inputs

@@ -2,7 +2,11 @@
 source flow/settings.tcl
 set_thread_count $threads
 
-read_db $build_dir/route.odb
+# ECO_STAGE names the round: the first works on route.odb and writes
+# eco.odb, the second on eco.odb and writes eco2.odb.
+set eco_in [expr {[info exists ::env(ECO_STAGE)] && $::env(ECO_STAGE) eq "eco2" ? "eco" : "route"}]
+set eco_out [expr {$eco_in eq "eco" ? "eco2" : "eco"}]
+read_db $build_dir/$eco_in.odb
 source flow/corners.tcl
 source flow/wire_rc.tcl
 source flow/layers.tcl
@@ -35,11 +39,11 @@ foreach corner {ss ff} pattern {ss_* ff_*} {
     read_spef -corner $corner [lindex $files 0]
 }
 
-file delete $reports/eco_slack.txt
-slack_summary $reports/eco_slack.txt "routed"
-report_checks -path_delay max -group_path_count 20 -format end -scenes ss > $reports/eco_worst_before.txt
-report_checks -path_delay min -group_path_count 20 -format end -scenes {ss ff} >> $reports/eco_worst_before.txt
-report_check_types -max_slew -max_capacitance -violators -scenes ss > $reports/eco_drv_before.txt
+file delete $reports/${eco_out}_slack.txt
+slack_summary $reports/${eco_out}_slack.txt "routed"
+report_checks -path_delay max -group_path_count 20 -format end -scenes ss > $reports/${eco_out}_worst_before.txt
+report_checks -path_delay min -group_path_count 20 -format end -scenes {ss ff} >> $reports/${eco_out}_worst_before.txt
+report_check_types -max_slew -max_capacitance -violators -scenes ss > $reports/${eco_out}_drv_before.txt
 
 # Trunk nets
 # The clock trunk's nets carry a rule of twice the width and spacing. In run
@@ -345,6 +349,49 @@ dict for {net_name record} $long_nets {
     rsz::repair_net_cmd $net [sta::distance_ui_sta $max_length] 0 0
 }
 
+# Drivers near the slew limit (second round)
+# The first round's route moves the nets beside the ones it changed, and
+# the second round's moved seven pins that the first had left at 0.746 to
+# 0.748 ns to 0.751 to 0.755 ns (run eco-15). Holding the second round's
+# repair to 0.72 ns cut more nets, whose new segments came out of the route
+# at up to 0.805 ns (11 pins, run eco-16). So in the second round a net
+# from 0.70 ns up to the limit only gets its driver one size up, which
+# moves no wire but the driver's own pins.
+if {$eco_out eq "eco2"} {
+    set_max_transition 0.70 [current_design]
+    set near [violating_nets]
+    set_max_transition 0.75 [current_design]
+    set sized 0
+    dict for {net_name record} $near {
+        set db_net [$block findNet $net_name]
+        if {$db_net eq "NULL"} continue
+        set source [$db_net getFirstOutput]
+        if {$source eq "NULL"} continue
+        set inst [$source getInst]
+        set master [[$inst getMaster] getName]
+        if {[$inst isFixed] || [[$inst getMaster] isBlock]} continue
+        if {![regexp {^(sky130_fd_sc_hd__[a-z0-9]+)_([0-9]+)$} $master -> base size]} continue
+        set excluded 0
+        foreach pattern [concat $dont_use sky130_fd_sc_hd__clkbuf_* sky130_fd_sc_hd__clkinv_* sky130_fd_sc_hd__sdlclkp_*] {
+            if {[string match $pattern $master]} {
+                set excluded 1
+            }
+        }
+        if {$excluded} continue
+        set bigger ""
+        foreach step {2 3 4 6 8 12 16} {
+            if {$step > $size && [$db findMaster ${base}_$step] ne "NULL"} {
+                set bigger ${base}_$step
+                break
+            }
+        }
+        if {$bigger eq ""} continue
+        replace_cell [$inst getName] $bigger
+        incr sized
+    }
+    puts "ECO: $sized drivers of nets from 0.70 ns to the slew limit one size up"
+}
+
 # Timing
 # Hold takes 0.1 ns of margin at ss and ff because tt, which the flow does
 # not load, came out 0.18 ns below ss on the SRAM address pins in eco-1.
@@ -358,7 +405,7 @@ repair_design
 if {$functional_only} {
     set_case_analysis 0 [get_ports scan_en]
 }
-slack_summary $reports/eco_slack.txt "after repair, estimated"
+slack_summary $reports/${eco_out}_slack.txt "after repair, estimated"
 
 # Legalization
 # Cells that the ECO left alone are locked, so only new and resized cells
@@ -420,10 +467,10 @@ dict for {name net} $touched {
     }
 }
 puts "ECO: $changed new, resized or moved cells, [llength $widened] trunk nets at the default width, [dict size $touched] nets routed again"
-global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
+global_route -end_incremental -congestion_report_file $reports/${eco_out}_congestion.rpt
 
-puts [exec cat $reports/eco_slack.txt]
+puts [exec cat $reports/${eco_out}_slack.txt]
 
 # The detailed route and antenna rounds run in flow/eco_route.tcl, which may
 # need a fresh session more than once.
-write_db $build_dir/eco_released.odb
+write_db $build_dir/${eco_out}_released.odb

@@ -2,7 +2,8 @@
 source flow/settings.tcl
 set_thread_count $threads
 
-read_db $build_dir/eco_released.odb
+set eco_out [expr {[info exists ::env(ECO_STAGE)] && $::env(ECO_STAGE) eq "eco2" ? "eco2" : "eco"}]
+read_db $build_dir/${eco_out}_released.odb
 source flow/layers.tcl
 set reports $build_dir/reports
 set block [ord::get_db_block]
@@ -15,13 +16,13 @@ set block [ord::get_db_block]
 # repaired.
 source flow/antennas.tcl
 proc route_eco {} {
-    global route_options reports
-    detailed_route {*}$route_options -output_drc $reports/eco_drc.rpt
-    repair_routed_antennas $reports eco
+    global route_options reports eco_out
+    detailed_route {*}$route_options -output_drc $reports/${eco_out}_drc.rpt
+    repair_routed_antennas $reports $eco_out
 }
 if {![catch {tee -variable output route_eco} message options]} {
     global_connect
-    write_db $build_dir/eco.odb
+    write_db $build_dir/$eco_out.odb
     exit 0
 }
 if {![regexp {DRT-1231\] Pin (\S+) does not have access point} $output -> pin]} {
@@ -48,5 +49,5 @@ if {$net eq "NULL" || [$net getWire] eq "NULL"} {
 }
 puts "ECO: pin $pin has no access point, so net [$net getName] is routed again"
 odb::dbWire_destroy [$net getWire]
-write_db $build_dir/eco_released.odb
+write_db $build_dir/${eco_out}_released.odb
 exit 3

@@ -115,3 +115,14 @@ Release-c's sign-off (signoff-7) found one SRAM output over its capacitance limi
 - eco-13: the same with the 0.65 ns limit only on nets whose farthest load is 200 um away or more: 102 nets cut, 498 cells new, resized or moved and 969 nets routed again (663 in eco-11); the ECO route took 29 minutes. The sign-off command's parasitics and electrical checks on the result (``--only parasitics,electrical -D stage=eco``): no pin over its capacitance limit (the capacitance row had nothing under it), and 113 pins over 0.75 ns at ss, 46 of them signal and diode pins against 44, on the same nets, worst ``wire47713/A`` at 1.229 ns, a repeater pair on opposite faces of the same macro.
 
 The SRAM output pass stays in the flow; the slew margin does not.
+
+A second ECO round: eco-15 to eco-17
+------------------------------------
+
+Release-d's sign-off (signoff-8) left 49 signal and antenna diode pins over 0.75 ns at ss, none on a clock net: the first round had taken the routed database from 1,014 pins over to 49, and those 49 were on nets that it had cut or whose neighbours its route had moved (``place35416`` to ``u_dsss.gen_hyp[1].u_corr.power[8]_reg``, 0.265 pF across the macro row with 11 diodes, 0.76 ns; ``place43833``, a buf_2 on 0.099 pF with five diodes, 0.95 ns at the diodes). Each run starts from release-d's ECO'd database (eco-14) and the sign-off command's extraction of it (``--only parasitics -D stage=eco``, 3.5 minutes), runs ``flow/eco.tcl`` and ``flow/eco_route.tcl`` again as a second round that writes ``eco2.odb``, and is judged by the sign-off command's electrical check on the result (``--only electrical -D stage=eco2``).
+
+- eco-15: the second round as the first: 3 nets buffered through a channel, 5 nets segmented, 25 cells new, resized or moved and 41 nets routed again, 12.5 minutes. 7 pins over, at 0.7506 to 0.7549 ns (worst ``wire46191/A``); each had been at 0.746 to 0.748 ns before the round, and the round's route moved them.
+- eco-16: the second round's repair held to 0.72 ns: 65 cells, 125 nets routed again, 21 minutes. 11 pins over, worst ``ANTENNA_2668/DIODE`` at 0.805 ns on a segment that the round had made. Not taken.
+- eco-17: eco-15 with the drivers of nets from 0.70 ns up to the limit taken one size up (60 drivers; buffers, clock cells and flops aside), which moves no wire but the driver's own pins: 85 cells, 184 nets routed again, 12 minutes, no DRC and no antenna violation left. No pin over the slew limit and none over capacitance; estimated setup +0.260 ns at ss and hold +0.076 ns at ff, as before the round.
+
+The chain now runs the second round after the first (``make eco2``, which the final stage reads). It costs the extraction and about 15 minutes.
