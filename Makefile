@@ -50,7 +50,7 @@ $(BUILD)/place.inputs: FORCE
 $(BUILD)/scan.inputs: FORCE
 	$(call stamp,$@,flow/scan.tcl flow/wire_rc.tcl constraints/acq_func.sdc $(SETTINGS))
 $(BUILD)/cts.inputs: FORCE
-	$(call stamp,$@,flow/cts.tcl flow/wire_rc.tcl constraints/acq_func.sdc constraints/acq_flow.sdc $(SETTINGS))
+	$(call stamp,$@,flow/cts.tcl flow/wire_rc.tcl flow/layers.tcl constraints/acq_func.sdc constraints/acq_flow.sdc $(SETTINGS))
 $(BUILD)/groute.inputs: FORCE
 	$(call stamp,$@,flow/groute.tcl flow/corners.tcl flow/layers.tcl constraints/acq_func.sdc constraints/acq_flow.sdc $(SETTINGS))
 $(BUILD)/route.inputs: FORCE

@@ -366,25 +366,16 @@ set root [clock_buffer clock_root sky130_fd_sc_hd__clkbuf_16 $core_clock $root_x
 lappend trunk_nets $band_root(south) $band_root(north) $root
 
 # Skew group feed
-# The skew groups' drivers hang on a copy of the clock mux beside it, with
-# the same inputs and select, one stage ahead of the root buffers. Fed from
-# the root buffer (history_early) or a half point (profile_early), the
-# groups came up to 0.55 ns after their plans at global route (run
-# groute-22). Runs groute-25 and groute-26 fed them from the mux itself,
-# 0.4 ns sooner, but the six more loads slowed the mux by 0.11 ns for every
-# sink, and clk_core's insertion rose to 3.62 ns.
-set group_mux [odb::dbInst_create $block [$core_mux getMaster] [$core_mux getName]_copy1]
-foreach term {A0 A1 S} {
-    set net [[$core_mux findITerm $term] getNet]
-    if {$net ne "NULL"} {
-        [$group_mux findITerm $term] connect $net
-    }
-}
-set group_clock [odb::dbNet_create $block clock_group_feed_net]
-$group_clock setSigType CLOCK
-[$group_mux findITerm X] connect $group_clock
-$group_mux setLocation {*}[$core_mux getLocation]
-$group_mux setPlacementStatus PLACED
+# The profile group's line drivers hang on a clock buffer of their own
+# beside the mux, one stage ahead of them, so that the mux carries one small
+# load more rather than all of them (the history lines: below). Fed from the root buffer (history_early) or
+# a half point (profile_early), the groups came up to 0.55 ns after their
+# plans at global route (run groute-22); hung on the mux itself, the six
+# drivers slowed it by 0.11 ns for every sink and clk_core's insertion rose
+# to 3.62 ns (runs groute-25 and groute-26); a copy of the mux on the
+# clk_core port put a second cell on the port, which the sign-off
+# command's electrical check fails (signoff-8).
+set group_clock [clock_buffer clock_group_feed sky130_fd_sc_hd__clkbuf_8 $core_clock $root_x $root_y]
 lappend trunk_nets $group_clock
 
 set centre_x [expr {$x0 + $width / 2}]
@@ -506,42 +497,83 @@ dict for {macro iterms} $macro_members {
     if {$y > $row_bottom - 10000 && $y < $row_top + 10000} {
         set y [expr {$y < $middle_y ? $row_bottom - 10000 : $row_top + 10000}]
     }
-    # Every group driver stands at the root on the group feed (above).
-    lassign [list $group_clock $root_x $root_y] source sx sy
-    set driver [clock_buffer $name sky130_fd_sc_hd__clkbuf_16 $source $sx $sy]
-    lappend trunk_nets $driver
-    set net [clock_line $driver $sx $sy $x $y ${name}_line]
-    # The line ends in fork buffers beside its last stage, each for up to
-    # five leaves within 400 um. Driving up to 19 leaves round both faces
-    # of its macro itself, a line's last stage carried 0.6 pF at 0.92 ns of
-    # slew at ss, which slowed that stage and every leaf behind it (run
-    # signoff-7's database). With the forks at the middle of their leaves
-    # instead, the last stage still carried the wire round the macro and
-    # the groups came 0.2 ns later (run groute-23).
-    set inputs [group_leaves $iterms $name]
-    if {[llength $inputs] > 1} {
-        set inputs [cluster_level $inputs 5 ${name}_fork sky130_fd_sc_hd__clkbuf_16 [list $x $y] 400]
+    # Every group driver stands at the root. The history lines hang on the
+    # mux itself, as their group is planned 1.2 ns before the mean: on the
+    # group feed they came 0.3 ns later than on a copy of the mux, up to
+    # 2.70 ns against 2.00 (run cts-40). Their four drivers cost every other
+    # sink about 0.06 ns. The profile lines, planned 0.6 ns before the mean,
+    # hang on the group feed.
+    set source $group_clock
+    if {$group eq "history_early"} {
+        set source $core_clock
     }
-    foreach input $inputs {
-        $input connect $net
-        dict set branches [[$input getInst] getName] [list [$net getName] [list $input] $group [sinks_below $input]]
+    lassign [list $root_x $root_y] sx sy
+    set faces {}
+    foreach input [group_leaves $iterms $name] {
+        set ly [lindex [pin_point $input] 1]
+        dict lappend faces [expr {$ly < $middle_y ? "south" : "north"}] $input
+    }
+    dict for {face leaves} $faces {
+        set sum_x 0
+        foreach input $leaves {
+            incr sum_x [lindex [pin_point $input] 0]
+        }
+        set fx [expr {$sum_x / [llength $leaves]}]
+        set fy [expr {$face eq "south" ? $row_bottom - 10000 : $row_top + 10000}]
+        set driver [clock_buffer ${name}_$face sky130_fd_sc_hd__clkbuf_16 $source $sx $sy]
+        lappend trunk_nets $driver
+        set net [clock_line $driver $sx $sy $fx $fy ${name}_${face}_line]
+        set inputs $leaves
+        if {[llength $leaves] > 1} {
+            set inputs [cluster_level $leaves 5 ${name}_${face}_fork sky130_fd_sc_hd__clkbuf_16 [list $fx $fy] 400]
+        }
+        foreach input $inputs {
+            $input connect $net
+            dict set branches [[$input getInst] getName] [list [$net getName] [list $input] $group [sinks_below $input]]
+        }
     }
     incr index
 }
 
 # Taps, only where a section holds sinks. The tree builder finishes them.
 set tap_nets {}
+# A section of more than tap_sinks registers is halved by position under
+# taps of its own at the middle of their registers: south tap 3's 411
+# registers under one tap, with the tree builder's two levels below it,
+# came 0.1 to 0.15 ns after every other tap and set the latest branch
+# (3.403 ns against 3.26 to 3.29 for the next ones, run cts-39).
+set tap_sinks 220
 dict for {key iterms} $plain {
     lassign $key band section
     lassign [dict get $tap_positions $key] quarter_net quarter_x y
     set name clock_${band}_tap_$section
-    set net [clock_buffer $name sky130_fd_sc_hd__clkbuf_16 $quarter_net $quarter_x $y]
-    lappend trunk_nets $net
-    foreach iterm $iterms {
-        move_pin $iterm $net
+    if {[llength $iterms] <= $tap_sinks} {
+        set net [clock_buffer $name sky130_fd_sc_hd__clkbuf_16 $quarter_net $quarter_x $y]
+        foreach iterm $iterms {
+            move_pin $iterm $net
+        }
+        set parts [list $name $net $iterms]
+    } else {
+        set parts {}
+        set inputs [cluster_level $iterms $tap_sinks $name sky130_fd_sc_hd__clkbuf_16]
+        foreach input $inputs {
+            $input connect $quarter_net
+            set inst [$input getInst]
+            set net [[$inst findITerm X] getNet]
+            set below {}
+            foreach iterm [$net getITerms] {
+                if {[$iterm isInputSignal]} {
+                    lappend below $iterm
+                }
+            }
+            lappend parts [$inst getName] $net $below
+        }
     }
-    lappend tap_nets [$net getName]
-    dict set branches $name [list [$net getName] {} "" $iterms]
+    foreach {part net below} $parts {
+        lappend trunk_nets $net
+        lappend tap_nets [$net getName]
+        dict set branches $part [list [$net getName] {} "" $below]
+    }
 }
 
 # Clock gate copies
@@ -924,6 +956,11 @@ set_case_analysis 0 [get_ports test_mode]
 set_case_analysis 0 [get_ports scan_en]
 detailed_placement
 estimate_parasitics -placement
+source flow/layers.tcl
+proc measure {} {
+    global_route -allow_congestion
+    estimate_parasitics -global_routing
+}
 
 # Clock arrival at a pin, midway between early and late, in ns
 proc latency {pin corner {clock ""}} {
@@ -944,6 +981,17 @@ proc latency {pin corner {clock ""}} {
         return ""
     }
     return [expr {1e9 * ([tcl::mathfunc::min {*}$found] + [tcl::mathfunc::max {*}$found]) / 2}]
+}
+
+proc branch_latest {iterms corner} {
+    set latest 0.0
+    foreach iterm $iterms {
+        set value [latency [sta::find_pin [$iterm getName]] $corner]
+        if {$value ne "" && $value > $latest} {
+            set latest $value
+        }
+    }
+    return $latest
 }
 
 proc branch_mean {iterms corner {clock ""}} {
@@ -1023,6 +1071,7 @@ proc learn {gains} {
 # short of the latest of them if that is later, which keeps their skew
 # within 0.6 ns without delaying the rest more than that needs. Each group
 # goes to that mean plus its offset.
+measure
 sta::worst_slack_cmd max
 set natural 0.0
 dict for {name entry} $branches {
@@ -1047,7 +1096,7 @@ for {set round 0} {$round < 8} {incr round} {
         }
     }
     if {[dict size $inserted] == 0} break
-    estimate_parasitics -placement
+    measure
     sta::worst_slack_cmd max
     set gains {}
     dict for {name record} $inserted {
@@ -1060,23 +1109,26 @@ for {set round 0} {$round < 8} {incr round} {
 # Macro clock pins
 # A macro may not run ahead of its capture registers by more than a little,
 # so each of its clock pins, which have a leaf buffer each, gets delay cells
-# until it sits within 0.1 ns before the mean of its registers.
+# until it sits within 0.05 ns before the mean of its registers, or 0.12 ns
+# before the latest of them where that is later: padded to the mean, a pin
+# trailed its latest register by 0.237 ns (run cts-39).
 for {set round 0} {$round < 4} {incr round} {
     set inserted {}
     dict for {macro registers} $capture_of {
         set register_mean [branch_mean $registers ss]
+        set register_latest [branch_latest $registers ss]
         foreach name {clk0 clk1} {
             set pin [$macro findITerm $name]
             set pin_mean [branch_mean [list $pin] ss]
             puts [format "round %d  %-44s %s %.3f ns, registers %.3f ns" $round [$macro getName] $name $pin_mean $register_mean]
-            set cell [pad "" [list $pin] [expr {$register_mean - 0.05 - $pin_mean}]]
+            set cell [pad "" [list $pin] [expr {max($register_mean - 0.05, $register_latest - 0.12) - $pin_mean}]]
             if {$cell ne ""} {
                 dict set inserted [list $macro $name] [list $cell $pin_mean]
             }
         }
     }
     if {[dict size $inserted] == 0} break
-    estimate_parasitics -placement
+    measure
     sta::worst_slack_cmd max
     set gains {}
     dict for {key record} $inserted {
@@ -1085,6 +1137,52 @@ for {set round 0} {$round < 4} {incr round} {
         lappend gains $cell [expr {[branch_mean [list [$macro findITerm $name]] ss] - $before}]
     }
     learn $gains
+}
+# Macro pin trim
+# A delay stage is 0.3 ns or more at ss, so a macro pin can stay up to
+# 0.2 ns short of its target. Where its latest register then trails it by
+# more than 0.15 ns, the buffer that drives the pin alone is taken down to
+# clkbuf_8 (about 0.02 ns more at ss into one pin) or clkbuf_4 (about
+# 0.07 ns more), by those estimates: a session's timing after a swap has
+# no wire on the swapped nets, so the result is measured once at the end.
+set trim_cells {sky130_fd_sc_hd__clkbuf_16 0.0 sky130_fd_sc_hd__clkbuf_8 0.02 sky130_fd_sc_hd__clkbuf_4 0.07}
+set trimmed 0
+dict for {macro registers} $capture_of {
+    set latest [branch_latest $registers ss]
+    foreach name {clk0 clk1} {
+        set pin [$macro findITerm $name]
+        set driver ""
+        set alone 1
+        foreach iterm [[$pin getNet] getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            } elseif {[[$iterm getInst] getName] ne [$macro getName]} {
+                set alone 0
+            }
+        }
+        if {$driver eq "" || !$alone} continue
+        set master [[$driver getMaster] getName]
+        if {![dict exists $trim_cells $master]} continue
+        set pin_mean [latency [sta::find_pin [$pin getName]] ss]
+        set lag [expr {$latest - $pin_mean}]
+        if {$lag <= 0.15} continue
+        set base [dict get $trim_cells $master]
+        set best $master
+        dict for {cell extra} $trim_cells {
+            if {$extra - $base > 0.0 && $lag - ($extra - $base) >= 0.05 && $extra > [dict get $trim_cells $best]} {
+                set best $cell
+            }
+        }
+        if {$best eq $master} continue
+        $driver swapMaster [$db findMaster $best]
+        incr trimmed
+        puts [format "trim  %-44s %s %.3f ns, latest register %.3f ns, %s to %s" [$macro getName] $name $pin_mean $latest $master $best]
+    }
+}
+puts "$trimmed macro pin drivers taken down"
+if {$trimmed > 0} {
+    measure
+    sta::worst_slack_cmd max
 }
 puts "$padding clock delay cells"
 

@@ -60,7 +60,17 @@ check_antennas -report_file $reports/groute_antennas.txt
 global_connect
 
 # Reports
-estimate_parasitics -global_routing
+# The antenna repair's last incremental route can leave the router with no
+# routes at all, and so no guides to save (EST-0005 here, runs cts-37 and
+# cts-41). The design is then routed globally again, with the diodes in
+# place.
+if {[catch {estimate_parasitics -global_routing} message]} {
+    puts "groute: $message after the antenna repair; global route again"
+    global_route -congestion_iterations 50 -allow_congestion -verbose \
+        -congestion_report_file $reports/groute_congestion.rpt
+    check_antennas -report_file $reports/groute_antennas.txt
+    estimate_parasitics -global_routing
+}
 slack_summary $reports/groute_slack.txt "final"
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/groute_electrical.txt
 report_checks -path_delay max -group_path_count 20 -format end -scenes ss > $reports/groute_worst.txt
