@@ -52,7 +52,7 @@ $(BUILD)/scan.inputs: FORCE
 $(BUILD)/cts.inputs: FORCE
 	$(call stamp,$@,flow/cts.tcl flow/wire_rc.tcl flow/layers.tcl constraints/acq_func.sdc constraints/acq_flow.sdc $(SETTINGS))
 $(BUILD)/groute.inputs: FORCE
-	$(call stamp,$@,flow/groute.tcl flow/corners.tcl flow/layers.tcl constraints/acq_func.sdc constraints/acq_flow.sdc $(SETTINGS))
+	$(call stamp,$@,flow/groute.tcl flow/groute_again.tcl flow/groute_reports.tcl flow/corners.tcl flow/layers.tcl constraints/acq_func.sdc constraints/acq_flow.sdc $(SETTINGS))
 $(BUILD)/route.inputs: FORCE
 	$(call stamp,$@,flow/droute.tcl flow/layers.tcl flow/antennas.tcl $(SETTINGS))
 $(BUILD)/eco.inputs: FORCE
@@ -92,8 +92,11 @@ $(BUILD)/cts.odb: $(BUILD)/scan.odb $(BUILD)/cts.inputs
 	$(OPENROAD) flow/cts.tcl 2>&1 | tee $(LOGS)/cts.log
 	@cat $(BUILD)/reports/cts_slack.txt
 
+# Status 3 from the global route asks for a second session (see
+# flow/groute.tcl).
 $(BUILD)/groute.odb: $(BUILD)/cts.odb $(BUILD)/groute.inputs
-	$(OPENROAD) flow/groute.tcl 2>&1 | tee $(LOGS)/groute.log
+	$(OPENROAD) flow/groute.tcl 2>&1 | tee $(LOGS)/groute.log || { \
+	    [ $${PIPESTATUS[0]} -eq 3 ] && $(OPENROAD) flow/groute_again.tcl 2>&1 | tee -a $(LOGS)/groute.log; }
 
 $(BUILD)/route.odb: $(BUILD)/groute.odb $(BUILD)/route.inputs
 	$(OPENROAD) flow/droute.tcl 2>&1 | tee $(LOGS)/route.log

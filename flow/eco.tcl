@@ -52,17 +52,46 @@ report_check_types -max_slew -max_capacitance -violators -scenes ss > $reports/$
 # passed, so sign-off found the opens and could not extract those nets.
 # They lose the rule and their wires before the incremental route, which
 # stops on a pin that its net's wire no longer reaches (GRT-0703).
-set widened {}
-foreach net [$block getNets] {
-    if {[$net getNonDefaultRule] ne "NULL"} {
-        $net setNonDefaultRule NULL
-        set wire [$net getWire]
-        if {$wire ne "NULL"} {
-            odb::dbWire_destroy $wire
-        }
-        lappend widened $net
+#
+# Clock nets routed far round go with them. Clearing overflow, the global
+# router sent a gate copy's branch net, from (1,947, 166) to leaves 520 um
+# east and 260 um west, up to the north band and back: 0.68 pF, 1.2 ns of
+# slew at its far leaf and 3.97 ns of insertion (runs cts-40 and cts-41),
+# and routing it again in the same global route took the same way. Here
+# the trunk nets give up their wider wires first. A clock net counts as
+# routed far round when its guides reach more than 100 um beyond its pins.
+proc routed_far_round {net} {
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set guides [$net getGuides]
+    set pins [lmap iterm [$net getITerms] {$iterm getBBox}]
+    if {[llength $guides] == 0 || [llength $pins] < 2} {
+        return 0
     }
+    set boxes [lmap guide $guides {$guide getBox}]
+    set beyond [expr {max(
+        [tcl::mathfunc::min {*}[lmap b $pins {$b xMin}]] - [tcl::mathfunc::min {*}[lmap b $boxes {$b xMin}]],
+        [tcl::mathfunc::max {*}[lmap b $boxes {$b xMax}]] - [tcl::mathfunc::max {*}[lmap b $pins {$b xMax}]],
+        [tcl::mathfunc::min {*}[lmap b $pins {$b yMin}]] - [tcl::mathfunc::min {*}[lmap b $boxes {$b yMin}]],
+        [tcl::mathfunc::max {*}[lmap b $boxes {$b yMax}]] - [tcl::mathfunc::max {*}[lmap b $pins {$b yMax}]])}]
+    return [expr {$beyond > 100 * $dbu}]
 }
+set widened {}
+set far_round {}
+foreach net [$block getNets] {
+    set wide [expr {[$net getNonDefaultRule] ne "NULL"}]
+    if {!$wide && ([$net getSigType] ne "CLOCK" || ![routed_far_round $net])} continue
+    if {$wide} {
+        $net setNonDefaultRule NULL
+    } else {
+        lappend far_round [$net getName]
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+    lappend widened $net
+}
+puts "ECO: [llength $far_round] clock nets routed far round: $far_round"
 
 # Cells and connections before the ECO
 set before {}

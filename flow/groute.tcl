@@ -62,21 +62,14 @@ global_connect
 # Reports
 # The antenna repair's last incremental route can leave the router with no
 # routes at all, and so no guides to save (EST-0005 here, runs cts-37 and
-# cts-41). The design is then routed globally again, with the diodes in
-# place.
+# cts-41). Routed again in the same session, with or without the pins'
+# access points found again, the design then read -4.8 ns of setup on
+# routes that missed the moved cells' pins (EST-0026). The database with
+# the diodes is therefore written as it is, and flow/groute_again.tcl
+# routes it globally in a session of its own (status 3 asks for that).
 if {[catch {estimate_parasitics -global_routing} message]} {
-    puts "groute: $message after the antenna repair; global route again"
-    global_route -congestion_iterations 50 -allow_congestion -verbose \
-        -congestion_report_file $reports/groute_congestion.rpt
-    check_antennas -report_file $reports/groute_antennas.txt
-    estimate_parasitics -global_routing
+    puts "groute: $message after the antenna repair; global route again in a new session"
+    write_db $build_dir/groute_antennas.odb
+    exit 3
 }
-slack_summary $reports/groute_slack.txt "final"
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/groute_electrical.txt
-report_checks -path_delay max -group_path_count 20 -format end -scenes ss > $reports/groute_worst.txt
-report_checks -path_delay min -group_path_count 20 -format end -scenes ff >> $reports/groute_worst.txt
-report_checks -path_delay max -format full_clock_expanded -scenes ss >> $reports/groute_worst.txt
-puts [exec cat $reports/groute_slack.txt]
-
-
-write_db $build_dir/groute.odb
+source flow/groute_reports.tcl

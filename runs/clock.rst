@@ -177,6 +177,27 @@ cts-39, groute-35
 
     The far-face register is gone from the late end (history_early's latest 2.368 ns against 2.752 in groute-34), and profile_early meets its plan again; the latest history branch is now the near bank's north face, whose line from the root crosses the row through a channel (2.29 to 2.36 ns on the stage's own global route, before any delay stage). Insertion 3.529 ns and setup -0.740 ns at global route (-0.616 ns in groute-34). Not taken yet: the north faces' lines and the insertion need work, then a full run.
 
+cts-40, groute-36
+    cts-39 without the mux copy on the clk_core port (review item C31): every group line on a clkbuf_8 beside the mux (the group feed), sections of more than 220 registers under two taps at the middle of their halves, and a first macro pin trim. The stage took 32 minutes beside other runs. At global route::
+
+        clk_core     ss       6123  3.162  1.839  3.972  |        5780  3.198  2.998  3.972  0.974
+        profile_early  ss      2.600  2.749  2.571  2.905  227
+        history_early  ss      2.000  2.149  1.839  2.619  116
+        capture lag  ss     worst 0.136 ns at u_history.dout1\[27\]_reg (325 registers)
+        scan_clk     ss       6590  3.217  1.894  4.028  |        6247  3.250  3.053  4.028  0.974   (shift mode)
+
+    The taps now end at 3.04 to 3.29 ns (south tap 3 at 3.43 ns mean in cts-39), and the latest branch before padding was 3.267 ns (3.403). On the feed every group came about 0.3 ns later than on the mux copy before any delay stage (history 1.92 to 2.70 ns against 1.62 to 2.36 in cts-39). Four sinks set the insertion at 3.972 ns: the groute stage's router sent the OFDM search gate copy 5's branch net, from (1,947, 166) to leaves at 1,685, 1,746 and 2,468 um, up to the north band and back (guides to y = 786 um, 0.58 pF against 1,732 um of guides in groute-35), with 1.21 ns of slew at its far leaf; the clock tree stage's own global route had laid it straight. The router needed 62 extra rounds to clear overflow (33 in groute-35, 13 in release-d's groute-32). The trim swapped drivers and read their pins on the session's timing, which after a swap had no wire on the swapped nets, so it saw each pin come earlier: it now works from Liberty estimates and measures once. Setup -0.486 ns at global route. Not taken.
+
+cts-41 (groute-37 to groute-42)
+    cts-40 with the four history lines on the mux itself and the profile lines on the feed, macro pins padded to 0.12 ns before their latest register, and the trim on estimates. Before any delay stage history reached 1.46 to 2.20 ns (the mux carries four drivers rather than the copy's twelve) and the profiles 2.27 to 2.93 ns; the latest branch was south tap 3's first half at 3.388 ns. Its global route stage stopped with EST-0005 after the antenna repair, as cts-37's had, the third round of which had inserted 74 diodes; with check_antennas moved behind the reports it stopped the same way (groute-37), and a second session's incremental route stopped on congestion (groute-38, at six threads). Routed globally again in the same session, without (groute-39) and with (groute-40) the pins' access points found again, the route read -4.804 ns of setup on nets whose routes missed moved pins (EST-0026), so the stage now writes the database as it stands and routes it again in a session of its own. groute-39's clock report, from the guides::
+
+        clk_core     ss       6123  3.182  1.835  4.037  |        5780  3.222  3.048  4.037  0.988
+        profile_early  ss      2.600  2.755  2.588  2.919  227
+        history_early  ss      2.000  2.048  1.835  2.219  116
+        capture lag  ss     worst 0.177 ns at u_history.dout0\[13\]_reg (325 registers)
+
+    history_early meets its plan at ss and ff and the capture lag is met; profile_early is 0.07 ns late at its latest. The same branch net as in groute-36 set the insertion (4.037 ns, 0.68 pF). Routing it again on its own, once everything else was routed, took it the same way round (groute-41; so did eight more clock nets whose guides reach over 100 um beyond their pins, most of them lines and forks that go round a macro), so the routed ECO now routes such nets again after the trunk nets have given up their wider wires. Taken into the next full run.
+
 Not checked
 -----------
 

@@ -727,5 +727,60 @@ Every run of the flow that reached a checkpoint, newest last. Timing is at ss_10
      - 
      - 
      - :doc:`clock`
+   * - eco-15
+     - a second ECO round on release-d's ECO'd database (eco-14) from the sign-off command's extraction of it; sign-off electrical check: 7 slew misses at ss (0.7506 to 0.7549 ns), none over capacitance
+     - 2
+     - 68,854
+     - +0.260 (estimate)
+     - 0.000
+     - +0.076 ff (estimate)
+     - 
+     - 0 (router)
+     - 
+     - :doc:`eco`
+   * - eco-16
+     - eco-15 with the second round held to 0.72 ns; 11 slew misses (worst 0.805 ns); dropped
+     - 2
+     - 68,854
+     - 
+     - 
+     - 
+     - 
+     - 0 (router)
+     - 
+     - :doc:`eco`
+   * - eco-17
+     - eco-15 with the drivers of nets from 0.70 ns to the limit one size up (60 drivers); sign-off electrical check: no slew or capacitance miss; taken
+     - 2
+     - 68,854
+     - +0.260 (estimate)
+     - 0.000
+     - +0.076 ff (estimate)
+     - 
+     - 0 (router)
+     - 
+     - :doc:`eco`
+   * - cts-40, groute-36
+     - cts-39 with the groups on a buffer beside the mux in place of the mux copy, sections over 220 registers under two taps; history_early 1.839 to 2.619 ns, profile_early 2.571 to 2.905 ns, capture lag 0.136 ns, insertion 3.972 ns (one gated branch net routed round through the north band), skew 0.974 ns
+     - 2
+     - 68,854
+     - -0.486 (global route)
+     - -26.37
+     - +0.019 ss, -0.246 ff
+     - 0
+     - 
+     - 
+     - :doc:`clock`
+   * - cts-41, groute-39
+     - cts-40 with the history lines on the mux; history_early 1.835 to 2.219 ns (met), profile_early 2.588 to 2.919 ns, capture lag 0.177 ns, insertion 4.037 ns (the same branch net); the stage's timing after its second route unusable (EST-0026); groute-37, -38, -40 and -41 in the record
+     - 2
+     - 68,854
+     - -0.723 (global route, before antennas)
+     - -29.55
+     - +0.218 ss, +0.024 ff
+     - 0
+     - 
+     - 
+     - :doc:`clock`
 
 The hold figure is the worst hold slack, with ideal clocks before the clock tree. From groute-1 on, timing is at ss and ff with global-route parasitics and the built clock tree, and from signoff-1 on it is the sign-off command's, with extracted parasitics, in functional mode (both modes for hold from signoff-2 on).
