@@ -325,14 +325,14 @@ proc stages_for {x y tx ty} {
 
 # Returns the net that reaches the target.
 proc clock_line {net x y tx ty name} {
-    global trunk_nets
+    global trunk_nets line_nets
     set points [line_points $x $y $tx $ty]
     set length [line_length $points]
     set stages [stages_for $x $y $tx $ty]
     for {set stage 1} {$stage < $stages} {incr stage} {
         lassign [point_at $points [expr {$length * $stage / $stages}]] px py
         set net [clock_buffer ${name}_$stage sky130_fd_sc_hd__clkbuf_16 $net $px $py]
-        lappend trunk_nets $net
+        lappend line_nets $net
     }
     return $net
 }
@@ -348,6 +348,7 @@ proc clock_line {net x y tx ty name} {
 # finishes below the taps. Trunk nets run on met3 and met4 with twice the
 # width and spacing.
 set trunk_nets {}
+set line_nets {}
 set core_mux [domain_mux clk_core]
 set core_clock [[$core_mux findITerm X] getNet]
 set core_loads {}
@@ -521,7 +522,7 @@ dict for {macro iterms} $macro_members {
         set fx [expr {$sum_x / [llength $leaves]}]
         set fy [expr {$face eq "south" ? $row_bottom - 10000 : $row_top + 10000}]
         set driver [clock_buffer ${name}_$face sky130_fd_sc_hd__clkbuf_16 $source $sx $sy]
-        lappend trunk_nets $driver
+        lappend line_nets $driver
         set net [clock_line $driver $sx $sy $fx $fy ${name}_${face}_line]
         set inputs $leaves
         if {[llength $leaves] > 1} {
@@ -676,7 +677,7 @@ foreach gate $gates {
     $gate setLocation $x $y
     lassign [nearest_source $x $y] source sx sy
     set driver [clock_buffer $stem sky130_fd_sc_hd__clkbuf_16 $source $sx $sy]
-    lappend trunk_nets $driver
+    lappend line_nets $driver
     move_pin [$gate findITerm CLK] [clock_line $driver $sx $sy $x $y ${stem}_line]
     $gated rename ${stem}_gated
     $gated setSigType CLOCK
@@ -713,11 +714,18 @@ foreach gate $gates {
 }
 
 # Trunk wiring rule
+# Only the trunk's nets take it. With every group and gate line on it as
+# well, the lines that leave the root took the south band's met3 there: the
+# global router needed 62 rounds to clear its overflow (13 in release-d),
+# sent a gate copy's branch net up to the north band and back (insertion
+# 3.97 ns, runs cts-40 and cts-41); with the lines at the default width it
+# needed 13 and the insertion was 3.42 ns at global route (run cts-42). The routed ECO takes the rule off the
+# trunk too before it routes the trunk again.
 create_ndr -name clock_trunk -width {met3 0.6 met4 0.6} -spacing {met3 0.6 met4 0.6}
 foreach net $trunk_nets {
     assign_ndr -ndr clock_trunk -net [$net getName]
 }
-puts "clock trunk and lines: [llength $trunk_nets] nets"
+puts "clock trunk: [llength $trunk_nets] nets; lines at the default width: [llength $line_nets] nets"
 
 # adc_clk tree
 # The ADC inputs are timed at the adc_clk pin, and their hold allows about

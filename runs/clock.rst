@@ -198,6 +198,17 @@ cts-41 (groute-37 to groute-42)
 
     history_early meets its plan at ss and ff and the capture lag is met; profile_early is 0.07 ns late at its latest. The same branch net as in groute-36 set the insertion (4.037 ns, 0.68 pF). Routing it again on its own, once everything else was routed, took it the same way round (groute-41; so did eight more clock nets whose guides reach over 100 um beyond their pins, most of them lines and forks that go round a macro), so the routed ECO now routes such nets again after the trunk nets have given up their wider wires. Taken into the next full run.
 
+cts-42, groute-43
+    cts-41 with the non-default rule on the trunk's nets only, and the group and gate lines at the default width. The stage took 17 minutes at six threads beside a full run, and the global route needed 13 rounds to clear its overflow (62 in groute-36), with no stop after the antenna repair::
+
+        clk_core     ss       6123  3.194  1.841  3.423  |        5780  3.234  3.066  3.423  0.357
+        profile_early  ss      2.600  2.777  2.622  2.932  227
+        history_early  ss      2.000  2.041  1.841  2.269  116
+        capture lag  ss     worst 0.105 ns at u_history.dout1\[3\]_reg (325 registers)
+        scan_clk     ss       6590  3.248  1.902  3.484  |        6247  3.284  3.045  3.484  0.440   (shift mode)
+
+    Insertion, skew, the capture lag and shift-mode insertion and skew meet their limits at global route, no clock net is over the slew limit at ss and no register clock pin over 150 ps at tt; history_early is 0.019 ns late at its latest and profile_early 0.082 ns; setup -0.645 ns. The branch net that went round in cts-40 and cts-41 runs straight. Taken (commit "Flow: the wide rule on the trunk only ..."), after release-e had started from cts-41's script; not yet through a full run.
+
 Not checked
 -----------
 

@@ -782,5 +782,16 @@ Every run of the flow that reached a checkpoint, newest last. Timing is at ss_10
      - 
      - 
      - :doc:`clock`
+   * - cts-42, groute-43
+     - cts-41 with the lines at the default width; insertion 3.423 ns, skew 0.357 ns, shift 3.484 / 0.440 ns, capture lag 0.105 ns (all met), history_early 1.841 to 2.269 ns, profile_early 2.622 to 2.932 ns; no clock net over the slew limit
+     - 2
+     - 68,854
+     - -0.645 (global route)
+     - -24.29
+     - +0.250 ss, +0.026 ff
+     - 0
+     - 
+     - 
+     - :doc:`clock`
 
 The hold figure is the worst hold slack, with ideal clocks before the clock tree. From groute-1 on, timing is at ss and ff with global-route parasitics and the built clock tree, and from signoff-1 on it is the sign-off command's, with extracted parasitics, in functional mode (both modes for hold from signoff-2 on).
