@@ -326,8 +326,28 @@ Changes after the first synthesis
    * - C31
      - The skew groups' feed (C27) is a copy of the clk_core clock mux with the same inputs, so the clk_core port drives two cells, and the sign-off command's electrical check fails its rule of a buffer or pad at each port that switches (signoff-8, release-d), outside the pending list.
      - serious
-     - Open. A clock buffer at the pin ahead of both muxes meets the rule and costs one stage on every clk_core sink (cts-36, groute-33); the alternatives, the groups on the mux itself (0.11 ns more on every sink, cts-27) or back on the root buffer and half points (the groups up to 0.55 ns late), were judged at global route.
-     - signoff-8: port_buffers fails on clk_core (passed in signoff-7)
+     - The mux copy goes. The four history lines (two banks, one line for each face of the row) hang on the clock mux itself, which costs the other sinks about 0.06 ns, and the profile lines on a clkbuf_8 beside the mux (the group feed). A clock buffer at the pin ahead of both muxes had cost every clk_core sink a stage (cts-36, groute-33), and every line on the feed put the groups 0.3 ns later (cts-40).
+     - cts-40, cts-41 (history_early 1.835 to 2.219 ns at ss, met, on groute-39's guides; profile_early up to 2.919 ns); release-e (signoff-9): the port rule passes; history_early 1.898 to 2.256 ns and profile_early 2.340 to 3.283 ns at ss on its final database (own extraction), both met at ff
+   * - C32
+     - South tap 3 drove 411 registers through the tree builder's two levels and set the latest branch before any delay stage, 3.403 ns against 3.26 to 3.29 ns for the next taps (cts-39), and with it the mean target and the insertion.
+     - minor
+     - A section of more than 220 registers is halved by position under two taps at the middle of their halves, on the same quarter net.
+     - cts-40: taps 3.04 to 3.29 ns, latest branch 3.267 ns before padding; release-e: the taps were not the latest branches; insertion set by the branch net of C35 (open)
+   * - C33
+     - A delay stage is 0.3 ns or more at ss, and each macro pin was padded to 0.05 ns before the mean of its registers, so its latest register could trail it by more than 0.2 ns: 0.237 ns at global route (cts-39), 0.268 ns extracted in release-d.
+     - minor
+     - Each macro pin is padded to 0.12 ns before its latest register where that is later, and a buffer that drives one pin alone may go down to clkbuf_8 or clkbuf_4 where the latest register still trails it by more than 0.15 ns.
+     - cts-41 (groute-39): capture lag 0.177 ns at ss on the guides; release-e: capture lag 0.195 ns at ss and 0.083 ns at ff, met (0.268 ns in release-d)
+   * - C34
+     - The routed ECO took the routed database from 1,014 pins over the slew limit at ss to 49, but its own route moved the nets it cut and their neighbours, and those 49 stayed (signoff-8).
+     - minor
+     - A second ECO round works from the sign-off command's extraction of the first round's database; in it the drivers of nets from 0.70 ns to the limit go one size up. Holding the round to 0.72 ns instead made new segments that came out over (eco-16).
+     - eco-15 (7 pins), eco-17 (none) on release-d's database with the sign-off command's electrical check; release-e (signoff-9): the second round ran in the chain (46 drivers up), but that run's global route had sent nets round the congested south band by the root: 24 pins over at ss, among them two output ports (dm_q[4] at 2.50 ns) and the clock nets of C35, and four SRAM outputs over their capacitance limit (up to 64.6 fF), against none in eco-17 (open)
+   * - C35
+     - The global route stage's antenna repair can leave the router with no routes (EST-0005, cts-37 and cts-41), and a global route in the same session then timed nets whose routes missed moved pins (-4.8 ns, EST-0026). Separately, the router sent one gated branch net up to the north band and back (0.68 pF, insertion 3.97 to 4.04 ns, groute-36 and groute-39), and routing it again alone took the same way.
+     - serious
+     - The stage writes the database and routes it again in a session of its own (-0.667 ns, groute-42). The routed ECO routes again every clock net whose guides reach more than 100 um beyond its pins, after the trunk nets have given up their wider wires. The group and gate lines lose the trunk's rule of twice the width and spacing, which had filled the south band's met3 round the root (62 rounds to clear overflow, against 13 with the lines at the default width).
+     - groute-42; cts-42 (groute-43): the branch net straight, insertion 3.423 ns at global route, no stop after the antenna repair; release-e (the flow before the lines lost the rule): the second session ran; the branch net went round again, and the ECO's routes took it the same way: insertion 4.057 ns, skew 1.002 ns, port-register skew 0.614 ns at ss (open until a full run of the current flow)
 
 Review of the closure redesign
 ------------------------------

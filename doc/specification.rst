@@ -442,11 +442,11 @@ clk_core enters at the middle of the south edge, beside scan_clk, and its clock 
 
 The distribution has three parts, all built by the clock tree stage from the placed design: a trunk for the ungated flops, a repeated line to each skew group and each clock gate, and the tree builder's leaves below the trunk's taps.
 
-Trunk. The mux drives three clkbuf_16 beside it, one for each band and one for the drivers of the lines. Each band's buffer drives the middle of its band. There one clock buffer for each direction drives a half leg of 1,162 um east or west. At each half point two buffers drive quarter legs of 581 um, and at each quarter point two tap buffers drive 290 um to the middle of an eighth of the band. Every fork holds one buffer for each of its legs, so each buffer drives one leg alone, and every tap is four clkbuf_16 stages from the mux. Loaded with every band and line driver at once, the mux alone would see about 350 fF and give close to 1 ns with 0.9 ns of slew at ss. The north band is reached through the channel between the history banks, about 750 um from the root. The tree builder finishes each eighth below its tap, in two or three levels of clock buffers for 200 to 400 flops. It puts a root buffer of its own beside the tap, which then drives nothing else and costs 0.28 ns at ss, so that buffer is merged into the tap; a register that it hangs on a first-level net beside the leaf buffers, 0.25 ns before the rest of its tap, gets a leaf buffer of its own (review item C23). A leaf of the tree builder's with more than 24 registers, or spanning more than 250 um, is split by position, each part under a clkbuf_16 of its own on the same input net, so that its depth stays the same: a first-level buffer that drove 11 registers over 505 um gave 192 ps of clock pin slew at tt (release-c, review item C28). Trunk and line nets get a non-default rule of twice the width and spacing on met3 and met4 (0.6 um), which halves their resistance and keeps neighbours off them. The detailed router left 15 of them open at antenna diodes in run route-4, so the routed ECO takes the rule off and routes them again at the default width (review item C16).
+Trunk. The mux drives three clkbuf_16 beside it, one for each band and one for the drivers of the lines. Each band's buffer drives the middle of its band. There one clock buffer for each direction drives a half leg of 1,162 um east or west. At each half point two buffers drive quarter legs of 581 um, and at each quarter point two tap buffers drive 290 um to the middle of an eighth of the band. Every fork holds one buffer for each of its legs, so each buffer drives one leg alone, and every tap is four clkbuf_16 stages from the mux. Loaded with every band and line driver at once, the mux alone would see about 350 fF and give close to 1 ns with 0.9 ns of slew at ss. The north band is reached through the channel between the history banks, about 750 um from the root. The tree builder finishes each eighth below its tap, in two or three levels of clock buffers for up to 220 flops; a section with more gets two taps on the same quarter net, at the middle of each half of its flops (review item C32). It puts a root buffer of its own beside the tap, which then drives nothing else and costs 0.28 ns at ss, so that buffer is merged into the tap; a register that it hangs on a first-level net beside the leaf buffers, 0.25 ns before the rest of its tap, gets a leaf buffer of its own (review item C23). A leaf of the tree builder's with more than 24 registers, or spanning more than 250 um, is split by position, each part under a clkbuf_16 of its own on the same input net, so that its depth stays the same: a first-level buffer that drove 11 registers over 505 um gave 192 ps of clock pin slew at tt (release-c, review item C28). Trunk nets get a non-default rule of twice the width and spacing on met3 and met4 (0.6 um), which halves their resistance and keeps neighbours off them; the group and gate lines stay at the default width, since with the rule on them too the lines that leave the root filled the south band's met3 and the global router sent a gate branch round through the north band (runs cts-40 to cts-42, review item C35). The detailed router left 15 of them open at antenna diodes in run route-4, so the routed ECO takes the rule off and routes them again at the default width (review item C16).
 
 Gate copies. A gate's registers lie where its unit's logic lies, and for most units that is along most of the strip (the DSSS loop gate's 1,239 registers over 2.5 mm, the OFDM search gate's 206 over 2.4 mm). One gate at their centroid left leaves and branch wires of up to 1.3 mm, and the search gate's branch set release-b's insertion and skew. The clock tree stage therefore splits each gate's sinks by band and halves them until no part spans more than 900 um (half perimeter), and gives every part past the first a copy of the gate with the same enable and test enable: 38 copies of the 8 gates. A copy is a gate like any other, and the sign-off command's equivalence check proves gates as enables (review item C20).
 
-Lines. Each clock gate or gate copy has a driver of its own at the nearest half point of the trunk. Each macro branch of a skew group has one at the root on the group feed, a copy of the clock mux beside it with the same inputs and select, one stage ahead of the root buffers (below, review item C27). The driver is the line's first stage, and a clkbuf_16 repeater follows every further 1,500 um or part of it up to the middle of the branch's sinks. A line that changes band crosses the macro row in the channel nearest its target. Behind a gate the sinks get leaves of up to 24 registers within 300 um (16 within 250 um in a skew group). A gate drives its leaves itself where there are at most five within 300 um, and otherwise through branch buffers beside it, each for up to five leaves: a gate copy that drove five leaves over 900 um itself carried 0.28 pF at 1.25 ns of slew (run groute-15). The span bound keeps a skew group's leaf on one face of its macro: without it, leaves of 16 registers reached from one face to the other through a channel and gave 782 ps of clock pin slew at tt and 0.709 ns of capture lag (signoff-3, review item C18). Leaves are clustered by the position of their loads' pins, so that a macro's two clock pins, which lie on opposite corners, get a leaf buffer each (review item C21). A skew group's line ends in fork buffers beside its last stage, each for up to five leaves within 400 um: driving up to 19 leaves round both faces of its macro itself, a line's last stage carried 0.6 pF at 0.92 ns of slew at ss (release-c), and forks at the middle of their leaves still left that stage the wire round the macro (run groute-23, review item C27).
+Lines. Each clock gate or gate copy has a driver of its own at the nearest half point of the trunk. Each skew group's macro has one at the root for each face of the macro row that its leaves lie on, with the line ending at the middle of that face's leaves: the history lines hang on the clock mux itself, level with the root buffers, and the profile lines on the group feed, a clkbuf_8 beside the mux (below, review items C27 and C31). The driver is the line's first stage, and a clkbuf_16 repeater follows every further 1,500 um or part of it up to the middle of the branch's sinks. A line that changes band crosses the macro row in the channel nearest its target. Behind a gate the sinks get leaves of up to 24 registers within 300 um (16 within 250 um in a skew group). A gate drives its leaves itself where there are at most five within 300 um, and otherwise through branch buffers beside it, each for up to five leaves: a gate copy that drove five leaves over 900 um itself carried 0.28 pF at 1.25 ns of slew (run groute-15). The span bound keeps a skew group's leaf on one face of its macro: without it, leaves of 16 registers reached from one face to the other through a channel and gave 782 ps of clock pin slew at tt and 0.709 ns of capture lag (signoff-3, review item C18). Leaves are clustered by the position of their loads' pins, so that a macro's two clock pins, which lie on opposite corners, get a leaf buffer each (review item C21). A skew group's line ends in fork buffers beside its last stage, each for up to five leaves within 400 um: driving up to 19 leaves round both faces of its macro itself, a line's last stage carried 0.6 pF at 0.92 ns of slew at ss (release-c), and forks at the middle of their leaves still left that stage the wire round the macro (run groute-23, review item C27).
 
 Stage delays. The table gives each stage's delay from the kit's Liberty at 0.15 to 0.2 ns input slew, with met3 wire at 0.215 fF/um and two clkbuf_16 inputs at each leg's end.
 
@@ -498,7 +498,7 @@ Stage delays. The table gives each stage's delay from the kit's Liberty at 0.15 
      - 0.33 to 0.36
      - 0.14 to 0.15
 
-An ungated flop thus sees 0.38 + 0.41 + 0.53 + 0.40 + 0.33 + 0.9 = 2.95 ns at ss and 0.16 + 0.19 + 0.25 + 0.18 + 0.15 + 0.4 = 1.33 ns at ff. The latest branches are the gated ones near the ends of the strip: after the mux, a band buffer and a half leg (1.32 ns), a driver that drives up to 900 um (0.46 ns), the gate (0.73 ns), a branch buffer (0.45 ns) and a leaf (0.36 ns) come to 3.32 ns at ss. A gate near the root is fed through the line root buffer instead and comes to about 2.8 ns. We therefore plan the mean latency of the unscheduled flops at 3.2 ns at ss, so the latest branch, brought to 0.2 ns of the plan, ends near 3.3 ns, which leaves about 0.2 ns under the 3.5 ns limit for what routing adds. The first placed trees on this floorplan gave the OFDM group's single gate, with 1,500 flops and 16 branches, up to 3.99 ns (run cts-5), which is why that group now has a gate for each unit. The clock tree stage brings every branch to the plan, or to 0.2 ns short of the latest branch where that is later, with clkbuf_16 and clkbuf_8 delay stages (clkbuf_16 only in front of a whole tap), and each skew group to the plan plus its offset. The gate copies and merged taps of review items C20 and C23 put the latest branch at 3.25 ns before padding and the insertion at 3.35 ns on placement parasitics, and at 3.53 ns on global-route parasitics (runs cts-21, groute-19).
+An ungated flop thus sees 0.38 + 0.41 + 0.53 + 0.40 + 0.33 + 0.9 = 2.95 ns at ss and 0.16 + 0.19 + 0.25 + 0.18 + 0.15 + 0.4 = 1.33 ns at ff. The latest branches are the gated ones near the ends of the strip: after the mux, a band buffer and a half leg (1.32 ns), a driver that drives up to 900 um (0.46 ns), the gate (0.73 ns), a branch buffer (0.45 ns) and a leaf (0.36 ns) come to 3.32 ns at ss. A gate near the root is fed through the line root buffer instead and comes to about 2.8 ns. We therefore plan the mean latency of the unscheduled flops at 3.2 ns at ss, so the latest branch, brought to 0.2 ns of the plan, ends near 3.3 ns, which leaves about 0.2 ns under the 3.5 ns limit for what routing adds. The first placed trees on this floorplan gave the OFDM group's single gate, with 1,500 flops and 16 branches, up to 3.99 ns (run cts-5), which is why that group now has a gate for each unit. The clock tree stage brings every branch to the plan, or to 0.2 ns short of the latest branch where that is later, with clkbuf_16 and clkbuf_8 delay stages (clkbuf_16 only in front of a whole tap), and each skew group to the plan plus its offset. It measures every branch on its own global route of the design, done again after each round of delay stages: on the placement estimate, the wire round a macro to a far face went unseen, and the groups came 0.2 to 0.4 ns late once routed (runs cts-33 and cts-38). The gate copies and merged taps of review items C20 and C23 put the latest branch at 3.25 ns before padding and the insertion at 3.35 ns on placement parasitics, and at 3.53 ns on global-route parasitics (runs cts-21, groute-19).
 
 .. list-table::
    :header-rows: 1
@@ -535,7 +535,7 @@ The early groups give their advance to the paths that start at the capture regis
 
 Every macro, with the read-capture registers in its wrapper, is on the ungated clock and stays idle through its chip selects. The OFDM profile macros were first behind the OFDM group's gate, where they missed profile_early in the first routed design, and a copy of that gate for both macros still put them 0.5 to 0.7 ns later than the plan (run cts-4). A gate adds 0.73 ns to a branch that has only about 0.3 ns to spare. The units' gates stay open while a chip select is active, so a macro never sees a write or read held across a closed gate.
 
-Each read-capture register must be clocked at most 0.2 ns later than its macro's clock pin, at every corner, because the macro drops its read data about 1 ns after its next rising edge in the typical view, and perhaps 0.4 ns at ff if that figure scales like the cells. The clock report checks this bound for every pair of capture register and macro. Each macro's branch is one driver and line with a leaf for each of the macro's two clock pins and leaves of up to 16 capture registers, so all of them come from one net, and the clock tree stage brings each macro pin to within 0.1 ns before the mean of its registers. Separate lines for the pin leaves and the register leaves were tried and lost that shared delay: 0.313 ns of capture lag (run groute-20). history_early is planned 1.2 ns before the mean, and from a half point its far bank arrived 0.8 to 1.3 ns late (run cts-12); from the root buffer both groups still came up to 0.55 ns after their plans at global route (run groute-22). Every group branch is therefore driven from the group feed, the copy of the clock mux, one stage sooner. Hung on the mux itself, the six line drivers slowed it by 0.11 ns for every sink and took the insertion to 3.62 ns (runs groute-25 and groute-26). Placement pulls a capture register toward the logic it feeds, up to 350 um from its macro, so the placement stage puts every register whose D input is driven by a macro pin beside that pin, 6 um outside the macro, before legalization.
+Each read-capture register must be clocked at most 0.2 ns later than its macro's clock pin, at every corner, because the macro drops its read data about 1 ns after its next rising edge in the typical view, and perhaps 0.4 ns at ff if that figure scales like the cells. The clock report checks this bound for every pair of capture register and macro. Each macro's branch is one driver and line with a leaf for each of the macro's two clock pins and leaves of up to 16 capture registers, so all of them come from one net, and the clock tree stage brings each macro pin to within 0.05 ns before the mean of its registers, or 0.12 ns before the latest of them where that is later; a delay stage is 0.3 ns or more at ss, so a buffer that drives one pin alone may then go down to clkbuf_8 or clkbuf_4 (review item C33). Separate lines for the pin leaves and the register leaves were tried and lost that shared delay: 0.313 ns of capture lag (run groute-20). history_early is planned 1.2 ns before the mean, and from a half point its far bank arrived 0.8 to 1.3 ns late (run cts-12); from the root buffer both groups still came up to 0.55 ns after their plans at global route (run groute-22). The group branches are therefore driven one stage sooner. Hung on the mux itself, six line drivers slowed it by 0.11 ns for every sink and took the insertion to 3.62 ns (runs groute-25 and groute-26); a copy of the mux on the clk_core port put a second cell on the port, which the sign-off command's port rule fails (release-d); and on a clock buffer beside the mux every group came 0.3 ns later (run cts-40). So only the four history lines, planned 1.2 ns before the mean, hang on the mux (about 0.06 ns on every other sink), and the profile lines, planned 0.6 ns before it, on that buffer (review item C31). Placement pulls a capture register toward the logic it feeds, up to 350 um from its macro, so the placement stage puts every register whose D input is driven by a macro pin beside that pin, 6 um outside the macro, before legalization.
 
 The registers that take data from a group's capture registers lose the group's advance as hold margin: 1.2 ns at ss and about 0.46 ns at ff behind the history group, 0.6 and 0.23 ns behind the profiles. Most of those paths have more logic than that between the registers, and the flow's repair buffers the rest. In shift mode a chain hop out of a capture register has no logic at all, so each such hop needs its whole advance in hold buffers. Hold buffers must stay under 8% of the standard-cell area (about 38,000 um²). The first routed design used 0.29%, and the area report checks every run.
 
@@ -722,12 +722,12 @@ Each item gives its figure from the latest run that measured it. The derivations
      - Closed by
    * - 1
      - setup and hold after routing
-     - release-d (signoff-8): setup, hold, recovery and removal met at ss, tt and ff in both modes (setup +0.264 ns at ss); port-register skew met (0.232 ns at ss); no SRAM output over its capacitance limit and no clock net over the slew limit (review items C27, C30); 49 signal and antenna diode pins over the slew limit at ss (none at tt), on nets between repeaters on either side of a macro; the clk_core port drives two clock muxes and fails the rule of a buffer at each port (C31). Release 1.1 (release-c, signoff-7) had 111 pins over, 67 on clock nets, and one SRAM output over its capacitance limit
-     - the nets round the macros by repeaters at the macros' corners or through the channels in the routed ECO; the group feed from one cell on the port
+     - release-e (signoff-9): setup, hold, recovery and removal met at ss, tt and ff in both modes (setup +0.153 ns at ss, hold +0.093 ns at ff); the port rule passes (review item C31); its global route sent nets round the congested south band by the root, so 24 pins at ss (3 at tt) are over the slew limit, among them the output ports dm_q[4] and dm_q[7] and a gate branch's clock net, four SRAM outputs are over their capacitance limit and port-register skew is 0.614 ns (review item C35). release-d (signoff-8) had none of those but 49 signal and diode pins over the slew limit at ss, which a second ECO round cleared on its database (eco-17, C34)
+     - the lines at the default width (cts-42 at global route); a full run
    * - 2
      - clock tree: insertion, skew and the scheduled groups at ss and ff
-     - release-d's database (extracted): insertion 3.48 ns and skew 0.36 ns at ss, met; clock pin slew 121 ps at tt, met (C28); history_early 1.96 to 2.66 ns against 2.0 and profile_early 2.47 to 2.96 ns against 2.6 at ss, both met at ff; capture lag 0.268 ns at ss on history bank 1 (met in release-c, 0.098 ns); in shift mode 3.53 ns (clk_core's own flops) and 0.47 ns, met (C29)
-     - the forks that reach a macro's far face: a line or repeater of their own for each face, and delay stages set on global-route parasitics (a buffer at the line's end, cts-19, separate lines for pins and registers, cts-22, and forks at the leaves or the line's end fed from the root, the mux or its copy, cts-25 to cts-36, were tried)
+     - release-e's database (extracted): insertion 4.06 ns and skew 1.00 ns at ss on one gate branch net routed round through the north band (3.48 and 0.36 ns, met, in release-d); history_early 1.90 to 2.26 ns against 2.0 and profile_early 2.34 to 3.28 ns against 2.6 at ss, both met at ff; capture lag 0.195 ns at ss, met (C33); in shift mode 4.11 ns and 1.00 ns. At global route with the lines at the default width (cts-42): insertion 3.42 ns, skew 0.36 ns, shift mode 3.48 and 0.44 ns, capture lag 0.105 ns, history_early up to 2.27 ns and profile_early up to 2.93 ns
+     - a full run of the current flow; the profile lines a stage sooner without slowing the other sinks
    * - 3
      - standard-cell power
      - 76.2 mW in signoff-1 on the workload (22.1 mW clock tree, 22.7 mW sequential, 31.4 mW combinational), against an estimate of about 20 mW, plus 57.3 mW in the SRAMs

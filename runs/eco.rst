@@ -126,3 +126,5 @@ Release-d's sign-off (signoff-8) left 49 signal and antenna diode pins over 0.75
 - eco-17: eco-15 with the drivers of nets from 0.70 ns up to the limit taken one size up (60 drivers; buffers, clock cells and flops aside), which moves no wire but the driver's own pins: 85 cells, 184 nets routed again, 12 minutes, no DRC and no antenna violation left. No pin over the slew limit and none over capacitance; estimated setup +0.260 ns at ss and hold +0.076 ns at ff, as before the round.
 
 The chain now runs the second round after the first (``make eco2``, which the final stage reads). It costs the extraction and about 15 minutes.
+
+In release-e the two rounds ran in the chain (eco-18 and eco-19, runs/release.rst): the second took 46 drivers one size up and routed 285 nets again. That run's sign-off still found 24 pins over the slew limit at ss and four SRAM outputs over their capacitance limit, but on nets whose global route had gone round through the north band (``dm_q[4]``: guides up to y = 807 um from a pin on the south edge, the same from the global route to the final database), which no ECO round touched; the ECO also routed again every clock net whose guides reach more than 100 um beyond its pins (8 in the first round, 13 in the second), and the gate branch net that set the insertion took the same way again.

@@ -322,3 +322,65 @@ The own checks on release-d's database: the four-state reset simulation of the f
 release-d clears the sign-off command's clock pin slew and capacitance and every slew miss on a clock net, and meets shift-mode skew, but it is no release: the port rule fails outside the pending list, so the verdict is SIGNOFF FAIL, and the capture lag, met in release-c, is missed. Both come from the skew groups' new distribution. The group feed's mux copy is the port's second load; a clock buffer at the clk_core pin ahead of both muxes satisfies the rule at the cost of one stage on every clk_core sink (run cts-36, below). The capture lag and the late end of history_early come from the forks that reach a macro's far face: their wire round the macro is invisible to the placement estimate on which the delay stages are set, so those registers come 0.2 to 0.4 ns after the forks beside the line's end and after their macro pin. Release 1.1 (release-c) therefore stays the release.
 
 Not done: ``signoff run --release`` and ``make views`` were not run on release-d's database.
+
+release-e
+---------
+
+Runs cts-40 to cts-41 and groute-36 to groute-42 (runs/clock.rst) and eco-15 to eco-17 (runs/eco.rst) judged the changes against what signoff-8 left open. release-e is ``make signoff SIGNOFF_ARGS=--record`` in a clean checkout with an empty build folder, at eight OpenROAD threads and eight sign-off jobs, with experiment runs of four to six threads and a CI run beside it. It started on commit 39e38a3 at 15:25 and was stopped when its global route stage began, because that stage's same-session second route was found to give unusable timing (groute-39, groute-40); after commit 81d13e4 (the second session, and the ECO's routing again of clock nets sent far round) it restarted in the same folder at 16:29, where everything up to the clock tree was kept by content (the clock tree database byte for byte cts-41's). The flow took about 2 h 35 min to the GDS without the pause: clock tree 23 minutes, global route 16 with its second session, detailed route with the antenna rounds 60, the first ECO round with its extraction 22 and the second 14. Commit 2e4be37 (the lines at the default width, cts-42) came during its detailed route and was not pulled: release-e is the flow of commit 81d13e4.
+
+Stage by stage at ss: clock tree -0.139 ns (232 delay stages), global route -0.723 ns before the antenna repair, which left the router without routes (EST-0005), and -0.667 ns after the second session; routed -0.183 ns on the sign-off command's extraction before the ECO. The first ECO round (eco-18) routed 8 clock nets again that went far round, buffered 60 nets across the macro row through a channel and eight SRAM outputs, changed 325 cells and routed 749 nets again (-0.042 ns at ss on the extraction of its result); the second (eco-19) routed 13 clock nets again, buffered 4 nets through a channel, took 46 drivers one size up, changed 127 cells and routed 285 nets again. The gate copy's branch net that went round in groute-36 and groute-39 went round again here, and the ECO's routes took it the same way: on the first round's database the clock report read 4.032 ns of insertion at ss.
+
+The sign-off command (signoff-9, recorded in runs/signoff.csv) took about 26 minutes::
+
+    SIGNOFF FAIL acq (not signed off): 28 passed; failed: clocks, electrical; not applicable: frozen, rebuilt, levels, record
+
+The port rule passes again (review item C31). electrical fails on slew, which is pending (24 pins at ss, 3 at tt, 2 at ff), and on capacitance, which was not: four SRAM outputs, up to 64.6 fF on ``u_ofdm.u_autocorr.u_profile.u_macro/dout1[2]`` against 27.56 fF. clocks fails on port-register skew in functional mode at ss, 0.614 ns against 0.5 (``agc_boundary_reg`` at 3.923 ns against a mean of 3.31 ns). All three come from routes that the global route sent far round through the congested south band by the root and the north band: the output ports ``dm_q[4]`` and ``dm_q[7]`` (guides up to y = 807 um from a pin on the south edge, the same from the global route to the final database; 2.50 and 2.19 ns of slew at ss), the OFDM search gate copy's branch net (1.19 ns at its far leaf, and the late port register), the south trunk's first half net (0.94 ns at its loads) and the SRAM output nets. Against signoff-8:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - signoff-8 (release-d)
+     - signoff-9 (release-e)
+   * - setup, func, ss / tt / ff
+     - +0.264 / +2.896 / +3.948 ns
+     - +0.153 / +2.920 / +3.968 ns
+   * - hold, worst of both modes and three corners
+     - +0.076 ns (shift, ff)
+     - +0.093 ns (ff)
+   * - slew, pins over 0.75 ns at ss / tt / ff
+     - 49 / 0 / 0
+     - 24 / 3 / 2, worst dm_q[4] at 2.502 ns
+   * - capacitance
+     - none
+     - 4 SRAM outputs, up to 64.6 fF against 27.56
+   * - clock pin slew at tt
+     - 121 ps
+     - 120 ps
+   * - port buffers
+     - clk_core fails
+     - pass
+   * - port-register skew at ss, func
+     - 0.232 ns
+     - 0.614 ns
+   * - IR drop, power on the workload
+     - 0.41%, 141.3 mW
+     - 0.41% (7.4 mV), 140.1 mW (27.6 mW clock)
+   * - DRC, LVS, antennas, routing
+     - pass
+     - pass (DRC 0 markers, LVS 11 of 11)
+
+The clock report on the final database (extracted by OpenRCX)::
+
+    clk_core     ss       6123  3.308  1.898  4.057  |        5780  3.354  3.055  4.057  1.002
+    profile_early  ss      2.600  2.765  2.340  3.283  227
+    history_early  ss      2.000  2.061  1.898  2.256  116
+    capture lag  ss     worst 0.195 ns at u_history.dout0\[14\]_reg (325 registers)
+    scan_clk     ss       6590  3.356  1.955  4.114  |        6247  3.398  3.112  4.114  1.002   (shift mode)
+
+Insertion and skew fail on the branch net, in both modes; the capture lag is met at ss and ff (0.195 and 0.083 ns); history_early is 0.006 ns late at ss and profile_early 0.433 ns, both met at ff. release-e is no release. The lines' share of the south band round the root is what broke it: commit 2e4be37, made while this run routed, takes the trunk's rule off the lines, and at global route on the same placement (cts-42) cleared the overflow in 13 rounds, laid the branch net straight and met insertion, skew and both in shift mode. It needs a full run.
+
+The other own checks on the final database: the four-state reset simulation of the final netlist passes, all 16 scan chains shift bit for bit, utilization is 52.1% and hold buffers 0.44% of the standard-cell area (293 cells).
+
+Not done: ``signoff run --release`` and ``make views`` were not run on release-e's database.
+

@@ -793,5 +793,16 @@ Every run of the flow that reached a checkpoint, newest last. Timing is at ss_10
      - 
      - 
      - :doc:`clock`
+   * - release-e: place-15, cts-41, groute-44, route-9, eco-18, eco-19, signoff-9
+     - ``make signoff SIGNOFF_ARGS=--record`` on commit 81d13e4 in a clean checkout (started on 39e38a3, stopped as its global route stage began and restarted in the same folder; see runs/release.rst): history lines on the mux, profile lines on a buffer beside it, a line per face, delay stages on global routes, big taps split, macro pins padded toward their latest register, global route again in a second session (used), a second ECO round; clock tree -0.139 ns, global route -0.667 ns, routed -0.183 ns before the ECO; signoff-9 SIGNOFF FAIL (28 passed; port rule met; slew 24 / 3 / 2 pins at ss / tt / ff, 4 SRAM outputs over capacitance and port-register skew 0.614 ns, all from routes sent round through the north band); clock report: insertion 4.057 ns, skew 1.002 ns, capture lag 0.195 ns (met), shift 4.114 / 1.002 ns
+     - 2
+     - 68,854
+     - +0.153
+     - 0
+     - met ss, tt and ff in both modes (+0.093 ns)
+     - 0
+     - 0 (router and sky130A_mr.drc)
+     - 52.1%
+     - :doc:`release`
 
 The hold figure is the worst hold slack, with ideal clocks before the clock tree. From groute-1 on, timing is at ss and ff with global-route parasitics and the built clock tree, and from signoff-1 on it is the sign-off command's, with extracted parasitics, in functional mode (both modes for hold from signoff-2 on).
