@@ -283,17 +283,27 @@ set dbu [$block getDbUnitsPerMicron]
 # segment. A clkbuf_16 drives 1,500 um of met3 with about 0.55 ns of slew at
 # ss.
 set max_segment [expr {1500 * $dbu}]
+# The channel is the one that makes the line shortest, and among those the
+# one nearest the target. Taken as the nearest to the target alone, it sent
+# lines past their targets and back: the line to the far history bank's
+# north face ran 836 um west from the root to the channel west of the bank
+# and 405 um back east (runs cts-41 and cts-42), where the channel beside
+# the root was 660 um shorter, and each of the two middle profiles' north
+# lines ran about 580 um further than it had to.
 proc line_points {x y tx ty} {
     global middle_y channels
     if {($y < $middle_y) == ($ty < $middle_y)} {
         return [list $x $y $tx $y $tx $ty]
     }
-    set best [lindex $channels 0]
+    set best ""
     foreach channel $channels {
-        if {abs($channel - $tx) < abs($best - $tx)} {
-            set best $channel
+        set key [list [expr {abs($x - $channel) + abs($channel - $tx)}] [expr {abs($channel - $tx)}]]
+        if {$best eq "" || [lindex $key 0] < [lindex $best 0]
+            || ([lindex $key 0] == [lindex $best 0] && [lindex $key 1] < [lindex $best 1])} {
+            set best [concat $key [list $channel]]
         }
     }
+    set best [lindex $best 2]
     return [list $x $y $best $y $best $ty $tx $ty]
 }
 
@@ -366,18 +376,25 @@ set band_root(north) [clock_buffer clock_root_north sky130_fd_sc_hd__clkbuf_16 $
 set root [clock_buffer clock_root sky130_fd_sc_hd__clkbuf_16 $core_clock $root_x $root_y]
 lappend trunk_nets $band_root(south) $band_root(north) $root
 
-# Skew group feed
-# The profile group's line drivers hang on a clock buffer of their own
-# beside the mux, one stage ahead of them, so that the mux carries one small
-# load more rather than all of them (the history lines: below). Fed from the root buffer (history_early) or
+# Skew group feeds
+# The profile group's line drivers hang on clock buffers of their own
+# beside the mux, one stage ahead of them, so that the mux carries two small
+# loads more rather than all of them (the history lines: below). Fed from the root buffer (history_early) or
 # a half point (profile_early), the groups came up to 0.55 ns after their
 # plans at global route (run groute-22); hung on the mux itself, the six
 # drivers slowed it by 0.11 ns for every sink and clk_core's insertion rose
 # to 3.62 ns (runs groute-25 and groute-26); a copy of the mux on the
 # clk_core port put a second cell on the port, which the sign-off
-# command's electrical check fails (signoff-8).
-set group_clock [clock_buffer clock_group_feed sky130_fd_sc_hd__clkbuf_8 $core_clock $root_x $root_y]
-lappend trunk_nets $group_clock
+# command's electrical check fails (signoff-8). One clkbuf_8 for all eight
+# drivers (60 fF of input pins) took 0.42 ns at ss, and the north lines
+# came up to 0.08 ns after the group's window at global route (run
+# cts-42); a clkbuf_16 for each face of the row takes the north lines
+# 0.16 ns earlier and the south lines 0.08 ns, for 0.01 ns more on the
+# mux (estimate on cts-42's global route).
+foreach face {south north} {
+    set group_clock($face) [clock_buffer clock_group_feed_$face sky130_fd_sc_hd__clkbuf_16 $core_clock $root_x $root_y]
+    lappend trunk_nets $group_clock($face)
+}
 
 set centre_x [expr {$x0 + $width / 2}]
 set tap_positions {}
@@ -503,11 +520,7 @@ dict for {macro iterms} $macro_members {
     # group feed they came 0.3 ns later than on a copy of the mux, up to
     # 2.70 ns against 2.00 (run cts-40). Their four drivers cost every other
     # sink about 0.06 ns. The profile lines, planned 0.6 ns before the mean,
-    # hang on the group feed.
-    set source $group_clock
-    if {$group eq "history_early"} {
-        set source $core_clock
-    }
+    # hang on the group feed of their face.
     lassign [list $root_x $root_y] sx sy
     set faces {}
     foreach input [group_leaves $iterms $name] {
@@ -521,6 +534,7 @@ dict for {macro iterms} $macro_members {
         }
         set fx [expr {$sum_x / [llength $leaves]}]
         set fy [expr {$face eq "south" ? $row_bottom - 10000 : $row_top + 10000}]
+        set source [expr {$group eq "history_early" ? $core_clock : $group_clock($face)}]
         set driver [clock_buffer ${name}_$face sky130_fd_sc_hd__clkbuf_16 $source $sx $sy]
         lappend line_nets $driver
         set net [clock_line $driver $sx $sy $fx $fy ${name}_${face}_line]
@@ -542,8 +556,12 @@ set tap_nets {}
 # taps of its own at the middle of their registers: south tap 3's 411
 # registers under one tap, with the tree builder's two levels below it,
 # came 0.1 to 0.15 ns after every other tap and set the latest branch
-# (3.403 ns against 3.26 to 3.29 for the next ones, run cts-39).
-set tap_sinks 220
+# (3.403 ns against 3.26 to 3.29 for the next ones, run cts-39). Split at
+# 220, the parts of 183 to 206 registers still got two levels below the tap
+# and were the four latest branches (up to 3.486 ns at global route, run
+# cts-43), where parts of up to 124 registers got one level and came at
+# 3.11 to 3.22 ns; parts stay at 150 or fewer.
+set tap_sinks 150
 dict for {key iterms} $plain {
     lassign $key band section
     lassign [dict get $tap_positions $key] quarter_net quarter_x y
