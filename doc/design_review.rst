@@ -348,6 +348,11 @@ Changes after the first synthesis
      - serious
      - The stage writes the database and routes it again in a session of its own (-0.667 ns, groute-42). The routed ECO routes again every clock net whose guides reach more than 100 um beyond its pins, after the trunk nets have given up their wider wires. The group and gate lines lose the trunk's rule of twice the width and spacing, which had filled the south band's met3 round the root (62 rounds to clear overflow, against 13 with the lines at the default width).
      - groute-42; cts-42 (groute-43): the branch net straight, insertion 3.423 ns at global route, no stop after the antenna repair; release-e (the flow before the lines lost the rule): the second session ran; the branch net went round again, and the ECO's routes took it the same way: insertion 4.057 ns, skew 1.002 ns, port-register skew 0.614 ns at ss (open until a full run of the current flow)
+   * - C36
+     - With the lines at the default width (cts-42, global route), profile_early still reached 2.932 ns against 2.600 +- 0.25 at ss: all eight profile line drivers (60 fF of input pins) hung on one clkbuf_8, a stage of 0.42 ns, and a line that changed band took the channel nearest its target even where that lay beyond the target, so the far history bank's north line ran 660 um further than through the channel beside the root and the middle profiles' north lines about 580 um further. With both fixed (cts-43), the four tap parts of 183 to 206 registers, which the tree builder gave two levels, set the insertion at 3.486 ns and shift-mode insertion at 3.547 ns.
+     - serious
+     - The profile lines hang on a clkbuf_16 for each face of the row beside the mux; a line crosses the row in the channel that makes it shortest, the one nearest its target among equals; a section of more than 150 registers is split into parts of 150 or fewer.
+     - cts-43 (groute-45): profile_early 2.479 to 2.847 ns, history_early 1.895 to 2.051 ns (both met), insertion 3.486 ns, shift-mode 3.547 ns (missed); cts-44 (groute-46): every own clock target met at global route (insertion 3.348 ns, skew 0.293 ns, shift 3.409 / 0.295 ns, profile_early 2.478 to 2.822 ns, history_early 1.873 to 2.053 ns, capture lag 0.073 ns); no full run yet (open)
 
 Review of the closure redesign
 ------------------------------

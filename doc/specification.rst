@@ -442,11 +442,11 @@ clk_core enters at the middle of the south edge, beside scan_clk, and its clock 
 
 The distribution has three parts, all built by the clock tree stage from the placed design: a trunk for the ungated flops, a repeated line to each skew group and each clock gate, and the tree builder's leaves below the trunk's taps.
 
-Trunk. The mux drives three clkbuf_16 beside it, one for each band and one for the drivers of the lines. Each band's buffer drives the middle of its band. There one clock buffer for each direction drives a half leg of 1,162 um east or west. At each half point two buffers drive quarter legs of 581 um, and at each quarter point two tap buffers drive 290 um to the middle of an eighth of the band. Every fork holds one buffer for each of its legs, so each buffer drives one leg alone, and every tap is four clkbuf_16 stages from the mux. Loaded with every band and line driver at once, the mux alone would see about 350 fF and give close to 1 ns with 0.9 ns of slew at ss. The north band is reached through the channel between the history banks, about 750 um from the root. The tree builder finishes each eighth below its tap, in two or three levels of clock buffers for up to 220 flops; a section with more gets two taps on the same quarter net, at the middle of each half of its flops (review item C32). It puts a root buffer of its own beside the tap, which then drives nothing else and costs 0.28 ns at ss, so that buffer is merged into the tap; a register that it hangs on a first-level net beside the leaf buffers, 0.25 ns before the rest of its tap, gets a leaf buffer of its own (review item C23). A leaf of the tree builder's with more than 24 registers, or spanning more than 250 um, is split by position, each part under a clkbuf_16 of its own on the same input net, so that its depth stays the same: a first-level buffer that drove 11 registers over 505 um gave 192 ps of clock pin slew at tt (release-c, review item C28). Trunk nets get a non-default rule of twice the width and spacing on met3 and met4 (0.6 um), which halves their resistance and keeps neighbours off them; the group and gate lines stay at the default width, since with the rule on them too the lines that leave the root filled the south band's met3 and the global router sent a gate branch round through the north band (runs cts-40 to cts-42, review item C35). The detailed router left 15 of them open at antenna diodes in run route-4, so the routed ECO takes the rule off and routes them again at the default width (review item C16).
+Trunk. The mux drives three clkbuf_16 beside it, one for each band and one for the drivers of the gate lines. Each band's buffer drives the middle of its band. There one clock buffer for each direction drives a half leg of 1,162 um east or west. At each half point two buffers drive quarter legs of 581 um, and at each quarter point two tap buffers drive 290 um to the middle of an eighth of the band. Every fork holds one buffer for each of its legs, so each buffer drives one leg alone, and every tap is four clkbuf_16 stages from the mux. Loaded with every band and line driver at once, the mux alone would see about 350 fF and give close to 1 ns with 0.9 ns of slew at ss. The north band is reached through the channel between the history banks, about 750 um from the root. The tree builder finishes each eighth below its tap; a section with more than 150 flops gets two or more taps on the same quarter net, at the middle of each part of its flops, so that the tree builder puts one level of leaf buffers below each tap. Split at 220 flops (review item C32), parts of 183 to 206 flops still got two levels and were the four latest branches, up to 3.486 ns at global route (run cts-43), where parts of up to 124 flops came at 3.11 to 3.22 ns (review item C36). It puts a root buffer of its own beside the tap, which then drives nothing else and costs 0.28 ns at ss, so that buffer is merged into the tap; a register that it hangs on a first-level net beside the leaf buffers, 0.25 ns before the rest of its tap, gets a leaf buffer of its own (review item C23). A leaf of the tree builder's with more than 24 registers, or spanning more than 250 um, is split by position, each part under a clkbuf_16 of its own on the same input net, so that its depth stays the same: a first-level buffer that drove 11 registers over 505 um gave 192 ps of clock pin slew at tt (release-c, review item C28). Trunk nets get a non-default rule of twice the width and spacing on met3 and met4 (0.6 um), which halves their resistance and keeps neighbours off them; the group and gate lines stay at the default width, since with the rule on them too the lines that leave the root filled the south band's met3 and the global router sent a gate branch round through the north band (runs cts-40 to cts-42, review item C35). The detailed router left 15 of them open at antenna diodes in run route-4, so the routed ECO takes the rule off and routes them again at the default width (review item C16).
 
 Gate copies. A gate's registers lie where its unit's logic lies, and for most units that is along most of the strip (the DSSS loop gate's 1,239 registers over 2.5 mm, the OFDM search gate's 206 over 2.4 mm). One gate at their centroid left leaves and branch wires of up to 1.3 mm, and the search gate's branch set release-b's insertion and skew. The clock tree stage therefore splits each gate's sinks by band and halves them until no part spans more than 900 um (half perimeter), and gives every part past the first a copy of the gate with the same enable and test enable: 38 copies of the 8 gates. A copy is a gate like any other, and the sign-off command's equivalence check proves gates as enables (review item C20).
 
-Lines. Each clock gate or gate copy has a driver of its own at the nearest half point of the trunk. Each skew group's macro has one at the root for each face of the macro row that its leaves lie on, with the line ending at the middle of that face's leaves: the history lines hang on the clock mux itself, level with the root buffers, and the profile lines on the group feed, a clkbuf_8 beside the mux (below, review items C27 and C31). The driver is the line's first stage, and a clkbuf_16 repeater follows every further 1,500 um or part of it up to the middle of the branch's sinks. A line that changes band crosses the macro row in the channel nearest its target. Behind a gate the sinks get leaves of up to 24 registers within 300 um (16 within 250 um in a skew group). A gate drives its leaves itself where there are at most five within 300 um, and otherwise through branch buffers beside it, each for up to five leaves: a gate copy that drove five leaves over 900 um itself carried 0.28 pF at 1.25 ns of slew (run groute-15). The span bound keeps a skew group's leaf on one face of its macro: without it, leaves of 16 registers reached from one face to the other through a channel and gave 782 ps of clock pin slew at tt and 0.709 ns of capture lag (signoff-3, review item C18). Leaves are clustered by the position of their loads' pins, so that a macro's two clock pins, which lie on opposite corners, get a leaf buffer each (review item C21). A skew group's line ends in fork buffers beside its last stage, each for up to five leaves within 400 um: driving up to 19 leaves round both faces of its macro itself, a line's last stage carried 0.6 pF at 0.92 ns of slew at ss (release-c), and forks at the middle of their leaves still left that stage the wire round the macro (run groute-23, review item C27).
+Lines. Each clock gate or gate copy has a driver of its own at the nearest half point of the trunk. Each skew group's macro has one at the root for each face of the macro row that its leaves lie on, with the line ending at the middle of that face's leaves: the history lines hang on the clock mux itself, level with the root buffers, and the profile lines on the group feed of their face, a clkbuf_16 beside the mux for each face (below, review items C27, C31 and C36). One clkbuf_8 for all eight profile drivers (60 fF of input pins) took 0.42 ns at ss, and the north lines came up to 0.08 ns after the group's window at global route (run cts-42). The driver is the line's first stage, and a clkbuf_16 repeater follows every further 1,500 um or part of it up to the middle of the branch's sinks. A line that changes band crosses the macro row in the channel that makes it shortest, and among those in the one nearest its target: taken as the channel nearest the target alone, the line to the far history bank's north face ran 836 um west of the root and 405 um back east, 660 um longer than through the channel beside the root, and the two middle profiles' north lines about 580 um longer each (runs cts-41 and cts-42, review item C36). Behind a gate the sinks get leaves of up to 24 registers within 300 um (16 within 250 um in a skew group). A gate drives its leaves itself where there are at most five within 300 um, and otherwise through branch buffers beside it, each for up to five leaves: a gate copy that drove five leaves over 900 um itself carried 0.28 pF at 1.25 ns of slew (run groute-15). The span bound keeps a skew group's leaf on one face of its macro: without it, leaves of 16 registers reached from one face to the other through a channel and gave 782 ps of clock pin slew at tt and 0.709 ns of capture lag (signoff-3, review item C18). Leaves are clustered by the position of their loads' pins, so that a macro's two clock pins, which lie on opposite corners, get a leaf buffer each (review item C21). A skew group's line ends in fork buffers beside its last stage, each for up to five leaves within 400 um: driving up to 19 leaves round both faces of its macro itself, a line's last stage carried 0.6 pF at 0.92 ns of slew at ss (release-c), and forks at the middle of their leaves still left that stage the wire round the macro (run groute-23, review item C27).
 
 Stage delays. The table gives each stage's delay from the kit's Liberty at 0.15 to 0.2 ns input slew, with met3 wire at 0.215 fF/um and two clkbuf_16 inputs at each leg's end.
 

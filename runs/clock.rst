@@ -209,6 +209,28 @@ cts-42, groute-43
 
     Insertion, skew, the capture lag and shift-mode insertion and skew meet their limits at global route, no clock net is over the slew limit at ss and no register clock pin over 150 ps at tt; history_early is 0.019 ns late at its latest and profile_early 0.082 ns; setup -0.645 ns. The branch net that went round in cts-40 and cts-41 runs straight. Taken (commit "Flow: the wide rule on the trunk only ..."), after release-e had started from cts-41's script; not yet through a full run.
 
+cts-43, groute-45
+    cts-42 with the profile lines on a clkbuf_16 for each face of the row in place of one clkbuf_8 for all eight (a stage of 0.42 ns at ss, 60 fF of input pins), and each line that changes band crossing the row in the channel that makes it shortest (review item C36). An estimate on cts-42's global route, swapping the feed and moving the north drivers in one session and estimating again, gave the north lines 0.16 ns and the south lines 0.08 ns earlier and every other sink 0.011 ns later. Before any delay stage the profiles' north lines reached 2.51 to 2.84 ns (2.71 to 2.93 ns in cts-42) and the history lines 1.52 to 1.83 ns (1.49 to 2.21 ns); the far history bank's north line, now through the channel beside the root, needs no repeater. The stage took 14 minutes and the global route 7, at six threads beside a full run::
+
+        clk_core     ss       6123  3.191  1.895  3.486  |        5780  3.238  3.048  3.486  0.438
+        profile_early  ss      2.600  2.620  2.479  2.847  227
+        history_early  ss      2.000  1.977  1.895  2.051  116
+        capture lag  ss     worst 0.073 ns at u_dsss.gen_hyp\[1\].u_corr.bus_rd_data\[0\]_reg (325 registers)
+        scan_clk     ss       6590  3.240  1.956  3.547  |        6247  3.283  2.978  3.547  0.569   (shift mode)
+
+    Both groups meet their plans, but the insertion rose to 3.486 ns and shift-mode insertion to 3.547 ns (over 3.5): the mux carried 0.025 ns more and the latest registers were those of south tap 3's first part (205 registers), where the tree builder had put two levels below the tap (tap input 2.213 ns, first level 2.658 ns, leaf 3.076 ns). The four latest branches before any delay stage were all tap parts of 183 to 206 registers with two levels (3.34 to 3.40 ns), while parts of up to 124 registers got one level and came at 3.11 to 3.22 ns. Not taken alone.
+
+cts-44, groute-46
+    cts-43 with sections of more than 150 registers split into parts of 150 or fewer (220 before). Before any delay stage the latest branch was a DSSS loop gate copy's branch at 3.331 ns, the latest tap part 3.296 ns. The stage took 16 minutes and the global route 10, at six threads beside a full run; the global route stage needed no second session::
+
+        clk_core     ss       6123  3.176  1.873  3.348  |        5780  3.222  3.055  3.348  0.293
+        profile_early  ss      2.600  2.637  2.478  2.822  227
+        history_early  ss      2.000  1.961  1.873  2.053  116
+        capture lag  ss     worst 0.073 ns at u_history.dout1\[47\]_reg (325 registers)
+        scan_clk     ss       6590  3.236  1.935  3.409  |        6247  3.278  3.114  3.409  0.295   (shift mode)
+
+    Every target of the own clock report is met at global route, at ss and ff, in both modes: insertion 3.348 ns, skew 0.293 ns, shift 3.409 / 0.295 ns, profile_early 0.028 ns inside its window at the latest, history_early 0.197 ns, capture lag 0.073 ns. No clock net is over the slew limit at ss and no register clock pin over 150 ps at tt; setup -0.633 ns, hold at ff -0.006 ns (both left to the routed ECO, as in every run). Taken (commit "Flow: a clkbuf_16 feed for each face's profile lines ..."), and started as a full run (release-g).
+
 Not checked
 -----------
 

@@ -804,5 +804,27 @@ Every run of the flow that reached a checkpoint, newest last. Timing is at ss_10
      - 0 (router and sky130A_mr.drc)
      - 52.1%
      - :doc:`release`
+   * - cts-43, groute-45
+     - cts-42 with a clkbuf_16 feed for each face's profile lines and lines crossing the row at the channel that makes them shortest; profile_early 2.479 to 2.847 ns, history_early 1.895 to 2.051 ns (both met), capture lag 0.073 ns; insertion 3.486 ns, skew 0.438 ns, shift 3.547 / 0.569 ns (shift insertion missed), set by tap parts of about 200 registers with two tree levels
+     - 2
+     - 68,854
+     - -0.675 (global route)
+     - -23.73
+     - +0.294 ss, +0.071 ff
+     - 0
+     - 
+     - 
+     - :doc:`clock`
+   * - cts-44, groute-46
+     - cts-43 with taps split at 150 registers; every own clock target met at global route: insertion 3.348 ns, skew 0.293 ns, shift 3.409 / 0.295 ns, profile_early 2.478 to 2.822 ns, history_early 1.873 to 2.053 ns, capture lag 0.073 ns; no clock net over the slew limit
+     - 2
+     - 68,854
+     - -0.633 (global route)
+     - -22.92
+     - +0.215 ss, -0.006 ff
+     - 0
+     - 
+     - 
+     - :doc:`clock`
 
 The hold figure is the worst hold slack, with ideal clocks before the clock tree. From groute-1 on, timing is at ss and ff with global-route parasitics and the built clock tree, and from signoff-1 on it is the sign-off command's, with extracted parasitics, in functional mode (both modes for hold from signoff-2 on).

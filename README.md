@@ -6,7 +6,7 @@ Portlandite-ACQ is the DSSS/OFDM acquisition engine of an 802.11b/g WLAN chip. I
 
 The design is **not signed off**. Release 1.1 (below) is the routed block of run release-c, one `make signoff` from a clean checkout with an empty build folder. Its sign-off (signoff-7, SIGNOFF OPEN) meets setup, hold and removal at ss, tt and ff in both modes, port-register skew, routing, DRC, LVS, antennas, IR and every function check, and leaves three items open: slew (111 pins at ss, none at tt, most on the skew groups' clock lines), one SRAM output 0.6 fF over its capacitance limit, and clock pin slew (192 ps at tt against 150 ps). The project's own clock report now meets insertion (3.43 ns) and skew (0.47 ns) and the capture lag, and fails on both skew groups at ss (about 0.2 ns late) and on shift-mode insertion and skew (3.65 ns, 0.63 ns). Release 1.1's pending list, with each open item's figure and cause, is the one in its commit.
 
-The flow has moved on since. Its last two full runs are **no release**. release-d (commit f982831, signoff-8) ended **SIGNOFF FAIL**: it cleared clock pin slew, the SRAM output capacitance and every slew miss on a clock net, but the skew groups' feed, a copy of the clk_core clock mux, put a second cell on the clk_core port, which fails the electrical check's rule of a buffer or pad at each port (review item C31). release-e (`make signoff SIGNOFF_ARGS=--record` on commit 81d13e4 in a clean checkout, runs/release.rst) fixed that port (the history lines hang on the mux itself, the profile lines on a buffer beside it), met the capture lag (0.195 ns at ss) and ran a second ECO round, which on release-d's database had left no pin over the slew limit (eco-17). Its sign-off, signoff-9, still ends **SIGNOFF FAIL**: its global route had to clear overflow in the south band round the root, where every group and gate line then carried the trunk's rule of twice the width and spacing, and sent nets far round through the north band, among them a gate copy's branch net (clock insertion 4.057 ns and skew 1.002 ns in the own clock report, port-register skew 0.614 ns against 0.5), two output ports (dm_q[4] at 2.50 ns of slew) and four SRAM outputs (up to 64.6 fF against 27.56). The current commit takes that rule off the lines: at global route on the same placement (cts-42) the router cleared its overflow in 13 rounds instead of 62, the branch net runs straight, and insertion (3.423 ns), skew (0.357 ns), shift-mode insertion and skew (3.484 / 0.440 ns) and the capture lag (0.105 ns) all meet their limits, with history_early 0.019 ns and profile_early 0.082 ns late. It has not had a full run. `signoff/pending` at this commit holds release-e's open items; what release-e failed outside the pending list at its run (capacitance and port-register skew) is listed there now, with its cause, and at the end of this page.
+The flow has moved on since. Its last two full runs are **no release**. release-d (commit f982831, signoff-8) ended **SIGNOFF FAIL**: it cleared clock pin slew, the SRAM output capacitance and every slew miss on a clock net, but the skew groups' feed, a copy of the clk_core clock mux, put a second cell on the clk_core port, which fails the electrical check's rule of a buffer or pad at each port (review item C31). release-e (`make signoff SIGNOFF_ARGS=--record` on commit 81d13e4 in a clean checkout, runs/release.rst) fixed that port (the history lines hang on the mux itself, the profile lines on a buffer beside it), met the capture lag (0.195 ns at ss) and ran a second ECO round, which on release-d's database had left no pin over the slew limit (eco-17). Its sign-off, signoff-9, still ends **SIGNOFF FAIL**: its global route had to clear overflow in the south band round the root, where every group and gate line then carried the trunk's rule of twice the width and spacing, and sent nets far round through the north band, among them a gate copy's branch net (clock insertion 4.057 ns and skew 1.002 ns in the own clock report, port-register skew 0.614 ns against 0.5), two output ports (dm_q[4] at 2.50 ns of slew) and four SRAM outputs (up to 64.6 fF against 27.56). Commit 2e4be37 took that rule off the lines: at global route on the same placement (cts-42) the router cleared its overflow in 13 rounds instead of 62, the branch net runs straight, and insertion (3.423 ns), skew (0.357 ns), shift-mode insertion and skew (3.484 / 0.440 ns) and the capture lag (0.105 ns) all met their limits, with history_early 0.019 ns and profile_early 0.082 ns late. The current commit also feeds each face's profile lines from a clkbuf_16 of its own, takes every line across the macro row at the channel that makes it shortest and splits taps at 150 registers (review item C36): at global route on the same placement (cts-44) every target of the own clock report is met, insertion 3.348 ns, skew 0.293 ns, shift 3.409 / 0.295 ns, profile_early 2.478 to 2.822 ns, history_early 1.873 to 2.053 ns, capture lag 0.073 ns. Neither has had a full run yet. `signoff/pending` at this commit holds release-e's open items; what release-e failed outside the pending list at its run (capacitance and port-register skew) is listed there now, with its cause, and at the end of this page.
 
 The first full pass (route-2, signoff-1) ended SIGNOFF FAIL on setup and hold in both modes, slew, capacitance, clock slew and port skew. The closure work since then, each change judged at the clock tree or at global route before a detailed route: the macro row spans the strip with wide channels and bands of equal height, the clk_core trunk is repeated with one buffer per leg and the same number of stages to every tap, the flow's repair sees both modes, placement times wires with an estimate fitted to the extracted route, the routed ECO repairs on the sign-off command's own extraction and is in the chain to the GDS, a lockup latch ahead of a read-capture register stands beside it, the leaves of the skew groups are bounded in span, the ECO buffers nets that cross the macro row through the nearest channel, each clock gate is copied for each 900 um region of its sinks, each macro clock pin has its own leaf, the history group is fed from the root, the tree builder's idle root buffers are merged into the taps, hclk's tree is driven through a line and branch buffers, scan chains keep their ends off the read-capture registers, and met1 is blocked in the die margins, where the router had run clock and signal wires. Since release 1.1 (release-d): the skew groups' lines end in fork buffers and are fed from a copy of the clock mux, the tree builder's wide leaves are split, hclk's mux stands beside its sinks, the scan_clk delay stages keep adc_clk and hclk 0.3 ns ahead of clk_core in shift mode, and the ECO buffers every SRAM output over 15 fF. Since then (release-e and the current commit): the group lines hang on the mux and a buffer beside it rather than on a copy of the mux, each face of the macro row that a group's leaves lie on has a line of its own, the delay stages are set on the clock tree stage's own global routes, sections of more than 220 registers have two taps, macro pins are padded toward their latest register, a second ECO round repairs the first one's route, the global route stage routes again in a second session when the antenna repair leaves no routes, the ECO routes again clock nets sent far round, and only the trunk carries the wide rule. The runs and their figures are in `runs/` and the table below.
 
@@ -73,7 +73,7 @@ The last two full runs, release-d (signoff-8) and release-e (signoff-9), with th
 | Power on the workload | | 138.7 mW | 141.3 mW | 140.1 mW (27.6 mW clock) | measured |
 | Full sign-off | SIGNOFF PASS | SIGNOFF OPEN | SIGNOFF FAIL (28 passed) | SIGNOFF FAIL (28 passed; clocks and electrical, capacitance and port skew outside the pending list) | failed |
 
-Global-route figures of the current flow (cts-42, the lines at the default width, on the same placement; not a full run): insertion 3.423 ns, skew 0.357 ns, shift 3.484 / 0.440 ns, capture lag 0.105 ns, history_early up to 2.269 ns, profile_early up to 2.932 ns, no clock net over the slew limit, setup -0.645 ns before the routed ECO.
+Global-route figures of the current flow (cts-44 on the same placement; not a full run): insertion 3.348 ns, skew 0.293 ns, shift 3.409 / 0.295 ns, capture lag 0.073 ns, history_early 1.873 to 2.053 ns, profile_early 2.478 to 2.822 ns, no clock net over the slew limit, setup -0.633 ns before the routed ECO.
 
 The SRAMs have a typical view only, so every SRAM-dependent timing figure is an estimate. The clock report's own extraction (OpenRCX) and the sign-off command's differ slightly: on the routed database before the ECO, with the sign-off command's extraction, insertion was 3.414 ns and skew 0.455 ns. The run table and its records are in `runs/`; the closure work is in `runs/floorplan.rst`, `runs/clock.rst`, `runs/correlation.rst`, `runs/span.rst`, `runs/eco.rst`, `runs/closure.rst` and `runs/release.rst`.
 
