@@ -384,3 +384,30 @@ The other own checks on the final database: the four-state reset simulation of t
 
 Not done: ``signoff run --release`` and ``make views`` were not run on release-e's database.
 
+
+release-f
+---------
+
+release-f is ``make signoff SIGNOFF_ARGS=--record`` on commit 318d5dd (the flow of commit 2e4be37: the lines at the default width) in a clean checkout with an empty build folder, at eight OpenROAD threads and eight sign-off jobs, with experiment runs at six threads and, from its sign-off on, a second full run beside it. It began at 19:26 and reached the GDS at 21:08, 1 h 42 min: synthesis to scan 14 minutes, clock tree 16 (its database byte for byte cts-42's), global route 6 with no second session, detailed route with the antenna rounds 42, the first ECO round with its extraction 14 and the second 8. The sign-off command then took 26 minutes and the own checks 8.
+
+Stage by stage at ss: clock tree -0.219 ns, global route -0.645 ns (13 rounds to clear the overflow), routed +0.282 ns on the sign-off command's extraction before the ECO, with hold at ff -0.018 ns, which the first ECO round repaired (+0.100 ns on its estimate). The first ECO round (eco-20) routed 12 clock nets again whose guides reached far beyond their pins, buffered 58 nets across the macro row through a channel, changed 274 cells and routed 555 nets again; the second (eco-21) took 51 drivers of nets from 0.70 ns to the slew limit one size up, changed 67 cells and routed 155 nets again (+0.274 ns at ss on the extraction of the first round's result).
+
+The sign-off command (signoff-10)::
+
+    SIGNOFF FAIL acq (not signed off): 28 passed; failed: clocks, electrical; not applicable: frozen, rebuilt, levels, record
+
+Both failures are pending rows with nothing under them, which the command asks to remove: no pin is over the slew limit at any corner in either mode (worst ``u_ofdm.u_autocorr.u_profile.u_macro/addr1[1]`` at 0.694 ns at ss), none over its capacitance limit (the worst SRAM output 12.06 fF at tt against 27.56), and port-register skew is 0.325 ns at ss against 0.5 (``agc_boundary_reg``). Every other check passes: setup +0.273 / +2.891 / +3.947 ns at ss / tt / ff in functional mode and +14.037 ns at ss in shift mode, hold +0.050 ns at worst (ff, both modes), clock pin slew 120 ps at tt, IR drop 0.41% (7.4 mV), DRC 0 markers, LVS 11 of 11, power on the workload 139.7 mW (27.3 mW clock). The rows went in commit 10a3ec5; signoff-10 was not run again with the shorter list.
+
+The clock report on the final database (extracted by OpenRCX)::
+
+    clk_core     ss       6123  3.163  1.910  3.491  |        5780  3.206  2.937  3.491  0.554
+    profile_early  ss      2.600  2.654  2.434  2.803  227
+    history_early  ss      2.000  2.057  1.910  2.301  116
+    capture lag  ss     worst 0.096 ns at u_history.dout1\[3\]_reg (325 registers)
+    scan_clk     ss       6590  3.217  1.966  3.546  |        6247  3.256  2.992  3.546  0.554   (shift mode)
+
+Insertion (3.491 ns), skew (0.554 ns), profile_early and the capture lag meet their limits; history_early is 0.051 ns late at ss (met at ff, 0.709 to 0.866 ns against 0.780), and shift-mode insertion is 3.546 ns against 3.5 (skew 0.554 ns, met). Both misses sit on the latest branches that runs cts-43 and cts-44 found (review item C36): the tap parts of about 200 registers with two tree levels below them set the insertion in both modes (``u_regs.sample_count[25]_reg`` at 3.546 ns in shift mode), and history bank 0's north line ran through the channel west of the bank.
+
+The other own checks on the final database: the four-state reset simulation of the final netlist passes, all 16 scan chains shift bit for bit, utilization is 52.0% and hold buffers 0.34% of the standard-cell area (225 cells).
+
+Not done: ``signoff run --release`` and ``make views`` were not run on release-f's database.

@@ -804,6 +804,17 @@ Every run of the flow that reached a checkpoint, newest last. Timing is at ss_10
      - 0 (router and sky130A_mr.drc)
      - 52.1%
      - :doc:`release`
+   * - release-f: place-16, cts-42, groute-47, route-10, eco-20, eco-21, signoff-10
+     - ``make signoff SIGNOFF_ARGS=--record`` on commit 318d5dd (the flow of 2e4be37, lines at the default width) in a clean checkout; clock tree -0.219 ns, global route -0.645 ns, routed +0.282 ns before the ECO; signoff-10 SIGNOFF FAIL only on three pending rows with nothing under them (slew, capacitance, port-register skew: no pin over at any corner, port skew 0.325 ns); every other check passes; clock report: insertion 3.491 ns, skew 0.554 ns, profile_early 2.434 to 2.803 ns, capture lag 0.096 ns (met), history_early up to 2.301 ns (0.051 late), shift insertion 3.546 ns (missed)
+     - 2
+     - 68,854
+     - +0.273
+     - 0
+     - met ss, tt and ff in both modes (+0.050 ns)
+     - 0
+     - 0 (router and sky130A_mr.drc)
+     - 52.0%
+     - :doc:`release`
    * - cts-43, groute-45
      - cts-42 with a clkbuf_16 feed for each face's profile lines and lines crossing the row at the channel that makes them shortest; profile_early 2.479 to 2.847 ns, history_early 1.895 to 2.051 ns (both met), capture lag 0.073 ns; insertion 3.486 ns, skew 0.438 ns, shift 3.547 / 0.569 ns (shift insertion missed), set by tap parts of about 200 registers with two tree levels
      - 2
