@@ -421,6 +421,10 @@ if {$eco_out eq "eco2"} {
     puts "ECO: $sized drivers of nets from 0.70 ns to the slew limit one size up"
 }
 
+# Skew groups: early group lines get clock buffers ahead of them, before
+# hold repair sees the new arrivals.
+source flow/eco_groups.tcl
+
 # Timing
 # Hold takes 0.1 ns of margin at ss and ff because tt, which the flow does
 # not load, came out 0.18 ns below ss on the SRAM address pins in eco-1.

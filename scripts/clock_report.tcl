@@ -221,12 +221,19 @@ proc driver_of {net} {
     return NULL
 }
 
+# Buffers, and the delay cells that hold repair puts in: in run release-g a
+# dlygate4sd3 between a profile capture register and the lockup latch behind
+# it left the latch outside its group, 0.2 ns early among the unscheduled
+# flops.
+set buffer_pattern {__((clk)?buf_|dlygate|clkdlybuf|dlymetal)}
+
 # The first instance other than a buffer that drives a net
 proc source_of {net} {
+    global buffer_pattern
     set driver [driver_of $net]
     while {$driver ne "NULL"} {
         set inst [$driver getInst]
-        if {![regexp {__(clk)?buf_} [[$inst getMaster] getName]]} {
+        if {![regexp $buffer_pattern [[$inst getMaster] getName]]} {
             return $inst
         }
         set driver [driver_of [[$inst findITerm A] getNet]]
@@ -236,12 +243,13 @@ proc source_of {net} {
 
 # The macro output pin behind a net, through repair buffers
 proc macro_pin_behind {net} {
+    global buffer_pattern
     set driver [driver_of $net]
     while {$driver ne "NULL"} {
         if {[[[$driver getInst] getMaster] isBlock]} {
             return $driver
         }
-        if {![regexp {__(clk)?buf_} [[[$driver getInst] getMaster] getName]]} break
+        if {![regexp $buffer_pattern [[[$driver getInst] getMaster] getName]]} break
         set driver [driver_of [[[$driver getInst] findITerm A] getNet]]
     }
     return NULL

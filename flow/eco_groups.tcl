@@ -1,0 +1,206 @@
+# Skew groups on the extraction (sourced by flow/eco.tcl inside the
+# incremental global route)
+#
+# The clock tree stage sets each group line's delay stages on its own global
+# routes. Routed, the long south lines of the end profiles (profile lines 0
+# and 3) came out up to 0.19 ns earlier: in run release-g their members
+# reached 2.268 to 2.468 ns at ss on the sign-off command's extraction of
+# route.odb, against 2.465 to 2.592 ns on placement-estimated wires of the
+# global route database and a plan of 2.600 +- 0.25, while the
+# other lines came out up to 0.16 ns later. Here each group buffer whose sinks
+# all arrive early gets clock buffers ahead of its input, one at a time and
+# measured on the extraction after each, until its earliest sink is at least
+# 0.05 ns inside the window at ss, as long as its latest sink stays 0.05 ns
+# inside at ss and ff and no read-capture register in it trails its macro's
+# clock pin by more than 0.17 ns. The biggest such cone is taken first, so a
+# whole line moves where it can and a fork or a leaf where only part of it
+# is early. Nets with new pins lose their wires with the ECO's other nets.
+
+set group_tolerance 0.25
+set group_margin 0.05
+set group_lag_limit 0.17
+set group_cell sky130_fd_sc_hd__clkbuf_8
+set group_steps 3
+# A buffer at the end of a line of a millimetre added 0.31 to 0.33 ns at ss
+# in the trial on release-g's routed database, one ahead of a leaf 0.20 ns:
+# the step is taken as 0.35 ns behind an input net of more than 200 um and
+# 0.22 ns behind a shorter one, until one is measured.
+proc first_step {inst} {
+    set net [[$inst findITerm A] getNet]
+    set box [$net getTermBBox]
+    set span [expr {([$box xMax] - [$box xMin] + [$box yMax] - [$box yMin]) / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+    return [expr {$span > 200 ? 0.35 : 0.22}]
+}
+
+set schedule_property [odb::dbStringProperty_find $block skew_schedule]
+if {$schedule_property eq "NULL"} {
+    error "ECO: no skew schedule published in the database"
+}
+set skew_schedule [$schedule_property getValue]
+
+proc group_buffer {inst} {
+    regexp {__(clk)?buf_} [[$inst getMaster] getName]
+}
+
+# Clock sink pins below a clock buffer, through further clock buffers
+proc cone_sinks {inst} {
+    set sinks {}
+    set todo [list $inst]
+    while {[llength $todo] > 0} {
+        set todo [lassign $todo current]
+        set net [[$current findITerm X] getNet]
+        if {$net eq "NULL"} continue
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            set load [$iterm getInst]
+            set master [[$load getMaster] getName]
+            if {[string match sky130_fd_sc_hd__diode* $master]} continue
+            if {[group_buffer $load]} {
+                lappend todo $load
+            } else {
+                lappend sinks $iterm
+            }
+        }
+    }
+    return $sinks
+}
+
+# clk_core's arrival at a pin, midway between early and late, for a corner
+proc core_arrival {iterm corner} {
+    set vertex [lindex [[sta::find_pin [$iterm getName]] vertices] 0]
+    set times {}
+    foreach side {min max} {
+        set paths [$vertex path_iterator rise $side]
+        while {[$paths has_next]} {
+            set path [$paths next]
+            set tag [$path tag]
+            if {[lindex $tag 1] eq $corner && [lindex $tag 3] eq "clk_core"} {
+                lappend times [expr {1e9 * [$path arrival]}]
+            }
+        }
+        $paths finish
+    }
+    if {[llength $times] == 0} {
+        error "ECO: no clk_core arrival at [$iterm getName] at $corner"
+    }
+    return [expr {([tcl::mathfunc::min {*}$times] + [tcl::mathfunc::max {*}$times]) / 2}]
+}
+
+proc cone_span {sinks corner} {
+    # The path iterator reads the last timing update, so bring it up first.
+    sta::worst_slack_cmd max
+    set values [lmap iterm $sinks {core_arrival $iterm $corner}]
+    return [list [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
+}
+
+# The macro clock pin that a read-capture register's data comes from, or NULL
+proc capture_clock_pin {iterm} {
+    if {[$iterm getMTerm] eq "NULL" || [[$iterm getMTerm] getName] ne "CLK"} {
+        return NULL
+    }
+    set data [[$iterm getInst] findITerm D]
+    if {$data eq "NULL"} {
+        return NULL
+    }
+    set net [$data getNet]
+    while {$net ne "NULL"} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            return NULL
+        }
+        set inst [$driver getInst]
+        if {[[$inst getMaster] isBlock]} {
+            set port [string index [[$driver getMTerm] getName] 4]
+            return [$inst findITerm clk$port]
+        }
+        if {![regexp {__((clk)?buf_|dlygate|clkdlybuf)} [[$inst getMaster] getName]]} {
+            return NULL
+        }
+        set net [[$inst findITerm A] getNet]
+    }
+    return NULL
+}
+
+# The worst lag of a read-capture register in a cone behind its macro's
+# clock pin, were the cone's sinks all later by shift
+proc worst_lag {sinks corner {shift 0}} {
+    set members {}
+    foreach iterm $sinks {
+        dict set members [$iterm getName] 1
+    }
+    set worst -1e9
+    foreach iterm $sinks {
+        set pin [capture_clock_pin $iterm]
+        if {$pin eq "NULL"} continue
+        set pin_shift [expr {[dict exists $members [$pin getName]] ? $shift : 0}]
+        set lag [expr {[core_arrival $iterm $corner] + $shift - [core_arrival $pin $corner] - $pin_shift}]
+        set worst [expr {max($worst, $lag)}]
+    }
+    return $worst
+}
+
+set group_cones {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![regexp {^clock_(profile|history)_} $name -> kind]} continue
+    if {![group_buffer $inst]} continue
+    set sinks [cone_sinks $inst]
+    if {[llength $sinks] == 0} continue
+    lappend group_cones [list $inst ${kind}_early $sinks]
+}
+set group_cones [lsort -decreasing -integer -command {apply {{a b} {expr {[llength [lindex $a 2]] - [llength [lindex $b 2]]}}}} $group_cones]
+
+set group_moved {}
+set group_buffers 0
+foreach cone $group_cones {
+    lassign $cone inst group sinks
+    set overlap 0
+    foreach iterm $sinks {
+        if {[dict exists $group_moved [$iterm getName]]} {
+            set overlap 1
+            break
+        }
+    }
+    if {$overlap} continue
+    lassign [dict get $skew_schedule $group] plan_ss plan_ff
+    set low [expr {$plan_ss - $group_tolerance + $group_margin}]
+    set high_ss [expr {$plan_ss + $group_tolerance - $group_margin}]
+    set high_ff [expr {$plan_ff + $group_tolerance - $group_margin}]
+    lassign [cone_span $sinks ss] first last
+    if {$first >= $low} continue
+    set step_delay [first_step $inst]
+    if {$last + max($low - $first, $step_delay) > $high_ss} continue
+    if {[worst_lag $sinks ss [expr {max($low - $first, $step_delay)}]] > $group_lag_limit} continue
+    set before [format "%.3f to %.3f" $first $last]
+    set input [$inst findITerm A]
+    set added_here 0
+    while {$added_here < $group_steps && $last + $step_delay <= $high_ss} {
+        set stem group_delay_${group_buffers}_
+        lassign [centre $inst] x y
+        insert_buffer -buffer_cell $group_cell -net [get_nets [[$input getNet] getName]] \
+            -load_pins [list [sta::find_pin [$input getName]]] \
+            -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+            -buffer_name $stem -net_name ${stem}net
+        set added [[$input getNet] getFirstDriverInst]
+        if {$added eq "NULL" || ![string match $stem* [$added getName]]} {
+            error "ECO: insert_buffer put no $stem* ahead of [$input getName]"
+        }
+        incr group_buffers
+        incr added_here
+        set previous $first
+        lassign [cone_span $sinks ss] first last
+        set step_delay [expr {max($first - $previous, 0.05)}]
+        lassign [cone_span $sinks ff] first_ff last_ff
+        if {$last > $high_ss || $last_ff > $high_ff || [worst_lag $sinks ss] > $group_lag_limit || [worst_lag $sinks ff] > $group_lag_limit} {
+            puts [format "ECO: WARNING %s's sinks overshot to %.3f to %.3f ns at ss (%.3f to %.3f at ff)" [$inst getName] $first $last $first_ff $last_ff]
+            break
+        }
+        if {$first >= $low} break
+    }
+    foreach iterm $sinks {
+        dict set group_moved [$iterm getName] 1
+    }
+    puts [format "ECO: %s (%s, %d sinks) from %s to %.3f to %.3f ns at ss, %d clock buffers ahead" \
+        [$inst getName] $group [llength $sinks] $before $first $last $added_here]
+}
+puts "ECO: $group_buffers clock buffers ahead of early skew group lines"
