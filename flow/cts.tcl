@@ -851,6 +851,11 @@ puts "scan_clk: [llength $scan_buffers] placement buffers removed, [llength $sca
 set scan_pin [[lindex [[$block findBTerm scan_clk] getBPins] 0] getBBox]
 set scan_x [expr {([$scan_pin xMin] + [$scan_pin xMax]) / 2}]
 set scan_y [expr {[$core yMin] + 5440}]
+# The port drives one buffer, and each line a clkbuf_16 of its own beside
+# it: the repeater spacing holds for one line on a net, and with both lines
+# on the port buffer's net (1.9 mm of wire to the hclk mux in a channel of
+# the row and the adc_clk mux at the north edge) the delay stages at their
+# ends saw 0.91 and 0.81 ns of slew at ss (run release-g, signoff-11).
 set scan_driver [clock_buffer clock_scan sky130_fd_sc_hd__clkbuf_16 $scan_net $scan_x $scan_y]
 set scan_mux_inputs {}
 foreach mux [list $adc_mux $ahb_mux] name {clock_scan_adc clock_scan_ahb} {
@@ -859,7 +864,8 @@ foreach mux [list $adc_mux $ahb_mux] name {clock_scan_adc clock_scan_ahb} {
         error "[$mux getName] does not select scan_clk on A1"
     }
     lassign [centre $mux] x y
-    move_pin $input [clock_line $scan_driver $scan_x $scan_y $x $y $name]
+    set line_driver [clock_buffer ${name}_driver sky130_fd_sc_hd__clkbuf_16 $scan_driver $scan_x $scan_y]
+    move_pin $input [clock_line $line_driver $scan_x $scan_y $x $y $name]
     dict set scan_mux_inputs $name $input
 }
 
