@@ -353,6 +353,21 @@ Changes after the first synthesis
      - serious
      - The profile lines hang on a clkbuf_16 for each face of the row beside the mux; a line crosses the row in the channel that makes it shortest, the one nearest its target among equals; a section of more than 150 registers is split into parts of 150 or fewer.
      - cts-43 (groute-45): profile_early 2.479 to 2.847 ns, history_early 1.895 to 2.051 ns (both met), insertion 3.486 ns, shift-mode 3.547 ns (missed); cts-44 (groute-46): every own clock target met at global route (insertion 3.348 ns, skew 0.293 ns, shift 3.409 / 0.295 ns, profile_early 2.478 to 2.822 ns, history_early 1.873 to 2.053 ns, capture lag 0.073 ns); no full run yet (open)
+   * - C37
+     - The clock tree stage sets each group line's delay stages on its own global routes, and routed the two end profiles' south lines came out 0.15 to 0.19 ns earlier: profile_early started at 2.307 ns against 2.350 at ss in release-g (2.478 ns at global route in groute-46), while the other lines moved by -0.05 to +0.16 ns.
+     - serious
+     - The routed ECO measures each group buffer's sinks on the sign-off command's extraction and puts clkbuf_8 stages ahead of the largest cone whose sinks all arrive more than 0.05 ns short of the window, while its latest sink stays 0.05 ns inside at ss and ff and no read-capture register in it trails its macro's clock pin by more than 0.17 ns.
+     - trial on release-g's route.odb with the sign-off command's extraction: one clkbuf_8 ahead of each end profile's south line driver, profile_early 2.425 to 2.727 ns at ss, capture lag 0.092 ns; no full run yet (open)
+   * - C38
+     - Both scan_clk lines hung on the port buffer's own net, which then carried about 1.9 mm of wire to the hclk mux in a channel of the row and the adc_clk mux at the north edge: 0.909 and 0.809 ns of slew at ss at the first delay stages beside the muxes, which the sign-off command's electrical check fails (signoff-11, release-g). The repeater rule of 1,500 um for each clkbuf_16 holds for one line on a net.
+     - serious
+     - Each scan_clk line gets a clkbuf_16 of its own beside the port buffer, which keeps one cell on the port.
+     - no full run yet (open)
+   * - C39
+     - The clock report puts a lockup latch in the group of the register that launches into it, tracing back through buffers only. In release-g hold repair put a dlygate4sd3 between a profile capture register and its latch, which the clock tree stage had hung on the profile line, so the report counted the latch among the unscheduled flops and read 0.729 ns of skew against 0.6 (0.495 ns with the latch in its group). Read-capture registers are traced the same way.
+     - minor
+     - The report traces latches and capture registers through the delay cells that hold repair uses (dlygate, clkdlybuf, dlymetal) as through buffers.
+     - release-g's database read again: skew 0.495 ns, 227 profile_early members, 325 capture registers as before; no full run yet
 
 Review of the closure redesign
 ------------------------------

@@ -47,7 +47,7 @@ There are two modes. In ``func`` test_mode and scan_en are 0. In ``shift`` both 
 
 Sign-off times each mode with its own constraints (acq_func.sdc and acq_shift.sdc). The flow's timing repair works against one set that holds both (acq_flow.sdc): the functional constraints with test_mode and scan_en left free and scan_clk added, physically exclusive with the functional clocks. Every clock mux then passes both clocks, so the repair sees the functional paths under their own clocks and every path, including the functional crossings, under scan_clk, where it is a same-clock path with a hold check. With scan_en free, the functional D paths are also timed under scan_clk. That is the capture cycle of a scan test (test_mode 1, scan_en 0), which sign-off doesn't time, but a scan test needs its hold, so the flow repairs it too, and its hold buffers count in the 8% budget. Scan inputs (SCD) are timed under the functional clocks too, since a scan flop's setup check on its scan input holds whatever scan_en is and sign-off's functional mode times it: runs signoff-2 and signoff-3 found a lockup latch's path into a history capture register's scan input at -1.477 and -0.872 ns, which the flow had kept out on the reasoning that functional mode holds scan_en at 0 (review item C17). A lockup latch ahead of a read-capture register now stands beside that register, so the half cycle after the latch carries no wire across the strip. Only the paths through the lockup latches stay out of the flow's constraints: with scan_en free the latch is timed as if it borrowed most of a half cycle, which showed those paths at -1.75 ns, while the functional constraints gave the same paths +3.0 ns and more (runs/release.rst). One false path keeps a path of one mode out of the other: hresetn, with its functional input delay against hclk, is not timed into flops that clk_core captures, because it reaches core-side flops only through the test-mode reset bypass. Its input delay against scan_clk, and its recovery and removal there, stay timed.
 
-Under scan_clk the three domains are one clock, and the requirements hold insertion (3.5 ns) and skew (0.6 ns among unscheduled flops) in both modes, but the domains' trees differ in depth. adc_clk and hclk each have a shallow tree (about 1.5 ns at ss for adc_clk beside its pin: the clock mux, a root buffer and one level of leaves; about 2.6 ns for hclk: a root buffer beside the pin drives a 1.4 mm line to the middle of its sinks, where the mux stands with one buffer that drives branch buffers at the middle of their leaves, review items C25 and C29), while clk_core's is about 3.2 ns deep. scan_clk reaches the hclk mux over a line of about 1.2 mm from the south edge; with the mux beside the pin on the west edge it had run 2.3 mm to it, and hclk 1.4 mm back, and the hclk registers set the shift-mode insertion (3.65 ns at ss in release-c). The scan_clk inputs of the adc_clk and hclk muxes therefore get clock buffers as delay stages until each domain's mean scan_clk arrival is within one stage (about 0.2 ns at ss) of 0.3 ns before clk_core's, since at global route the hclk and adc_clk domains came 0.3 to 0.35 ns after their placement estimates in shift mode and clk_core's within 0.05 ns (runs groute-30 and groute-31). They sit on the scan_clk lines only, so functional timing doesn't see them. With hclk first built by the tree builder in three levels, its flops came up to 0.8 ns after clk_core's in shift mode, with 4.3 ns of insertion and 0.95 ns of skew (run cts-4). What crossings remain unbalanced get hold buffers from the flow's repair.
+Under scan_clk the three domains are one clock, and the requirements hold insertion (3.5 ns) and skew (0.6 ns among unscheduled flops) in both modes, but the domains' trees differ in depth. adc_clk and hclk each have a shallow tree (about 1.5 ns at ss for adc_clk beside its pin: the clock mux, a root buffer and one level of leaves; about 2.6 ns for hclk: a root buffer beside the pin drives a 1.4 mm line to the middle of its sinks, where the mux stands with one buffer that drives branch buffers at the middle of their leaves, review items C25 and C29), while clk_core's is about 3.2 ns deep. scan_clk reaches the hclk mux over a line of about 1.2 mm from the south edge, and the adc_clk mux over one of about 0.65 mm, each driven by a clkbuf_16 of its own beside the port buffer: with both lines on the port buffer's net, the first delay stages saw 0.91 and 0.81 ns of slew at ss (release-g, review item C38); with the mux beside the pin on the west edge it had run 2.3 mm to it, and hclk 1.4 mm back, and the hclk registers set the shift-mode insertion (3.65 ns at ss in release-c). The scan_clk inputs of the adc_clk and hclk muxes therefore get clock buffers as delay stages until each domain's mean scan_clk arrival is within one stage (about 0.2 ns at ss) of 0.3 ns before clk_core's, since at global route the hclk and adc_clk domains came 0.3 to 0.35 ns after their placement estimates in shift mode and clk_core's within 0.05 ns (runs groute-30 and groute-31). They sit on the scan_clk lines only, so functional timing doesn't see them. With hclk first built by the tree builder in three levels, its flops came up to 0.8 ns after clk_core's in shift mode, with 4.3 ns of insertion and 0.95 ns of skew (run cts-4). What crossings remain unbalanced get hold buffers from the flow's repair.
 
 Resets
 ------
@@ -446,7 +446,7 @@ Trunk. The mux drives three clkbuf_16 beside it, one for each band and one for t
 
 Gate copies. A gate's registers lie where its unit's logic lies, and for most units that is along most of the strip (the DSSS loop gate's 1,239 registers over 2.5 mm, the OFDM search gate's 206 over 2.4 mm). One gate at their centroid left leaves and branch wires of up to 1.3 mm, and the search gate's branch set release-b's insertion and skew. The clock tree stage therefore splits each gate's sinks by band and halves them until no part spans more than 900 um (half perimeter), and gives every part past the first a copy of the gate with the same enable and test enable: 38 copies of the 8 gates. A copy is a gate like any other, and the sign-off command's equivalence check proves gates as enables (review item C20).
 
-Lines. Each clock gate or gate copy has a driver of its own at the nearest half point of the trunk. Each skew group's macro has one at the root for each face of the macro row that its leaves lie on, with the line ending at the middle of that face's leaves: the history lines hang on the clock mux itself, level with the root buffers, and the profile lines on the group feed of their face, a clkbuf_16 beside the mux for each face (below, review items C27, C31 and C36). One clkbuf_8 for all eight profile drivers (60 fF of input pins) took 0.42 ns at ss, and the north lines came up to 0.08 ns after the group's window at global route (run cts-42). The driver is the line's first stage, and a clkbuf_16 repeater follows every further 1,500 um or part of it up to the middle of the branch's sinks. A line that changes band crosses the macro row in the channel that makes it shortest, and among those in the one nearest its target: taken as the channel nearest the target alone, the line to the far history bank's north face ran 836 um west of the root and 405 um back east, 660 um longer than through the channel beside the root, and the two middle profiles' north lines about 580 um longer each (runs cts-41 and cts-42, review item C36). Behind a gate the sinks get leaves of up to 24 registers within 300 um (16 within 250 um in a skew group). A gate drives its leaves itself where there are at most five within 300 um, and otherwise through branch buffers beside it, each for up to five leaves: a gate copy that drove five leaves over 900 um itself carried 0.28 pF at 1.25 ns of slew (run groute-15). The span bound keeps a skew group's leaf on one face of its macro: without it, leaves of 16 registers reached from one face to the other through a channel and gave 782 ps of clock pin slew at tt and 0.709 ns of capture lag (signoff-3, review item C18). Leaves are clustered by the position of their loads' pins, so that a macro's two clock pins, which lie on opposite corners, get a leaf buffer each (review item C21). A skew group's line ends in fork buffers beside its last stage, each for up to five leaves within 400 um: driving up to 19 leaves round both faces of its macro itself, a line's last stage carried 0.6 pF at 0.92 ns of slew at ss (release-c), and forks at the middle of their leaves still left that stage the wire round the macro (run groute-23, review item C27).
+Lines. Each clock gate or gate copy has a driver of its own at the nearest half point of the trunk. Each skew group's macro has one at the root for each face of the macro row that its leaves lie on, with the line ending at the middle of that face's leaves: the history lines hang on the clock mux itself, level with the root buffers, and the profile lines on the group feed of their face, a clkbuf_16 beside the mux for each face (below, review items C27, C31 and C36). One clkbuf_8 for all eight profile drivers (60 fF of input pins) took 0.42 ns at ss, and the north lines came up to 0.08 ns after the group's window at global route (run cts-42). The driver is the line's first stage, and a clkbuf_16 repeater follows every further 1,500 um or part of it up to the middle of the branch's sinks. A line that changes band crosses the macro row in the channel that makes it shortest, and among those in the one nearest its target: taken as the channel nearest the target alone, the line to the far history bank's north face ran 836 um west of the root and 405 um back east, 660 um longer than through the channel beside the root, and the two middle profiles' north lines about 580 um longer each (runs cts-41 and cts-42, review item C36). Behind a gate the sinks get leaves of up to 24 registers within 300 um (16 within 250 um in a skew group). A gate drives its leaves itself where there are at most five within 300 um, and otherwise through branch buffers beside it, each for up to five leaves: a gate copy that drove five leaves over 900 um itself carried 0.28 pF at 1.25 ns of slew (run groute-15). The span bound keeps a skew group's leaf on one face of its macro: without it, leaves of 16 registers reached from one face to the other through a channel and gave 782 ps of clock pin slew at tt and 0.709 ns of capture lag (signoff-3, review item C18). Leaves are clustered by the position of their loads' pins, so that a macro's two clock pins, which lie on opposite corners, get a leaf buffer each (review item C21). A skew group's line ends in fork buffers beside its last stage, each for up to five leaves within 400 um: driving up to 19 leaves round both faces of its macro itself, a line's last stage carried 0.6 pF at 0.92 ns of slew at ss (release-c), and forks at the middle of their leaves still left that stage the wire round the macro (run groute-23, review item C27). The clock tree stage sets each line's delay stages on its own global routes, and routed the end profiles' south lines came out 0.15 to 0.19 ns earlier than that (profile_early from 2.307 ns at ss in release-g). The routed ECO therefore measures each group buffer's sinks on the sign-off command's extraction and puts clkbuf_8 stages ahead of the largest cone whose sinks all arrive more than 0.05 ns short of the group's window, as long as its latest sink stays 0.05 ns inside the window at ss and ff and no read-capture register in it trails its macro's clock pin by more than 0.17 ns (review item C37).
 
 Stage delays. The table gives each stage's delay from the kit's Liberty at 0.15 to 0.2 ns input slew, with met3 wire at 0.215 fF/um and two clkbuf_16 inputs at each leg's end.
 

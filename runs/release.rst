@@ -411,3 +411,35 @@ Insertion (3.491 ns), skew (0.554 ns), profile_early and the capture lag meet th
 The other own checks on the final database: the four-state reset simulation of the final netlist passes, all 16 scan chains shift bit for bit, utilization is 52.0% and hold buffers 0.34% of the standard-cell area (225 cells).
 
 Not done: ``signoff run --release`` and ``make views`` were not run on release-f's database.
+
+release-g
+---------
+
+release-g is ``make signoff SIGNOFF_ARGS=--record SIGNOFF_JOBS=14`` on commit 8fa58e7 (the flow of commit 736334f: a clkbuf_16 feed for each face's profile lines, lines across the row at the channel that makes them shortest, taps split at 150 registers) in a clean checkout with an empty build folder, at eight OpenROAD threads, alone on the machine but for the CI run ci-12 in its first 12 minutes, with stages place-17, cts-45, groute-48, route-11, eco-22, eco-23 and signoff-11. It began at 22:12 and reached the GDS at 23:41, 1 h 29 min: synthesis to scan 11 minutes, clock tree 13, global route 6 with no second session, detailed route with the antenna rounds 33, the first ECO round with its extraction 15 and the second 11. The sign-off command took 24 minutes at 14 jobs and the own checks 5. An earlier start of the same flow (on commit 10a3ec5) was stopped in detailed route when the machine restarted, and left no record.
+
+Its global route gave the same figures as groute-46 (cts-44 on the same placement): setup -0.633 ns at ss before the routed ECO, hold at ff -0.006 ns. Routed, on the sign-off command's extraction, setup was +0.329 ns and hold at ff -0.085 ns; the first ECO round (eco-22) routed 7 clock nets again that went far round, buffered 59 nets across the macro row through a channel and 7 SRAM outputs, changed 310 cells and routed 633 nets again; the second (eco-23) took 51 drivers one size up, changed 73 cells and routed 173 nets again.
+
+The sign-off command (signoff-11)::
+
+    SIGNOFF FAIL acq (not signed off): 29 passed; failed: electrical; not applicable: frozen, rebuilt, levels, record
+
+electrical fails on slew at ss in both modes, outside the pending list: three pins over 0.75 ns, the worst ``clock_delay_21747031/A`` at 0.909 ns and ``clock_delay_21347027/A`` at 0.809 ns. Both are the first delay stages on the scan_clk lines, beside the hclk mux in a channel of the row (1,455, 408 um) and beside the adc_clk mux at the north edge (2,297, 663 um), and both hang on the port buffer's own net, which reaches both muxes from the south edge with about 1.9 mm of wire: the repeater rule of one clkbuf_16 for each 1,500 um holds for one line on a net, not for two (review item C38). Every other check passes: setup +0.305 / +2.917 / +3.960 ns at ss / tt / ff in functional mode and +14.080 ns at ss in shift mode, hold +0.070 ns at worst (ff, both modes), removal +0.113 ns at worst, port-register skew 0.205 ns at ss (0.258 ns under scan_clk against 1.2), clock pin slew 119 ps at tt, no pin over its capacitance limit (the worst SRAM output 13.41 fF at tt against 27.56), IR drop 0.41% (7.4 mV), DRC 0 markers, LVS 11 of 11, power on the workload 139.3 mW.
+
+The clock report on the final database (extracted by OpenRCX)::
+
+    clk_core     ss       6123  3.137  1.887  3.405  |        5781  3.184  2.677  3.405  0.729
+    profile_early  ss      2.600  2.522  2.307  2.725  226
+    history_early  ss      2.000  1.988  1.887  2.050  116
+    capture lag  ss     worst 0.091 ns at u_ofdm.ltf_bus_data\[5\]_reg (325 registers)
+    scan_clk     ss       6590  3.200  1.941  3.460  |        6248  3.244  2.732  3.460  0.729   (shift mode)
+
+Insertion (3.405 ns; 3.460 ns in shift mode), history_early and the capture lag meet their limits. Two failures:
+
+- profile_early starts at 2.307 ns against 2.350. The south lines of the two end profiles came out of detailed routing earlier than the clock tree stage had set them on its global routes: their members reached 2.268 to 2.468 ns at ss on the extraction of route.odb, against 2.465 to 2.592 ns on placement-estimated wires of the global route database, while the other lines moved by -0.05 to +0.16 ns (review item C37).
+- Skew among unscheduled flops reads 0.729 ns because of one sink: the lockup latch ``scan_lockup_0_1``, 2.677 ns at ss, which the clock tree stage had hung on profile line 2 because the register that launches into it is a profile capture register. Hold repair put a dlygate4sd3 between that register and the latch, and the report, which traces a latch to its launching register through buffers only, lost it from the group (review item C39). With the latch in its group the same database reads 0.495 ns of skew (scan_clk 0.495 ns as well), profile_early 2.307 to 2.725 ns over 227 members, and one failure, profile_early.
+
+The other own checks on the final database: the four-state reset simulation of the final netlist passes, all 16 scan chains shift bit for bit, utilization is 52.0% and hold buffers 0.37% of the standard-cell area (247 cells).
+
+What changed after it: the routed ECO puts clock buffers ahead of group lines whose sinks all arrive early on the extraction (tried on release-g's route.odb with the sign-off command's extraction: a clkbuf_8 ahead of each end profile's south line driver moved profile_early to 2.425 to 2.727 ns at ss and 0.909 to 1.034 ns at ff, capture lag 0.092 ns), the clock report traces through hold delay cells, and each scan_clk line has a clkbuf_16 of its own behind the port buffer (commits a431b7d and d580575). release-g is no release.
+
+Not done: ``signoff run --release`` and ``make views`` were not run on release-g's database.

@@ -837,5 +837,16 @@ Every run of the flow that reached a checkpoint, newest last. Timing is at ss_10
      - 
      - 
      - :doc:`clock`
+   * - release-g: place-17, cts-45, groute-48, route-11, eco-22, eco-23, signoff-11
+     - ``make signoff SIGNOFF_ARGS=--record SIGNOFF_JOBS=14`` on commit 8fa58e7 (the flow of 736334f: face feeds, shortest channels, taps split at 150) in a clean checkout; its global route equals groute-46 (-0.633 ns), routed +0.329 ns before the ECO; signoff-11 SIGNOFF FAIL only on electrical: 3 pins over the slew limit at ss, the first delay stages of both scan_clk lines, which share the port buffer's net (0.909 ns); every other check passes; clock report: insertion 3.405 ns, shift 3.460 ns, history_early, capture lag 0.091 ns (met); profile_early from 2.307 ns (0.043 early, end profiles' south lines); skew 0.729 ns on one lockup latch that the report lost from its group behind a hold delay cell (0.495 ns with it)
+     - 2
+     - 68,854
+     - +0.305
+     - 0
+     - met ss, tt and ff in both modes (+0.070 ns)
+     - 0
+     - 0 (router and sky130A_mr.drc)
+     - 52.0%
+     - :doc:`release`
 
 The hold figure is the worst hold slack, with ideal clocks before the clock tree. From groute-1 on, timing is at ss and ff with global-route parasitics and the built clock tree, and from signoff-1 on it is the sign-off command's, with extracted parasitics, in functional mode (both modes for hold from signoff-2 on).
