@@ -139,68 +139,74 @@ proc worst_lag {sinks corner {shift 0}} {
     return $worst
 }
 
-set group_cones {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![regexp {^clock_(profile|history)_} $name -> kind]} continue
-    if {![group_buffer $inst]} continue
-    set sinks [cone_sinks $inst]
-    if {[llength $sinks] == 0} continue
-    lappend group_cones [list $inst ${kind}_early $sinks]
-}
-set group_cones [lsort -decreasing -integer -command {apply {{a b} {expr {[llength [lindex $a 2]] - [llength [lindex $b 2]]}}}} $group_cones]
+# The pass runs inside a procedure, so that its variables leave the ECO's
+# own (the cells before the ECO, the nets to route again) alone.
+proc move_early_groups {} {
+    global block dbu skew_schedule group_tolerance group_margin group_lag_limit group_cell group_steps
+    set group_cones {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![regexp {^clock_(profile|history)_} $name -> kind]} continue
+        if {![group_buffer $inst]} continue
+        set sinks [cone_sinks $inst]
+        if {[llength $sinks] == 0} continue
+        lappend group_cones [list $inst ${kind}_early $sinks]
+    }
+    set group_cones [lsort -decreasing -integer -command {apply {{a b} {expr {[llength [lindex $a 2]] - [llength [lindex $b 2]]}}}} $group_cones]
 
-set group_moved {}
-set group_buffers 0
-foreach cone $group_cones {
-    lassign $cone inst group sinks
-    set overlap 0
-    foreach iterm $sinks {
-        if {[dict exists $group_moved [$iterm getName]]} {
-            set overlap 1
-            break
+    set group_moved {}
+    set group_buffers 0
+    foreach cone $group_cones {
+        lassign $cone inst group sinks
+        set overlap 0
+        foreach iterm $sinks {
+            if {[dict exists $group_moved [$iterm getName]]} {
+                set overlap 1
+                break
+            }
         }
-    }
-    if {$overlap} continue
-    lassign [dict get $skew_schedule $group] plan_ss plan_ff
-    set low [expr {$plan_ss - $group_tolerance + $group_margin}]
-    set high_ss [expr {$plan_ss + $group_tolerance - $group_margin}]
-    set high_ff [expr {$plan_ff + $group_tolerance - $group_margin}]
-    lassign [cone_span $sinks ss] first last
-    if {$first >= $low} continue
-    set step_delay [first_step $inst]
-    if {$last + max($low - $first, $step_delay) > $high_ss} continue
-    if {[worst_lag $sinks ss [expr {max($low - $first, $step_delay)}]] > $group_lag_limit} continue
-    set before [format "%.3f to %.3f" $first $last]
-    set input [$inst findITerm A]
-    set added_here 0
-    while {$added_here < $group_steps && $last + $step_delay <= $high_ss} {
-        set stem group_delay_${group_buffers}_
-        lassign [centre $inst] x y
-        insert_buffer -buffer_cell $group_cell -net [get_nets [[$input getNet] getName]] \
-            -load_pins [list [sta::find_pin [$input getName]]] \
-            -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
-            -buffer_name $stem -net_name ${stem}net
-        set added [[$input getNet] getFirstDriverInst]
-        if {$added eq "NULL" || ![string match $stem* [$added getName]]} {
-            error "ECO: insert_buffer put no $stem* ahead of [$input getName]"
-        }
-        incr group_buffers
-        incr added_here
-        set previous $first
+        if {$overlap} continue
+        lassign [dict get $skew_schedule $group] plan_ss plan_ff
+        set low [expr {$plan_ss - $group_tolerance + $group_margin}]
+        set high_ss [expr {$plan_ss + $group_tolerance - $group_margin}]
+        set high_ff [expr {$plan_ff + $group_tolerance - $group_margin}]
         lassign [cone_span $sinks ss] first last
-        set step_delay [expr {max($first - $previous, 0.05)}]
-        lassign [cone_span $sinks ff] first_ff last_ff
-        if {$last > $high_ss || $last_ff > $high_ff || [worst_lag $sinks ss] > $group_lag_limit || [worst_lag $sinks ff] > $group_lag_limit} {
-            puts [format "ECO: WARNING %s's sinks overshot to %.3f to %.3f ns at ss (%.3f to %.3f at ff)" [$inst getName] $first $last $first_ff $last_ff]
-            break
+        if {$first >= $low} continue
+        set step_delay [first_step $inst]
+        if {$last + max($low - $first, $step_delay) > $high_ss} continue
+        if {[worst_lag $sinks ss [expr {max($low - $first, $step_delay)}]] > $group_lag_limit} continue
+        set span_before [format "%.3f to %.3f" $first $last]
+        set input [$inst findITerm A]
+        set added_here 0
+        while {$added_here < $group_steps && $last + $step_delay <= $high_ss} {
+            set stem group_delay_${group_buffers}_
+            lassign [centre $inst] x y
+            insert_buffer -buffer_cell $group_cell -net [get_nets [[$input getNet] getName]] \
+                -load_pins [list [sta::find_pin [$input getName]]] \
+                -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+                -buffer_name $stem -net_name ${stem}net
+            set added [[$input getNet] getFirstDriverInst]
+            if {$added eq "NULL" || ![string match $stem* [$added getName]]} {
+                error "ECO: insert_buffer put no $stem* ahead of [$input getName]"
+            }
+            incr group_buffers
+            incr added_here
+            set previous $first
+            lassign [cone_span $sinks ss] first last
+            set step_delay [expr {max($first - $previous, 0.05)}]
+            lassign [cone_span $sinks ff] first_ff last_ff
+            if {$last > $high_ss || $last_ff > $high_ff || [worst_lag $sinks ss] > $group_lag_limit || [worst_lag $sinks ff] > $group_lag_limit} {
+                puts [format "ECO: WARNING %s's sinks overshot to %.3f to %.3f ns at ss (%.3f to %.3f at ff)" [$inst getName] $first $last $first_ff $last_ff]
+                break
+            }
+            if {$first >= $low} break
         }
-        if {$first >= $low} break
+        foreach iterm $sinks {
+            dict set group_moved [$iterm getName] 1
+        }
+        puts [format "ECO: %s (%s, %d sinks) from %s to %.3f to %.3f ns at ss, %d clock buffers ahead" \
+            [$inst getName] $group [llength $sinks] $span_before $first $last $added_here]
     }
-    foreach iterm $sinks {
-        dict set group_moved [$iterm getName] 1
-    }
-    puts [format "ECO: %s (%s, %d sinks) from %s to %.3f to %.3f ns at ss, %d clock buffers ahead" \
-        [$inst getName] $group [llength $sinks] $before $first $last $added_here]
+    puts "ECO: $group_buffers clock buffers ahead of early skew group lines"
 }
-puts "ECO: $group_buffers clock buffers ahead of early skew group lines"
+move_early_groups
