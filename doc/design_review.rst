@@ -357,7 +357,7 @@ Changes after the first synthesis
      - The clock tree stage sets each group line's delay stages on its own global routes, and routed the two end profiles' south lines came out 0.15 to 0.19 ns earlier: profile_early started at 2.307 ns against 2.350 at ss in release-g (2.478 ns at global route in groute-46), while the other lines moved by -0.05 to +0.16 ns.
      - serious
      - The routed ECO measures each group buffer's sinks on the sign-off command's extraction and puts clkbuf_8 stages ahead of the largest cone whose sinks all arrive more than 0.05 ns short of the window, while its latest sink stays 0.05 ns inside at ss and ff and no read-capture register in it trails its macro's clock pin by more than 0.17 ns.
-     - trial on release-g's route.odb with the sign-off command's extraction: one clkbuf_8 ahead of each end profile's south line driver, profile_early 2.425 to 2.727 ns at ss, capture lag 0.092 ns; no full run yet (open)
+     - trial on release-g's route.odb with the sign-off command's extraction: one clkbuf_8 ahead of each end profile's south line driver, profile_early 2.425 to 2.727 ns at ss, capture lag 0.092 ns; in the ECO of release-g's routed database (eco-24, eco-25): profile_early 2.409 to 2.772 ns at ss, 0.911 to 1.042 ns at ff, capture lag 0.092 ns, insertion 3.396 ns, skew 0.485 ns (clock report, no failure); no full run yet (open)
    * - C38
      - Both scan_clk lines hung on the port buffer's own net, which then carried about 1.9 mm of wire to the hclk mux in a channel of the row and the adc_clk mux at the north edge: 0.909 and 0.809 ns of slew at ss at the first delay stages beside the muxes, which the sign-off command's electrical check fails (signoff-11, release-g). The repeater rule of 1,500 um for each clkbuf_16 holds for one line on a net.
      - serious

@@ -440,6 +440,16 @@ Insertion (3.405 ns; 3.460 ns in shift mode), history_early and the capture lag 
 
 The other own checks on the final database: the four-state reset simulation of the final netlist passes, all 16 scan chains shift bit for bit, utilization is 52.0% and hold buffers 0.37% of the standard-cell area (247 cells).
 
-What changed after it: the routed ECO puts clock buffers ahead of group lines whose sinks all arrive early on the extraction (tried on release-g's route.odb with the sign-off command's extraction: a clkbuf_8 ahead of each end profile's south line driver moved profile_early to 2.425 to 2.727 ns at ss and 0.909 to 1.034 ns at ff, capture lag 0.092 ns), the clock report traces through hold delay cells, and each scan_clk line has a clkbuf_16 of its own behind the port buffer (commits a431b7d and d580575). release-g is no release.
+What changed after it: the routed ECO puts clock buffers ahead of group lines whose sinks all arrive early on the extraction (tried on release-g's route.odb with the sign-off command's extraction: a clkbuf_8 ahead of each end profile's south line driver moved profile_early to 2.425 to 2.727 ns at ss and 0.909 to 1.034 ns at ff, capture lag 0.092 ns), the clock report traces through hold delay cells, and each scan_clk line has a clkbuf_16 of its own behind the port buffer (commits a431b7d, d580575 and f5d559c). release-g is no release.
+
+The ECO as it now stands was then run on release-g's routed database in the same build folder (``make build/acq/eco2.odb`` with the ECO scripts of commit f5d559c; rounds eco-24 and eco-25, a trial, since the scan_clk lines there are still release-g's). Its first try, on commit a431b7d, counted all 124,900 cells as changed and sent 88,607 nets to be routed again: the group pass's variables overwrote the ECO's list of cells before the ECO. It was stopped, and the pass now runs in a procedure of its own. eco-24 put one clkbuf_8 ahead of each end profile's south line driver (profile line 3: 2.325 to 2.510 ns at ss, then 2.519 to 2.704; profile line 0: 2.255 to 2.497, then 2.455 to 2.697 ns, on the sign-off command's extraction), changed 310 cells and routed 631 nets again; eco-25 found no early group line, took 51 drivers one size up and routed 177 nets again. The clock report on eco-25's database::
+
+    clk_core     ss       6123  3.136  1.887  3.396  |        5780  3.181  2.912  3.396  0.485
+    profile_early  ss      2.600  2.584  2.409  2.772  227
+    history_early  ss      2.000  1.989  1.887  2.054  116
+    capture lag  ss     worst 0.092 ns at u_ofdm.ltf_bus_data\[5\]_reg (325 registers)
+    0 failures
+
+The sign-off command was not run on it.
 
 Not done: ``signoff run --release`` and ``make views`` were not run on release-g's database.

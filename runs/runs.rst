@@ -848,5 +848,16 @@ Every run of the flow that reached a checkpoint, newest last. Timing is at ss_10
      - 0 (router and sky130A_mr.drc)
      - 52.0%
      - :doc:`release`
+   * - eco-24, eco-25
+     - the ECO of commit f5d559c on release-g's routed database (a trial): a clkbuf_8 ahead of each end profile's south line driver; clock report on eco-25's database: insertion 3.396 ns, skew 0.485 ns, profile_early 2.409 to 2.772 ns, history_early 1.887 to 2.054 ns, capture lag 0.092 ns, no failure; the sign-off command not run
+     - 2
+     - 68,854
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - :doc:`release`
 
 The hold figure is the worst hold slack, with ideal clocks before the clock tree. From groute-1 on, timing is at ss and ff with global-route parasitics and the built clock tree, and from signoff-1 on it is the sign-off command's, with extracted parasitics, in functional mode (both modes for hold from signoff-2 on).
