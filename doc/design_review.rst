@@ -332,7 +332,7 @@ Changes after the first synthesis
      - South tap 3 drove 411 registers through the tree builder's two levels and set the latest branch before any delay stage, 3.403 ns against 3.26 to 3.29 ns for the next taps (cts-39), and with it the mean target and the insertion.
      - minor
      - A section of more than 220 registers is halved by position under two taps at the middle of their halves, on the same quarter net.
-     - cts-40: taps 3.04 to 3.29 ns, latest branch 3.267 ns before padding; release-e: the taps were not the latest branches; insertion set by the branch net of C35 (open)
+     - cts-40: taps 3.04 to 3.29 ns, latest branch 3.267 ns before padding; release-e: the taps were not the latest branches; insertion set by the branch net of C35; release-h: insertion 3.487 ns at ss, set by a gate branch, not a tap (met)
    * - C33
      - A delay stage is 0.3 ns or more at ss, and each macro pin was padded to 0.05 ns before the mean of its registers, so its latest register could trail it by more than 0.2 ns: 0.237 ns at global route (cts-39), 0.268 ns extracted in release-d.
      - minor
@@ -342,32 +342,32 @@ Changes after the first synthesis
      - The routed ECO took the routed database from 1,014 pins over the slew limit at ss to 49, but its own route moved the nets it cut and their neighbours, and those 49 stayed (signoff-8).
      - minor
      - A second ECO round works from the sign-off command's extraction of the first round's database; in it the drivers of nets from 0.70 ns to the limit go one size up. Holding the round to 0.72 ns instead made new segments that came out over (eco-16).
-     - eco-15 (7 pins), eco-17 (none) on release-d's database with the sign-off command's electrical check; release-e (signoff-9): the second round ran in the chain (46 drivers up), but that run's global route had sent nets round the congested south band by the root: 24 pins over at ss, among them two output ports (dm_q[4] at 2.50 ns) and the clock nets of C35, and four SRAM outputs over their capacitance limit (up to 64.6 fF), against none in eco-17 (open)
+     - eco-15 (7 pins), eco-17 (none) on release-d's database with the sign-off command's electrical check; release-e (signoff-9): the second round ran in the chain (46 drivers up), but that run's global route had sent nets round the congested south band by the root: 24 pins over at ss, among them two output ports (dm_q[4] at 2.50 ns) and the clock nets of C35, and four SRAM outputs over their capacitance limit (up to 64.6 fF), against none in eco-17; release-f (signoff-10) and release-h (signoff-12): no pin over the slew or capacitance limit at any corner (met)
    * - C35
      - The global route stage's antenna repair can leave the router with no routes (EST-0005, cts-37 and cts-41), and a global route in the same session then timed nets whose routes missed moved pins (-4.8 ns, EST-0026). Separately, the router sent one gated branch net up to the north band and back (0.68 pF, insertion 3.97 to 4.04 ns, groute-36 and groute-39), and routing it again alone took the same way.
      - serious
      - The stage writes the database and routes it again in a session of its own (-0.667 ns, groute-42). The routed ECO routes again every clock net whose guides reach more than 100 um beyond its pins, after the trunk nets have given up their wider wires. The group and gate lines lose the trunk's rule of twice the width and spacing, which had filled the south band's met3 round the root (62 rounds to clear overflow, against 13 with the lines at the default width).
-     - groute-42; cts-42 (groute-43): the branch net straight, insertion 3.423 ns at global route, no stop after the antenna repair; release-e (the flow before the lines lost the rule): the second session ran; the branch net went round again, and the ECO's routes took it the same way: insertion 4.057 ns, skew 1.002 ns, port-register skew 0.614 ns at ss (open until a full run of the current flow)
+     - groute-42; cts-42 (groute-43): the branch net straight, insertion 3.423 ns at global route, no stop after the antenna repair; release-e (the flow before the lines lost the rule): the second session ran; the branch net went round again, and the ECO's routes took it the same way: insertion 4.057 ns, skew 1.002 ns, port-register skew 0.614 ns at ss; release-f and release-h, with the lines at the default width: no net sent round, insertion 3.491 and 3.487 ns, port-register skew 0.325 and 0.181 ns at ss (met)
    * - C36
      - With the lines at the default width (cts-42, global route), profile_early still reached 2.932 ns against 2.600 +- 0.25 at ss: all eight profile line drivers (60 fF of input pins) hung on one clkbuf_8, a stage of 0.42 ns, and a line that changed band took the channel nearest its target even where that lay beyond the target, so the far history bank's north line ran 660 um further than through the channel beside the root and the middle profiles' north lines about 580 um further. With both fixed (cts-43), the four tap parts of 183 to 206 registers, which the tree builder gave two levels, set the insertion at 3.486 ns and shift-mode insertion at 3.547 ns.
      - serious
      - The profile lines hang on a clkbuf_16 for each face of the row beside the mux; a line crosses the row in the channel that makes it shortest, the one nearest its target among equals; a section of more than 150 registers is split into parts of 150 or fewer.
-     - cts-43 (groute-45): profile_early 2.479 to 2.847 ns, history_early 1.895 to 2.051 ns (both met), insertion 3.486 ns, shift-mode 3.547 ns (missed); cts-44 (groute-46): every own clock target met at global route (insertion 3.348 ns, skew 0.293 ns, shift 3.409 / 0.295 ns, profile_early 2.478 to 2.822 ns, history_early 1.873 to 2.053 ns, capture lag 0.073 ns); no full run yet (open)
+     - cts-43 (groute-45): profile_early 2.479 to 2.847 ns, history_early 1.895 to 2.051 ns (both met), insertion 3.486 ns, shift-mode 3.547 ns (missed); cts-44 (groute-46): every own clock target met at global route (insertion 3.348 ns, skew 0.293 ns, shift 3.409 / 0.295 ns, profile_early 2.478 to 2.822 ns, history_early 1.873 to 2.053 ns, capture lag 0.073 ns); release-g: insertion 3.405 ns and shift-mode 3.460 ns (met), history_early met, profile_early from 2.307 ns (C37); release-h: every functional target met, shift-mode insertion 3.542 ns and skew 0.654 ns at ss (missed, on the pending list)
    * - C37
      - The clock tree stage sets each group line's delay stages on its own global routes, and routed the two end profiles' south lines came out 0.15 to 0.19 ns earlier: profile_early started at 2.307 ns against 2.350 at ss in release-g (2.478 ns at global route in groute-46), while the other lines moved by -0.05 to +0.16 ns.
      - serious
      - The routed ECO measures each group buffer's sinks on the sign-off command's extraction and puts clkbuf_8 stages ahead of the largest cone whose sinks all arrive more than 0.05 ns short of the window, while its latest sink stays 0.05 ns inside at ss and ff and no read-capture register in it trails its macro's clock pin by more than 0.17 ns.
-     - trial on release-g's route.odb with the sign-off command's extraction: one clkbuf_8 ahead of each end profile's south line driver, profile_early 2.425 to 2.727 ns at ss, capture lag 0.092 ns; in the ECO of release-g's routed database (eco-24, eco-25): profile_early 2.409 to 2.772 ns at ss, 0.911 to 1.042 ns at ff, capture lag 0.092 ns, insertion 3.396 ns, skew 0.485 ns (clock report, no failure); no full run yet (open)
+     - trial on release-g's route.odb with the sign-off command's extraction: one clkbuf_8 ahead of each end profile's south line driver, profile_early 2.425 to 2.727 ns at ss, capture lag 0.092 ns; in the ECO of release-g's routed database (eco-24, eco-25): profile_early 2.409 to 2.772 ns at ss, 0.911 to 1.042 ns at ff, capture lag 0.092 ns, insertion 3.396 ns, skew 0.485 ns (clock report, no failure); release-h (eco-26): one clkbuf_8 ahead of each end profile's south line, profile_early 2.465 to 2.782 ns at ss and 0.922 to 1.050 ns at ff on the final database, capture lag 0.092 ns (met)
    * - C38
      - Both scan_clk lines hung on the port buffer's own net, which then carried about 1.9 mm of wire to the hclk mux in a channel of the row and the adc_clk mux at the north edge: 0.909 and 0.809 ns of slew at ss at the first delay stages beside the muxes, which the sign-off command's electrical check fails (signoff-11, release-g). The repeater rule of 1,500 um for each clkbuf_16 holds for one line on a net.
      - serious
      - Each scan_clk line gets a clkbuf_16 of its own beside the port buffer, which keeps one cell on the port.
-     - no full run yet (open)
+     - release-h (signoff-12): electrical passes, no pin over the slew limit at any corner in either mode
    * - C39
      - The clock report puts a lockup latch in the group of the register that launches into it, tracing back through buffers only. In release-g hold repair put a dlygate4sd3 between a profile capture register and its latch, which the clock tree stage had hung on the profile line, so the report counted the latch among the unscheduled flops and read 0.729 ns of skew against 0.6 (0.495 ns with the latch in its group). Read-capture registers are traced the same way.
      - minor
      - The report traces latches and capture registers through the delay cells that hold repair uses (dlygate, clkdlybuf, dlymetal) as through buffers.
-     - release-g's database read again: skew 0.495 ns, 227 profile_early members, 325 capture registers as before; no full run yet
+     - release-g's database read again: skew 0.495 ns, 227 profile_early members, 325 capture registers as before; release-h: skew 0.459 ns at ss, 227 profile_early members
 
 Review of the closure redesign
 ------------------------------

@@ -699,7 +699,7 @@ All twelve runs pass on the RTL with the assertions active. The workload run rep
 
 The sign-off command then adds gate-level runs on the synthesized and final netlists, line and branch coverage, mutants, equivalence, clock-domain crossings, timing at both corners in both modes with extracted parasitics, the layout checks, power and IR drop. CI runs the lock, design, bench, coverage and mutant checks and the four-state reset simulation on every landing, and beside them the flow through global placement, with the floorplan check and the early sign-off check on the globally placed database.
 
-The flow runs to the GDS from a clean checkout in one ``make signoff``, which then runs the sign-off command and the project's own checks. The latest such run, release-c, ends SIGNOFF OPEN (signoff-7): 28 checks pass, and clocks (clock pin slew) and electrical (slew, one SRAM output's capacitance) stay open. Each miss stands in the sign-off pending list and, with its cause, in the open items below.
+The flow runs to the GDS from a clean checkout in one ``make signoff``, which then runs the sign-off command and the project's own checks. The latest such run, release-h, ends SIGNOFF PASS (signoff-12, 30 checks). The project's own clock report on the same database meets every functional-mode target and misses shift-mode insertion (3.542 ns against 3.5) and skew (0.654 ns against 0.6) at ss, which stand in the pending list and, with their cause, in the open items below. Release 1.1 is still release-c's database (SIGNOFF OPEN, signoff-7), since release-h has no hand-off views.
 
 RTL freeze
 ----------
@@ -722,12 +722,12 @@ Each item gives its figure from the latest run that measured it. The derivations
      - Closed by
    * - 1
      - setup and hold after routing
-     - release-e (signoff-9): setup, hold, recovery and removal met at ss, tt and ff in both modes (setup +0.153 ns at ss, hold +0.093 ns at ff); the port rule passes (review item C31); its global route sent nets round the congested south band by the root, so 24 pins at ss (3 at tt) are over the slew limit, among them the output ports dm_q[4] and dm_q[7] and a gate branch's clock net, four SRAM outputs are over their capacitance limit and port-register skew is 0.614 ns (review item C35). release-d (signoff-8) had none of those but 49 signal and diode pins over the slew limit at ss, which a second ECO round cleared on its database (eco-17, C34)
-     - the lines at the default width (cts-42 at global route); a full run
+     - release-h (signoff-12): SIGNOFF PASS; setup +0.095 ns at ss, hold +0.067 ns at worst (shift mode, ff), no pin over the slew or capacitance limit, port-register skew 0.181 ns at ss
+     - met
    * - 2
      - clock tree: insertion, skew and the scheduled groups at ss and ff
-     - release-e's database (extracted): insertion 4.06 ns and skew 1.00 ns at ss on one gate branch net routed round through the north band (3.48 and 0.36 ns, met, in release-d); history_early 1.90 to 2.26 ns against 2.0 and profile_early 2.34 to 3.28 ns against 2.6 at ss, both met at ff; capture lag 0.195 ns at ss, met (C33); in shift mode 4.11 ns and 1.00 ns. At global route with the lines at the default width (cts-42): insertion 3.42 ns, skew 0.36 ns, shift mode 3.48 and 0.44 ns, capture lag 0.105 ns, history_early up to 2.27 ns and profile_early up to 2.93 ns
-     - a full run of the current flow; the profile lines a stage sooner without slowing the other sinks
+     - release-h's database (extracted): functional mode met, insertion 3.487 ns, skew 0.459 ns, profile_early 2.465 to 2.782 ns against 2.600 and history_early 1.903 to 2.067 ns against 2.000 at ss (both met at ff), capture lag 0.092 ns; shift mode 3.542 ns of insertion and 0.654 ns of skew at ss (1.301 and 0.221 ns at ff), set by one gate branch's delay stage that routing made 0.06 ns later than the next latest branch, and by the hclk and adc_clk domains' 0.3 ns lead under scan_clk (release-g's database met shift-mode insertion at 3.460 ns)
+     - open in shift mode: delay stages reset on the extraction in the routed ECO, as the groups' are (review item C37), and a smaller lead for the hclk and adc_clk domains
    * - 3
      - standard-cell power
      - 76.2 mW in signoff-1 on the workload (22.1 mW clock tree, 22.7 mW sequential, 31.4 mW combinational), against an estimate of about 20 mW, plus 57.3 mW in the SRAMs

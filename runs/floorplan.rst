@@ -87,7 +87,7 @@ synth-4 added about 1,750 logic cells (the registers beside the consumers and th
      - 0 after 11 extra iterations
      - placement WNS -0.09 ns against place-9's -0.60 ns; its clock tree and route timing are void (constraints with the reset bound fault, see the clock record)
 
-``doc/images/congestion.png`` is now the congestion map of groute-22 (release-c) and ``doc/images/place.png`` the placement of place-14 (release-c, the same placement as release-b's); the figures of this record are groute-12's and place-11's. The congestion map of groute-8 shows where the earlier bands failed: the south band under history bank 0, where most of the strip's east-west traffic passes, and the channel between Barker profile 1 and history bank 0, which holds the timing loop. Bands of equal height give the south band 40 um more, and the same netlist then routed without overflow. Experiments used the same scripts as the final run but from their own copies, and groute-11 used a copy of the constraints that still carried a fault found afterwards, so only its placement and its global route's usage and overflow stand.
+``doc/images/congestion.png`` is now the congestion map of groute-49 (release-h) and ``doc/images/place.png`` the placement of place-14 (release-c, the same placement as release-b's; release-h's place-18 draws the same picture); the figures of this record are groute-12's and place-11's. The congestion map of groute-8 shows where the earlier bands failed: the south band under history bank 0, where most of the strip's east-west traffic passes, and the channel between Barker profile 1 and history bank 0, which holds the timing loop. Bands of equal height give the south band 40 um more, and the same netlist then routed without overflow. Experiments used the same scripts as the final run but from their own copies, and groute-11 used a copy of the constraints that still carried a fault found afterwards, so only its placement and its global route's usage and overflow stand.
 
 Not checked
 -----------

@@ -453,3 +453,34 @@ The ECO as it now stands was then run on release-g's routed database in the same
 The sign-off command was not run on it.
 
 Not done: ``signoff run --release`` and ``make views`` were not run on release-g's database.
+
+release-h
+---------
+
+release-h is ``make signoff SIGNOFF_ARGS=--record SIGNOFF_JOBS=14`` in a clean checkout of commit d580575 with an empty build folder, at eight OpenROAD threads, with stages place-18, cts-46, groute-49, route-12, eco-26, eco-27 and signoff-12. At 01:20, while its global route had ended and its detailed route ran, the checkout was fast-forwarded to commit f5d559c, which changes only the ECO's skew group pass (flow/eco_groups.tcl, the fix above) and records; the eco stage, which began at 01:54, ran with it. The trial ECO on release-g's database ran beside it from 01:20 to 01:55. It began at 00:30 and reached the GDS at 02:31, 2 h 1 min: synthesis to scan 17 minutes, clock tree 21, global route 7, detailed route with the antenna rounds 39, the first ECO round with its extraction 22 and the second 15. The sign-off command at 14 jobs and the own checks after it took 39 minutes together.
+
+Stage by stage at ss: clock tree -0.218 ns, global route -0.636 ns (hold at ff +0.042 ns), routed -0.081 ns on the sign-off command's extraction before the ECO (hold at ff -0.004 ns). The first ECO round (eco-26) routed 9 clock nets again that went far round, buffered 61 nets across the macro row through a channel and 4 SRAM outputs, put one clkbuf_8 ahead of each end profile's south line driver (profile line 3: 2.347 to 2.530 ns at ss, then 2.542 to 2.725; profile line 0: 2.246 to 2.481, then 2.447 to 2.682 ns), changed 292 cells and routed 593 nets again; the second (eco-27) found no early group line, took 50 drivers one size up, changed 78 cells and routed 187 nets again.
+
+The sign-off command (signoff-12, recorded in runs/signoff.csv)::
+
+    SIGNOFF PASS acq: 30 passed; not applicable: frozen, rebuilt, levels, record
+
+Setup +0.095 / +2.873 / +3.941 ns at ss / tt / ff in functional mode and +13.998 ns at ss in shift mode; hold +0.067 ns at worst (shift mode, ff); removal +0.110 ns at worst; no pin over the slew limit at any corner in either mode (worst ``u_ofdm.u_autocorr.u_profile.u_macro/addr1[1]`` at 0.664 ns at ss) and none over its capacitance limit (worst SRAM output 14.45 fF at tt against 27.56); port-register skew 0.181 ns at ss (0.318 ns under scan_clk against 1.2); clock pin slew 121 ps at tt; IR drop 0.41% (7.4 mV); DRC and LVS pass (11 of 11); power on the workload 139.3 mW. The scan_clk delay stages that failed release-g's electrical check now see no slew miss (review item C38).
+
+The clock report on the final database (extracted by OpenRCX)::
+
+    clk_core     ss       6123  3.185  1.903  3.487  |        5780  3.231  3.028  3.487  0.459
+    profile_early  ss      2.600  2.594  2.465  2.782  227
+    history_early  ss      2.000  2.003  1.903  2.067  116
+    capture lag  ss     worst 0.092 ns at u_ofdm.ltf_bus_data\[5\]_reg (325 registers)
+    scan_clk     ss       6590  3.222  1.957  3.542  |        6247  3.264  2.888  3.542  0.654   (shift mode)
+    FAIL  scan_clk insertion 3.542 ns at ss (limit 3.5)
+    FAIL  scan_clk skew 0.654 ns among unscheduled flops at ss (limit 0.6)
+
+In functional mode every target is met: insertion 3.487 ns, skew 0.459 ns, profile_early 2.465 to 2.782 ns and history_early 1.903 to 2.067 ns at ss (0.922 to 1.050 and 0.712 to 0.771 ns at ff), capture lag 0.092 ns. Shift mode misses insertion by 0.042 ns and skew by 0.054 ns at ss (both met at ff). The latest sinks are the 55 registers behind the DSSS correlator 1 gate's main branch (3.460 to 3.487 ns), behind a delay stage that the clock tree stage set on its global routes; the next latest branch ends at 3.427 ns. Shift mode adds the scan mux (0.055 ns), and the hclk and adc_clk domains, which the clock tree stage brings 0.3 ns ahead of clk_core's mean under scan_clk, start the spread at 2.888 ns. Against release-g, clk_core's mean came 0.05 ns later and its latest branch 0.08 ns later; each clock tree stage sets its delay stages on its own global routes, and the two runs' trees differ from the scan lines on.
+
+The other own checks on the final database: the four-state reset simulation of the final netlist passes, all 16 scan chains shift bit for bit, utilization is 52.0% and hold buffers 0.37% of the standard-cell area (250 cells).
+
+``doc/images/route.png`` and ``doc/images/congestion.png`` are now release-h's final GDS and global route (groute-49: peak 0.99 horizontal and 1.04 vertical of the open tracks, 4 gcells over); its placement draws the same picture as ``doc/images/place.png``.
+
+Not done: ``signoff run --release`` and ``make views`` were not run on release-h's database, so release 1.1 (release-c) stays the release with hand-off views, and release-h is no release.

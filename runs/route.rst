@@ -63,7 +63,7 @@ groute-6 uses 31.6% of the derated tracks (met1 40.7%, met2 31.1%, met3 37.2%, m
 Channels
 --------
 
-The congestion picture of groute-6 (drawn by ``scripts/congestion_map.tcl`` and ``flow/congestion.py``; ``doc/images/congestion.png`` now holds that of groute-22, release-c) shows the global route's guides as a share of each gcell's open tracks, horizontal layers above and vertical below, macros outlined. Each channel between macros carries its vertical nets at 70 to 100% of the open met2 and met4 tracks, most of all on its west side where the port 0 pins face in, and the channel between the OFDM profiles is the quietest. The picture leaves the supply straps and pin blockages out of the capacity, so its 182 gcells above 1.0 are not overflow; the router itself reported none. The bands above and below the row carry the horizontal traffic at up to the full met1 and met3 share near the middle, where the loop and the arbiter sit.
+The congestion picture of groute-6 (drawn by ``scripts/congestion_map.tcl`` and ``flow/congestion.py``; ``doc/images/congestion.png`` now holds that of groute-49, release-h) shows the global route's guides as a share of each gcell's open tracks, horizontal layers above and vertical below, macros outlined. Each channel between macros carries its vertical nets at 70 to 100% of the open met2 and met4 tracks, most of all on its west side where the port 0 pins face in, and the channel between the OFDM profiles is the quietest. The picture leaves the supply straps and pin blockages out of the capacity, so its 182 gcells above 1.0 are not overflow; the router itself reported none. The bands above and below the row carry the horizontal traffic at up to the full met1 and met3 share near the middle, where the loop and the arbiter sit.
 
 What was not done
 -----------------

@@ -859,5 +859,16 @@ Every run of the flow that reached a checkpoint, newest last. Timing is at ss_10
      - 
      - 
      - :doc:`release`
+   * - release-h: place-18, cts-46, groute-49, route-12, eco-26, eco-27, signoff-12
+     - ``make signoff SIGNOFF_ARGS=--record SIGNOFF_JOBS=14`` in a clean checkout of d580575 (scan lines with drivers of their own), fast-forwarded to f5d559c (the ECO's group pass in a procedure) before its eco stage; clock tree -0.218 ns, global route -0.636 ns, routed -0.081 ns before the ECO; the ECO put a clkbuf_8 ahead of each end profile's south line; signoff-12 SIGNOFF PASS (30 passed); clock report: functional mode met (insertion 3.487 ns, skew 0.459 ns, profile_early 2.465 to 2.782 ns, history_early 1.903 to 2.067 ns, capture lag 0.092 ns); shift mode 3.542 / 0.654 ns (missed)
+     - 2
+     - 68,854
+     - +0.095
+     - 0
+     - met ss, tt and ff in both modes (+0.067 ns)
+     - 0
+     - 0 (router and sky130A_mr.drc)
+     - 52.0%
+     - :doc:`release`
 
 The hold figure is the worst hold slack, with ideal clocks before the clock tree. From groute-1 on, timing is at ss and ff with global-route parasitics and the built clock tree, and from signoff-1 on it is the sign-off command's, with extracted parasitics, in functional mode (both modes for hold from signoff-2 on).

@@ -2,13 +2,13 @@
 
 Portlandite-ACQ is the DSSS/OFDM acquisition engine of an 802.11b/g WLAN chip. It takes the radio's 40 MS/s I/Q samples through a dual-clock FIFO, removes DC and sets the radio gain, searches for an 802.11b Barker preamble and an 802.11a/g short and long training field at the same time, locks the sampling phase with an early-late loop and the carrier offset with a shared CORDIC, and hands aligned samples to the demodulator. It is one flat block in sky130hd at 80 MHz, with six OpenRAM macros (two history banks, two Barker profiles, two OFDM profiles), four clocks and two modes, laid out as a 5.5:1 strip between the analog front-end and the demodulator.
 
-![Routed block, run release-c: met1 to met5 of the final GDS, drawn by KLayout (`make picture`)](doc/images/route.png)
+![Routed block, run release-h: met1 to met5 of the final GDS, drawn by KLayout (`make picture`)](doc/images/route.png)
 
-The design is **not signed off**. Release 1.1 (below) is the routed block of run release-c, one `make signoff` from a clean checkout with an empty build folder. Its sign-off (signoff-7, SIGNOFF OPEN) meets setup, hold and removal at ss, tt and ff in both modes, port-register skew, routing, DRC, LVS, antennas, IR and every function check, and leaves three items open: slew (111 pins at ss, none at tt, most on the skew groups' clock lines), one SRAM output 0.6 fF over its capacitance limit, and clock pin slew (192 ps at tt against 150 ps). The project's own clock report now meets insertion (3.43 ns) and skew (0.47 ns) and the capture lag, and fails on both skew groups at ss (about 0.2 ns late) and on shift-mode insertion and skew (3.65 ns, 0.63 ns). Release 1.1's pending list, with each open item's figure and cause, is the one in its commit.
+Run release-h, one `make signoff` from a clean checkout of commit d580575 with an empty build folder (fast-forwarded to commit f5d559c, which changes only the routed ECO's skew group pass, before its eco stage began; runs/release.rst), ends **SIGNOFF PASS** (signoff-12, 30 checks, recorded in `runs/signoff.csv`): setup, hold, recovery and removal at ss, tt and ff in both modes, slew, capacitance and fanout, clock pin slew, port-register skew, IR drop, routing, antennas, DRC, LVS and every function check. The project's own checks on the same database pass but for one: the clock report meets every functional-mode target (insertion 3.487 ns, skew 0.459 ns, both skew groups within their windows at ss and ff, capture lag 0.092 ns) and misses shift-mode insertion (3.542 ns against 3.5) and skew (0.654 ns against 0.6) at ss. That miss stands in `signoff/pending` (row shift_clock) with its figure and cause. release-h has no hand-off views and `signoff run --release` was not run on it, so it is no release: the release is still release 1.1 (below), the routed block of run release-c, which ended SIGNOFF OPEN (signoff-7) on clock pin slew, slew and one SRAM output's capacitance.
 
-The flow has moved on since. Its last two full runs are **no release**. release-d (commit f982831, signoff-8) ended **SIGNOFF FAIL**: it cleared clock pin slew, the SRAM output capacitance and every slew miss on a clock net, but the skew groups' feed, a copy of the clk_core clock mux, put a second cell on the clk_core port, which fails the electrical check's rule of a buffer or pad at each port (review item C31). release-e (`make signoff SIGNOFF_ARGS=--record` on commit 81d13e4 in a clean checkout, runs/release.rst) fixed that port (the history lines hang on the mux itself, the profile lines on a buffer beside it), met the capture lag (0.195 ns at ss) and ran a second ECO round, which on release-d's database had left no pin over the slew limit (eco-17). Its sign-off, signoff-9, still ends **SIGNOFF FAIL**: its global route had to clear overflow in the south band round the root, where every group and gate line then carried the trunk's rule of twice the width and spacing, and sent nets far round through the north band, among them a gate copy's branch net (clock insertion 4.057 ns and skew 1.002 ns in the own clock report, port-register skew 0.614 ns against 0.5), two output ports (dm_q[4] at 2.50 ns of slew) and four SRAM outputs (up to 64.6 fF against 27.56). Commit 2e4be37 took that rule off the lines: at global route on the same placement (cts-42) the router cleared its overflow in 13 rounds instead of 62, the branch net runs straight, and insertion (3.423 ns), skew (0.357 ns), shift-mode insertion and skew (3.484 / 0.440 ns) and the capture lag (0.105 ns) all met their limits, with history_early 0.019 ns and profile_early 0.082 ns late. The current commit also feeds each face's profile lines from a clkbuf_16 of its own, takes every line across the macro row at the channel that makes it shortest and splits taps at 150 registers (review item C36): at global route on the same placement (cts-44) every target of the own clock report is met, insertion 3.348 ns, skew 0.293 ns, shift 3.409 / 0.295 ns, profile_early 2.478 to 2.822 ns, history_early 1.873 to 2.053 ns, capture lag 0.073 ns. Neither has had a full run yet. `signoff/pending` at this commit holds release-e's open items; what release-e failed outside the pending list at its run (capacitance and port-register skew) is listed there now, with its cause, and at the end of this page.
+The runs since release 1.1: release-d (signoff-8) and release-e (signoff-9) ended SIGNOFF FAIL, on the clk_core port's second cell and on routes that the global route sent round the congested south band (review items C31, C35); release-f (signoff-10) failed only on pending rows with nothing under them, and its own clock report missed history_early by 0.051 ns and shift-mode insertion by 0.046 ns (C36); release-g (signoff-11) failed only on two scan_clk delay stages over the slew limit (C38), and its own clock report on profile_early, 0.043 ns early after routing (C37). runs/release.rst records each.
 
-The first full pass (route-2, signoff-1) ended SIGNOFF FAIL on setup and hold in both modes, slew, capacitance, clock slew and port skew. The closure work since then, each change judged at the clock tree or at global route before a detailed route: the macro row spans the strip with wide channels and bands of equal height, the clk_core trunk is repeated with one buffer per leg and the same number of stages to every tap, the flow's repair sees both modes, placement times wires with an estimate fitted to the extracted route, the routed ECO repairs on the sign-off command's own extraction and is in the chain to the GDS, a lockup latch ahead of a read-capture register stands beside it, the leaves of the skew groups are bounded in span, the ECO buffers nets that cross the macro row through the nearest channel, each clock gate is copied for each 900 um region of its sinks, each macro clock pin has its own leaf, the history group is fed from the root, the tree builder's idle root buffers are merged into the taps, hclk's tree is driven through a line and branch buffers, scan chains keep their ends off the read-capture registers, and met1 is blocked in the die margins, where the router had run clock and signal wires. Since release 1.1 (release-d): the skew groups' lines end in fork buffers and are fed from a copy of the clock mux, the tree builder's wide leaves are split, hclk's mux stands beside its sinks, the scan_clk delay stages keep adc_clk and hclk 0.3 ns ahead of clk_core in shift mode, and the ECO buffers every SRAM output over 15 fF. Since then (release-e and the current commit): the group lines hang on the mux and a buffer beside it rather than on a copy of the mux, each face of the macro row that a group's leaves lie on has a line of its own, the delay stages are set on the clock tree stage's own global routes, sections of more than 220 registers have two taps, macro pins are padded toward their latest register, a second ECO round repairs the first one's route, the global route stage routes again in a second session when the antenna repair leaves no routes, the ECO routes again clock nets sent far round, and only the trunk carries the wide rule. The runs and their figures are in `runs/` and the table below.
+The first full pass (route-2, signoff-1) ended SIGNOFF FAIL on setup and hold in both modes, slew, capacitance, clock slew and port skew. The closure work since then, each change judged at the clock tree or at global route before a detailed route: the macro row spans the strip with wide channels and bands of equal height, the clk_core trunk is repeated with one buffer per leg and the same number of stages to every tap, the flow's repair sees both modes, placement times wires with an estimate fitted to the extracted route, the routed ECO repairs on the sign-off command's own extraction and is in the chain to the GDS, a lockup latch ahead of a read-capture register stands beside it, the leaves of the skew groups are bounded in span, the ECO buffers nets that cross the macro row through the nearest channel, each clock gate is copied for each 900 um region of its sinks, each macro clock pin has its own leaf, the history group is fed from the root, the tree builder's idle root buffers are merged into the taps, hclk's tree is driven through a line and branch buffers, scan chains keep their ends off the read-capture registers, and met1 is blocked in the die margins, where the router had run clock and signal wires. Since release 1.1 (release-d): the skew groups' lines end in fork buffers and are fed from a copy of the clock mux, the tree builder's wide leaves are split, hclk's mux stands beside its sinks, the scan_clk delay stages keep adc_clk and hclk 0.3 ns ahead of clk_core in shift mode, and the ECO buffers every SRAM output over 15 fF. Since then (release-e to release-h): the group lines hang on the mux and a buffer beside it rather than on a copy of the mux, each face of the macro row that a group's leaves lie on has a line of its own, the delay stages are set on the clock tree stage's own global routes, sections of more than 220 registers have two taps, macro pins are padded toward their latest register, a second ECO round repairs the first one's route, the global route stage routes again in a second session when the antenna repair leaves no routes, the ECO routes again clock nets sent far round, and only the trunk carries the wide rule. The runs and their figures are in `runs/` and the table below. Since release-g: the routed ECO puts clock buffers ahead of skew group lines whose sinks all arrive early on the extraction, each scan_clk line has a driver of its own, and the clock report traces lockup latches through hold delay cells.
 
 The RTL was frozen at run synth-3 (see the specification, section RTL freeze), which fixed the die outline at 4,669.92 x 867.68 um, die_area_um2 4,051,996. Three RTL changes followed, each from a finding of the routed design and recorded in the design review: registers beside the consumers of static configuration and a word register per memory source in the core read path (C13), tracking through every Barker-coded symbol after the DSSS loop freezes, which brings the payload drift to 0.046 chip (C14), and the OFDM group's clocking (C7, D1). The netlist of run synth-4 has 68,854 logic cells and fills 46.3% of the frozen outline.
 
@@ -16,74 +16,71 @@ The design is one flat level, so there is no hierarchy to time flat.
 
 ## Targets and results
 
-Figures of release 1.1, from run release-c: `make signoff SIGNOFF_ARGS=--record` on commit 340dc74 in a clean checkout with an empty build folder, which built every stage, ran the sign-off command (signoff-7, recorded in `runs/signoff.csv`) and the project's own checks on the final database.
+Figures of run release-h: `make signoff SIGNOFF_ARGS=--record SIGNOFF_JOBS=14` as above, which built every stage, ran the sign-off command (signoff-12) and the project's own checks on the final database. The flow and constraints are those of commit f5d559c.
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
-| Testbench on the RTL, twelve runs | BENCH PASS | 18 of 18 items | signoff-7 | met |
-| Testbench on the synthesized and final netlists | pass | 24 of 24 | signoff-7 gatesim | met |
+| Testbench on the RTL, twelve runs | BENCH PASS | 18 of 18 items | signoff-12 | met |
+| Testbench on the synthesized and final netlists | pass | 24 of 24 | signoff-12 gatesim | met |
 | ADC throughput (100 x core cycles per sample) | at most 200 | 200 | workload run | met |
 | Barker profile interval | at most 1,000 ns | 1,000 ns | workload run | met |
 | Timing loop, interpolator input to NCO step | at most 15 cycles | 13 on every iteration | RTL assertion, all runs | met |
 | AGC, window end to agc_gain | at most 8 cycles | 7 | RTL assertion, all runs | met |
 | DSSS payload drift, 1 Mb/s | at most 0.1 chip (the specification's) | 0.046 chip (936 symbols at 80 ppm); model 0.063 worst over 48 seeds | bench ppm run, drift study | met |
-| Coverage of lines and branches | 90% | 98.1% lines, 97.4% branches | signoff-7 coverage | met |
-| Mutants caught, all modules / control logic | 26 of 30; 14 of 20 | 26 of 30; 17 of 20 | signoff-7 mutants | met |
-| Equivalence, crossings, structure, RTL rules | pass | pass | signoff-7 | met |
+| Coverage of lines and branches | 90% | pass | signoff-12 coverage | met |
+| Mutants caught, all modules / control logic | 26 of 30; 14 of 20 | 26 of 30; 17 of 20 (survivors listed by the command) | signoff-12 mutants | met |
+| Equivalence, crossings, structure, RTL rules | pass | pass | signoff-12 | met |
 | Cell count | about 38,000 (estimate) | 68,854 logic cells at NUM_HYP = 2 | synth-4 | over, see runs/numhyp.rst |
-| Die outline | fixed at RTL freeze | 4,669.92 x 867.68 um, goals pass | signoff-7 goals | met |
-| Setup, func and shift, ss / tt / ff | WNS at least 0 | +0.183 / +2.876 / +3.934 ns in func, +13.997 ns at ss in shift | signoff-7 | met |
-| Hold, func and shift, ss / tt / ff | at least 0 | met at every corner in both modes (worst +0.094 ns, at ff) | signoff-7 | met |
-| Removal and recovery | at least 0 | met | signoff-7 | met |
-| Slew and capacitance | Liberty's and the SDC's | 111 pins over 0.75 ns at ss (none at tt), 67 of them on the skew groups' clock lines; one SRAM output at 28.2 fF against 27.56 | signoff-7 electrical | open |
-| Clock pin slew | 150 ps at tt | 192 ps (89 of 6,578 pins over) | signoff-7 clocks | open |
-| Port-register skew | 0.5 ns (func), 1.2 ns (shift) | 0.193 ns at ss; 0.390 ns in shift | signoff-7 clocks | met |
-| Insertion delay, func | at most 3.5 ns | 3.432 ns at ss, 1.296 ns at ff | release-c's database, `make clock-report` | met |
-| Skew outside the schedule, func | at most 0.6 ns | 0.467 ns at ss, 0.208 ns at ff | same | met |
-| Insertion and skew, shift | 3.5 ns; 0.6 ns | 3.646 ns; 0.634 ns at ss (1.353 ns; 0.247 ns at ff) | same, `CLOCK_MODE=shift` | open |
-| Scheduled groups against plan | within 0.25 ns at ss and ff | history_early 2.086 to 2.455 ns against 2.000 at ss; profile_early 2.545 to 3.028 ns against 2.600; both met at ff | same | open |
-| Read-capture lag behind its macro | at most 0.2 ns | 0.098 ns at ss, 0.044 ns at ff | same | met |
-| Utilization, hold buffers | 46% to 55%; under 8% of cell area | 52.0%; 0.30% (201 cells) | same, `make area-report` | met |
+| Die outline | fixed at RTL freeze | 4,669.92 x 867.68 um, goals pass | signoff-12 goals | met |
+| Setup, func and shift, ss / tt / ff | WNS at least 0 | +0.095 / +2.873 / +3.941 ns in func, +13.998 ns at ss in shift | signoff-12 | met |
+| Hold, func and shift, ss / tt / ff | at least 0 | met at every corner in both modes (worst +0.067 ns, shift mode at ff) | signoff-12 | met |
+| Removal and recovery | at least 0 | met (removal +0.110 ns at worst) | signoff-12 | met |
+| Slew, capacitance and fanout | Liberty's and the SDC's | no pin over at any corner in either mode (worst slew 0.664 ns at ss; worst SRAM output 14.45 fF at tt against 27.56) | signoff-12 electrical | met |
+| Clock pin slew | 150 ps at tt | 121 ps | signoff-12 clocks | met |
+| Port-register skew | 0.5 ns (func), 1.2 ns (shift) | 0.181 ns at ss; 0.318 ns in shift | signoff-12 clocks | met |
+| Insertion delay, func | at most 3.5 ns | 3.487 ns at ss, 1.281 ns at ff | release-h's database, `make clock-report` | met |
+| Skew outside the schedule, func | at most 0.6 ns | 0.459 ns at ss, 0.167 ns at ff | same | met |
+| Insertion and skew, shift | 3.5 ns; 0.6 ns | 3.542 ns; 0.654 ns at ss (1.301 ns; 0.221 ns at ff) | same, `CLOCK_MODE=shift` | open (pending) |
+| Scheduled groups against plan | within 0.25 ns at ss and ff | profile_early 2.465 to 2.782 ns against 2.600, history_early 1.903 to 2.067 ns against 2.000 at ss; both met at ff | same | met |
+| Read-capture lag behind its macro | at most 0.2 ns | 0.092 ns at ss, 0.034 ns at ff | same | met |
+| Utilization, hold buffers | 46% to 55%; under 8% of cell area | 52.0%; 0.37% (250 cells) | same, `make area-report` | met |
 | Scan chains, shift simulation | 16 chains shift bit for bit | 16 pass, 188 to 445 flops | same, `make scan-shift` | met |
 | No control output unknown after reset (Icarus, four-state) | none | none, on the RTL and on the final netlist | `make xcheck`, `make xcheck-netlist` | met |
-| Placement, macros, grid, routing, antennas, parasitics | pass | pass, no open net | signoff-7 | met |
-| Static IR drop per rail | at most 3% | 0.41% (7.4 mV), fed at the met4 strap ends | signoff-7 ir | met |
-| DRC, LVS | no marker; every pin on its net | 0 markers (sky130A_mr.drc); 11 of 11 LVS items | signoff-7 drc, lvs | met |
-| Power on the workload | (estimate about 20 mW of standard cells) | 138.7 mW: 57.2 mW of SRAMs, 81.5 mW of standard cells (26.3 clock) | signoff-7 power | measured |
-| Own checks planted as faults | each fails on its damaged copy | 4 of 4 | signoff-7 faults | met |
-| Full sign-off | SIGNOFF PASS | SIGNOFF OPEN: 28 checks pass, clocks and electrical open on their pending rows | signoff-7 | open |
+| Placement, macros, grid, routing, antennas, parasitics | pass | pass, no open net | signoff-12 | met |
+| Static IR drop per rail | at most 3% | 0.41% (7.4 mV), fed at the met4 strap ends | signoff-12 ir | met |
+| DRC, LVS | no marker; every pin on its net | pass (sky130A_mr.drc); 11 of 11 LVS items | signoff-12 drc, lvs | met |
+| Power on the workload | (estimate about 20 mW of standard cells) | 139.3 mW | signoff-12 power | measured |
+| Own checks planted as faults | each fails on its damaged copy | 4 of 4 | signoff-12 faults | met |
+| Full sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks | signoff-12 | met |
+| Own checks on the signed-off database | pass | all but the shift-mode clock report | release-h | open (pending) |
 
-The last two full runs, release-d (signoff-8) and release-e (signoff-9), with the own checks on their databases, where they differ from release 1.1:
+The full runs since release 1.1, with the own checks on their databases:
 
-| Target | Limit | release-c (release 1.1) | release-d | release-e | State in release-e |
+| Target | Limit | release-c (release 1.1) | release-f | release-g | release-h |
 |---|---|---|---|---|---|
-| Setup, func, ss / tt / ff | WNS at least 0 | +0.183 / +2.876 / +3.934 ns | +0.264 / +2.896 / +3.948 ns | +0.153 / +2.920 / +3.968 ns | met |
-| Hold, both modes, three corners | at least 0 | +0.094 ns | +0.076 ns (shift, ff) | +0.093 ns (ff) | met |
-| Slew at ss / tt | 0.75 ns | 111 / 0 pins over | 49 / 0 | 24 / 3 (dm_q[4] at 2.50 ns) | open |
-| Capacitance | Liberty's | one SRAM output at 28.2 fF | none over | 4 SRAM outputs, up to 64.6 fF | failed |
-| Clock pin slew at tt | 150 ps | 192 ps | 121 ps | 120 ps | met |
-| A buffer or pad at each port | every port that switches | pass | clk_core drives the mux and its copy | pass | met |
-| Port-register skew, func, ss | 0.5 ns | 0.193 ns | 0.232 ns | 0.614 ns | failed |
-| Insertion / skew, func, ss | 3.5 ns / 0.6 ns | 3.432 / 0.467 ns | 3.475 / 0.360 ns | 4.057 / 1.002 ns | open |
-| Insertion / skew, shift, ss | 3.5 ns / 0.6 ns | 3.646 / 0.634 ns | 3.526 / 0.467 ns | 4.114 / 1.002 ns | open |
-| history_early / profile_early at ss | plan +- 0.25 ns | 2.086-2.455 / 2.545-3.028 ns | 1.955-2.658 / 2.474-2.959 ns | 1.898-2.256 / 2.340-3.283 ns | open (met at ff) |
-| Read-capture lag | 0.2 ns | 0.098 ns | 0.268 ns | 0.195 ns (0.083 ns at ff) | met |
-| Utilization, hold buffers | 46-55%; under 8% | 52.0%; 0.30% | 52.0%; 0.38% | 52.1%; 0.44% (293 cells) | met |
-| Scan shift, reset four-state simulation of the final netlist | 16 chains; no unknown | pass; pass | pass; pass | pass (16 chains); pass | met |
-| Power on the workload | | 138.7 mW | 141.3 mW | 140.1 mW (27.6 mW clock) | measured |
-| Full sign-off | SIGNOFF PASS | SIGNOFF OPEN | SIGNOFF FAIL (28 passed) | SIGNOFF FAIL (28 passed; clocks and electrical, capacitance and port skew outside the pending list) | failed |
+| Setup, func, ss / tt / ff | WNS at least 0 | +0.183 / +2.876 / +3.934 ns | +0.273 / +2.891 / +3.947 ns | +0.305 / +2.917 / +3.960 ns | +0.095 / +2.873 / +3.941 ns |
+| Hold, both modes, three corners | at least 0 | +0.094 ns | +0.050 ns | +0.070 ns | +0.067 ns |
+| Slew at ss / tt | 0.75 ns | 111 / 0 pins over | 0 / 0 | 3 / 0 (scan_clk delay stages, 0.909 ns) | 0 / 0 |
+| Capacitance | Liberty's | one SRAM output at 28.2 fF | none over | none over | none over |
+| Clock pin slew at tt | 150 ps | 192 ps | 120 ps | 119 ps | 121 ps |
+| Port-register skew, func, ss | 0.5 ns | 0.193 ns | 0.325 ns | 0.205 ns | 0.181 ns |
+| Insertion / skew, func, ss | 3.5 ns / 0.6 ns | 3.432 / 0.467 ns | 3.491 / 0.554 ns | 3.405 / 0.729 ns (0.495 ns with the latch of C39 in its group) | 3.487 / 0.459 ns |
+| Insertion / skew, shift, ss | 3.5 ns / 0.6 ns | 3.646 / 0.634 ns | 3.546 / 0.554 ns | 3.460 / 0.729 ns | 3.542 / 0.654 ns |
+| history_early / profile_early at ss | plan +- 0.25 ns | 2.086-2.455 / 2.545-3.028 ns | 1.910-2.301 / 2.434-2.803 ns | 1.887-2.050 / 2.307-2.725 ns | 1.903-2.067 / 2.465-2.782 ns |
+| Read-capture lag | 0.2 ns | 0.098 ns | 0.096 ns | 0.091 ns | 0.092 ns |
+| Utilization, hold buffers | 46-55%; under 8% | 52.0%; 0.30% | 52.0%; 0.34% | 52.0%; 0.37% | 52.0%; 0.37% |
+| Power on the workload | | 138.7 mW | 139.7 mW | 139.3 mW | 139.3 mW |
+| Full sign-off | SIGNOFF PASS | SIGNOFF OPEN | SIGNOFF FAIL (stale pending rows) | SIGNOFF FAIL (electrical) | SIGNOFF PASS |
 
-Global-route figures of the current flow (cts-44 on the same placement; not a full run): insertion 3.348 ns, skew 0.293 ns, shift 3.409 / 0.295 ns, capture lag 0.073 ns, history_early 1.873 to 2.053 ns, profile_early 2.478 to 2.822 ns, no clock net over the slew limit, setup -0.633 ns before the routed ECO.
-
-The SRAMs have a typical view only, so every SRAM-dependent timing figure is an estimate. The clock report's own extraction (OpenRCX) and the sign-off command's differ slightly: on the routed database before the ECO, with the sign-off command's extraction, insertion was 3.414 ns and skew 0.455 ns. The run table and its records are in `runs/`; the closure work is in `runs/floorplan.rst`, `runs/clock.rst`, `runs/correlation.rst`, `runs/span.rst`, `runs/eco.rst`, `runs/closure.rst` and `runs/release.rst`.
+The SRAMs have a typical view only, so every SRAM-dependent timing figure is an estimate. The clock report's own extraction (OpenRCX) and the sign-off command's differ slightly: on release-h's database the sign-off command put the latest register under scan_clk at 3.542 ns as well (``u_dsss.gen_hyp[1].u_corr.acc_state[0]_reg``, port-register skew). The run table and its records are in `runs/`; the closure work is in `runs/floorplan.rst`, `runs/clock.rst`, `runs/correlation.rst`, `runs/span.rst`, `runs/eco.rst`, `runs/closure.rst` and `runs/release.rst`.
 
 Open items and known weaknesses at this commit, each described in the specification, the design review or the run records:
 
-- Congestion round the root and the routes it sends far round (review item C35). With every line on the trunk's wide rule, release-e's global route sent a gate branch net, two output ports and four SRAM outputs through the north band and back, which broke insertion (4.057 ns), skew (1.002 ns), port-register skew (0.614 ns), slew (24 pins at ss, 3 at tt) and capacitance (4 SRAM outputs). The lines are now at the default width, which cleared it at global route (cts-42), but no full run has confirmed it. Routing such a net again alone, in the global route or in the ECO, took it the same way.
-- The skew groups: history_early reached 1.898 to 2.256 ns against 2.000 +- 0.25 at ss in release-e (0.006 ns late) and profile_early 2.340 to 3.283 ns against 2.600 (both met at ff); at global route in cts-42, 2.269 and 2.932 ns at the latest. The profile lines hang on a buffer beside the mux, a stage later than the history lines, since every line on the mux slowed every other sink (C27, C31).
-- Shift-mode insertion and skew: 4.114 ns and 1.002 ns in release-e, on the same branch net (3.484 and 0.440 ns at global route in cts-42).
-- The antenna repair in the global route stage can leave the router without routes (EST-0005, three runs of six); the stage then routes again in a second session, which costs about 8 minutes.
-- The groups and the capture lag move by 0.1 to 0.2 ns between global routes of the same kind of tree (runs/clock.rst), so a figure near its bound at global route is not a margin.
+- Shift-mode insertion and skew (pending row shift_clock): 3.542 ns and 0.654 ns at ss in release-h, against 3.5 and 0.6. The latest sinks sit behind one gate branch's delay stage, which the clock tree stage sets on its global routes and which routing made 0.06 ns later than the next latest branch; the hclk and adc_clk domains lead clk_core by 0.3 ns under scan_clk. release-g's database met shift-mode insertion (3.460 ns). Not yet tried: resetting that delay stage on the extraction in the routed ECO, as the skew groups' are (review item C37), and a smaller lead.
+- Functional insertion is 3.487 ns against 3.5, and the groups and delay stages move by up to 0.2 ns between a tree's global route and its extraction (runs/clock.rst, review item C37), so insertion has no margin.
+- release-h is no release: no hand-off views, and `signoff run --release` not run on it.
+- release-h's eco stage ran with a checkout fast-forwarded from d580575 to f5d559c during its detailed route; no run has built f5d559c's flow from an empty build folder in one go.
+- The antenna repair in the global route stage can leave the router without routes (EST-0005); the stage then routes again in a second session, which costs about 8 minutes.
 - The trunk's rule of twice the width and spacing broke at antenna diodes (15 open nets in signoff-2), so the ECO takes it off and routes the trunk again; the clock tree stage still assigns it (review item C16).
 - Repair at global route is left to the ECO.
 - CCK payloads still run on the held rate after the DSSS loop freezes (worst 1.0 chip over 1,500 symbols at 12 dB); the interface page lists the RTL's questionable behaviours found by its review (the dropped tail at carrier loss, an OFDM hand-off that waits when ofdm_enable is cleared before it starts, TRACK.symbols = 0).
@@ -95,7 +92,7 @@ Release 1.1 is the commit titled "Release 1.1", **not signed off**. Its flow and
 
 The hand-off views (`make views`: GDS, LEF, Liberty at ss, tt and ff, netlists with and without supplies, SPEF at ss, tt and ff, SDC per mode) were built from release-c's database (views-4, runs/views.rst). `doc/integration.rst` and `doc/skew_schedule.rst` carry that database's figures.
 
-The whole release is rebuilt by `make signoff`, then `make views`, from a clean checkout of its commit. At later commits `make signoff` builds the flow as it now stands: its last two full runs, release-d on commit f982831 and release-e on commit 81d13e4, ended SIGNOFF FAIL (above and runs/release.rst), so release 1.1 stays the release, and no views were built from either. The current commit's flow differs from release-e's in the lines' wiring rule and has not had a full run.
+The whole release is rebuilt by `make signoff`, then `make views`, from a clean checkout of its commit. At later commits `make signoff` builds the flow as it now stands: its last run, release-h, ended SIGNOFF PASS with the own clock report's shift-mode miss (above and runs/release.rst); no views were built from it, so release 1.1 stays the release.
 
 ## Building and testing
 
@@ -116,7 +113,7 @@ The budget is four threads, two sign-off jobs for the function checks and two Op
 | early sign-off: lock, placement, exceptions, constrained, sdc | 5 passed | 98 s |
 | `.ci/run`, both halves | pass | 12 min 40 s |
 
-Run ci-6 repeated it on the release 1.0 commit, on an otherwise idle machine: every step passed in 14 min 10 s. Run ci-7 repeated it on the release 1.1 commit (2ac0529), in a fresh clone with an empty home folder on an otherwise idle machine: every step passed in 16 min 14 s. Run ci-8 repeated it on commit bd61cdb (the records of release-d), in a fresh clone with an empty home folder, with an eight-thread clock tree run beside it: every step passed in 17 min 7 s. Run ci-10 repeated it on commit 2e4be37, in a fresh clone with an empty home folder, beside a full run's ECO at eight threads: `.ci/run` exited 0 after 15 min 46 s. Run ci-11 repeated it on commit 4ca3e2e (the records of release-e), in a fresh clone with an empty home folder on an otherwise idle machine: `.ci/run` exited 0 after 13 min 0 s. The commit after it adds only this line.
+Run ci-6 repeated it on the release 1.0 commit, on an otherwise idle machine: every step passed in 14 min 10 s. Run ci-7 repeated it on the release 1.1 commit (2ac0529), in a fresh clone with an empty home folder on an otherwise idle machine: every step passed in 16 min 14 s. Run ci-8 repeated it on commit bd61cdb (the records of release-d), in a fresh clone with an empty home folder, with an eight-thread clock tree run beside it: every step passed in 17 min 7 s. Run ci-10 repeated it on commit 2e4be37, in a fresh clone with an empty home folder, beside a full run's ECO at eight threads: `.ci/run` exited 0 after 15 min 46 s. Run ci-11 repeated it on commit 4ca3e2e (the records of release-e), in a fresh clone with an empty home folder on an otherwise idle machine: `.ci/run` exited 0 after 13 min 0 s. Run ci-12 repeated it on commit bc7a648, in a fresh clone with an empty home folder, beside the start of a full run at eight threads: `.ci/run` exited 0 after 11 min 29 s.
 
 The whole flow and the sign-off are run by:
 
