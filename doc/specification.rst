@@ -699,7 +699,7 @@ All twelve runs pass on the RTL with the assertions active. The workload run rep
 
 The sign-off command then adds gate-level runs on the synthesized and final netlists, line and branch coverage, mutants, equivalence, clock-domain crossings, timing at both corners in both modes with extracted parasitics, the layout checks, power and IR drop. CI runs the lock, design, bench, coverage and mutant checks and the four-state reset simulation on every landing, and beside them the flow through global placement, with the floorplan check and the early sign-off check on the globally placed database.
 
-The flow runs to the GDS from a clean checkout in one ``make signoff``, which then runs the sign-off command and the project's own checks. The latest such run, release-h, ends SIGNOFF PASS (signoff-12, 30 checks). The project's own clock report on the same database meets every functional-mode target and misses shift-mode insertion (3.542 ns against 3.5) and skew (0.654 ns against 0.6) at ss, which stand in the pending list and, with their cause, in the open items below. Release 1.1 is still release-c's database (SIGNOFF OPEN, signoff-7), since release-h has no hand-off views.
+The flow runs to the GDS from a clean checkout in one ``make signoff``, which then runs the sign-off command and the project's own checks. The latest such run, release-h, ends SIGNOFF PASS (signoff-12, 30 checks). The project's own clock report on the same database meets every functional-mode target and misses shift-mode insertion (3.542 ns against 3.5) and skew (0.654 ns against 0.6) at ss, which stand in the pending list and, with their cause, in the open items below. release-h's database is release 1.2: ``signoff run --release`` on it (signoff-13) ends SIGNOFF PASS, and its hand-off views are views-5.
 
 RTL freeze
 ----------

@@ -483,4 +483,4 @@ The other own checks on the final database: the four-state reset simulation of t
 
 ``doc/images/route.png`` and ``doc/images/congestion.png`` are now release-h's final GDS and global route (groute-49: peak 0.99 horizontal and 1.04 vertical of the open tracks, 4 gcells over); its placement draws the same picture as ``doc/images/place.png``.
 
-Not done: ``signoff run --release`` and ``make views`` were not run on release-h's database, so release 1.1 (release-c) stays the release with hand-off views, and release-h is no release.
+After it, in its checkout (fast-forwarded to commit ef904b3, the records of this run, so that the pending list is the one above): ``signoff run signoff/acq.toml --release -j 12`` on the same build (signoff-13) ended ``SIGNOFF PASS acq: 31 passed; not applicable: frozen, rebuilt, levels``, its record check comparing runs/signoff.csv with the run's figures, and ``make views`` wrote the hand-off views (views-5, runs/views.rst). release-h is release 1.2.

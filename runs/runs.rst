@@ -870,5 +870,16 @@ Every run of the flow that reached a checkpoint, newest last. Timing is at ss_10
      - 0 (router and sky130A_mr.drc)
      - 52.0%
      - :doc:`release`
+   * - signoff-13, views-5
+     - ``signoff run --release`` on release-h's database with the pending list of commit ef904b3: SIGNOFF PASS (31 passed, record included); ``make views`` on the same database, read-back within 2.6 ps of signoff-12; release 1.2
+     - 2
+     - 68,854
+     - +0.095
+     - 0
+     - met ss, tt and ff in both modes (+0.067 ns)
+     - 0
+     - 0 (router and sky130A_mr.drc)
+     - 52.0%
+     - :doc:`views`
 
 The hold figure is the worst hold slack, with ideal clocks before the clock tree. From groute-1 on, timing is at ss and ff with global-route parasitics and the built clock tree, and from signoff-1 on it is the sign-off command's, with extracted parasitics, in functional mode (both modes for hold from signoff-2 on).

@@ -243,3 +243,46 @@ The views of release 1.1: ``make views`` in release-c's checkout, on its final d
      - -1.4
 
 All four agree within the stated 50 ps. The GDS, read once in KLayout's Python module, has one top cell, acq, with a bounding box of 0,0 to 4669.92,867.68 um and 496 cells in all.
+
+Read-back on the database of release-h
+--------------------------------------
+
+``make views`` in release-h's checkout (then at commit ef904b3, whose flow is f5d559c's), on its final database and GDS (views-5, OpenROAD at eight threads, at low priority beside the CI run ci-13 and the release check), after its ``make signoff``. The read-back gave::
+
+    lef: acq 4669.92 x 867.68 um, class BLOCK
+    lef: north edge, 31 signal pins, in the order of the pin order file
+    lef: south edge, 87 signal pins, in the order of the pin order file
+    lef: west edge, 92 signal pins, in the order of the pin order file
+    liberty: acq_ss_100C_1v60, 227 pins, 273 arc sets with 541 arcs
+    liberty: acq_tt_025C_1v80, 227 pins, 273 arc sets with 541 arcs
+    liberty: acq_ff_n40C_1v95, 227 pins, 273 arc sets with 541 arcs
+    sta: func ss_100C_1v60, worst setup 0.0954 ns, worst hold 0.4036 ns
+    sta: func ff_n40C_1v95, worst setup 3.9402 ns, worst hold 0.1032 ns
+
+The read-back's worst hold counts recovery and removal too: at ss it is the removal check on ``u_ahb.error_tail_reg/RESET_B``, and its worst clk_core hold is 0.50 ns on ``u_dsss.u_farrow.in_tags[2]_reg``, as in signoff-12.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Functional mode
+     - signoff-12 (ns)
+     - Read-back (ns)
+     - Difference (ps)
+   * - Setup at ss
+     - +0.0945
+     - +0.0954
+     - +0.9
+   * - Hold and removal at ss (removal)
+     - +0.4010
+     - +0.4036
+     - +2.6
+   * - Setup at ff
+     - +3.9413
+     - +3.9402
+     - -1.1
+   * - Hold at ff
+     - +0.1031
+     - +0.1032
+     - +0.1
+
+All four agree within the stated 50 ps. The GDS was not read back in KLayout for views-5; it is a copy of the final.gds that signoff-12 read.

@@ -4,7 +4,7 @@ Portlandite-ACQ is the DSSS/OFDM acquisition engine of an 802.11b/g WLAN chip. I
 
 ![Routed block, run release-h: met1 to met5 of the final GDS, drawn by KLayout (`make picture`)](doc/images/route.png)
 
-Run release-h, one `make signoff` from a clean checkout of commit d580575 with an empty build folder (fast-forwarded to commit f5d559c, which changes only the routed ECO's skew group pass, before its eco stage began; runs/release.rst), ends **SIGNOFF PASS** (signoff-12, 30 checks, recorded in `runs/signoff.csv`): setup, hold, recovery and removal at ss, tt and ff in both modes, slew, capacitance and fanout, clock pin slew, port-register skew, IR drop, routing, antennas, DRC, LVS and every function check. The project's own checks on the same database pass but for one: the clock report meets every functional-mode target (insertion 3.487 ns, skew 0.459 ns, both skew groups within their windows at ss and ff, capture lag 0.092 ns) and misses shift-mode insertion (3.542 ns against 3.5) and skew (0.654 ns against 0.6) at ss. That miss stands in `signoff/pending` (row shift_clock) with its figure and cause. release-h has no hand-off views and `signoff run --release` was not run on it, so it is no release: the release is still release 1.1 (below), the routed block of run release-c, which ended SIGNOFF OPEN (signoff-7) on clock pin slew, slew and one SRAM output's capacitance.
+Run release-h, one `make signoff` from a clean checkout of commit d580575 with an empty build folder (fast-forwarded to commit f5d559c, which changes only the routed ECO's skew group pass, before its eco stage began; runs/release.rst), ends **SIGNOFF PASS** (signoff-12, 30 checks, recorded in `runs/signoff.csv`): setup, hold, recovery and removal at ss, tt and ff in both modes, slew, capacitance and fanout, clock pin slew, port-register skew, IR drop, routing, antennas, DRC, LVS and every function check. The project's own checks on the same database pass but for one: the clock report meets every functional-mode target (insertion 3.487 ns, skew 0.459 ns, both skew groups within their windows at ss and ff, capture lag 0.092 ns) and misses shift-mode insertion (3.542 ns against 3.5) and skew (0.654 ns against 0.6) at ss. That miss stands in `signoff/pending` (row shift_clock) with its figure and cause. `signoff run --release` on the same database and pending list (signoff-13) ends `SIGNOFF PASS acq: 31 passed`. release-h's database, with its hand-off views (views-5), is **release 1.2** (below); release 1.1, the routed block of run release-c, had ended SIGNOFF OPEN (signoff-7) on clock pin slew, slew and one SRAM output's capacitance.
 
 The runs since release 1.1: release-d (signoff-8) and release-e (signoff-9) ended SIGNOFF FAIL, on the clk_core port's second cell and on routes that the global route sent round the congested south band (review items C31, C35); release-f (signoff-10) failed only on pending rows with nothing under them, and its own clock report missed history_early by 0.051 ns and shift-mode insertion by 0.046 ns (C36); release-g (signoff-11) failed only on two scan_clk delay stages over the slew limit (C38), and its own clock report on profile_early, 0.043 ns early after routing (C37). runs/release.rst records each.
 
@@ -51,7 +51,7 @@ Figures of run release-h: `make signoff SIGNOFF_ARGS=--record SIGNOFF_JOBS=14` a
 | DRC, LVS | no marker; every pin on its net | pass (sky130A_mr.drc); 11 of 11 LVS items | signoff-12 drc, lvs | met |
 | Power on the workload | (estimate about 20 mW of standard cells) | 139.3 mW | signoff-12 power | measured |
 | Own checks planted as faults | each fails on its damaged copy | 4 of 4 | signoff-12 faults | met |
-| Full sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks | signoff-12 | met |
+| Full sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks; with `--release`, 31 | signoff-12, signoff-13 | met |
 | Own checks on the signed-off database | pass | all but the shift-mode clock report | release-h | open (pending) |
 
 The full runs since release 1.1, with the own checks on their databases:
@@ -78,7 +78,6 @@ Open items and known weaknesses at this commit, each described in the specificat
 
 - Shift-mode insertion and skew (pending row shift_clock): 3.542 ns and 0.654 ns at ss in release-h, against 3.5 and 0.6. The latest sinks sit behind one gate branch's delay stage, which the clock tree stage sets on its global routes and which routing made 0.06 ns later than the next latest branch; the hclk and adc_clk domains lead clk_core by 0.3 ns under scan_clk. release-g's database met shift-mode insertion (3.460 ns). Not yet tried: resetting that delay stage on the extraction in the routed ECO, as the skew groups' are (review item C37), and a smaller lead.
 - Functional insertion is 3.487 ns against 3.5, and the groups and delay stages move by up to 0.2 ns between a tree's global route and its extraction (runs/clock.rst, review item C37), so insertion has no margin.
-- release-h is no release: no hand-off views, and `signoff run --release` not run on it.
 - release-h's eco stage ran with a checkout fast-forwarded from d580575 to f5d559c during its detailed route; no run has built f5d559c's flow from an empty build folder in one go.
 - The antenna repair in the global route stage can leave the router without routes (EST-0005); the stage then routes again in a second session, which costs about 8 minutes.
 - The trunk's rule of twice the width and spacing broke at antenna diodes (15 open nets in signoff-2), so the ECO takes it off and routes the trunk again; the clock tree stage still assigns it (review item C16).
@@ -88,11 +87,11 @@ Open items and known weaknesses at this commit, each described in the specificat
 
 ## Release
 
-Release 1.1 is the commit titled "Release 1.1", **not signed off**. Its flow and constraints are those of commit 340dc74, from which run release-c built everything in a clean checkout with an empty build folder, in one `make signoff SIGNOFF_ARGS=--record`, alone on the machine: the flow to the GDS in 1 h 30 min at eight threads, the sign-off command in about 30 minutes at eight jobs, then the own checks. Since then only documents, records and the pending list have changed. That sign-off, signoff-7 (recorded in `runs/signoff.csv`), ended `SIGNOFF OPEN acq (not signed off): 28 passed; open: clocks, electrical`: what fails, clock pin slew, slew and one SRAM output's capacitance, is all on the pending list, and every pending row had a failure under it. The pending list was then brought to signoff-7's figures; the rows for the clock report's insertion and skew went, since both are met. `signoff run --release` was not run on this database: under the release bars an open item fails. Release 1.0 (run release-b, signoff-5 and signoff-6) is described in runs/release.rst.
+Release 1.2 is the commit titled "Release 1.2", **signed off** by the sign-off command. Its flow and constraints are those of commit f5d559c. Run release-h built every stage in a clean checkout of commit d580575 with an empty build folder, in one `make signoff SIGNOFF_ARGS=--record SIGNOFF_JOBS=14`, its checkout fast-forwarded to f5d559c (a fix to the routed ECO's skew group pass) before the eco stage began: the flow to the GDS in 2 h 1 min at eight threads, the sign-off command and the own checks in 39 minutes. That sign-off, signoff-12 (recorded in `runs/signoff.csv`), ended `SIGNOFF PASS acq: 30 passed`, and `signoff run --release` on the same database and pending list, signoff-13, ended `SIGNOFF PASS acq: 31 passed` (its record check compares `runs/signoff.csv`). The pending list holds one row, the own clock report's shift-mode insertion and skew (above), which the sign-off command does not judge. No run has yet built f5d559c's flow from an empty build folder without the fast-forward.
 
-The hand-off views (`make views`: GDS, LEF, Liberty at ss, tt and ff, netlists with and without supplies, SPEF at ss, tt and ff, SDC per mode) were built from release-c's database (views-4, runs/views.rst). `doc/integration.rst` and `doc/skew_schedule.rst` carry that database's figures.
+The hand-off views (`make views`: GDS, LEF, Liberty at ss, tt and ff, netlists with and without supplies, SPEF at ss, tt and ff, SDC per mode) were built from release-h's database (views-5, runs/views.rst). `doc/integration.rst` and `doc/skew_schedule.rst` carry that database's figures.
 
-The whole release is rebuilt by `make signoff`, then `make views`, from a clean checkout of its commit. At later commits `make signoff` builds the flow as it now stands: its last run, release-h, ended SIGNOFF PASS with the own clock report's shift-mode miss (above and runs/release.rst); no views were built from it, so release 1.1 stays the release.
+The whole release is rebuilt by `make signoff`, then `make views`, from a clean checkout of its commit. Release 1.1 (run release-c, signoff-7, views-4) and release 1.0 (run release-b) are described in runs/release.rst.
 
 ## Building and testing
 
@@ -113,7 +112,7 @@ The budget is four threads, two sign-off jobs for the function checks and two Op
 | early sign-off: lock, placement, exceptions, constrained, sdc | 5 passed | 98 s |
 | `.ci/run`, both halves | pass | 12 min 40 s |
 
-Run ci-6 repeated it on the release 1.0 commit, on an otherwise idle machine: every step passed in 14 min 10 s. Run ci-7 repeated it on the release 1.1 commit (2ac0529), in a fresh clone with an empty home folder on an otherwise idle machine: every step passed in 16 min 14 s. Run ci-8 repeated it on commit bd61cdb (the records of release-d), in a fresh clone with an empty home folder, with an eight-thread clock tree run beside it: every step passed in 17 min 7 s. Run ci-10 repeated it on commit 2e4be37, in a fresh clone with an empty home folder, beside a full run's ECO at eight threads: `.ci/run` exited 0 after 15 min 46 s. Run ci-11 repeated it on commit 4ca3e2e (the records of release-e), in a fresh clone with an empty home folder on an otherwise idle machine: `.ci/run` exited 0 after 13 min 0 s. Run ci-12 repeated it on commit bc7a648, in a fresh clone with an empty home folder, beside the start of a full run at eight threads: `.ci/run` exited 0 after 11 min 29 s.
+Run ci-6 repeated it on the release 1.0 commit, on an otherwise idle machine: every step passed in 14 min 10 s. Run ci-7 repeated it on the release 1.1 commit (2ac0529), in a fresh clone with an empty home folder on an otherwise idle machine: every step passed in 16 min 14 s. Run ci-8 repeated it on commit bd61cdb (the records of release-d), in a fresh clone with an empty home folder, with an eight-thread clock tree run beside it: every step passed in 17 min 7 s. Run ci-10 repeated it on commit 2e4be37, in a fresh clone with an empty home folder, beside a full run's ECO at eight threads: `.ci/run` exited 0 after 15 min 46 s. Run ci-11 repeated it on commit 4ca3e2e (the records of release-e), in a fresh clone with an empty home folder on an otherwise idle machine: `.ci/run` exited 0 after 13 min 0 s. Run ci-12 repeated it on commit bc7a648, in a fresh clone with an empty home folder, beside the start of a full run at eight threads: `.ci/run` exited 0 after 11 min 29 s. Run ci-13 repeated it on commit ef904b3 (the records of release-h), in a fresh clone with an empty home folder, beside the release check and `make views` on release-h's database: `.ci/run` exited 0 after 15 min 9 s. The release commit after it changes documents and records only.
 
 The whole flow and the sign-off are run by:
 
