@@ -112,7 +112,7 @@ The budget is four threads, two sign-off jobs for the function checks and two Op
 | early sign-off: lock, placement, exceptions, constrained, sdc | 5 passed | 98 s |
 | `.ci/run`, both halves | pass | 12 min 40 s |
 
-Run ci-6 repeated it on the release 1.0 commit, on an otherwise idle machine: every step passed in 14 min 10 s. Run ci-7 repeated it on the release 1.1 commit (2ac0529), in a fresh clone with an empty home folder on an otherwise idle machine: every step passed in 16 min 14 s. Run ci-8 repeated it on commit bd61cdb (the records of release-d), in a fresh clone with an empty home folder, with an eight-thread clock tree run beside it: every step passed in 17 min 7 s. Run ci-10 repeated it on commit 2e4be37, in a fresh clone with an empty home folder, beside a full run's ECO at eight threads: `.ci/run` exited 0 after 15 min 46 s. Run ci-11 repeated it on commit 4ca3e2e (the records of release-e), in a fresh clone with an empty home folder on an otherwise idle machine: `.ci/run` exited 0 after 13 min 0 s. Run ci-12 repeated it on commit bc7a648, in a fresh clone with an empty home folder, beside the start of a full run at eight threads: `.ci/run` exited 0 after 11 min 29 s. Run ci-13 repeated it on commit ef904b3 (the records of release-h), in a fresh clone with an empty home folder, beside the release check and `make views` on release-h's database: `.ci/run` exited 0 after 15 min 9 s. The release commit after it changes documents and records only.
+Run ci-6 repeated it on the release 1.0 commit, on an otherwise idle machine: every step passed in 14 min 10 s. Run ci-7 repeated it on the release 1.1 commit (2ac0529), in a fresh clone with an empty home folder on an otherwise idle machine: every step passed in 16 min 14 s. Run ci-8 repeated it on commit bd61cdb (the records of release-d), in a fresh clone with an empty home folder, with an eight-thread clock tree run beside it: every step passed in 17 min 7 s. Run ci-10 repeated it on commit 2e4be37, in a fresh clone with an empty home folder, beside a full run's ECO at eight threads: `.ci/run` exited 0 after 15 min 46 s. Run ci-11 repeated it on commit 4ca3e2e (the records of release-e), in a fresh clone with an empty home folder on an otherwise idle machine: `.ci/run` exited 0 after 13 min 0 s. Run ci-12 repeated it on commit bc7a648, in a fresh clone with an empty home folder, beside the start of a full run at eight threads: `.ci/run` exited 0 after 11 min 29 s. Run ci-13 repeated it on commit ef904b3 (the records of release-h), in a fresh clone with an empty home folder, beside the release check and `make views` on release-h's database: `.ci/run` exited 0 after 15 min 9 s. Run ci-14 repeated it on the release 1.2 commit (40f9880), in a fresh clone with an empty home folder on an otherwise idle machine: `.ci/run` exited 0 after 16 min 21 s. The commit after it adds only this line.
 
 The whole flow and the sign-off are run by:
 
