@@ -276,7 +276,7 @@ The log2 of a window sum S in Q5.3 is computed as follows. For S = 0 it is 0. Ot
 
 With the error err = AGC.target - log2 in Q5.3 codes, the step is floor((193 err + 128) / 256) in the coarse state and floor((193 err + 256) / 512) in the fine and tracking states, which is round(err * 193/256) and half of it, rounded half up. One Q5.3 code of power is 3.01/8 dB and one gain code 0.5 dB, hence the factor 193/256 (about 0.753). A step of magnitude 2 codes or less is not applied, so the gain holds within 1 dB of its target and small corrections do not restart the OFDM plateau count. Otherwise the new gain is the old one plus the step, clamped to 0..127. The step size follows the state two cycles before the gain register loads, and whether the window may move the gain follows the state in the cycle of the load. In the coarse state every window may. In the fine and tracking states only a window that began on a restart may, and in the frozen state none.
 
-After a core reset agc_gain is 64 (no strobe) until the configuration reaches the core, and then follows AGC.initial_gain, with a strobe at each change, until the first window moves it. From then on AGC.initial_gain has no effect until the next core reset, and a restart of the search keeps the gain. Windows move the gain only while CTRL.enable is 1, so with the engine stopped the gain does not move, except to follow AGC.initial_gain before the first update.
+After a core reset agc_gain is 64 (no strobe) until the configuration reaches the core, and then follows AGC.initial_gain, with a strobe at each change, until the first window whose step is applied (more than 2 codes), even where the clamp leaves the gain unchanged. From then on AGC.initial_gain has no effect until the next core reset, and a restart of the search keeps the gain. Windows move the gain only while CTRL.enable is 1, so with the engine stopped the gain does not move, except to follow AGC.initial_gain before the first update.
 
 Metrics and mode decision
 -------------------------
@@ -316,7 +316,7 @@ A sample is transferred at each clk_core edge at which dm_valid and dm_ready are
      - one 20 MS/s sample, decimated from the history
    * - dm_sym
      - first chip of each Barker symbol
-     - first sample of the long training field, then the first sample of every 80-sample symbol after its 160 samples
+     - the output whose filter centre n - 3 is at the field's first sample L or the one before, that is the first even n from L + 2 on, then the first sample of every 80-sample symbol after its 160 samples
    * - dm_cfo
      - angle of one 1 us symbol, 4096 codes per turn, 244.14 Hz per code. The estimate lies in -1024..1024 (below)
      - angle of 0.8 us (16 samples), 4096 codes per turn, 305.18 Hz per code, so -625 kHz to +624.7 kHz
@@ -329,7 +329,7 @@ Start of a hand-off
 
 A DSSS hand-off starts once the CFO estimate is ready. The estimate is formed from eight symbol-to-symbol products after the decision, so dm_mode becomes 1 about ten symbols after the decision, and at most about 12 us after it while the ADC delivers samples (796 to 841 cycles in three measured runs). When the OFDM search holds the shared CORDIC, the DSSS request waits for it, at most 35 cycles. The first chip is the first of the next symbol, so dm_valid rises within one symbol and a few cycles of dm_mode (52 and 53 cycles measured).
 
-An OFDM hand-off starts when both the CFO estimate and the start of the long training field are known. The CFO takes about 40 cycles from the decision (37 measured). The search for the long training field takes the largest sum of the long-training magnitude and the magnitude 64 samples before it, and ends 72 outputs after that sum last grew, provided the sum is 48 or more, or else 400 outputs after the decision. The outputs come at 20 MS/s while the ADC delivers samples, so dm_mode becomes 2 at most about 20 us after the decision, and 12.2 to 13.2 us in three measured runs. The replay then primes the decimator with the six samples before the field, and dm_valid rises 20 cycles after dm_mode (all four measured runs).
+An OFDM hand-off starts when both the CFO estimate and the start of the long training field are known. The CFO takes about 40 cycles from the decision (37 measured). The search for the long training field takes the largest sum of the long-training magnitude and the magnitude 64 samples before it, and ends 72 outputs after that sum last grew, provided the sum is 48 or more, or else 400 outputs after the decision. The outputs come at 20 MS/s while the ADC delivers samples, so dm_mode becomes 2 at most about 20 us after the decision, and 12.2 to 13.2 us in three measured runs. The replay then primes the decimator with the six samples before the field, and dm_valid rises at the 19th clk_core edge after the one at which dm_mode becomes 2.
 
 Rates
 ~~~~~
@@ -385,7 +385,7 @@ A hand-off ends in exactly one clk_core cycle, the end cycle. A transfer at the 
 - overflow, the cycle after the first cycle in which the lag is 1,008 or more. STATUS.overflow is set and PACKETS counts the overflow.
 - rst_core_n falls. dm_valid and dm_mode fall asynchronously at once, with the rest of the core.
 
-Carrier loss is judged on the 40-sample windows of the frozen AGC, counted from the mode decision. A window is low when its log2 power is below LOSS.threshold (strictly). Once LOSS.windows windows in a row have been low (a value of 0 counts as 1), the loss is armed and stays armed for the rest of the hand-off, even if a later window is strong. The engine keeps the history index at which the first of those low windows began, the loss index. When the reader reaches the loss index, or is already past it, the hand-off stops taking samples from the reader in the next cycle, lets the output stage drain through normal transfers, and ends in the cycle of the last transfer, or at once if the stage is empty. While it drains, dm_ready is waited for as long as it takes, LENGTH keeps counting, and any other end in that time ends the hand-off at once and drops what is left.
+Carrier loss is judged on the 40-sample windows of the frozen AGC, counted from the mode decision. Their alignment cannot be seen at the ports and is free. A window is low when its log2 power is below LOSS.threshold (strictly). Once LOSS.windows windows in a row have been low (a value of 0 counts as 1), the loss is armed and stays armed for the rest of the hand-off, even if a later window is strong. The engine keeps the history index at which the first of those low windows began, the loss index. When the reader reaches the loss index, or is already past it, the hand-off stops taking samples from the reader in the next cycle, lets the output stage drain through normal transfers, and ends in the cycle of the last transfer, or at once if the stage is empty. While it drains, dm_ready is waited for as long as it takes, LENGTH keeps counting, and any other end in that time ends the hand-off at once and drops what is left.
 
 Every sample before the loss index is delivered, except those still inside the reader when it reaches that index. For OFDM that is up to three outputs, those of the history indices from the loss index less 6 to the loss index less 1. For DSSS it is up to two chips. A DSSS reader that runs close to the writer is usually past the loss index when the loss is armed, because the loss needs LOSS.windows whole windows and the reader lags by only about 20 samples. Such a hand-off then also delivers the chips read until the loss was armed (about 60 samples past the loss index with LOSS.windows = 2 in the measured runs), and at most one chip inside the interpolator is dropped.
 

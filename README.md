@@ -87,7 +87,7 @@ Open items and known weaknesses at this commit, each described in the specificat
 
 ## Release
 
-Release 1.2 is the commit titled "Release 1.2", **signed off** by the sign-off command. Its flow and constraints are those of commit f5d559c. Run release-h built every stage in a clean checkout of commit d580575 with an empty build folder, in one `make signoff SIGNOFF_ARGS=--record SIGNOFF_JOBS=14`, its checkout fast-forwarded to f5d559c (a fix to the routed ECO's skew group pass) before the eco stage began: the flow to the GDS in 2 h 1 min at eight threads, the sign-off command and the own checks in 39 minutes. That sign-off, signoff-12 (recorded in `runs/signoff.csv`), ended `SIGNOFF PASS acq: 30 passed`, and `signoff run --release` on the same database and pending list, signoff-13, ended `SIGNOFF PASS acq: 31 passed` (its record check compares `runs/signoff.csv`). The pending list holds one row, the own clock report's shift-mode insertion and skew (above), which the sign-off command does not judge. No run has yet built f5d559c's flow from an empty build folder without the fast-forward.
+Release 1.2 is the commit titled "Release 1.2". It passes the sign-off command (SIGNOFF PASS), and it is not signed off while the pending row shift_clock stands, because the project's own clock report misses shift-mode insertion and skew on its database. Its flow and constraints are those of commit f5d559c. Run release-h built every stage in a clean checkout of commit d580575 with an empty build folder, in one `make signoff SIGNOFF_ARGS=--record SIGNOFF_JOBS=14`, its checkout fast-forwarded to f5d559c (a fix to the routed ECO's skew group pass) before the eco stage began: the flow to the GDS in 2 h 1 min at eight threads, the sign-off command and the own checks in 39 minutes. That sign-off, signoff-12 (recorded in `runs/signoff.csv`), ended `SIGNOFF PASS acq: 30 passed`, and `signoff run --release` on the same database and pending list, signoff-13, ended `SIGNOFF PASS acq: 31 passed` (its record check compares `runs/signoff.csv`). The pending list holds one row, the own clock report's shift-mode insertion and skew (above), which the sign-off command does not judge. No run has yet built f5d559c's flow from an empty build folder without the fast-forward.
 
 The hand-off views (`make views`: GDS, LEF, Liberty at ss, tt and ff, netlists with and without supplies, SPEF at ss, tt and ff, SDC per mode) were built from release-h's database (views-5, runs/views.rst). `doc/integration.rst` and `doc/skew_schedule.rst` carry that database's figures.
 
