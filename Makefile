@@ -8,7 +8,9 @@ export ACQ_BUILD := $(BUILD)
 LOGS := $(BUILD)/logs
 RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 SETTINGS := flow/settings.tcl
-OPENROAD := openroad -threads 8 -no_splash -exit
+THREADS ?= 8
+export THREADS
+OPENROAD := openroad -threads $(THREADS) -no_splash -exit
 
 .PHONY: synth floorplan pdn global_place place scan cts groute route eco eco2 final gds views signoff picture check-floorplan clock-report area-report skew-table own-checks early xcheck xcheck-netlist scan-shift ci-flow ci cases clean FORCE
 
@@ -159,7 +161,7 @@ $(BUILD)/route.png: $(BUILD)/final.gds flow/layout_picture.py
 	$(PYTHON_EXE) flow/layout_picture.py
 
 $(BUILD)/place.png: $(BUILD)/place.odb flow/picture.tcl flow/picture.py flow/png.py
-	openroad -threads 8 -no_splash -exit flow/picture.tcl > $(LOGS)/picture.log 2>&1
+	$(OPENROAD) flow/picture.tcl > $(LOGS)/picture.log 2>&1
 	$(PYTHON_EXE) flow/picture.py >> $(LOGS)/picture.log 2>&1
 
 # Floorplan and scan targets on a placed database

@@ -40,8 +40,6 @@ set_output_delay {*}$scan_arrival -max 10.0 -add_delay [all_outputs]
 set_output_delay {*}$scan_arrival -min 0.0 -add_delay [all_outputs]
 
 # Paths of one mode only
-# hresetn reaches core-side flops only through the test-mode reset bypass,
-# where scan_clk clocks them.
 # The scan inputs stay timed under the functional clocks as well: the
 # scan flop's setup check on its scan input holds whatever scan_en is, and
 # sign-off's functional mode times it (run signoff-3 found a lockup latch
@@ -51,7 +49,6 @@ set_output_delay {*}$scan_arrival -min 0.0 -add_delay [all_outputs]
 # into scan inputs at -1.75 ns, while the functional constraints, which
 # sign-off applies, gave the same paths +3.0 ns and more (experiment on run
 # cts-9's placement). The latches come with the scan stage.
-set_false_path -from [get_ports hresetn] -to [get_clocks clk_core]
 set lockup_outputs [get_pins -quiet scan_lockup_*/Q]
 if {[llength $lockup_outputs] > 0} {
     set_false_path -from [get_clocks {clk_core adc_clk hclk}] -through $lockup_outputs

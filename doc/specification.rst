@@ -45,7 +45,7 @@ The three functional clocks are asynchronous to one another. There are no genera
 
 There are two modes. In ``func`` test_mode and scan_en are 0. In ``shift`` both are 1, and one acq_clock_mux per domain replaces clk_core, adc_clk and hclk by scan_clk. Clock gates take their test enable from scan_en, so gated registers shift too.
 
-Sign-off times each mode with its own constraints (acq_func.sdc and acq_shift.sdc). The flow's timing repair works against one set that holds both (acq_flow.sdc): the functional constraints with test_mode and scan_en left free and scan_clk added, physically exclusive with the functional clocks. Every clock mux then passes both clocks, so the repair sees the functional paths under their own clocks and every path, including the functional crossings, under scan_clk, where it is a same-clock path with a hold check. With scan_en free, the functional D paths are also timed under scan_clk. That is the capture cycle of a scan test (test_mode 1, scan_en 0), which sign-off doesn't time, but a scan test needs its hold, so the flow repairs it too, and its hold buffers count in the 8% budget. Scan inputs (SCD) are timed under the functional clocks too, since a scan flop's setup check on its scan input holds whatever scan_en is and sign-off's functional mode times it: runs signoff-2 and signoff-3 found a lockup latch's path into a history capture register's scan input at -1.477 and -0.872 ns, which the flow had kept out on the reasoning that functional mode holds scan_en at 0 (review item C17). A lockup latch ahead of a read-capture register now stands beside that register, so the half cycle after the latch carries no wire across the strip. Only the paths through the lockup latches stay out of the flow's constraints: with scan_en free the latch is timed as if it borrowed most of a half cycle, which showed those paths at -1.75 ns, while the functional constraints gave the same paths +3.0 ns and more (runs/release.rst). One false path keeps a path of one mode out of the other: hresetn, with its functional input delay against hclk, is not timed into flops that clk_core captures, because it reaches core-side flops only through the test-mode reset bypass. Its input delay against scan_clk, and its recovery and removal there, stay timed.
+Sign-off times each mode with its own constraints (acq_func.sdc and acq_shift.sdc). The flow's timing repair works against one set that holds both (acq_flow.sdc): the functional constraints with test_mode and scan_en left free and scan_clk added, physically exclusive with the functional clocks. Every clock mux then passes both clocks, so the repair sees the functional paths under their own clocks and every path, including the functional crossings, under scan_clk, where it is a same-clock path with a hold check. With scan_en free, the functional D paths are also timed under scan_clk. That is the capture cycle of a scan test (test_mode 1, scan_en 0), which sign-off doesn't time, but a scan test needs its hold, so the flow repairs it too, and its hold buffers count in the 8% budget. Scan inputs (SCD) are timed under the functional clocks too, since a scan flop's setup check on its scan input holds whatever scan_en is and sign-off's functional mode times it: runs signoff-2 and signoff-3 found a lockup latch's path into a history capture register's scan input at -1.477 and -0.872 ns, which the flow had kept out on the reasoning that functional mode holds scan_en at 0 (review item C17). A lockup latch ahead of a read-capture register now stands beside that register, so the half cycle after the latch carries no wire across the strip. Only the paths through the lockup latches stay out of the flow's constraints: with scan_en free the latch is timed as if it borrowed most of a half cycle, which showed those paths at -1.75 ns, while the functional constraints gave the same paths +3.0 ns and more (runs/release.rst).
 
 Under scan_clk the three domains are one clock, and the requirements hold insertion (3.5 ns) and skew (0.6 ns among unscheduled flops) in both modes, but the domains' trees differ in depth. adc_clk and hclk each have a shallow tree (about 1.5 ns at ss for adc_clk beside its pin: the clock mux, a root buffer and one level of leaves; about 2.6 ns for hclk: a root buffer beside the pin drives a 1.4 mm line to the middle of its sinks, where the mux stands with one buffer that drives branch buffers at the middle of their leaves, review items C25 and C29), while clk_core's is about 3.2 ns deep. scan_clk reaches the hclk mux over a line of about 1.2 mm from the south edge, and the adc_clk mux over one of about 0.65 mm, each driven by a clkbuf_16 of its own beside the port buffer: with both lines on the port buffer's net, the first delay stages saw 0.91 and 0.81 ns of slew at ss (release-g, review item C38); with the mux beside the pin on the west edge it had run 2.3 mm to it, and hclk 1.4 mm back, and the hclk registers set the shift-mode insertion (3.65 ns at ss in release-c). The scan_clk inputs of the adc_clk and hclk muxes therefore get clock buffers as delay stages until each domain's mean scan_clk arrival is within one stage (about 0.2 ns at ss) of 0.3 ns before clk_core's, since at global route the hclk and adc_clk domains came 0.3 to 0.35 ns after their placement estimates in shift mode and clk_core's within 0.05 ns (runs groute-30 and groute-31). They sit on the scan_clk lines only, so functional timing doesn't see them. With hclk first built by the tree builder in three levels, its flops came up to 0.8 ns after clk_core's in shift mode, with 4.3 ns of insertion and 0.95 ns of skew (run cts-4). What crossings remain unbalanced get hold buffers from the flow's repair.
 

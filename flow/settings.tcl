@@ -5,7 +5,7 @@ set build_dir build/acq
 if {[info exists ::env(ACQ_BUILD)] && $::env(ACQ_BUILD) ne ""} {
     set build_dir $::env(ACQ_BUILD)
 }
-set threads 8
+set threads [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 8}]
 
 # kit
 set platform_dir $::env(FLOW_HOME)/platforms/sky130hd
