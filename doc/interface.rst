@@ -369,7 +369,7 @@ Both estimates are the angle of a summed complex vector, taken by the shared COR
 
 For DSSS the vector is the sum of eight products c[k] conj(c[k-1]), where c[k] is the correlation of tracked symbol k at the peak lag (the sum of the early and late correlations), from the symbols after the decision. The SYNC field is DBPSK, so each product carries a data sign, and a product with a negative real part is negated before it is added. That folds the angle into -90 to +90 degrees per symbol, so the estimate reads an offset f beyond 250 kHz as f - 500 kHz (f + 500 kHz below -250 kHz). Near the fold, noise also flips individual products, and we specify the DSSS estimate for offsets within 125 kHz. The reference model (see :doc:`model`) estimated 240 kHz correctly at 20 dB and failed at 260 kHz.
 
-For OFDM the vector is the sum of C over the run of metrics that made the plateau (about 32 samples), which is the angle of 16 samples.
+For OFDM the vector is the sum of C over 31 consecutive outputs, which is the angle of 16 samples. C is complete 11 clk_core cycles before its output's metric, and the run holds the outputs whose C completes after the plateau's first metric, up to its last metric. With outputs 4 or 5 cycles apart (a search that follows the writer) the run begins at the third output after the plateau's first and ends at the second after its last. With outputs 3 cycles apart it begins at the fourth and ends at the third, and with outputs 6 to 11 cycles apart at the second and the first.
 
 The CFO register takes the estimate when it is ready, which for OFDM can be before the hand-off starts. A decision that ends without a hand-off (carrier loss, abort) still leaves its estimate in CFO, but dm_cfo keeps the last hand-off's value.
 
@@ -453,7 +453,7 @@ A write to a read-only register or a memory window is ignored and completes with
      - TRACK
      - RW
      - hclk
-     - [7:0] symbols of unconditional DSSS tracking (96), [11:8] proportional shift kp (5), [15:12] integral shift ki (10), so 0xA560 after reset. After TRACK.symbols tracked symbols the loop freezes, but it still tracks every symbol that passes the Barker power gate. A symbol passes when its level and that of the symbol before it both reach three quarters of a reference. The level of a symbol is its early plus late power at the peak lag, and the reference starts at the level of the first tracked symbol and follows the symbols tracked before the freeze with a gain of 1/16 (the arithmetic is in the specification, section DSSS acquisition and tracking). On any other symbol the loop holds and adds only its integral term. With TRACK.symbols = 0 the gate has no reference, so the loop never tracks
+     - [7:0] symbols of unconditional DSSS tracking (96), [11:8] proportional shift kp (5), [15:12] integral shift ki (10), so 0xA560 after reset. After TRACK.symbols tracked symbols the loop freezes, but it still tracks every symbol that passes the Barker power gate. A symbol passes when its level and that of the symbol before it both reach three quarters of a reference. The level of a symbol is its early plus late power at the peak lag, and the reference starts at the level of the first tracked symbol and follows the symbols tracked before the freeze with a gain of 1/16 (the arithmetic is in the specification, section DSSS acquisition and tracking). On any other symbol the loop holds and adds only its integral term. One update moves the sampling instant by at most 4095/8192 of a sample (just under 256 units of dm_phase) at every TRACK value, the reset value included, because the loop filter clamps its correction there. With TRACK.symbols = 0 the gate has no reference, so the loop never tracks
    * - 0x0018
      - AGC
      - RW
@@ -508,12 +508,12 @@ A write to a read-only register or a memory window is ignored and completes with
      - OFDM_PROFILE0
      - RO
      - clk_core
-     - 256 words, short-training metric window: word (n/2) mod 256 holds [15:0] M_ofdm of the window whose newest decimated sample is the one at history index n, [31:16] 0. It is written from the start of a search until the OFDM decision, and keeps its words after that
+     - 256 words, short-training metric window: word (n/2) mod 256 holds [15:0] M_ofdm of the window whose newest decimated sample is the one at history index n, [31:16] 0. It is written from the start of a search until the clear that ends the search, and keeps its words after that. After an OFDM decision the last words written are those of the four outputs that follow the one whose metric completes the plateau, while the search follows the writer (one output every 4 clk_core cycles)
    * - 0x3400
      - OFDM_PROFILE1
      - RO
      - clk_core
-     - 256 words, long-training window: word (n/2) mod 256 holds [11:0] I and [23:12] Q of the decimated sample at history index n, [30:24] its long-training magnitude, and [31] its hold (see Metrics and mode decision). With R + jI half the correlation of the signs of the 64 derotated samples ending at this one with the signs of the long training symbol, the magnitude is the larger of abs(R) and abs(I) plus half the smaller (floor), 0 to 96. The samples are derotated by the CFO estimate after the decision and not before
+     - 256 words, long-training window: word (n/2) mod 256 holds [11:0] I and [23:12] Q of the decimated sample at history index n, [30:24] its long-training magnitude, and [31] its hold (see Metrics and mode decision). With R + jI half the correlation of the signs of the 64 derotated samples ending at this one with the sign words 0x862467D937CC48C2 (real) and 0x3084FC1E0F81BDE6 (imaginary), whose bit m is 1 where sample m of the long training symbol is negative and whose bit 0 meets the oldest of the 64 samples, the magnitude is the larger of abs(R) and abs(I) plus half the smaller (floor), 0 to 96. A zero component counts as positive, in the sign words and in the derotated samples. The samples are derotated by the CFO estimate after the decision and not before
 
 CTRL.enable starts the search. The first search begins once the profiles have been cleared after the core reset (3.2 us), 8 samples behind the writer, and every later search likewise after the clear that follows a hand-off or a restart. A profile word is written when the next sample arrives, so the newest word can still hold its previous value, and words whose samples precede the start of the search hold no defined value. Clearing CTRL.enable ends any hand-off as an abort does, and stops the engine after the clear. Writing 1 to CTRL.enable when it is already 1 changes nothing.
 
