@@ -329,7 +329,7 @@ Start of a hand-off
 
 A DSSS hand-off starts once the CFO estimate is ready. The estimate is formed from eight symbol-to-symbol products after the decision, so dm_mode becomes 1 about ten symbols after the decision, and at most about 12 us after it while the ADC delivers samples (796 to 841 cycles in three measured runs). When the OFDM search holds the shared CORDIC, the DSSS request waits for it, at most 35 cycles. The first chip is the first of the next symbol, so dm_valid rises within one symbol and a few cycles of dm_mode (52 and 53 cycles measured).
 
-An OFDM hand-off starts when both the CFO estimate and the start of the long training field are known. The CFO takes about 40 cycles from the decision (37 measured). The search for the long training field takes the largest sum of the long-training magnitude and the magnitude 64 samples before it, and ends 72 outputs after that sum last grew, provided the sum is 48 or more, or else 400 outputs after the decision. The outputs come at 20 MS/s while the ADC delivers samples, so dm_mode becomes 2 at most about 20 us after the decision, and 12.2 to 13.2 us in three measured runs. The replay then primes the decimator with the six samples before the field, and dm_valid rises at the 19th clk_core edge after the one at which dm_mode becomes 2.
+An OFDM hand-off starts when both the CFO estimate and the start of the long training field are known. The CFO takes about 40 cycles from the decision (37 measured). The search for the long training field takes the largest sum of the long-training magnitude and the magnitude 64 samples before it, and ends 72 outputs after that sum last grew, provided the sum is 48 or more, or else 400 outputs after the decision. The outputs come at 20 MS/s while the ADC delivers samples, so dm_mode becomes 2 at most about 20 us after the decision, and 12.2 to 13.2 us in three measured runs. The replay then primes the decimator with the six samples before the field, and dm_valid rises at the 19th clk_core edge after the one at which dm_mode becomes 2, while the ADC delivers a sample every second clk_core cycle.
 
 Rates
 ~~~~~
