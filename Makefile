@@ -10,7 +10,7 @@ RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.js
 SETTINGS := flow/settings.tcl
 OPENROAD := openroad -threads 8 -no_splash -exit
 
-.PHONY: synth floorplan pdn global_place place scan cts groute route eco eco2 final gds views signoff picture check-floorplan clock-report area-report skew-table own-checks early xcheck xcheck-netlist scan-shift ci-flow ci cases clean FORCE
+.PHONY: synth floorplan pdn global_place place scan cts groute route eco eco2 final gds views signoff picture check-floorplan clock-report area-report skew-table own-checks early xcheck xcheck-netlist rdc scan-shift ci-flow ci cases clean FORCE
 
 synth: $(BUILD)/synth.v
 floorplan: $(BUILD)/floorplan.odb
@@ -198,6 +198,11 @@ XCHECK_ODB ?= $(BUILD)/final.odb
 xcheck-netlist:
 	XCHECK_ODB=$(XCHECK_ODB) scripts/reset_xcheck.sh 2>&1 | tee $(LOGS)/xcheck_netlist.log
 
+# acq_regs alone in Icarus, with every asynchronously reset register taking
+# its reset at a time of its own
+rdc:
+	tests/rdc/run_rdc.sh
+
 # Shift through every scan chain of a database's netlist
 SHIFTED ?= $(BUILD)/final.odb
 scan-shift:
@@ -208,8 +213,8 @@ cases:
 	python3 model/gen_cases.py
 
 # CI
-# The sign-off command's function checks and the four-state reset
-# simulation run beside the flow, which stops at global placement. The
+# The sign-off command's function checks, the four-state reset simulation
+# and the reset skew simulation run beside the flow, which stops at global placement. The
 # floorplan check and the early sign-off then judge the globally placed
 # database. The budget is four threads, two jobs for the checks and two for
 # OpenROAD, and the checks' output is shown once both halves are done.
@@ -232,6 +237,7 @@ ci:
 	( result=0; \
 	  signoff run signoff/acq.toml --only lock,design,bench,coverage,mutants -j $(CI_JOBS) --out $(SIGNOFF_OUT)/acq.function || result=1; \
 	  XCHECK_DIR=$(abspath $(BUILD)/..)/xcheck $(MAKE) xcheck || result=1; \
+	  RDC_DIR=$(abspath $(BUILD)/..)/rdc $(MAKE) rdc || result=1; \
 	  exit $$result ) > $(LOGS)/ci_checks.log 2>&1 & checks=$$!; \
 	$(MAKE) ci-flow || status=1; \
 	wait $$checks || status=1; \
@@ -244,6 +250,7 @@ ci:
 own-checks:
 	status=0; \
 	$(MAKE) xcheck-netlist XCHECK_ODB=$(BUILD)/final.odb || status=1; \
+	$(MAKE) rdc || status=1; \
 	$(MAKE) scan-shift SHIFTED=$(BUILD)/final.odb || status=1; \
 	$(MAKE) clock-report CLOCKED=$(BUILD)/final.odb CLOCK_MODE=func || status=1; \
 	$(MAKE) clock-report CLOCKED=$(BUILD)/final.odb CLOCK_MODE=shift || status=1; \

@@ -4,8 +4,9 @@
 // register and a toggle is sent to clk_core, where the shadow registers load when the
 // synchronized toggle changes. Core-domain reads (counters, status, memory windows) cross as
 // a four-phase request and acknowledge around a word that is held still while it is read.
-// Each handshake is reset from both sides, each reset entering the other domain through a
-// reset synchronizer, and while the core is in reset every core-domain access ends in ERROR.
+// Every register is reset only by the reset of its own side. A reset of the other side reaches
+// it through a synchronizer and clears its half of each handshake at a clock edge, and while the
+// core is in reset every core-domain access ends in ERROR.
 module acq_regs #(
     parameter int NUM_HYP = 2
 ) (
@@ -129,10 +130,9 @@ module acq_regs #(
 
     // resets across the domains
     logic core_rst_h_n;
-    logic host_rst_c_n;
-    logic link_rst_h_n;
-    logic link_rst_c_n;
     logic core_down;
+    logic link_idle;
+    logic link_listen;
 
     acq_reset_sync u_core_reset_h (
         .clk       (hclk),
@@ -140,31 +140,6 @@ module acq_regs #(
         .bypass    (test_mode),
         .rst_n_out (core_rst_h_n)
     );
-
-    // The core sees hresetn through an hclk flop, so the crossing starts at a
-    // register and not at the port with its 13 ns AHB budget.
-    logic host_alive;
-
-    always_ff @(posedge hclk or negedge hresetn) begin
-        if (!hresetn) begin
-            host_alive <= 1'b0;
-        end else begin
-            host_alive <= 1'b1;
-        end
-    end
-
-    // host_alive is itself a scan flop. In test mode the synchronizer passes
-    // its input straight to the core's handshake registers, so it takes the
-    // hresetn pin instead, or a shift would clear half the chains.
-    acq_reset_sync u_host_reset_c (
-        .clk       (clk),
-        .rst_n_in  (test_mode ? hresetn : host_alive),
-        .bypass    (test_mode),
-        .rst_n_out (host_rst_c_n)
-    );
-
-    assign link_rst_h_n = hresetn && core_rst_h_n;
-    assign link_rst_c_n = rst_n && host_rst_c_n;
 
     // The released reset synchronizer holds its output low for two hclk edges after the
     // core reset ends, so even the shortest core reset is seen here.
@@ -174,6 +149,21 @@ module acq_regs #(
         .d     (!core_rst_h_n),
         .q     (core_down)
     );
+
+    // link_idle tells the core that the hclk half of the handshakes is held clear, by hresetn
+    // or while the core is in reset. It is a register, so the crossing starts at an hclk edge.
+    // link_listen opens the synchronizers of the core's acknowledge and events two hclk edges
+    // after hresetn, once the core has cleared its half, so that no value from before the
+    // reset is taken.
+    always_ff @(posedge hclk or negedge hresetn) begin
+        if (!hresetn) begin
+            link_idle <= 1'b1;
+            link_listen <= 1'b0;
+        end else begin
+            link_idle <= core_down;
+            link_listen <= !link_idle;
+        end
+    end
 
     // address decode
     logic [3:0] word;
@@ -224,6 +214,7 @@ module acq_regs #(
     logic [1:0] event_seen;
     logic [1:0] event_sync;
     logic [1:0] event_new;
+    logic [1:0] event_pulse;
 
     assign reg_write = bus_valid && bus_write && sel_hclk;
     assign cfg_write = reg_write && (word != WORD_ID) && (word != WORD_STATUS);
@@ -279,10 +270,10 @@ module acq_regs #(
             end
 
             // a new event wins over a clear in the same cycle
-            if (event_new[0]) begin
+            if (event_pulse[0] && !core_down) begin
                 sticky_overflow <= 1'b1;
             end
-            if (event_new[1]) begin
+            if (event_pulse[1] && !core_down) begin
                 sticky_adc_reset <= 1'b1;
             end
 
@@ -344,8 +335,10 @@ module acq_regs #(
         end
     end
 
-    always_ff @(posedge hclk or negedge link_rst_h_n) begin
-        if (!link_rst_h_n) begin
+    always_ff @(posedge hclk or negedge hresetn) begin
+        if (!hresetn) begin
+            cfg_toggle <= 1'b0;
+        end else if (core_down) begin
             cfg_toggle <= 1'b0;
         end else if (cfg_send) begin
             cfg_toggle <= !cfg_toggle;
@@ -359,7 +352,35 @@ module acq_regs #(
         end
     end
 
+    // link state, core side
+    // The core takes requests only while the link is open: after its own reset it first waits
+    // to see the hclk half held clear, and it closes whenever link_idle is seen. While closed,
+    // the core half of each handshake is cleared and every change on it is dropped.
+    logic link_idle_sync;
+    logic link_seen_idle;
+    logic link_open;
+
+    acq_sync u_link_idle (
+        .clk   (clk),
+        .rst_n (rst_n),
+        .d     (link_idle),
+        .q     (link_idle_sync)
+    );
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            link_seen_idle <= 1'b0;
+        end else if (link_idle_sync) begin
+            link_seen_idle <= 1'b1;
+        end
+    end
+
+    assign link_open = link_seen_idle && !link_idle_sync;
+
     // configuration transfer, core side
+    // A hresetn clears cfg_toggle at once, and the core can see that change one edge before
+    // it sees link_idle. The load is therefore registered once more and checked against
+    // link_open again, so that the change is dropped in either order.
     logic    cfg_toggle_sync;
     logic    cfg_taken;
     logic    cfg_load;
@@ -367,25 +388,25 @@ module acq_regs #(
 
     acq_sync u_cfg_request (
         .clk   (clk),
-        .rst_n (link_rst_c_n),
+        .rst_n (rst_n),
         .d     (cfg_toggle),
         .q     (cfg_toggle_sync)
     );
 
     acq_sync u_cfg_acknowledge (
         .clk   (hclk),
-        .rst_n (link_rst_h_n),
+        .rst_n (hresetn),
         .d     (cfg_taken),
         .q     (cfg_ack_sync)
     );
 
-    assign cfg_load = cfg_toggle_sync != cfg_taken;
-
-    always_ff @(posedge clk or negedge link_rst_c_n) begin
-        if (!link_rst_c_n) begin
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
             cfg_taken <= 1'b0;
+            cfg_load <= 1'b0;
         end else begin
             cfg_taken <= cfg_toggle_sync;
+            cfg_load <= (cfg_toggle_sync != cfg_taken) && link_open;
         end
     end
 
@@ -394,8 +415,8 @@ module acq_regs #(
             shadow <= CONFIG_RESET;
             abort <= 1'b0;
         end else begin
-            abort <= cfg_load && abort_hold;
-            if (cfg_load) begin
+            abort <= cfg_load && link_open && abort_hold;
+            if (cfg_load && link_open) begin
                 shadow <= cfg_hold;
             end
         end
@@ -432,8 +453,10 @@ module acq_regs #(
                       && !rd_request && !rd_ack_sync && !rd_taken;
     assign rd_capture = rd_request && rd_ack_sync;
 
-    always_ff @(posedge hclk or negedge link_rst_h_n) begin
-        if (!link_rst_h_n) begin
+    always_ff @(posedge hclk or negedge hresetn) begin
+        if (!hresetn) begin
+            rd_request <= 1'b0;
+        end else if (core_down) begin
             rd_request <= 1'b0;
         end else if (rd_raise) begin
             rd_request <= 1'b1;
@@ -468,12 +491,19 @@ module acq_regs #(
 
     // core read, core side
     // The engine runs under the core reset alone, so a host reset never cuts a memory read in
-    // half. The handshake flops follow both resets and take only answers to their own start.
+    // half. rd_started and rd_ack take only answers to their own start, and rd_ack rises only
+    // while the request still stands. engine_idle is a register of its own, so that every
+    // term of engine_start falls at a core reset and rd_word_c never loads a runt.
     logic        rd_request_sync;
     logic        rd_started;
     logic        rd_ack;
+    logic        rd_started_next;
+    logic        rd_ack_next;
+    logic        engine_idle;
     logic        engine_wait;
     logic        engine_done;
+    logic        engine_wait_next;
+    logic        engine_done_next;
     logic [1:0]  engine_target;
     logic        engine_start;
     logic        memory_valid;
@@ -484,36 +514,49 @@ module acq_regs #(
 
     acq_sync u_rd_request (
         .clk   (clk),
-        .rst_n (link_rst_c_n),
+        .rst_n (rst_n),
         .d     (rd_request),
         .q     (rd_request_sync)
     );
 
     acq_sync u_rd_acknowledge (
         .clk   (hclk),
-        .rst_n (link_rst_h_n),
-        .d     (rd_ack),
+        .rst_n (hresetn),
+        .d     (rd_ack && link_listen),
         .q     (rd_ack_sync)
     );
 
-    assign engine_start = rd_request_sync && !rd_started && !rd_ack && !engine_wait && !engine_done;
+    assign engine_start = rd_request_sync && link_open && engine_idle;
 
-    always_ff @(posedge clk or negedge link_rst_c_n) begin
-        if (!link_rst_c_n) begin
+    always_comb begin
+        rd_started_next = rd_started;
+        if (!link_open) begin
+            rd_started_next = 1'b0;
+        end else if (engine_start) begin
+            rd_started_next = 1'b1;
+        end else if (engine_done) begin
+            rd_started_next = 1'b0;
+        end
+
+        rd_ack_next = rd_ack;
+        if (!link_open) begin
+            rd_ack_next = 1'b0;
+        end else if (engine_done && rd_started && rd_request_sync) begin
+            rd_ack_next = 1'b1;
+        end else if (!rd_request_sync) begin
+            rd_ack_next = 1'b0;
+        end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
             rd_started <= 1'b0;
             rd_ack <= 1'b0;
+            engine_idle <= 1'b0;
         end else begin
-            if (engine_start) begin
-                rd_started <= 1'b1;
-            end else if (engine_done) begin
-                rd_started <= 1'b0;
-            end
-
-            if (engine_done && rd_started) begin
-                rd_ack <= 1'b1;
-            end else if (!rd_request_sync) begin
-                rd_ack <= 1'b0;
-            end
+            rd_started <= rd_started_next;
+            rd_ack <= rd_ack_next;
+            engine_idle <= !rd_started_next && !rd_ack_next && !engine_wait_next && !engine_done_next;
         end
     end
 
@@ -580,6 +623,18 @@ module acq_regs #(
         endcase
     end
 
+    always_comb begin
+        engine_wait_next = engine_wait;
+        engine_done_next = 1'b0;
+        if (engine_start) begin
+            engine_wait_next = rd_target_h != TARGET_REGISTER;
+            engine_done_next = rd_target_h == TARGET_REGISTER;
+        end else if (engine_wait && memory_valid) begin
+            engine_wait_next = 1'b0;
+            engine_done_next = 1'b1;
+        end
+    end
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             engine_wait <= 1'b0;
@@ -597,7 +652,8 @@ module acq_regs #(
             hist_rd_req <= 1'b0;
             dsss_rd_req <= 1'b0;
             ofdm_rd_req <= 1'b0;
-            engine_done <= 1'b0;
+            engine_wait <= engine_wait_next;
+            engine_done <= engine_done_next;
 
             if (engine_start) begin
                 engine_target <= rd_target_h;
@@ -613,11 +669,6 @@ module acq_regs #(
                     default: begin
                     end
                 endcase
-                engine_wait <= rd_target_h != TARGET_REGISTER;
-                engine_done <= rd_target_h == TARGET_REGISTER;
-            end else if (engine_wait && memory_valid) begin
-                engine_wait <= 1'b0;
-                engine_done <= 1'b1;
             end
         end
     end
@@ -668,8 +719,10 @@ module acq_regs #(
     // status events from the core, sent as toggles
     logic [1:0] event_toggle;
 
-    always_ff @(posedge clk or negedge link_rst_c_n) begin
-        if (!link_rst_c_n) begin
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            event_toggle <= 2'd0;
+        end else if (!link_open) begin
             event_toggle <= 2'd0;
         end else begin
             event_toggle <= event_toggle ^ {stat_adc_reset, stat_overflow};
@@ -680,16 +733,21 @@ module acq_regs #(
         .WIDTH (2)
     ) u_event_sync (
         .clk   (hclk),
-        .rst_n (link_rst_h_n),
-        .d     (event_toggle),
+        .rst_n (hresetn),
+        .d     (event_toggle & {2{link_listen}}),
         .q     (event_sync)
     );
 
-    always_ff @(posedge hclk or negedge link_rst_h_n) begin
-        if (!link_rst_h_n) begin
+    // A core reset clears event_toggle at once, and that change can arrive one hclk edge
+    // before core_down. Each event is therefore registered once before it sets its sticky bit,
+    // and core_down holds it off in either order.
+    always_ff @(posedge hclk or negedge hresetn) begin
+        if (!hresetn) begin
             event_seen <= 2'd0;
+            event_pulse <= 2'd0;
         end else begin
             event_seen <= event_sync;
+            event_pulse <= event_new;
         end
     end
 

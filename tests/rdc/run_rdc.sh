@@ -1,0 +1,31 @@
+#!/usr/bin/env bash
+# Simulation of acq_regs alone with a skewed reset tree (Icarus, four-state)
+set -euo pipefail
+
+cd "$(dirname "$0")/../.."
+work=${RDC_DIR:-build/rdc}
+seed=${RDC_SEED:-1}
+registers=${RDC_RTL:-rtl/acq_regs.sv}
+mkdir -p "$work"
+
+# Elaboration
+# Icarus cannot read the RTL as written (see the four-state reset simulation),
+# so we simulate what synthesis starts from, flattened, with a reset input of
+# its own for every asynchronously reset register.
+if ! yosys -q -l "$work/elaborate.log" -p "
+    read_slang --ignore-assertions -top acq_regs rtl/acq_sync.sv rtl/acq_reset_sync.sv $registers
+    hierarchy -check -top acq_regs
+    proc
+    flatten
+    opt_clean
+    write_verilog -noattr $work/acq_regs_elaborated.v" > /dev/null 2>&1; then
+  tail -20 "$work/elaborate.log"
+  echo "RDC FAIL: yosys could not elaborate acq_regs"
+  exit 1
+fi
+python3 tests/rdc/skew_resets.py "$work/acq_regs_elaborated.v" "$work/acq_regs_skewed.v" "$work/rdc_registers.vh"
+
+# Compile and run
+iverilog -g2012 -o "$work/rdc.vvp" -I "$work" tests/rdc/acq_regs_rdc_tb.v "$work/acq_regs_skewed.v"
+vvp -n "$work/rdc.vvp" +seed="$seed" | tee "$work/rdc.log"
+grep -q "^RDC PASS" "$work/rdc.log" && ! grep -q "^RDC FAIL" "$work/rdc.log"
