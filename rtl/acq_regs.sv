@@ -322,8 +322,10 @@ module acq_regs #(
 
     // configuration copy
     // The copy is sent whenever the registers have changed and the last copy has been taken.
-    // A core reset marks the copy stale, so the core gets the registers again after it.
-    assign cfg_send = cfg_dirty && (cfg_toggle == cfg_ack_sync) && !core_down && !cfg_write;
+    // A core reset marks the copy stale, so the core gets the registers again after it. Copies
+    // and reads start only once link_idle has cleared, one hclk edge after core_down, so that
+    // the core always sees its link open before it sees a request.
+    assign cfg_send = cfg_dirty && (cfg_toggle == cfg_ack_sync) && !core_down && !link_idle && !cfg_write;
 
     always_ff @(posedge hclk or negedge hresetn) begin
         if (!hresetn) begin
@@ -449,7 +451,7 @@ module acq_regs #(
     logic        rd_raise;
     logic        rd_capture;
 
-    assign rd_raise = bus_valid && !bus_write && sel_core && !core_down
+    assign rd_raise = bus_valid && !bus_write && sel_core && !core_down && !link_idle
                       && !rd_request && !rd_ack_sync && !rd_taken;
     assign rd_capture = rd_request && rd_ack_sync;
 
