@@ -380,7 +380,7 @@ A hand-off ends in exactly one clk_core cycle, the end cycle. A transfer at the 
 
 - carrier loss, which waits for the output stage to empty (below).
 - LENGTH. With the first transfer of the hand-off at edge t0, the end cycle begins at edge t0 + 80 x LENGTH.max_us cycles, so transfers can happen at edges t0 to t0 + (80 x max_us + 1) cycles. The count includes stalls, and a hand-off that never transfers never reaches its length. A value of 0 allows the first transfer and at most one more. With max_us = 20 the end cycle measured 1,601 cycles after the cycle of the first transfer.
-- CTRL.abort written with 1, or CTRL.enable written with 0. The end cycle is the cycle that begins at the edge at which the configuration copy loads (Access timing, below). With no earlier copy in flight, dm_valid falls 62.5 to 75 ns after the write's data phase ends.
+- CTRL.abort written with 1, or CTRL.enable written with 0. The end cycle is the cycle that begins at the edge at which the configuration copy loads (Access timing, below). With no earlier copy in flight, dm_valid falls 75 to 87.5 ns after the write's data phase ends.
 - rst_adc_n falls. The end cycle begins at the third clk_core edge after the fall, so dm_valid falls at the fourth, 37.5 to 50 ns after it (37.6 to 50.0 ns measured). Transfers up to that edge carry ordinary samples of the hand-off, all taken before the reset.
 - overflow, the cycle after the first cycle in which the lag is 1,008 or more. STATUS.overflow is set and PACKETS counts the overflow.
 - rst_core_n falls. dm_valid and dm_mode fall asynchronously at once, with the rest of the core.
@@ -548,10 +548,10 @@ The configuration lives in the hclk registers, and the core runs with a copy of 
 
 - a configuration write (CTRL, DSSS_THRESH, OFDM_THRESH, TRACK, AGC, LOSS or LENGTH) has completed at an earlier edge and is not yet in a copy, or a core reset has ended since the last copy,
 - no configuration write completes at S,
-- STATUS.core_in_reset is 0,
+- STATUS.core_in_reset has been 0 for the last two hclk cycles,
 - the previous copy has been acknowledged, which takes 4 hclk cycles from that copy's edge (5 near coincidences).
 
-The copy carries every write that completed before S. The core loads it at the third clk_core edge after S, 25 to 37.5 ns after S, and every field acts from that edge on, in the middle of a search or a hand-off too. DSSS_THRESH, OFDM_THRESH, LOSS and LENGTH act one clk_core cycle later, from the arbiter's own copy, and agc_gain follows a change of AGC.initial_gain one cycle later too, where that still applies. For a single write with no copy in flight S is the edge after the data phase ends, so the copy loads 50 to 62.5 ns after the data phase ends (50.1 to 62.4 ns measured) and agc_gain moves 62.5 to 75 ns after it (62.6 to 74.9 ns measured). Writes in consecutive hclk cycles therefore travel in one copy. A write that completes while a copy waits for its acknowledgement goes in the next copy, so the core can run for up to about 100 ns (125 ns near coincidences) with the first write and not yet the second. To change several fields of a running engine together, clear CTRL.enable first. An abort travels with the next copy, and two aborts in one copy act once.
+The copy carries every write that completed before S. The core loads it at the fourth clk_core edge after S, 37.5 to 50 ns after S, and every field acts from that edge on, in the middle of a search or a hand-off too. DSSS_THRESH, OFDM_THRESH, LOSS and LENGTH act one clk_core cycle later, from the arbiter's own copy, and agc_gain follows a change of AGC.initial_gain one cycle later too, where that still applies. For a single write with no copy in flight S is the edge after the data phase ends, so the copy loads 62.5 to 75 ns after the data phase ends and agc_gain moves 75 to 87.5 ns after it. Writes in consecutive hclk cycles therefore travel in one copy. A write that completes while a copy waits for its acknowledgement goes in the next copy, so the core can run for up to about 100 ns (125 ns near coincidences) with the first write and not yet the second. To change several fields of a running engine together, clear CTRL.enable first. An abort travels with the next copy, and two aborts in one copy act once.
 
 Resets
 ------
@@ -570,13 +570,13 @@ In the table, an edge is a rising edge of the named clock after the reset input 
      - After release
    * - rst_core_n
      - At once, every clk_core register is cleared. dm_valid, dm_mode and the other hand-off outputs go to 0, agc_gain goes to 64 without a strobe, the history write index, SAMPLE_COUNT and the DC accumulators return to 0, and any core-domain read in flight is dropped. The ADC port registers and the write side of the sample FIFO are held in reset too, so no sample is taken. The hclk registers keep their values, and hclk-domain accesses are served as usual. STATUS.core_in_reset is set at the second hclk edge after the fall (25 to 50 ns). From that edge on every access to a core-domain address (a write too) ends in ERROR, including one that is already waiting for the core, and an access that completes before that edge completes normally. Configuration writes are accepted and kept.
-     - The core leaves reset at the second clk_core edge, with the configuration's reset values (CTRL.enable 0). STATUS.core_in_reset clears four hclk edges later, 87.5 to 125 ns after the release (measured 88.9 to 120.7 ns), and core-domain accesses answer ERROR until it does. The configuration is then copied to the core at the next hclk edge and loads 137.5 to 187.5 ns after the release, and agc_gain moves to AGC.initial_gain one cycle later, 150 to 200 ns after the release (measured 162.6 to 187.5 ns), with a strobe if the two differ. The ADC side leaves reset at the second adc_clk edge (if rst_adc_n is high), and the sample taken at the third edge is history sample 0. The engine clears its profiles (3.2 us) and searches once CTRL.enable is 1.
+     - The core leaves reset at the second clk_core edge, with the configuration's reset values (CTRL.enable 0). STATUS.core_in_reset clears four hclk edges later, 87.5 to 125 ns after the release (measured 88.9 to 120.7 ns), and core-domain accesses answer ERROR until it does. The configuration is then copied to the core at the second hclk edge after that and loads 175 to 225 ns after the release, and agc_gain moves to AGC.initial_gain one cycle later, 187.5 to 237.5 ns after the release, with a strobe if the two differ. The ADC side leaves reset at the second adc_clk edge (if rst_adc_n is high), and the sample taken at the third edge is history sample 0. The engine clears its profiles (3.2 us) and searches once CTRL.enable is 1.
    * - rst_adc_n
-     - At once, the ADC port registers are cleared and adc_valid is ignored. The FIFO's write pointer is reset only by rst_core_n, so it never jumps under the reader. From the second clk_core edge after the fall the read side takes no sample, and at the third it drops what it holds, which can lose the one or two samples taken in the last adc_clk cycles before the fall. The cycle that begins at the third edge is the end cycle of a running hand-off, so dm_valid is 0 from the fourth clk_core edge after the fall (37.5 to 50 ns). The search restarts, and STATUS.adc_reset is set 100 to 137.5 ns after the fall (measured 100.8 to 136.3 ns), also when no search was running. The history write index, SAMPLE_COUNT and the DC accumulators keep their values.
+     - At once, the ADC port registers are cleared and adc_valid is ignored. The FIFO's write pointer is reset only by rst_core_n, so it never jumps under the reader. From the second clk_core edge after the fall the read side takes no sample, and at the third it drops what it holds, which can lose the one or two samples taken in the last adc_clk cycles before the fall. The cycle that begins at the third edge is the end cycle of a running hand-off, so dm_valid is 0 from the fourth clk_core edge after the fall (37.5 to 50 ns). The search restarts, and STATUS.adc_reset is set 125 to 162.5 ns after the fall, also when no search was running. The history write index, SAMPLE_COUNT and the DC accumulators keep their values.
      - The port registers leave reset at the second adc_clk edge, and the sample taken at the third edge is written, as the history index after the last one written before the reset. No sample is lost or repeated after the release. The restarted search begins 8 samples behind the writer once its clear is done, possibly while rst_adc_n is still low, so its first samples can predate the reset, and so can the samples of a hand-off that it finds. rst_adc_n must stay low for at least two adc_clk cycles, or the core may not see it.
    * - hresetn
      - At once, the AHB slave and every hclk register return to their reset values, and a pending access is abandoned. Both halves of every register handshake are cleared, so the core neither repeats nor loses a later access. A memory read that the core has started is finished and discarded. The core itself keeps running with the configuration it was given last, so CTRL and the other configuration registers read their reset values while the engine may still be searching or handing off. Software must write the configuration again. An overflow or ADC reset that happens while hresetn is low, or in the first 50 ns after its release, is not recorded in STATUS.
-     - A transfer in the first hclk cycle after the release is served. A write or read of an hclk register completes with no wait state. A core-domain read completes as usual (5 or 6 wait states), because the core half of the handshake leaves reset two clk_core edges after the first hclk edge, before the request reaches it. STATUS[3:0] reads 0 until the second hclk edge after the release, whatever the core is doing. If the core is in reset then, a core-domain access in those two cycles waits until core_in_reset is set and then ends in ERROR, except a write, which is ignored in any case and can complete with OKAY.
+     - A transfer in the first hclk cycle after the release is served. A write or read of an hclk register completes with no wait state. A core-domain read completes as usual (5 or 6 wait states), because the core opens its half of the handshakes two clk_core edges after the first hclk edge, before the request reaches it. STATUS[3:0] reads 0 until the second hclk edge after the release, whatever the core is doing. If the core is in reset then, a core-domain access in those two cycles waits until core_in_reset is set and then ends in ERROR, except a write, which is ignored in any case and can complete with OKAY.
 
 Requests that meet
 ------------------
@@ -589,7 +589,7 @@ These are all the places where two requests can meet on one register, memory wor
    * - Case
      - Outcome
    * - AHB write of 1 to STATUS.overflow or STATUS.adc_reset near a new event of that kind
-     - the event sets the bit at an hclk edge, for an overflow 62.5 to 87.5 ns after the clk_core edge at which dm_valid falls (70.5 ns measured), for an ADC reset 100 to 137.5 ns after rst_adc_n falls. The bit is 1 after a clearing write whose data phase ends at that edge or before it, because a new event wins over the clear, and 0 after one that ends later. A read whose data phase ends after that edge returns 1
+     - the event sets the bit at an hclk edge, for an overflow 87.5 to 112.5 ns after the clk_core edge at which dm_valid falls, for an ADC reset 125 to 162.5 ns after rst_adc_n falls. The bit is 1 after a clearing write whose data phase ends at that edge or before it, because a new event wins over the clear, and 0 after one that ends later. A read whose data phase ends after that edge returns 1
    * - AHB read of SAMPLE_COUNT in the cycle in which it counts
      - the read returns the count at its load edge. With the handshake idle it includes every sample taken more than 75 ns before the end of the address phase and none taken 50 ns or less before it. For samples in between either value is correct
    * - AHB read of PROFILE_COUNT, CFO or METRICS while the value changes

@@ -54,12 +54,13 @@ Resets
 
 Each domain has a reset of its own, and what each reset alone does is specified in :doc:`interface`. rst_core_n and rst_adc_n are asserted asynchronously and released through acq_reset_sync in their domain. hresetn is already released synchronously to hclk by the SoC, as AHB-Lite requires, so it drives the hclk domain directly and is timed as a recovery and removal path. A synchronizer there would lose a transfer in the first cycle after reset.
 
-The core side of the register handshakes sees hresetn through an hclk register (host_alive) and then acq_reset_sync in clk_core. Taken straight from the port, that crossing's 12.5 ns bound would also have to cover the port's 13 ns AHB input budget, which cannot be met (run place-3 showed -2.13 ns there). The register starts the crossing at an hclk edge and delays the core's view of the reset by one hclk cycle. Behaviour at the ports is unchanged.
+The core side of the register handshakes sees hresetn through an hclk register (link_idle) and a two-flop synchronizer in clk_core. Taken straight from the port, that crossing's 12.5 ns bound would also have to cover the port's 13 ns AHB input budget, which cannot be met (run place-3 showed -2.13 ns there). The register starts the crossing at an hclk edge and delays the core's view of the reset by one hclk cycle.
 
 Two rules keep a reset in one domain from disturbing logic that is still running in another:
 
 - The sample FIFO spans adc_clk and clk_core. rst_adc_n clears the ADC port registers at once, so no sample enters the FIFO, but the FIFO's write pointer is reset only by rst_core_n, so it never jumps under a running reader. rst_adc_n reaches clk_core only through a synchronizer and acts there as a synchronous clear of the FIFO read side, which also ends any hand-off and restarts the search.
 - Each AHB access to core logic crosses with a toggle handshake. Either reset clears both sides of each handshake, so neither side waits for a toggle that the other has lost. While the core is in reset, an access to a core-domain register or memory ends with ERROR.
+- No register of the register file is reset by the other domain's reset, because registers that keep running (the shadow, the abort pulse, the read engine, the sticky STATUS bits) would otherwise take a combination of registers that a reset clears at any moment against their clock, and a skew in the reset tree turns that into a runt pulse. The other side's reset arrives through a synchronizer instead (link_idle into clk_core, core_down into hclk) and clears that side's half of each handshake at a clock edge. A toggle that the reset clears on the far side can arrive one edge before that synchronizer, so the configuration load and each STATUS event are registered once more and checked again, and the core drops every handshake change while it sees link_idle. After its own reset the core waits to see link_idle set and clear, and the hclk side starts copies and reads only once link_idle is clear, so the core always sees the link open before a request.
 
 In test mode the reset synchronizers are bypassed, and the tester drives the reset ports directly.
 
@@ -344,20 +345,20 @@ The AHB slave and the register file (acq_regs) sit at the west end. The configur
 Configuration
 ~~~~~~~~~~~~~
 
-After each write the register file copies the whole configuration into a transfer register (cfg_hold) and flips a toggle to clk_core. The core's shadow registers load every field in the cycle after the synchronized toggle changes, and the core's acknowledge toggles back. A new copy is sent only when the last one has been acknowledged, so the core never sees a partial configuration.
+After each write the register file copies the whole configuration into a transfer register (cfg_hold) and flips a toggle to clk_core. The core's shadow registers load every field two cycles after the synchronized toggle changes, and the core's acknowledge toggles back one cycle after that change. A new copy is sent only when the last one has been acknowledged, so the core never sees a partial configuration.
 
 The arbiter registers its own copy of DSSS_THRESH, OFDM_THRESH, LOSS and LENGTH every core cycle, and compares against that copy. Placement then puts these flops beside the comparators rather than in the register file. The CTRL bits and the abort pulse are not copied, because every unit must see an enable or an abort in the same cycle. The AGC, the DSSS group and the OFDM group read the shadow registers directly, because their configuration paths were short in signoff-1 (the AGC target is about 150 um from its shadow flop).
 
 Configuration timing
 ~~~~~~~~~~~~~~~~~~~~
 
-A configuration write takes effect at the hclk edge that ends its data phase. When no earlier copy is in flight, the toggle flips one hclk cycle later (25 ns), the core's first synchronizer flop takes it within one core cycle, and the shadow registers load two core edges after that. The shadow therefore holds the new value at most 62.5 ns after the write completes (one core cycle more when the toggle lands on a core edge), and the arbiter's copy one core cycle after the shadow. If an earlier copy is still waiting for its acknowledge, the new copy is sent when the acknowledge has crossed back, at most four hclk cycles (100 ns) after the earlier toggle, and reaches the shadow 37.5 ns after that. In the bench's clock phases AGC.initial_gain reaches agc_gain 67 ns after the completing edge, at the fourth core edge after the toggle.
+A configuration write takes effect at the hclk edge that ends its data phase. When no earlier copy is in flight, the toggle flips one hclk cycle later (25 ns), the core's first synchronizer flop takes it within one core cycle, and the shadow registers load three core edges after that. The shadow therefore holds the new value at most 75 ns after the write completes (one core cycle more when the toggle lands on a core edge), and the arbiter's copy one core cycle after the shadow. If an earlier copy is still waiting for its acknowledge, the new copy is sent when the acknowledge has crossed back, at most four hclk cycles (100 ns) after the earlier toggle, and reaches the shadow 50 ns after that. AGC.initial_gain reaches agc_gain at the fifth core edge after the toggle.
 
 The extra cycle of the arbiter's copy cannot be seen, for three reasons:
 
 - A search starts when the arbiter, idle, sees CTRL.enable in the shadow. Its state changes at the next edge, and the copy loads at that same edge. Every field written before CTRL.enable, or carried in the same copy, is therefore in the copy in the search's first cycle.
 - The first use of a threshold comes much later. The first DSSS metric is evaluated in the eighth symbol after a restart, and an OFDM plateau needs 32 samples at 20 MS/s (1.6 us). LOSS and LENGTH are used only after lock.
-- A write made during a search reaches the shadow 50 to 62.5 ns after it completes, depending on the clock phases, so the host cannot place it to the cycle anyway. The copy moves that window by one core cycle.
+- A write made during a search reaches the shadow 62.5 to 75 ns after it completes, depending on the clock phases, so the host cannot place it to the cycle anyway. The copy moves that window by one core cycle.
 
 The bench writes DSSS_THRESH = 0xFFFF immediately before CTRL.enable and checks that the DSSS packet that follows is not found until the threshold is lowered again. It also writes LENGTH just before CTRL.enable and checks the length of the first hand-off. A threshold that changes inside the 16-cycle decision of a double detection can give that decision a mix of old and new bits, so thresholds are written while CTRL.enable is 0 or between packets.
 
@@ -431,7 +432,7 @@ Placement run place-3 was timed at ss with 5% OCV (10% on the SRAMs) and 0.35 ns
      - setup repair, see runs/
    * - hresetn into the core-side reset synchronizer
      - -2.13 ns
-     - the crossing now starts at the host_alive register (see Resets)
+     - the crossing now starts at the link_idle register (see Resets)
 
 After setup repair, place-4 has no negative setup slack, and the correlators and squarers keep +0.25 ns without any offset, so placement does not need loop_late and the group is left unbuilt. The placement record in runs/ gives the figures.
 

@@ -54,13 +54,13 @@ reason = "Asserted at once and released through acq_reset_sync in each domain th
 scheme = "reset"
 from = ["u_core_reset_sync.released"]
 modes = ["func"]
-reason = "The synchronized core reset enters hclk only through acq_reset_sync u_regs.u_core_reset_h, which clears the AHB half of the register handshakes at once and releases it after two hclk edges."
+reason = "The synchronized core reset enters hclk only through acq_reset_sync u_regs.u_core_reset_h, whose output reaches only the synchronizer u_regs.u_core_down. No hclk register is reset by it, so the AHB half of the register handshakes and the sticky STATUS bits never take a combination of registers that the core reset clears at an arbitrary moment. core_down clears the AHB half at an hclk edge."
 
 [[crossing]]
-scheme = "reset"
-from = ["u_regs.host_alive"]
+scheme = "synchroniser"
+from = ["u_regs.link_idle"]
 modes = ["func"]
-reason = "hresetn is synchronous to hclk and reaches the core only as host_alive, an hclk flop that it clears. host_alive enters clk_core only through acq_reset_sync u_regs.u_host_reset_c, which clears the core half of the register handshakes at once and releases it after two clk_core edges."
+reason = "hresetn reaches clk_core only as link_idle, an hclk register that it sets and that otherwise follows core_down. No core register is reset by hresetn, so the shadow, the abort pulse and the read engine never take a combination of registers that hresetn clears at an arbitrary moment. The core clears its half of the register handshakes at a clk_core edge while it sees link_idle, and drops every change of the handshakes in that time."
 
 [[crossing]]
 scheme = "other"
@@ -95,7 +95,8 @@ reason = "FIFO words are read only once the synchronized write pointer shows the
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_regs.cfg_toggle", "u_regs.cfg_taken", "u_regs.rd_request", "u_regs.rd_ack", "u_regs.event_toggle"]
-reason = "Toggle and four-phase handshakes between the AHB register file and the core. Each event_toggle bit is a toggle of its own."
+gated_by = ["u_regs.link_listen"]
+reason = "Toggle and four-phase handshakes between the AHB register file and the core. Each event_toggle bit is a toggle of its own. link_listen, an hclk register, holds the first stages of rd_ack and event_toggle at 0 for two hclk edges after hresetn, until the core has cleared its half."
 
 [[crossing]]
 scheme = "synchroniser"
@@ -105,7 +106,7 @@ reason = "Status levels shown in STATUS, each bit sampled on its own. dm_mode pa
 [[crossing]]
 scheme = "qualified"
 from = ["u_regs.cfg_hold", "u_regs.abort_hold"]
-reason = "The configuration copy and the abort request load in the hclk cycle that flips cfg_toggle, and only once the synchronized cfg_taken shows the previous copy taken, so they hold until the core has loaded them. The core loads them only in the cycle in which the synchronized cfg_toggle differs from cfg_taken."
+reason = "The configuration copy and the abort request load in the hclk cycle that flips cfg_toggle, and only once the synchronized cfg_taken shows the previous copy taken, so they hold until the core has loaded them. The core loads them only in the cycle after the synchronized cfg_toggle has differed from cfg_taken (cfg_load)."
 
 [[crossing]]
 scheme = "qualified"

@@ -2170,10 +2170,10 @@ module acq_tb;
     note($sformatf("history read at rest takes %0d wait states", waits));
 
     // With no copy in flight, a configuration write reaches the core's registers within
-    // 62.5 ns of the hclk edge that completes it, and agc_gain one core cycle later, because
+    // 75 ns of the hclk edge that completes it, and agc_gain one core cycle later, because
     // until the AGC's first update the gain follows AGC.initial_gain. ahb_write returns at the
     // falling hclk edge inside the data phase, 12.5 ns before that edge, so the gain must have
-    // changed by the eighth falling core edge after the return. The writes are a window apart.
+    // changed by the ninth falling core edge after the return. The writes are a window apart.
     wait_us(1.0);
     ahb_write(REG_AGC, 32'h0000_3A9C);
     cycles = 0;
@@ -2181,8 +2181,8 @@ module acq_tb;
       @(negedge clk_core);
       cycles++;
     end
-    check(agc_gain == 7'd58 && cycles <= 8,
-          $sformatf("AGC.initial_gain 58 reaches agc_gain %0d core cycles after the write, at most 8 expected", cycles));
+    check(agc_gain == 7'd58 && cycles <= 9,
+          $sformatf("AGC.initial_gain 58 reaches agc_gain %0d core cycles after the write, at most 9 expected", cycles));
     wait_us(2.0);
     ahb_write(REG_AGC, 32'h0000_409C);
     cycles = 0;
@@ -2190,8 +2190,8 @@ module acq_tb;
       @(negedge clk_core);
       cycles++;
     end
-    check(agc_gain == 7'd64 && cycles <= 8,
-          $sformatf("AGC.initial_gain 64 reaches agc_gain %0d core cycles after the write, at most 8 expected", cycles));
+    check(agc_gain == 7'd64 && cycles <= 9,
+          $sformatf("AGC.initial_gain 64 reaches agc_gain %0d core cycles after the write, at most 9 expected", cycles));
     wait_us(2.0);
 
     // read and write
