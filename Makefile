@@ -198,8 +198,9 @@ XCHECK_ODB ?= $(BUILD)/final.odb
 xcheck-netlist:
 	XCHECK_ODB=$(XCHECK_ODB) scripts/reset_xcheck.sh 2>&1 | tee $(LOGS)/xcheck_netlist.log
 
-# acq_regs alone in Icarus, with every asynchronously reset register taking
-# its reset at a time of its own
+# Reset-domain crossings of acq_regs: no register takes a register of another
+# reset but through a synchronizer, and in Icarus every asynchronously reset
+# register takes its reset at a time of its own
 rdc:
 	tests/rdc/run_rdc.sh
 

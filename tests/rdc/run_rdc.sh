@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Simulation of acq_regs alone with a skewed reset tree (Icarus, four-state)
+# Reset-domain crossings of acq_regs: register cones (Yosys) and a skewed reset tree (Icarus)
 set -euo pipefail
 
 cd "$(dirname "$0")/../.."
@@ -18,14 +18,22 @@ if ! yosys -q -l "$work/elaborate.log" -p "
     proc
     flatten
     opt_clean
-    write_verilog -noattr $work/acq_regs_elaborated.v" > /dev/null 2>&1; then
+    write_verilog -noattr $work/acq_regs_elaborated.v
+    write_json $work/acq_regs_elaborated.json" > /dev/null 2>&1; then
   tail -20 "$work/elaborate.log"
   echo "RDC FAIL: yosys could not elaborate acq_regs"
   exit 1
 fi
+
+# Structure: no register takes a register of another reset but a synchronizer's first stage
+status=0
+python3 tests/rdc/reset_cones.py "$work/acq_regs_elaborated.json" acq_regs test_mode=0 | tee "$work/cones.log" || status=1
+
+# Simulation
 python3 tests/rdc/skew_resets.py "$work/acq_regs_elaborated.v" "$work/acq_regs_skewed.v" "$work/rdc_registers.vh"
 
 # Compile and run
 iverilog -g2012 -o "$work/rdc.vvp" -I "$work" tests/rdc/acq_regs_rdc_tb.v "$work/acq_regs_skewed.v"
 vvp -n "$work/rdc.vvp" +seed="$seed" | tee "$work/rdc.log"
-grep -q "^RDC PASS" "$work/rdc.log" && ! grep -q "^RDC FAIL" "$work/rdc.log"
+grep -q "^RDC PASS" "$work/rdc.log" && ! grep -q "^RDC FAIL" "$work/rdc.log" || status=1
+exit $status
