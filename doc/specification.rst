@@ -56,7 +56,7 @@ Each domain has a reset of its own, and what each reset alone does is specified 
 
 The core side of the register handshakes sees hresetn through an hclk register (link_idle) and a two-flop synchronizer in clk_core. Taken straight from the port, that crossing's 12.5 ns bound would also have to cover the port's 13 ns AHB input budget, which cannot be met (run place-3 showed -2.13 ns there). The register starts the crossing at an hclk edge and delays the core's view of the reset by one hclk cycle.
 
-Two rules keep a reset in one domain from disturbing logic that is still running in another:
+Three rules keep a reset in one domain from disturbing logic that is still running in another:
 
 - The sample FIFO spans adc_clk and clk_core. rst_adc_n clears the ADC port registers at once, so no sample enters the FIFO, but the FIFO's write pointer is reset only by rst_core_n, so it never jumps under a running reader. rst_adc_n reaches clk_core only through a synchronizer and acts there as a synchronous clear of the FIFO read side, which also ends any hand-off and restarts the search.
 - Each AHB access to core logic crosses with a toggle handshake. Either reset clears both sides of each handshake, so neither side waits for a toggle that the other has lost. While the core is in reset, an access to a core-domain register or memory ends with ERROR.
