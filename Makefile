@@ -198,9 +198,9 @@ XCHECK_ODB ?= $(BUILD)/final.odb
 xcheck-netlist:
 	XCHECK_ODB=$(XCHECK_ODB) scripts/reset_xcheck.sh 2>&1 | tee $(LOGS)/xcheck_netlist.log
 
-# Reset-domain crossings of acq_regs: no register takes a register of another
+# Reset-domain crossings: no register of the block takes a register of another
 # reset but through a synchronizer, and in Icarus every asynchronously reset
-# register takes its reset at a time of its own
+# register of acq_regs takes its reset at a time of its own
 rdc:
 	tests/rdc/run_rdc.sh
 

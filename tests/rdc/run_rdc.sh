@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Reset-domain crossings of acq_regs: register cones (Yosys) and a skewed reset tree (Icarus)
+# Reset-domain crossings: register cones of the whole block (Yosys), and acq_regs under a skewed reset tree (Icarus)
 set -euo pipefail
 
 cd "$(dirname "$0")/../.."
@@ -28,6 +28,24 @@ fi
 # Structure: no register takes a register of another reset but a synchronizer's first stage
 status=0
 python3 tests/rdc/reset_cones.py "$work/acq_regs_elaborated.json" acq_regs test_mode=0 | tee "$work/cones.log" || status=1
+
+# The same on the whole block in functional mode, with the macros as black boxes
+sources=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+cells=$PDK_ROOT/sky130A/libs.ref/sky130_fd_sc_hd/verilog
+if ! yosys -q -l "$work/elaborate_block.log" -p "
+    read_verilog -lib tests/xcheck/sram_1rw1r_model.v
+    read_verilog -lib $cells/sky130_fd_sc_hd__blackbox.v
+    read_slang --ignore-assertions -top acq $sources
+    hierarchy -check -top acq
+    proc
+    flatten
+    opt_clean
+    write_json $work/acq_elaborated.json" > /dev/null 2>&1; then
+  tail -20 "$work/elaborate_block.log"
+  echo "RDC FAIL: yosys could not elaborate acq"
+  exit 1
+fi
+python3 tests/rdc/reset_cones.py "$work/acq_elaborated.json" acq test_mode=0 scan_en=0 | tee "$work/cones_block.log" || status=1
 
 # Simulation
 python3 tests/rdc/skew_resets.py "$work/acq_regs_elaborated.v" "$work/acq_regs_skewed.v" "$work/rdc_registers.vh"
