@@ -59,8 +59,8 @@ module acq #(
   logic sample_clk;
   logic bus_clk;
   logic core_rst_n;
-  logic adc_rst_n;
   logic fifo_wr_rst_n;
+  logic adc_enable;
 
   // ADC path
   logic              port_valid;
@@ -233,21 +233,13 @@ module acq #(
   );
 
   // Reset synchronizers
-  // The ADC port registers are held while either reset is low. The FIFO
-  // write pointer follows rst_core_n alone, so that rst_adc_n never moves it
-  // behind the read side's back.
+  // The ADC port registers and the FIFO write side follow rst_core_n alone,
+  // so that rst_adc_n never moves the write pointer behind the read side's back.
   acq_reset_sync u_core_reset_sync (
       .clk       (core_clk),
       .rst_n_in  (rst_core_n),
       .bypass    (test_mode),
       .rst_n_out (core_rst_n)
-  );
-
-  acq_reset_sync u_adc_reset_sync (
-      .clk       (sample_clk),
-      .rst_n_in  (rst_adc_n && rst_core_n),
-      .bypass    (test_mode),
-      .rst_n_out (adc_rst_n)
   );
 
   acq_reset_sync u_fifo_reset_sync (
@@ -257,10 +249,21 @@ module acq #(
       .rst_n_out (fifo_wr_rst_n)
   );
 
+  // rst_adc_n stops the ADC port as a synchronized enable, so the write side
+  // changes only at adc_clk edges. rst_core_n clears the synchronizer as it
+  // does u_fifo_reset_sync, so both let the third edge after its release in.
+  acq_sync u_adc_enable_sync (
+      .clk   (sample_clk),
+      .rst_n (rst_core_n),
+      .d     (rst_adc_n),
+      .q     (adc_enable)
+  );
+
   // ADC ingress
   acq_adc_if u_adc_if (
       .clk          (sample_clk),
-      .rst_n        (adc_rst_n),
+      .rst_n        (fifo_wr_rst_n),
+      .enable       (adc_enable),
       .adc_i        (adc_i),
       .adc_q        (adc_q),
       .adc_valid    (adc_valid),

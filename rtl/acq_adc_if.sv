@@ -2,6 +2,7 @@
 module acq_adc_if (
     input  logic              clk,
     input  logic              rst_n,
+    input  logic              enable,
     input  logic signed [9:0] adc_i,
     input  logic signed [9:0] adc_q,
     input  logic              adc_valid,
@@ -14,7 +15,7 @@ module acq_adc_if (
     if (!rst_n) begin
       sample_valid <= 1'b0;
     end else begin
-      sample_valid <= adc_valid;
+      sample_valid <= adc_valid && enable;
     end
   end
 

@@ -33,10 +33,7 @@ module acq_sample_fifo (
 
   // Write pointer
   // Only rst_core_n clears the write pointer, never rst_adc_n alone, so the
-  // synchronized copy never shows a jump that is not a Gray step. rst_adc_n
-  // clears wr_valid asynchronously, which can meet an adc_clk edge. The
-  // pointer is therefore held in Gray code alone, where old and new differ in
-  // one bit and any mix of the two is one of them.
+  // synchronized copy never shows a jump that is not a Gray step.
   assign wr_bin[2] = wr_gray[2];
   assign wr_bin[1] = wr_gray[2] ^ wr_gray[1];
   assign wr_bin[0] = wr_gray[2] ^ wr_gray[1] ^ wr_gray[0];
@@ -78,11 +75,10 @@ module acq_sample_fifo (
   assign wr_bin_sync[0] = wr_gray_sync[2] ^ wr_gray_sync[1] ^ wr_gray_sync[0];
 
   // Read side
-  // The write pointer passes one register more than rst_adc_n does, so the
-  // clear reaches the read side a cycle ahead of any pointer step made as
-  // rst_adc_n fell, as long as both crossings are routed within about one
-  // clk_core period of each other. A word that was being written at that
-  // moment may be torn, and it is dropped with the rest of the queue.
+  // The write side takes rst_adc_n two adc_clk edges late, so it can still
+  // write up to two samples taken after the fall. They reach the read side
+  // after it has stopped, and it drops them with the rest of the queue as long
+  // as rst_adc_n stays low for six adc_clk cycles.
   assign pop = adc_running && (rd_bin != wr_bin_seen);
 
   always_ff @(posedge rd_clk or negedge rd_rst_n) begin
