@@ -572,8 +572,8 @@ In the table, an edge is a rising edge of the named clock after the reset input 
      - At once, every clk_core register is cleared. dm_valid, dm_mode and the other hand-off outputs go to 0, agc_gain goes to 64 without a strobe, the history write index, SAMPLE_COUNT and the DC accumulators return to 0, and any core-domain read in flight is dropped. The ADC port registers and the write side of the sample FIFO are held in reset too, so no sample is taken. The hclk registers keep their values, and hclk-domain accesses are served as usual. STATUS.core_in_reset is set at the second hclk edge after the fall (25 to 50 ns). From that edge on every access to a core-domain address (a write too) ends in ERROR, including one that is already waiting for the core, and an access that completes before that edge completes normally. Configuration writes are accepted and kept.
      - The core leaves reset at the second clk_core edge, with the configuration's reset values (CTRL.enable 0). STATUS.core_in_reset clears four hclk edges later, 87.5 to 125 ns after the release (measured 88.9 to 120.7 ns), and core-domain accesses answer ERROR until it does. The configuration is then copied to the core at the second hclk edge after that and loads 175 to 225 ns after the release, and agc_gain moves to AGC.initial_gain one cycle later, 187.5 to 237.5 ns after the release, with a strobe if the two differ. The ADC side leaves reset at the second adc_clk edge (if rst_adc_n is high), and the sample taken at the third edge is history sample 0. The engine clears its profiles (3.2 us) and searches once CTRL.enable is 1.
    * - rst_adc_n
-     - At once, the ADC port registers are cleared and adc_valid is ignored. The FIFO's write pointer is reset only by rst_core_n, so it never jumps under the reader. From the second clk_core edge after the fall the read side takes no sample, and at the third it drops what it holds, which can lose the one or two samples taken in the last adc_clk cycles before the fall. The cycle that begins at the third edge is the end cycle of a running hand-off, so dm_valid is 0 from the fourth clk_core edge after the fall (37.5 to 50 ns). The search restarts, and STATUS.adc_reset is set 125 to 162.5 ns after the fall, also when no search was running. The history write index, SAMPLE_COUNT and the DC accumulators keep their values.
-     - The port registers leave reset at the second adc_clk edge, and the sample taken at the third edge is written, as the history index after the last one written before the reset. No sample is lost or repeated after the release. The restarted search begins 8 samples behind the writer once its clear is done, possibly while rst_adc_n is still low, so its first samples can predate the reset, and so can the samples of a hand-off that it finds. rst_adc_n must stay low for at least two adc_clk cycles, or the core may not see it.
+     - The ADC port takes the samples of the first two adc_clk edges after the fall and ignores adc_valid from the third. The FIFO's write pointer is reset only by rst_core_n, so it never jumps under the reader. From the second clk_core edge after the fall the read side takes no sample, and from the third it drops what it holds and everything written while rst_adc_n stays low. The samples of those two edges therefore never reach the history, and the one or two samples taken in the last adc_clk cycles before the fall can be lost. The cycle that begins at the third edge is the end cycle of a running hand-off, so dm_valid is 0 from the fourth clk_core edge after the fall (37.5 to 50 ns). The search restarts, and STATUS.adc_reset is set 125 to 162.5 ns after the fall, also when no search was running. The history write index, SAMPLE_COUNT and the DC accumulators keep their values.
+     - The port takes adc_valid again from the third adc_clk edge, and the sample taken at that edge is written, as the history index after the last one written before the reset. No sample is lost or repeated after the release. The restarted search begins 8 samples behind the writer once its clear is done, possibly while rst_adc_n is still low, so its first samples can predate the reset, and so can the samples of a hand-off that it finds. rst_adc_n must stay low for at least six adc_clk cycles (150 ns), or the samples of the two edges after the fall can reach the history after the release.
    * - hresetn
      - At once, the AHB slave and every hclk register return to their reset values, and a pending access is abandoned. Both halves of every register handshake are cleared, so the core neither repeats nor loses a later access. A memory read that the core has started is finished and discarded. The core itself keeps running with the configuration it was given last, so CTRL and the other configuration registers read their reset values while the engine may still be searching or handing off. Software must write the configuration again. An overflow or ADC reset that happens while hresetn is low, or in the first 50 ns after its release, is not recorded in STATUS.
      - A transfer in the first hclk cycle after the release is served. A write or read of an hclk register completes with no wait state. A core-domain read completes as usual (5 or 6 wait states), because the core opens its half of the handshakes two clk_core edges after the first hclk edge, before the request reaches it. STATUS[3:0] reads 0 until the second hclk edge after the release, whatever the core is doing. If the core is in reset then, a core-domain access in those two cycles waits until core_in_reset is set and then ends in ERROR, except a write, which is ignored in any case and can complete with OKAY.

@@ -52,13 +52,13 @@ Under scan_clk the three domains are one clock, and the requirements hold insert
 Resets
 ------
 
-Each domain has a reset of its own, and what each reset alone does is specified in :doc:`interface`. rst_core_n and rst_adc_n are asserted asynchronously and released through acq_reset_sync in their domain. hresetn is already released synchronously to hclk by the SoC, as AHB-Lite requires, so it drives the hclk domain directly and is timed as a recovery and removal path. A synchronizer there would lose a transfer in the first cycle after reset.
+Each domain has a reset of its own, and what each reset alone does is specified in :doc:`interface`. rst_core_n is asserted asynchronously and released through acq_reset_sync in each domain that it clears. rst_adc_n resets no register and enters each domain through a two-flop synchronizer. hresetn is already released synchronously to hclk by the SoC, as AHB-Lite requires, so it drives the hclk domain directly and is timed as a recovery and removal path. A synchronizer there would lose a transfer in the first cycle after reset.
 
 The core side of the register handshakes sees hresetn through an hclk register (link_idle) and a two-flop synchronizer in clk_core. Taken straight from the port, that crossing's 12.5 ns bound would also have to cover the port's 13 ns AHB input budget, which cannot be met (run place-3 showed -2.13 ns there). The register starts the crossing at an hclk edge and delays the core's view of the reset by one hclk cycle.
 
 Three rules keep a reset in one domain from disturbing logic that is still running in another:
 
-- The sample FIFO spans adc_clk and clk_core. rst_adc_n clears the ADC port registers at once, so no sample enters the FIFO, but the FIFO's write pointer is reset only by rst_core_n, so it never jumps under a running reader. rst_adc_n reaches clk_core only through a synchronizer and acts there as a synchronous clear of the FIFO read side, which also ends any hand-off and restarts the search.
+- The sample FIFO spans adc_clk and clk_core. In adc_clk, rst_adc_n only disables the ADC port's valid register, through a synchronizer whose first stage is the only register that sees it, so the write side stops at an adc_clk edge. The FIFO's write pointer and the port registers are reset only by rst_core_n, so the pointer never jumps under a running reader. rst_adc_n reaches clk_core only through a synchronizer and acts there as a synchronous clear of the FIFO read side, which also ends any hand-off and restarts the search.
 - Each AHB access to core logic crosses with a toggle handshake. Either reset clears both sides of each handshake, so neither side waits for a toggle that the other has lost. While the core is in reset, an access to a core-domain register or memory ends with ERROR.
 - No register of the register file is reset by the other domain's reset, because registers that keep running (the shadow, the abort pulse, the read engine, the sticky STATUS bits) would otherwise take a combination of registers that a reset clears at any moment against their clock, and a skew in the reset tree turns that into a runt pulse. The other side's reset arrives through a synchronizer instead (link_idle into clk_core, core_down into hclk) and clears that side's half of each handshake at a clock edge. A toggle that the reset clears on the far side can arrive one edge before that synchronizer, so the configuration load and each STATUS event are registered once more and checked again, and the core drops every handshake change while it sees link_idle. After its own reset the core waits to see link_idle set and clear, and the hclk side starts copies and reads only once link_idle is clear, so the core always sees the link open before a request.
 

@@ -41,14 +41,14 @@ reason = "The SRAM views put a 0.04 ns transition limit on the address and mask 
 [[crossing]]
 scheme = "synchroniser"
 from = ["rst_adc_n"]
-to = ["u_fifo.u_adc_running_sync.meta"]
-reason = "The read side of the sample FIFO watches rst_adc_n through a two-flop synchronizer and drops its queue while the ADC side is in reset."
+to = ["u_adc_enable_sync.meta", "u_fifo.u_adc_running_sync.meta"]
+reason = "rst_adc_n resets no register. In adc_clk it passes a two-flop synchronizer, cleared by rst_core_n, into the enable of the ADC port's valid register, so the FIFO write side, which rst_core_n alone resets, stops at an adc_clk edge and never takes a register that rst_adc_n clears at an arbitrary moment. The read side of the sample FIFO watches it through a two-flop synchronizer in clk_core and drops its queue while the ADC side is in reset."
 
 [[crossing]]
 scheme = "reset"
-from = ["rst_core_n", "rst_adc_n"]
+from = ["rst_core_n"]
 modes = ["func"]
-reason = "Asserted at once and released through acq_reset_sync in each domain that it clears."
+reason = "Asserted at once and released through acq_reset_sync in each domain that it clears. It also clears u_adc_enable_sync directly, so that the ADC port's enable is released with u_fifo_reset_sync."
 
 [[crossing]]
 scheme = "reset"
