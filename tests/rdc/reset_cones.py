@@ -6,8 +6,10 @@ set of reset sources: the input ports in the cone of its reset pin, and the sour
 asynchronously reset register in that cone. A register whose D cone holds a register with a
 source that its own reset lacks can see that register change at any moment against its clock.
 The only such registers allowed are the first stages of synchronizers (names ending in .meta)
-that take at most one foreign register in each bit. Ports given as PORT=VALUE are held static
-(test_mode=0 for the functional mode). Exit status 1 if any other register is found.
+that take at most one foreign register in each bit. Registers and memories without a reset keep
+running under every reset, so their D or write cone may hold registers of one set of reset
+sources only. Ports given as PORT=VALUE are held static (test_mode=0 for the functional mode).
+Exit status 1 if any other register is found.
 """
 import json
 import sys
@@ -140,8 +142,30 @@ for name in sorted(flops, key=register_name):
     reported += 1
     print(f"RESET CROSSING  {target} ({', '.join(sorted(own))}) takes {', '.join(foreign)}")
 
-if reported:
-    print(f"RESET CONES FAIL: {reported} of {checked} asynchronously reset registers take registers of another reset")
+# Storage without a reset, by register or memory
+unreset = {}
+for name, cell in module["cells"].items():
+    if cell["type"] in flop_types and reset_pin(cell) is None:
+        unreset.setdefault(register_name(name), []).extend(cell["connections"]["D"])
+    elif cell["type"] == "$memwr_v2":
+        target = cell["parameters"]["MEMID"].lstrip("\\")
+        for port in ("EN", "ADDR", "DATA"):
+            unreset.setdefault(target, []).extend(cell["connections"][port])
+mixed = 0
+for target, bits in sorted(unreset.items()):
+    registers, _ = cone(bits)
+    sources = {reset_sources(r) for r in registers if reset_sources(r)}
+    if len(sources) <= 1:
+        continue
+    mixed += 1
+    names = sorted(register_name(r) for r in registers if reset_sources(r) and reset_sources(r) != min(sources, key=len))
+    print(f"RESET CROSSING  {target} (no reset) takes {', '.join(names)}, "
+          f"with resets {' and '.join(', '.join(sorted(group)) for group in sorted(sources, key=len))}")
+
+if reported or mixed:
+    print(f"RESET CONES FAIL: {reported} of {checked} asynchronously reset registers take registers of another reset, "
+          f"{mixed} of {len(unreset)} registers and memories without a reset take registers of two resets")
     sys.exit(1)
 print(f"RESET CONES PASS: {checked} asynchronously reset registers, none takes a register of another reset "
-      "but through a synchronizer")
+      f"but through a synchronizer, and none of {len(unreset)} registers and memories without a reset "
+      "takes registers of two resets")
