@@ -341,7 +341,7 @@ The hand-off stops its reader when two samples wait in the stage, because up to 
 Reader lag and overflow
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-Both kinds of hand-off read the history, so a stall on dm_ready makes the reader lag without loss. With W the write index (the index that the next written sample will get) and R the reader's index, the lag is (W - R) mod 2048. For DSSS, R is the history index at or just before the sampling instant of the chip that the NCO is on. For OFDM, R is the index of the next sample the replay will read. The DSSS reader runs about 20 samples behind the writer (19 to 23 measured). The OFDM replay starts 6 samples before the long training field, which puts it 473 samples (11.8 us) behind the writer at its first output in every measured run. That leaves about 13 us of stall before overflow. When the long-training search ends at its 400-output limit, the replay starts further back, and if that is 1,008 samples or more the hand-off ends by overflow before its first transfer.
+Both kinds of hand-off read the history, so a stall on dm_ready makes the reader lag without loss. With W the write index (the index that the next written sample will get) and R the reader's index, the lag is (W - R) mod 2048. For DSSS, R is the history index at or just before the sampling instant of the chip that the NCO is on. For OFDM, R is the index of the next sample the replay will read. The DSSS reader runs about 20 samples behind the writer (19 to 23 measured). The OFDM replay starts 6 samples before the long training field, which puts it 473 samples (11.8 us) behind the writer at its first output in every measured run. That leaves about 13 us of stall before overflow. When the long-training search ends at its 400-output limit, the replay starts further back, and if that is 1,008 samples or more the hand-off ends by overflow before its first transfer, with dm_mode falling three cycles after it rose.
 
 The end cycle of an overflow (below) is the cycle after the first cycle in which the lag is 1,008 or more, so no sample more than 1,008 behind the writer is ever delivered.
 

@@ -101,12 +101,18 @@ module acq_ofdm_decim
   logic       accept;
   logic       accept_even;
   logic       pop;
+  hist_ptr_t  lag;
 
+  // A replay that starts 1,024 or more samples behind the writer would read overwritten
+  // words. The arbiter ends such a hand-off by overflow before its first output, so the
+  // reader just waits.
+  assign lag = wr_ptr - rd_ptr;
   assign even_read = !rd_ptr[0];
   assign priming = prime_left != 3'd0;
   assign credit_needed = (mode == READ_REPLAY) && even_read && !priming;
   assign hist_rd_valid = (mode != READ_IDLE)
                          && (rd_ptr != wr_ptr)
+                         && !lag[10]
                          && !(even_read && even_wait != 2'd0)
                          && !(credit_needed && credit == 2'd0);
   assign hist_rd_ptr = rd_ptr;

@@ -339,6 +339,8 @@ module acq_tb;
   bit exchange_rails = 1'b0;
   int file_position = 0;
   int stream_pass = 0;
+  int skip_from = -1;
+  int skip_to = -1;
   int gain_low [MAX_PACKETS];
   int gain_high [MAX_PACKETS];
   int gain_from [MAX_PACKETS];
@@ -379,6 +381,8 @@ module acq_tb;
         file_position = 0;
         stream_pass++;
       end
+      if (file_position == skip_from)
+        file_position = skip_to;
       antenna_i = 0;
       antenna_q = 0;
       if (file_position < case_length) begin
@@ -1915,6 +1919,44 @@ module acq_tb;
     expect_read(REG_PACKETS, 32'h0001_0000, 32'hFFFF_0000, "PACKETS counts one overflow");
     ahb_write(REG_STATUS, STATUS_OVERFLOW);
     expect_read(REG_STATUS, 32'h0, STATUS_OVERFLOW, "STATUS.overflow cleared by writing 1");
+
+    reset_all();
+    run_overflow_at_start();
+  endtask
+
+  // A short training field followed at once by the data symbols: the radio skips the long
+  // training field and SIGNAL (400 samples). On this file the long-training search runs to
+  // its 400-output limit and the replay starts about 1,130 samples behind the writer, so the
+  // hand-off ends by overflow before its first transfer.
+  task automatic run_overflow_at_start();
+    bit found;
+    bit ended;
+    int ltf_index;
+    handoff_t h;
+    load_case("ofdm_neg");
+    ltf_index = expect_int(packet_key(0, "ltf_index"), 0);
+    skip_from = ltf_index;
+    skip_to = ltf_index + 400;
+    bring_up(CTRL_RUN);
+    ready_pattern = READY_ALWAYS;
+    start_stream();
+    wait_handoff_start(200.0, found);
+    check(found, "no long training field: OFDM hand-off starts");
+    wait_handoff_end(5.0, ended);
+    check(ended, "no long training field: hand-off ends");
+    wait_us(1.0);
+    streaming = 1'b0;
+    if (!found || !ended)
+      return;
+    h = handoff[0];
+    note($sformatf("no long training field: dm_mode %0d for %0.1f ns, %0d transfers", h.mode, h.end_ns - h.start_ns,
+                   h.count));
+    check(h.mode == 2, $sformatf("no long training field: dm_mode %0d, expected 2", h.mode));
+    check(h.end_ns - h.start_ns > 2.5 * core_period_ns && h.end_ns - h.start_ns < 3.5 * core_period_ns,
+          $sformatf("no long training field: dm_mode fell %0.1f ns after it rose, three cycles expected",
+                    h.end_ns - h.start_ns));
+    check(h.count == 0, $sformatf("no long training field: %0d transfers, none expected", h.count));
+    expect_registers_after(1, 1, 0, 0, "no long training field");
   endtask
 
   // dm_ready low for 10 us in an OFDM hand-off
@@ -1956,6 +1998,8 @@ module acq_tb;
     hresetn = 1'b0;
     wait_us(0.5);
     adc_ppm = 0.0;
+    skip_from = -1;
+    skip_to = -1;
     sent_count = 0;
     mirror_count = 0;
     mirror_live = 1'b1;
