@@ -496,8 +496,8 @@ Review of the interface page
    * - I8
      - Clearing ofdm_enable during or just before an OFDM hand-off, abort with no hand-off, and TRACK.symbols = 0 had no stated outcome.
      - serious
-     - Stated from the RTL. Clearing ofdm_enable between the decision and the hand-off leaves the engine waiting for carrier loss, an abort or CTRL.enable, and TRACK.symbols = 0 disables tracking; both listed as weaknesses.
-     - page only; open
+     - Stated on the page. A decided OFDM search runs to its hand-off whatever ofdm_enable, and an enable bit set during a search starts that group's own search. TRACK.symbols = 0 disables tracking, listed as a weakness.
+     - dsss_pos and agc_low runs (enable bit set during a search); page only for the rest; open: TRACK.symbols = 0
    * - I9
      - STATUS in the first hclk cycles after hresetn, and an access to the core in the first cycle after rst_core_n, had no outcome measured from the ports.
      - serious

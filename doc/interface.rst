@@ -478,7 +478,7 @@ A write to a read-only register or a memory window is ignored and completes with
      - PROFILE_COUNT
      - RO
      - clk_core
-     - Barker profiles completed since the core reset, one per symbol while the DSSS group runs (from a search start with dsss_enable set to the next clear), counted one cycle after every lag of every hypothesis has been accumulated
+     - Barker profiles completed since the core reset, one per symbol while the DSSS group runs (Requests that meet, CTRL.dsss_enable or CTRL.ofdm_enable changed), counted one cycle after every lag of every hypothesis has been accumulated
    * - 0x002C
      - CFO
      - RO
@@ -608,8 +608,8 @@ These are all the places where two requests can meet on one register, memory wor
      - every field acts from the edge at which the copy loads, DSSS_THRESH, OFDM_THRESH, LOSS and LENGTH from the edge after it. A threshold applies from the next metric, LOSS from the next window, LENGTH at once (a value below the time already spent makes the cycle after the arbiter's copy loads the end cycle, so dm_valid falls two edges after the copy loads), TRACK from the next loop update, and AGC.target from the next window. A threshold that changes inside the 16 cycles of a decision between two detections can give that decision a mix of old and new bits
    * - AGC.initial_gain arrives together with the first gain update after a core reset
      - the update wins. If it loads at the edge at which agc_gain would take the new initial gain, that value never shows. If it loads one edge later, agc_gain shows the new initial gain for one cycle, with its strobe, and the update then adds its step to the gain from before the write. An update that loads two or more edges later starts from the new initial gain
-   * - CTRL.dsss_enable or CTRL.ofdm_enable cleared while that mode is running
-     - detection of that mode stops from the copy on. A DSSS search or hand-off that is already decided runs to its end, and so does an OFDM hand-off that has started. Between an OFDM decision and the start of its hand-off, clearing ofdm_enable stops the decimator's reads, so the long training field is never found, and the engine waits until carrier loss, an abort or CTRL.enable cleared restarts it
+   * - CTRL.dsss_enable or CTRL.ofdm_enable changed while CTRL.enable is 1
+     - a mode whose bit is 0 is not detected from the copy on, but a search of that mode that is already decided runs on to its hand-off and its end. Before a decision, clearing dsss_enable leaves the DSSS group running, and clearing ofdm_enable stops the OFDM group. A search that starts with a bit at 0 leaves that group stopped. Setting the bit of a stopped group starts that group's own search from the copy, at once for DSSS, and for OFDM after the group has cleared its profiles and delay lines (256 cycles, 3.2 us). The group then searches from 8 samples behind the writer, whatever the engine is doing, and the other group is not disturbed. Otherwise a group runs until the next restart of the search
    * - CTRL written with abort = 1
      - bits [2:0] of the same write are taken as well, so the write must carry the enable bits that are wanted (0x107 ends the hand-off and searches again, 0x100 ends it and stops). With no hand-off running, an abort restarts a search, a decision or a wait for the hand-off, with its clear, and does nothing while the engine is idle or clearing. A core reset before the copy leaves discards the abort
    * - abort, CTRL.enable cleared, rst_adc_n, LENGTH, overflow and carrier loss together

@@ -87,7 +87,7 @@ acq_dsss
      - core clock, synchronized core reset, test enable of the group's clock gates
    * - cfg_dsss_enable
      - in
-     - CTRL.dsss_enable and CTRL.enable
+     - CTRL.dsss_enable and CTRL.enable. A start while it is 0 leaves the group waiting, and when it rises the group starts by itself, with the NCO 8 samples behind wr_ptr (even)
    * - cfg_track_symbols[7:0], cfg_kp[3:0], cfg_ki[3:0]
      - in
      - TRACK fields
@@ -166,7 +166,7 @@ acq_ofdm
      - as acq_dsss
    * - cfg_ofdm_enable, cfg_ofdm_thresh[15:0]
      - in
-     - CTRL.ofdm_enable and CTRL.enable, OFDM_THRESH
+     - CTRL.ofdm_enable and CTRL.enable, OFDM_THRESH. While the enable is 0 before lock, or at a start, the group waits with its clock stopped. When it rises the group clears as on clear and starts by itself 8 samples behind wr_ptr (even). After lock the group runs whatever the enable
    * - wr_ptr[10:0]
      - in
      - history write pointer

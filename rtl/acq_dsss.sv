@@ -76,12 +76,18 @@ module acq_dsss
 
   // Control and clock gates
   logic                   start_accept;
+  logic                   late_start;
+  logic [10:0]            search_ptr;
   logic                   run;
   logic                   clock_enable;
   logic                   clear_busy;
   logic [7:0]             clear_addr;
   logic                   searching;
   logic                   loop_clk;
+
+  // A group that joins a running search starts eight samples behind the writer, as the
+  // arbiter's starts do
+  assign search_ptr = late_start ? {wr_ptr[10:1] - 10'd4, 1'b0} : start_ptr;
 
   acq_clock_gate u_loop_clock_gate (
       .clk         (clk),
@@ -107,7 +113,7 @@ module acq_dsss
       .rst_n           (rst_n),
       .run             (run),
       .start           (start_accept),
-      .start_ptr       (start_ptr),
+      .start_ptr       (search_ptr),
       .stall           (stall),
       .fill_lead       (fill_lead),
       .recentre_valid  (recentre_valid),
@@ -143,7 +149,7 @@ module acq_dsss
       .rst_n            (rst_n),
       .run              (run),
       .start            (start_accept),
-      .start_ptr        (start_ptr),
+      .start_ptr        (search_ptr),
       .wr_ptr           (wr_ptr),
       .hist_rd_valid    (hist_rd_valid),
       .hist_rd_ptr      (hist_rd_ptr),
@@ -312,6 +318,7 @@ module acq_dsss
       .clear_done        (clear_done),
       .start             (start),
       .start_accept      (start_accept),
+      .late_start        (late_start),
       .run               (run),
       .clock_enable      (clock_enable),
       .clear_busy        (clear_busy),

@@ -30,6 +30,7 @@ module acq_dsss_search
     output logic                            clear_done,
     input  logic                            start,
     output logic                            start_accept,
+    output logic                            late_start,
     output logic                            run,
     output logic                            clock_enable,
     output logic                            clear_busy,
@@ -114,28 +115,37 @@ module acq_dsss_search
   } state_t;
 
   state_t state;
+  logic   waiting;
 
-  assign start_accept = start && state == IDLE && cfg_dsss_enable;
+  // A search that starts with dsss_enable 0 leaves the group waiting, and the group joins
+  // it from the copy that sets the bit.
+  assign start_accept = state == IDLE && cfg_dsss_enable && (start || waiting);
+  assign late_start = state == IDLE && cfg_dsss_enable && waiting;
   assign run = state == SEARCHING || state == TRACKING;
   assign clear_busy = state == CLEARING;
   assign searching = state == SEARCHING;
-  assign clock_enable = state != IDLE || start || clear;
+  assign clock_enable = state != IDLE || start || late_start || clear;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state <= IDLE;
+      waiting <= 1'b0;
       clear_addr <= '0;
       clear_done <= 1'b0;
     end else begin
       clear_done <= 1'b0;
       if (clear) begin
         state <= CLEARING;
+        waiting <= 1'b0;
         clear_addr <= '0;
       end else begin
         case (state)
           IDLE: begin
             if (start_accept) begin
               state <= SEARCHING;
+              waiting <= 1'b0;
+            end else if (start) begin
+              waiting <= 1'b1;
             end
           end
           CLEARING: begin

@@ -55,15 +55,26 @@ module acq_ofdm (
 
   // Group clock
   // The clock runs while OFDM is enabled and, when it is not, for as long as a clear, a
-  // replay, a bus read or any work in flight needs it.
+  // search start, a replay, a bus read or any work in flight needs it.
   logic decim_busy;
   logic autocorr_busy;
   logic ltf_busy;
   logic search_busy;
   logic clock_enable;
 
-  assign clock_enable = cfg_ofdm_enable || clear || handoff || bus_rd_req
+  assign clock_enable = cfg_ofdm_enable || clear || start || handoff || bus_rd_req
                         || decim_busy || autocorr_busy || ltf_busy || search_busy;
+
+  // Search start
+  // A search that the group begins itself, once ofdm_enable is set during the arbiter's
+  // search, starts eight samples behind the writer, as the arbiter's own do.
+  logic        late_start;
+  logic        locked;
+  logic        search_start;
+  logic [10:0] search_ptr;
+
+  assign search_start = start || late_start;
+  assign search_ptr = late_start ? {wr_ptr[10:1] - 10'd4, 1'b0} : start_ptr;
 
   // The profile macros and the read-capture registers in their wrappers take
   // the ungated clock, as the Barker and history macros do, and stay idle
@@ -120,10 +131,10 @@ module acq_ofdm (
   acq_ofdm_decim u_decim (
       .clk              (decim_clk),
       .rst_n            (rst_n),
-      .enable           (cfg_ofdm_enable),
+      .enable           (cfg_ofdm_enable || locked),
       .clear            (clear),
-      .start            (start),
-      .start_ptr        (start_ptr),
+      .start            (search_start),
+      .start_ptr        (search_ptr),
       .handoff          (handoff),
       .ltf_ptr          (ltf_ptr),
       .stall            (stall),
@@ -152,7 +163,6 @@ module acq_ofdm (
   // Long training correlator, profile 1
   logic        clearing;
   logic [7:0]  clear_addr;
-  logic        locked;
   logic [11:0] rotate_step;
   logic        past16_valid;
   logic        past32_valid;
@@ -215,8 +225,8 @@ module acq_ofdm (
       .rst_n        (rst_n),
       .clearing     (clearing),
       .clear_addr   (clear_addr),
-      .start        (start),
-      .start_addr   (start_ptr[8:1]),
+      .start        (search_start),
+      .start_addr   (search_ptr[8:1]),
       .past16_valid (past16_valid),
       .past32_valid (past32_valid),
       .past_i       (past_i),
@@ -251,6 +261,7 @@ module acq_ofdm (
       .clearing          (clearing),
       .clear_addr        (clear_addr),
       .start             (start),
+      .late_start        (late_start),
       .lock              (lock),
       .locked            (locked),
       .rotate_step       (rotate_step),

@@ -260,7 +260,7 @@ module acq_ofdm_decim
   assign sum_q = (inner_q <<< 3) + inner_q + (16'(odd_q[1]) <<< 4) - 16'(even_q[2]) - 16'(x_q);
 
   always_ff @(posedge clk) begin
-    if (clear) begin
+    if (clear || search_begin) begin
       for (int tap = 0; tap < 3; tap++) begin
         even_i[tap] <= '0;
         even_q[tap] <= '0;

@@ -17,6 +17,7 @@ module acq_ofdm_search (
     output logic        clearing,
     output logic [7:0]  clear_addr,
     input  logic        start,
+    output logic        late_start,
     input  logic        lock,
     output logic        locked,
     output logic [11:0] rotate_step,
@@ -73,7 +74,8 @@ module acq_ofdm_search (
     SEARCH_CLEAR,
     SEARCH_PLATEAU,
     SEARCH_LTF,
-    SEARCH_DONE
+    SEARCH_DONE,
+    SEARCH_WAIT
   } search_state_t;
 
   typedef enum logic [1:0] {
@@ -84,6 +86,7 @@ module acq_ofdm_search (
   } cfo_state_t;
 
   search_state_t state;
+  logic          rejoin;
   cfo_state_t    cfo_state;
   logic          ltf_end;
   logic [10:0]   best_ptr;
@@ -92,40 +95,63 @@ module acq_ofdm_search (
   assign locked = (state == SEARCH_LTF) || (state == SEARCH_DONE);
 
   // Group state
+  // While the arbiter searches with ofdm_enable 0, the group waits with its clock stopped.
+  // When the bit is set, it clears its profiles and delay lines as after a restart and then
+  // begins a search of its own (late_start). Once locked, the search runs to its hand-off
+  // whatever the bit.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state <= SEARCH_IDLE;
+      rejoin <= 1'b0;
       clear_addr <= 8'd0;
       clear_done <= 1'b0;
+      late_start <= 1'b0;
       ltf_found <= 1'b0;
       ltf_ptr <= '0;
     end else begin
       clear_done <= 1'b0;
+      late_start <= 1'b0;
       ltf_found <= 1'b0;
       if (clear) begin
         state <= SEARCH_CLEAR;
+        rejoin <= 1'b0;
         clear_addr <= 8'd0;
       end else begin
         case (state)
           SEARCH_CLEAR: begin
             clear_addr <= clear_addr + 8'd1;
             if (clear_addr == CLEAR_LAST) begin
-              state <= SEARCH_IDLE;
-              clear_done <= 1'b1;
+              if (!rejoin) begin
+                state <= SEARCH_IDLE;
+                clear_done <= 1'b1;
+              end else if (enable) begin
+                state <= SEARCH_PLATEAU;
+                late_start <= 1'b1;
+              end else begin
+                state <= SEARCH_WAIT;
+              end
             end
           end
 
           SEARCH_IDLE: begin
-            if (start && enable) begin
-              state <= SEARCH_PLATEAU;
+            if (start) begin
+              state <= enable ? SEARCH_PLATEAU : SEARCH_WAIT;
             end
           end
 
           SEARCH_PLATEAU: begin
-            if (!enable) begin
-              state <= SEARCH_IDLE;
-            end else if (lock) begin
+            if (lock) begin
               state <= SEARCH_LTF;
+            end else if (!enable) begin
+              state <= SEARCH_WAIT;
+            end
+          end
+
+          SEARCH_WAIT: begin
+            if (enable) begin
+              state <= SEARCH_CLEAR;
+              rejoin <= 1'b1;
+              clear_addr <= 8'd0;
             end
           end
 
@@ -172,7 +198,7 @@ module acq_ofdm_search (
       metric_valid <= 1'b0;
       first_boundary <= 1'b0;
       boundary <= 1'b0;
-      if (start) begin
+      if (state != SEARCH_PLATEAU) begin
         run <= 6'd0;
         seen_first <= 1'b0;
         period_phase <= 4'd0;
@@ -252,7 +278,7 @@ module acq_ofdm_search (
       end else begin
         case (cfo_state)
           CFO_IDLE: begin
-            if (state == SEARCH_PLATEAU && enable && lock) begin
+            if (state == SEARCH_PLATEAU && lock) begin
               cfo_state <= CFO_SCALE;
             end
           end

@@ -1396,6 +1396,55 @@ module acq_tb;
     check_ofdm_profiles_at_rest($sformatf("%s, after the restart", case_name));
   endtask
 
+  // A search that begins with dsss_enable 0 (CTRL = 0x5), which is set after 40 us of noise,
+  // 5 us before a DSSS packet. The DSSS group runs from that copy, so PROFILE_COUNT counts
+  // from then on and the packet is handed off.
+  task automatic run_dsss_late_enable();
+    bit ended;
+    logic [31:0] count;
+    load_case("dsss_neg");
+    prepend_samples("noise");
+    bring_up(CTRL_ENABLE | CTRL_OFDM);
+    ready_pattern = READY_ALWAYS;
+    start_stream();
+    while (file_position < lead_in)
+      @(negedge adc_clk);
+    expect_read(REG_PROFILE_COUNT, 32'h0, 32'hFFFF_FFFF, "no Barker profile while dsss_enable is 0");
+    ahb_write(REG_CTRL, CTRL_RUN);
+    wait_us(3.0);
+    ahb_read(REG_PROFILE_COUNT, count);
+    check(count >= 1 && count <= 4, $sformatf("PROFILE_COUNT %0d 3 us after dsss_enable is set, 1 to 4 expected", count));
+
+    wait_file_played(0, 1200.0);
+    wait_handoff_end(40.0, ended);
+    check(ended, "dsss_enable set in the search: hand-off ends within 40 us after the case");
+    wait_us(2.0);
+    streaming = 1'b0;
+    check_case("dsss_neg, dsss_enable set in the search");
+  endtask
+
+  // ofdm_enable cleared once the CFO register shows the OFDM estimate, which comes after the
+  // decision and before the hand-off. The decided search runs on, and the packet is handed off.
+  task automatic run_ofdm_decided_disable();
+    bit ended;
+    logic [31:0] word;
+    load_case("ofdm_pos");
+    bring_up(CTRL_RUN);
+    ready_pattern = READY_ALWAYS;
+    start_stream();
+    word = 32'h0;
+    while (word[13:12] != 2'd2 && file_position < case_length)
+      ahb_read(REG_CFO, word);
+    check(word[13:12] == 2'd2 && handoff_total == 0, "OFDM estimate in CFO before the hand-off");
+    ahb_write(REG_CTRL, CTRL_ENABLE | CTRL_DSSS);
+    wait_file_played(0, 1200.0);
+    wait_handoff_end(40.0, ended);
+    check(ended, "ofdm_enable cleared after the decision: hand-off ends within 40 us after the case");
+    wait_us(2.0);
+    streaming = 1'b0;
+    check_case("ofdm_pos, ofdm_enable cleared after the decision");
+  endtask
+
   // Sustained DSSS stream with the hand-off running. Throughput comes from two reads
   // of SAMPLE_COUNT 20,000 samples apart. The profile rate comes from the moments at
   // which PROFILE_COUNT is seen to step, at least 200 profiles apart and inside the
@@ -2432,6 +2481,46 @@ module acq_tb;
     streaming = 1'b0;
     check_case("agc_low");
     check_ofdm_profiles_at_rest("agc_low, after the restart");
+
+    reset_all();
+    run_ofdm_enable_again();
+  endtask
+
+  // The engine searches on noise with CTRL = 0x7. CTRL is written 0x3, 2 us later 0x7, and
+  // the packet starts 5 us after that. The OFDM search runs again from the copy that sets
+  // ofdm_enable, after the OFDM group's clear, so the packet is handed off as on its own.
+  task automatic run_ofdm_enable_again();
+    bit ended;
+    int pause_at;
+    realtime enabled_ns;
+    load_case("ofdm_low");
+    prepend_samples("noise");
+    bring_up(CTRL_RUN);
+    ready_pattern = READY_ALWAYS;
+    start_stream();
+    while (file_position < lead_in - 80)
+      @(negedge adc_clk);
+    ahb_write(REG_CTRL, CTRL_ENABLE | CTRL_DSSS);
+    while (file_position < lead_in)
+      @(negedge adc_clk);
+    ahb_write(REG_CTRL, CTRL_RUN);
+    enabled_ns = $realtime;
+
+    pause_at = expect_int(packet_key(0, "ltf_index"), 0) + 40 + lead_in;
+    while (file_position < pause_at)
+      @(negedge adc_clk);
+    streaming = 1'b0;
+    check(handoff_total == 0, "ofdm_enable set again: no hand-off before the long training field");
+    wait_us(2.0);
+    check_ofdm_profiles(search_start_after(enabled_ns), 200, 60, "ofdm_enable set again, search paused in the packet");
+    streaming = 1'b1;
+
+    wait_file_played(0, 1200.0);
+    wait_handoff_end(40.0, ended);
+    check(ended, "ofdm_enable set again: hand-off ends within 40 us after the case");
+    wait_us(2.0);
+    streaming = 1'b0;
+    check_case("agc_low, ofdm_enable set again");
   endtask
 
   // run selection and watchdog
@@ -2447,9 +2536,17 @@ module acq_tb;
       end
     join_none
     case (test_name)
-      "dsss_pos": run_packet("dsss_pos", READY_ALWAYS, 1, 0);
+      "dsss_pos": begin
+        run_packet("dsss_pos", READY_ALWAYS, 1, 0);
+        reset_all();
+        run_dsss_late_enable();
+      end
       "dsss_neg": run_packet("dsss_neg", READY_RANDOM, 16, 48);
-      "ofdm_pos": run_packet("ofdm_pos", READY_ALWAYS, 1, 0);
+      "ofdm_pos": begin
+        run_packet("ofdm_pos", READY_ALWAYS, 1, 0);
+        reset_all();
+        run_ofdm_decided_disable();
+      end
       "ofdm_neg": run_packet("ofdm_neg", READY_RANDOM, 1, 0);
       "workload": run_workload();
       "resets": run_resets();

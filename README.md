@@ -82,7 +82,7 @@ Open items and known weaknesses at this commit, each described in the specificat
 - The antenna repair in the global route stage can leave the router without routes (EST-0005); the stage then routes again in a second session, which costs about 8 minutes.
 - The trunk's rule of twice the width and spacing broke at antenna diodes (15 open nets in signoff-2), so the ECO takes it off and routes the trunk again; the clock tree stage still assigns it (review item C16).
 - Repair at global route is left to the ECO.
-- CCK payloads still run on the held rate after the DSSS loop freezes (worst 1.0 chip over 1,500 symbols at 12 dB); the interface page lists the RTL's questionable behaviours found by its review (the dropped tail at carrier loss, an OFDM hand-off that waits when ofdm_enable is cleared before it starts, TRACK.symbols = 0).
+- CCK payloads still run on the held rate after the DSSS loop freezes (worst 1.0 chip over 1,500 symbols at 12 dB); the interface page lists the RTL's questionable behaviours found by its review (the dropped tail at carrier loss, TRACK.symbols = 0).
 - The cell count is far above the estimate, and a reset pulse on rst_adc_n shorter than two adc_clk cycles is outside the specification.
 
 ## Release
