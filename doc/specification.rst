@@ -663,14 +663,14 @@ The reference model (model/) is written from this specification and :doc:`interf
      - Stimulus
      - Checks
    * - dsss_pos, dsss_neg
-     - DSSS packets with positive and negative CFO, one near the end of the DSSS range
-     - dm_mode 1, dm_cfo within the model's tolerance, dm_sym every 11 chips, each handed-off symbol correlates with the Barker code, no gain change during the hand-off
+     - DSSS packets with positive and negative CFO, one near the end of the DSSS range. In dsss_pos, also a search begun with dsss_enable 0, which is set 5 us before the packet
+     - dm_mode 1, dm_cfo within the model's tolerance, dm_sym every 11 chips, each handed-off symbol correlates with the Barker code, no gain change during the hand-off, PROFILE_COUNT from the write that sets dsss_enable
    * - ofdm_pos, ofdm_neg
-     - OFDM packets with CFO near each end of the OFDM range
-     - dm_mode 2, dm_cfo, first dm_sym at the long training field, each sample equal to the decimator formula applied to the samples sent
+     - OFDM packets with CFO near each end of the OFDM range. In ofdm_pos, also ofdm_enable cleared between the decision and the hand-off
+     - dm_mode 2, dm_cfo, first dm_sym at the long training field, each sample equal to the decimator formula applied to the samples sent, the decided packet handed off
    * - agc_low
-     - a low-level OFDM packet
-     - gain settled before 8 us, changes only on boundaries
+     - a low-level OFDM packet, then the same with ofdm_enable cleared and set again during the search, 2 us apart and 5 us before the packet
+     - gain settled before 8 us, changes only on boundaries, the OFDM search running again 3.2 us after the write that sets ofdm_enable
    * - workload
      - a sustained DSSS stream
      - throughput figures sample_cycles_x100 (at most 200) and profile_ns (at most 1,000), activity for power
@@ -678,8 +678,8 @@ The reference model (model/) is written from this specification and :doc:`interf
      - each reset alone in mid-traffic, accesses in the first cycle after each release, AHB access to the core during a core reset, then noise after two more core resets, once as recorded and once with I and Q swapped
      - no sample lost or repeated, dm_valid falls, STATUS.adc_reset, ERROR during the core reset, first transfers served, both Barker profiles equal word for word with I and Q swapped
    * - overflow
-     - dm_ready held low past 1,008 samples of lag
-     - dm_valid falls, STATUS.overflow set, no stale sample delivered
+     - dm_ready held low past 1,008 samples of lag, then a short training field followed at once by data symbols, whose replay starts past that lag
+     - dm_valid falls, STATUS.overflow set, no stale sample delivered, and without a long training field dm_mode up for three cycles with no transfer
    * - stall
      - dm_ready low for 10 us in an OFDM hand-off, with the carrier lost while the replay lags
      - the stream continues without loss, and every sample up to the fall of power is delivered
