@@ -172,10 +172,10 @@ The gain field of a history word is the value of agc_gain in the clk_core cycle 
 
 The DC offset is removed before the write, on I and Q alike, with an 18-bit accumulator (acc, Q10.8)::
 
-    y = saturate10(x - (acc >>> 8))
-    acc = acc + (((x <<< 8) - acc) >>> 10)
+    y = saturate10(x - ((acc + 128) >>> 8))
+    acc = acc + (((x <<< 8) - acc + 512) >>> 10)
 
-y is formed with acc as it was before the sample. The difference (x <<< 8) - acc is exact in 19 bits, >>> is an arithmetic shift (floor), and saturate10 limits to -512..511. acc moves once for each sample written, so only samples with adc_valid = 1 move it. rst_core_n clears it to 0, and rst_adc_n alone leaves it as it is.
+y is formed with acc as it was before the sample. The sum (x <<< 8) - acc + 512 is exact in 20 bits, >>> is an arithmetic shift (floor), and saturate10 limits to -512..511. The added 128 and 512 round both shifts to nearest, so the corrected samples carry no DC of their own (the mean of zero-mean noise stays within 0.1 LSB of 0). acc moves once for each sample written, so only samples with adc_valid = 1 move it. rst_core_n clears it to 0, and rst_adc_n alone leaves it as it is.
 
 Power windows
 ~~~~~~~~~~~~~

@@ -30,8 +30,8 @@ class DcRemover:
         self.acc = 0
 
     def step(self, x):
-        y = saturate(x - (self.acc >> 8), ADC_MAX)
-        self.acc += ((x << 8) - self.acc) >> 10
+        y = saturate(x - ((self.acc + 128) >> 8), ADC_MAX)
+        self.acc += ((x << 8) - self.acc + 512) >> 10
         return y
 
 

@@ -40,10 +40,12 @@ module acq_ingress
   // DC removal
   logic signed [17:0] dc_i;
   logic signed [17:0] dc_q;
+  logic signed [18:0] rounded_i;
+  logic signed [18:0] rounded_q;
   logic signed [10:0] offset_i;
   logic signed [10:0] offset_q;
-  logic signed [18:0] error_i;
-  logic signed [18:0] error_q;
+  logic signed [19:0] error_i;
+  logic signed [19:0] error_q;
   logic signed [17:0] dc_i_next;
   logic signed [17:0] dc_q_next;
 
@@ -100,10 +102,14 @@ module acq_ingress
   end
 
   // DC removal, y = sat(x - dc/256) and dc += (256 x - dc) / 1024
-  assign offset_i = 11'(dc_i >>> 8);
-  assign offset_q = 11'(dc_q >>> 8);
-  assign error_i = {fifo_i[9], fifo_i, 8'd0} - 19'(dc_i);
-  assign error_q = {fifo_q[9], fifo_q, 8'd0} - 19'(dc_q);
+  // Both shifts round to nearest. A floor on either one leaves the
+  // accumulator low and adds about 2.5 LSB of DC to every sample.
+  assign rounded_i = 19'(dc_i) + 19'sd128;
+  assign rounded_q = 19'(dc_q) + 19'sd128;
+  assign offset_i = 11'(rounded_i >>> 8);
+  assign offset_q = 11'(rounded_q >>> 8);
+  assign error_i = {{2{fifo_i[9]}}, fifo_i, 8'd0} - 20'(dc_i) + 20'sd512;
+  assign error_q = {{2{fifo_q[9]}}, fifo_q, 8'd0} - 20'(dc_q) + 20'sd512;
   assign dc_i_next = dc_i + 18'(error_i >>> 10);
   assign dc_q_next = dc_q + 18'(error_q >>> 10);
 

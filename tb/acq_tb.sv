@@ -370,6 +370,28 @@ module acq_tb;
     return (phase == 1) ? 300 + draw % 212 : -300 - draw % 213;
   endfunction
 
+  // Gaussian ADC codes of a given rms on each rail, as a radio's own noise at full
+  // gain, independent of agc_gain (Box-Muller on the bench's xorshift).
+  bit noise_codes = 1'b0;
+  real noise_rms = 3.0;
+  int unsigned noise_state = 32'h6b5f_0c3d;
+
+  function automatic real noise_uniform();
+    noise_state ^= noise_state << 13;
+    noise_state ^= noise_state >> 17;
+    noise_state ^= noise_state << 5;
+    return (real'(noise_state) + 1.0) / 4294967296.0;
+  endfunction
+
+  function automatic void noise_pair(output int code_i, output int code_q);
+    real radius;
+    real angle;
+    radius = noise_rms * $sqrt(-2.0 * $ln(noise_uniform()));
+    angle = 6.283185307179586 * noise_uniform();
+    code_i = saturate(round_half_away(radius * $cos(angle)), 10);
+    code_q = saturate(round_half_away(radius * $sin(angle)), 10);
+  endfunction
+
   always @(negedge adc_clk) begin
     int antenna_i;
     int antenna_q;
@@ -397,6 +419,8 @@ module acq_tb;
         sent_i[sent_count] = direct_code();
         sent_q[sent_count] = direct_code();
         direct_count++;
+      end else if (noise_codes) begin
+        noise_pair(sent_i[sent_count], sent_q[sent_count]);
       end else begin
         sent_i[sent_count] = adc_code(antenna_i * antenna_scale, int'(agc_gain));
         sent_q[sent_count] = adc_code(antenna_q * antenna_scale, int'(agc_gain));
@@ -2388,6 +2412,62 @@ module acq_tb;
     streaming = 1'b0;
     check_case("agc_low");
     check_ofdm_profiles_at_rest("agc_low, after the restart");
+
+    run_quiet_noise();
+  endtask
+
+  // Zero-mean noise of a few LSB at full gain, with AGC.target at 0xFF. The DC removal
+  // must add no DC of its own (interface, Sample ingress), so the mean of 512 history
+  // words stays within 0.6 LSB of 0 (4 standard deviations of the mean at 3 LSB rms),
+  // and the noise must give no OFDM plateau, decision or hand-off.
+  localparam int QUIET_WORDS = 512;
+  localparam real QUIET_MEAN_LIMIT = 0.6;
+
+  task automatic run_quiet_noise();
+    logic [31:0] word;
+    real sum_i;
+    real sum_q;
+    int differ;
+    int first;
+    reset_all();
+    packet_total = 0;
+    bring_up(CTRL_RUN);
+    ahb_write(REG_AGC, 32'h0000_40FF);
+    noise_codes = 1'b1;
+    streaming = 1'b1;
+    for (int level = 3; level >= 2; level--) begin
+      noise_rms = real'(level);
+      wait_us(40.0);
+      check(handoff_total == 0 && !handoff_running,
+            $sformatf("quiet noise: no hand-off on %0d LSB rms of noise, saw %0d", level, handoff_total));
+      expect_read(REG_CFO, 32'h0, 32'h0000_3000, $sformatf("quiet noise: no decision on %0d LSB rms (CFO mode)", level));
+      expect_read(REG_METRICS, 32'h0, 32'hFFFF_0000,
+                  $sformatf("quiet noise: no OFDM plateau on %0d LSB rms (METRICS)", level));
+    end
+    streaming = 1'b0;
+    noise_codes = 1'b0;
+    wait_us(1.0);
+    check(int'(agc_gain) == 127, $sformatf("quiet noise: agc_gain %0d, expected 127", agc_gain));
+
+    sum_i = 0.0;
+    sum_q = 0.0;
+    differ = 0;
+    first = mirror_count - QUIET_WORDS;
+    for (int h = first; h < mirror_count; h++) begin
+      read_history_word(h, word);
+      sum_i += real'(sign_extend(32'(word[9:0]), 10));
+      sum_q += real'(sign_extend(32'(word[19:10]), 10));
+      if (word[19:0] != history_expected(h))
+        differ++;
+    end
+    check(differ == 0, $sformatf("quiet noise: %0d of %0d history words differ from the DC removal formula", differ,
+                                 QUIET_WORDS));
+    sum_i /= real'(QUIET_WORDS);
+    sum_q /= real'(QUIET_WORDS);
+    note($sformatf("quiet noise: mean of %0d history words I %0.3f Q %0.3f LSB", QUIET_WORDS, sum_i, sum_q));
+    check(sum_i < QUIET_MEAN_LIMIT && sum_i > -QUIET_MEAN_LIMIT && sum_q < QUIET_MEAN_LIMIT && sum_q > -QUIET_MEAN_LIMIT,
+          $sformatf("quiet noise: history mean I %0.3f Q %0.3f LSB, within %0.1f of 0 expected", sum_i, sum_q,
+                    QUIET_MEAN_LIMIT));
   endtask
 
   // run selection and watchdog

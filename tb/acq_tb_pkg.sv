@@ -66,11 +66,11 @@ package acq_tb_pkg;
 
   // DC removal, one step of the Q10.8 accumulator
   function automatic int dc_output(int x, int accumulator);
-    return saturate(x - (accumulator >>> 8), 10);
+    return saturate(x - ((accumulator + 128) >>> 8), 10);
   endfunction
 
   function automatic int dc_update(int x, int accumulator);
-    return accumulator + (((x <<< 8) - accumulator) >>> 10);
+    return accumulator + (((x <<< 8) - accumulator + 512) >>> 10);
   endfunction
 
   // half-band decimator output at even history index n
