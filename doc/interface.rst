@@ -168,7 +168,7 @@ For a sample taken at adc_clk edge t, the table gives the clk_core edge at which
      - t + 150 to t + 162.5 ns, 7 clk_core cycles after the sample leaves the sample FIFO (the requirements allow 8)
      - 153.3 to 156.2 ns, 28 changes
 
-The gain field of a history word is the value of agc_gain in the clk_core cycle that ends at the accept edge. A sample accepted at the same edge at which agc_gain changes therefore carries the old gain. The field records the gain that the block asked for, not the one that the radio applied to that sample, because the block does not know the radio's settling time.
+The gain field of a history word is the value of agc_gain in the clk_core cycle that ends at the accept edge. A sample accepted at the same edge at which agc_gain changes therefore carries the old gain. The field records the gain that the block asked for, not the one that the radio applied to that sample, which can follow by up to the settling time (Power windows).
 
 The DC offset is removed before the write, on I and Q alike, with an 18-bit accumulator (acc, Q10.8)::
 
@@ -180,7 +180,9 @@ y is formed with acc as it was before the sample. The sum (x <<< 8) - acc + 512 
 Power windows
 ~~~~~~~~~~~~~
 
-The power window sums y_i^2 + y_q^2 over 40 samples (1 us), or over 32 samples (0.8 us) while the AGC is in its fine state on OFDM boundaries. After a core reset the windows run free from history index 0, so window j holds indices 40 j to 40 j + 39.
+The power window sums y_i^2 + y_q^2 over 40 samples (1 us), or over 32 samples (0.8 us) while the AGC is in its fine state on OFDM boundaries. After a core reset the windows run free from history index 0, so window j holds indices 40 j to 40 j + 39 until agc_gain first changes.
+
+The AGC is built for a radio that takes every sample at the new gain from 150 ns after agc_gain changes (the settling time). 150 ns gives a radio time to settle its gain step and its channel filter, and a coarse gain step then takes about 1.3 us, so that the coarse state still settles a strong packet within the first 4.7 us of an OFDM short training field. Every change of agc_gain therefore restarts the window. The first sample that leaves the FIFO 19 clk_core cycles or more after the edge at which agc_gain changes begins a new window, and the unfinished window is dropped. A sample leaves the FIFO 62.5 to 75 ns after it is taken (87.5 ns with the extra cycle of the crossing), so that sample was taken at least 150 ns after the change at every clock phase. With a sample every two cycles, the window after a gain step begins 13 samples after the last sample of the window that made the step. This restart is not a boundary, and it overrides a boundary restart that comes earlier in the 19 cycles. In the fine and tracking states a gain step is therefore followed by one window that cannot move the gain, and the next boundary begins the next window that can.
 
 In the fine and tracking states each boundary of the engine (a DSSS symbol boundary or an OFDM short-training period) restarts the window. The first sample that leaves the FIFO three clk_core cycles or more after the group's boundary strobe begins a new window, and the unfinished window is dropped. The only exception is a restart that arrives together with the window's last sample, which then completes as usual. Windows are not realigned when the AGC leaves those states. In the coarse and frozen states they run free from the last restart, and they are 40 samples long. A 32-sample window that is still open when the AGC leaves the fine OFDM state ends at 40 samples.
 
@@ -274,7 +276,7 @@ The log2 of a window sum S in Q5.3 is computed as follows. For S = 0 it is 0. Ot
      - 10
      - 10
 
-With the error err = AGC.target - log2 in Q5.3 codes, the step is floor((193 err + 128) / 256) in the coarse state and floor((193 err + 256) / 512) in the fine and tracking states, which is round(err * 193/256) and half of it, rounded half up. One Q5.3 code of power is 3.01/8 dB and one gain code 0.5 dB, hence the factor 193/256 (about 0.753). A step of magnitude 2 codes or less is not applied, so the gain holds within 1 dB of its target and small corrections do not restart the OFDM plateau count. Otherwise the new gain is the old one plus the step, clamped to 0..127. The step size follows the state two cycles before the gain register loads, and whether the window may move the gain follows the state in the cycle of the load. In the coarse state every window may. In the fine and tracking states only a window that began on a restart may, and in the frozen state none.
+With the error err = AGC.target - log2 in Q5.3 codes, the step is floor((193 err + 128) / 256) in the coarse state and floor((193 err + 256) / 512) in the fine and tracking states, which is round(err * 193/256) and half of it, rounded half up. One Q5.3 code of power is 3.01/8 dB and one gain code 0.5 dB, hence the factor 193/256 (about 0.753). A step of magnitude 2 codes or less is not applied, so the gain holds within 1 dB of its target and small corrections do not restart the OFDM plateau count. Otherwise the new gain is the old one plus the step, clamped to 0..127. The step size follows the state two cycles before the gain register loads, and whether the window may move the gain follows the state in the cycle of the load. In the coarse state every window may. In the fine and tracking states only a window that began on a boundary may, and in the frozen state none.
 
 After a core reset agc_gain is 64 (no strobe) until the configuration reaches the core, and then follows AGC.initial_gain, with a strobe at each change, until the first window moves it. From then on AGC.initial_gain has no effect until the next core reset, and a restart of the search keeps the gain. Windows move the gain only while CTRL.enable is 1, so with the engine stopped the gain does not move, except to follow AGC.initial_gain before the first update.
 

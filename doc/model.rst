@@ -18,6 +18,8 @@ The reference model is a Python 3 program (numpy only) in model/ that runs the a
      - case list, case files, the tolerance study (``--spread N``), the early-late level study (``--levels N``) and the sample clock drift study of the held rate (``--drift N``)
    * - model/drift_study.py
      - the drift study that chose the fix for long payloads (the specification, section DSSS acquisition and tracking)
+   * - model/agc_study.py
+     - the AGC study of strong OFDM packets after a quiet channel, against the radio's gain settling time
 
 Signals
 -------
@@ -48,9 +50,9 @@ The model has to decide some points that the interface and unit pages do not fix
    * - start of the search
      - 128 samples (the 3.2 us clear) after reset or after a hand-off ends, at the write pointer less 8
    * - AGC timing
-     - the new gain reaches the ADC 6 samples after the window's last sample. A window that a boundary strobe cuts short by up to 2 samples still closes and is normalised as a full one.
+     - the new gain reaches the ADC 6 samples after the window's last sample, and the window after a gain step begins 13 samples after it (the RTL's 19 settling cycles at one sample per two cycles). A window that a boundary strobe cuts short by up to 2 samples still closes and is normalised as a full one.
    * - boundary strobe before a decision
-     - DSSS gives its first boundary once the metric over the symbols seen so far exceeds DSSS_THRESH (from the second symbol), OFDM after 16 consecutive outputs above OFDM_THRESH
+     - DSSS gives its first boundary once a metric (from the eighth symbol) exceeds DSSS_THRESH, OFDM after 16 consecutive outputs above OFDM_THRESH
    * - plateau and gain changes
      - a gain change restarts the count, and outputs whose 32-sample span holds the change are not counted
    * - P in M_ofdm
@@ -72,7 +74,7 @@ The model has to decide some points that the interface and unit pages do not fix
    * - DSSS CFO
      - sum of 8 differential products of the early plus late correlation at the peak lag, each negated when its real part is negative, from the second symbol after the lock. The hand-off starts at the next symbol boundary.
 
-The study options of the model (``--set`` with ``--spread`` or ``--drift``) change these and some rules of the interface page: el_normalize (gain_lock, gain or power), el_reference_gain, loop_slope, integral_carry (none, frozen or always), held_rate (integral, none, average of the last average_symbols corrections, fit for the least-squares rate over the tracked symbols, or cfo for the rate from the CFO estimate at carrier_hz), barker_gate (on by the specification), gate_drop (the threshold is the reference less the reference shifted right by gate_drop, 2 by the specification), gate_symbols (passes in a row, 2 by the specification), restart_codes (smallest gain change that restarts the plateau count), agc_deadband (largest gain step that is not applied, 2 by the interface page) and dsss_confirm (consecutive symbols above DSSS_THRESH for a detection, 4 by the interface page).
+The study options of the model (``--set`` with ``--spread`` or ``--drift``) change these and some rules of the interface page: el_normalize (gain_lock, gain or power), el_reference_gain, loop_slope, integral_carry (none, frozen or always), held_rate (integral, none, average of the last average_symbols corrections, fit for the least-squares rate over the tracked symbols, or cfo for the rate from the CFO estimate at carrier_hz), barker_gate (on by the specification), gate_drop (the threshold is the reference less the reference shifted right by gate_drop, 2 by the specification), gate_symbols (passes in a row, 2 by the specification), restart_codes (smallest gain change that restarts the plateau count), agc_deadband (largest gain step that is not applied, 2 by the interface page), dsss_confirm (consecutive symbols above DSSS_THRESH for a detection, 4 by the interface page), agc_settle (samples from the last sample of a window that moved the gain to the first sample of the next window, 13 by the interface page, 1 for windows that run on) and radio_delay (samples by which the radio takes a new gain later than the model's gain field, for a radio that settles slowly; a case sets it from its radio_settle_ns).
 
 Results
 -------

@@ -13,6 +13,7 @@ QUARTER_CHIP = (NCO_STEP + 2) // 4
 CLEAR_SAMPLES = 128
 START_BACKOFF = 8
 AGC_DELAY = 6
+AGC_SETTLE = 13
 CFO_PRODUCTS = 8
 DSSS_FIRST_METRIC = 8
 DSSS_CONFIRM = 4
@@ -55,6 +56,10 @@ class Config:
     # rules of the interface page, kept as options for the studies
     agc_deadband: int = 2
     dsss_confirm: int = DSSS_CONFIRM
+    agc_settle: int = AGC_SETTLE
+
+    # study only: samples by which the radio applies a new gain after the history's gain field
+    radio_delay: int = 0
 
 
 @dataclass
@@ -121,21 +126,31 @@ def early_late_scale(config):
 
 
 class Agc:
-    """Window power, gain steps and the four AGC states."""
+    """Window power, gain steps and the four AGC states.
+
+    After a gain step the next window begins agc_settle samples after the
+    window that made the step, so that it holds only samples that the radio
+    took at the new gain. A window that begins there rather than on a
+    boundary cannot move the gain in the fine and tracking states.
+    """
 
     def __init__(self, config):
         self.config = config
         self.gain = config.initial_gain
         self.pending = []
+        self.settled = 0
+        self.visited = []
         self.restart("coarse", 40, 0)
 
     def restart(self, state, length, index):
+        self.visited.append((state, length))
         self.state = state
         self.length = length
         self.open(index)
 
     def open(self, index):
-        self.start = index
+        self.start = max(index, self.settled)
+        self.on_boundary = index >= self.settled
         self.total = 0
         self.count = 0
 
@@ -148,6 +163,8 @@ class Agc:
 
     def add(self, index, power):
         """Adds one sample; returns (start, Q5.3 log2 power) when a window closes."""
+        if index < self.start:
+            return None
         self.total += power
         self.count += 1
         if self.count >= self.length:
@@ -165,11 +182,13 @@ class Agc:
 
     def close(self, index):
         level = bitexact.window_log2(self.total, self.length == 32)
-        if self.state in ("coarse", "fine", "tracking"):
+        movable = self.state == "coarse" or (self.state in ("fine", "tracking") and self.on_boundary)
+        if movable:
             new_gain = bitexact.gain_update(self.gain, self.config.agc_target, level,
                                             self.state != "coarse")
             if abs(new_gain - self.gain) > self.config.agc_deadband:
                 self.pending.append((index + AGC_DELAY, new_gain))
+                self.settled = index + self.config.agc_settle
         start = self.start
         self.open(index + 1)
         return start, level
@@ -252,7 +271,7 @@ class DsssEngine:
         best = np.unravel_index(np.argmax(self.sums), self.sums.shape)
         total = self.sums[best[0]].sum()
         metric = bitexact.dsss_metric(int(self.sums[best]), int(total))
-        if self.boundary_lag is None and self.symbols >= 2 and metric > self.config.dsss_thresh:
+        if self.boundary_lag is None and self.symbols >= DSSS_FIRST_METRIC and metric > self.config.dsss_thresh:
             self.boundary_lag = int(best[1])
             strobe = "first"
         if self.symbols >= DSSS_FIRST_METRIC:
@@ -543,13 +562,18 @@ class Engine:
         return self.handoffs, np.array(self.gains), self.history
 
     def ingest(self, index, word_i, word_q):
+        config = self.config
         agc = self.agc
         change = agc.apply(index)
-        restart = self.config.plateau_restart and change >= self.config.restart_codes
+        restart = config.plateau_restart and change >= config.restart_codes
         if restart and self.ofdm.active and not self.ofdm.locked:
             self.ofdm.gain_changed(index)
-        y_i = self.dc_i.step(bitexact.radio_code(word_i, agc.gain))
-        y_q = self.dc_q.step(bitexact.radio_code(word_q, agc.gain))
+        radio_gain = agc.gain
+        if config.radio_delay:
+            past = index - config.radio_delay
+            radio_gain = self.gains[past] if past >= 0 else config.initial_gain
+        y_i = self.dc_i.step(bitexact.radio_code(word_i, radio_gain))
+        y_q = self.dc_q.step(bitexact.radio_code(word_q, radio_gain))
         self.history.append(complex(y_i, y_q))
         self.history_i.append(y_i)
         self.history_q.append(y_q)

@@ -3,7 +3,8 @@
 // first-order IIR per rail) and is written into the history with the gain word
 // in force. Its power y_i^2 + y_q^2 is summed over 40-sample windows, or 32 in
 // the OFDM fine state, and each finished window goes to the AGC three cycles
-// after its last sample left the FIFO.
+// after its last sample left the FIFO. After every change of agc_gain the
+// window starts again with the first sample that the radio took at the new gain.
 module acq_ingress
   import acq_pkg::*;
 (
@@ -36,6 +37,12 @@ module acq_ingress
   logic        window_on_boundary;
   logic        sample_first;
   logic        sample_last;
+
+  // Radio settling after a gain change
+  localparam int SETTLE_CYCLES = 19;
+  logic [GAIN_WIDTH-1:0] gain_seen;
+  logic [4:0]  settle_count;
+  logic        settling;
 
   // DC removal
   logic signed [17:0] dc_i;
@@ -76,10 +83,33 @@ module acq_ingress
     end
   endfunction
 
+  // Settling
+  // Samples still reach the FIFO output up to 87.5 ns after they were taken
+  // (one more cycle for the crossing), so a window must not start until 19
+  // cycles after agc_gain changes. Its first sample was then taken at least
+  // 150 ns after the change, which is the radio settling time we build for.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      gain_seen <= AGC_GAIN_RESET;
+      settle_count <= '0;
+    end else begin
+      gain_seen <= agc_gain;
+      if (agc_gain != gain_seen) begin
+        settle_count <= 5'(SETTLE_CYCLES - 1);
+      end else if (settle_count != '0) begin
+        settle_count <= settle_count - 5'd1;
+      end
+    end
+  end
+
+  assign settling = (agc_gain != gain_seen) || (settle_count != '0);
+
   // Window counter
   // A restart makes the next sample the first of a window. The sample in the
   // restart cycle still closes or extends the old window, which is then dropped
-  // when the new window's first sample reaches the sum.
+  // when the new window's first sample reaches the sum. Every settling cycle
+  // restarts the window, and only a boundary in the last one leaves it on a
+  // boundary.
   assign sample_first = (window_count == 6'd0);
   assign sample_last = win_short ? (window_count >= 6'(WINDOW_SHORT - 1))
                                  : (window_count >= 6'(WINDOW_LONG - 1));
@@ -88,9 +118,9 @@ module acq_ingress
     if (!rst_n) begin
       window_count <= '0;
       window_on_boundary <= 1'b0;
-    end else if (win_restart) begin
+    end else if (win_restart || settling) begin
       window_count <= '0;
-      window_on_boundary <= 1'b1;
+      window_on_boundary <= win_restart;
     end else if (fifo_valid) begin
       if (sample_last) begin
         window_count <= '0;

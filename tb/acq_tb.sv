@@ -392,6 +392,27 @@ module acq_tb;
     code_q = saturate(round_half_away(radius * $sin(angle)), 10);
   endfunction
 
+  // A radio that settles in radio_settle_ns keeps the previous gain for samples
+  // taken sooner than that after agc_gain changes. 0 applies each new gain to
+  // the next sample driven.
+  real radio_settle_ns = 0.0;
+  int gain_now = INITIAL_GAIN;
+  int gain_before = INITIAL_GAIN;
+  realtime gain_changed_ns = 0.0;
+
+  always @(agc_gain) begin
+    gain_before = gain_now;
+    gain_now = int'(agc_gain);
+    gain_changed_ns = $realtime;
+  end
+
+  // the sample driven now is taken at the next rising adc_clk edge, half a period later
+  function automatic int radio_gain();
+    if (radio_settle_ns > 0.0 && $realtime + 12.5 - gain_changed_ns < radio_settle_ns)
+      return gain_before;
+    return int'(agc_gain);
+  endfunction
+
   always @(negedge adc_clk) begin
     int antenna_i;
     int antenna_q;
@@ -422,8 +443,8 @@ module acq_tb;
       end else if (noise_codes) begin
         noise_pair(sent_i[sent_count], sent_q[sent_count]);
       end else begin
-        sent_i[sent_count] = adc_code(antenna_i * antenna_scale, int'(agc_gain));
-        sent_q[sent_count] = adc_code(antenna_q * antenna_scale, int'(agc_gain));
+        sent_i[sent_count] = adc_code(antenna_i * antenna_scale, radio_gain());
+        sent_q[sent_count] = adc_code(antenna_q * antenna_scale, radio_gain());
       end
       adc_i = 10'(sent_i[sent_count]);
       adc_q = 10'(sent_q[sent_count]);
@@ -515,6 +536,7 @@ module acq_tb;
   int mode_errors = 0;
   int agc_errors = 0;
   int hready_reset_errors = 0;
+  bit log_gain = 1'b0;
 
   function automatic void monitor_core();
     int current;
@@ -578,6 +600,8 @@ module acq_tb;
       if ((agc_gain != prev_gain) != agc_strobe && within_limit(agc_errors, 4))
         check(0, $sformatf("agc_gain %0d->%0d with agc_strobe %b", prev_gain, agc_gain, agc_strobe));
       if (agc_strobe) begin
+        if (log_gain)
+          note($sformatf("agc_gain %0d -> %0d at file sample %0d", prev_gain, agc_gain, file_position - lead_in));
         if (core_cycle - last_strobe_cycle < 50 && within_limit(agc_errors, 4))
           check(0, $sformatf("two gain changes %0d cycles apart, within one window", core_cycle - last_strobe_cycle));
         if (handoff_running && within_limit(agc_errors, 4))
@@ -2414,6 +2438,7 @@ module acq_tb;
     check_ofdm_profiles_at_rest("agc_low, after the restart");
 
     run_quiet_noise();
+    run_strong_after_quiet();
   endtask
 
   // Zero-mean noise of a few LSB at full gain, with AGC.target at 0xFF. The DC removal
@@ -2468,6 +2493,34 @@ module acq_tb;
     check(sum_i < QUIET_MEAN_LIMIT && sum_i > -QUIET_MEAN_LIMIT && sum_q < QUIET_MEAN_LIMIT && sum_q > -QUIET_MEAN_LIMIT,
           $sformatf("quiet noise: history mean I %0.3f Q %0.3f LSB, within %0.1f of 0 expected", sum_i, sum_q,
                     QUIET_MEAN_LIMIT));
+  endtask
+
+  // Strong OFDM packets after a quiet channel, through a radio that takes a new gain
+  // radio_settle_ns after agc_gain changes, the settling time that the AGC is built for
+  // (interface, Power windows). Every packet must be handed off (interface, AGC and
+  // Metrics and mode decision), with the usual checks of the case.
+  task automatic run_strong_after_quiet();
+    bit ended;
+    reset_all();
+    load_case("agc_strong");
+    bring_up(CTRL_RUN);
+    radio_settle_ns = expect_real("radio_settle_ns", 150.0);
+    log_gain = 1'b1;
+    ready_pattern = READY_ALWAYS;
+    watching_registers = 1'b1;
+    fork
+      watch_registers();
+    join_none
+    start_stream();
+    wait_file_played(0, 1200.0);
+    wait_handoff_end(40.0, ended);
+    check(ended, "hand-off ends within 40 us after the case");
+    wait_us(2.0);
+    streaming = 1'b0;
+    watching_registers = 1'b0;
+    radio_settle_ns = 0.0;
+    wait_us(1.0);
+    check_case("agc_strong");
   endtask
 
   // run selection and watchdog
