@@ -52,7 +52,7 @@ The model has to decide some points that the interface and unit pages do not fix
    * - AGC timing
      - the new gain reaches the ADC 6 samples after the window's last sample, and the window after a gain step begins 13 samples after it (the RTL's 19 settling cycles at one sample per two cycles). A window that a boundary strobe cuts short by up to 2 samples still closes and is normalised as a full one.
    * - boundary strobe before a decision
-     - DSSS gives its first boundary once a metric (from the eighth symbol) exceeds DSSS_THRESH, OFDM after 16 consecutive outputs above OFDM_THRESH
+     - DSSS gives its first boundary once two metrics in a row (from the eighth symbol) exceed DSSS_THRESH, OFDM after 16 consecutive outputs above OFDM_THRESH
    * - plateau and gain changes
      - a gain change restarts the count, and outputs whose 32-sample span holds the change are not counted
    * - P in M_ofdm

@@ -271,7 +271,10 @@ class DsssEngine:
         best = np.unravel_index(np.argmax(self.sums), self.sums.shape)
         total = self.sums[best[0]].sum()
         metric = bitexact.dsss_metric(int(self.sums[best]), int(total))
-        if self.boundary_lag is None and self.symbols >= DSSS_FIRST_METRIC and metric > self.config.dsss_thresh:
+        # The first boundary needs two metrics in a row above the threshold, because
+        # the first symbol of a strong OFDM short training field can lift one.
+        if (self.boundary_lag is None and self.symbols >= DSSS_FIRST_METRIC and metric > self.config.dsss_thresh
+                and self.above >= 1):
             self.boundary_lag = int(best[1])
             strobe = "first"
         if self.symbols >= DSSS_FIRST_METRIC:

@@ -399,9 +399,10 @@ module acq_arbiter
     // AGC state and strobe source
     // Before a decision the strobe comes from the group that first reported a boundary.
     // The DSSS group reports its first Barker peak two symbols after the start even on
-    // noise, so its boundaries count only after one metric above DSSS_THRESH. Otherwise a
-    // noise peak puts the AGC into fine steps on DSSS windows before an OFDM short training
-    // field arrives, and the gain is still moving when the plateau should be counted.
+    // noise, so its boundaries count only after two metrics in a row above DSSS_THRESH.
+    // Otherwise a noise peak, or the first symbol of a strong OFDM short training field
+    // entering the profile, puts the AGC into fine steps on DSSS windows, and the gain is
+    // still moving when the plateau should be counted.
     logic       dsss_heard;
     logic       dsss_edge;
     logic       strobe_ofdm;
@@ -416,7 +417,7 @@ module acq_arbiter
             dsss_heard <= 1'b0;
         end else if (state != ST_SEARCH) begin
             dsss_heard <= 1'b0;
-        end else if (dsss_above) begin
+        end else if (dsss_above && dsss_run != 2'd0) begin
             dsss_heard <= 1'b1;
         end
     end
