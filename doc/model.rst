@@ -139,8 +139,13 @@ Results
      - 1.1 (LTF)
      - 
      - 
+   * - agc_strong
+     - 11, 6 and 4
+     - 1.0 (LTF)
+     - 
+     - 
 
-Every packet was detected in its own mode in every run, and no run of the noise case, or of any other case, made a detection outside a packet. The largest gain error was 4 codes and the largest end error 17 samples.
+Every packet was detected in its own mode in every run but seven, and no run of the noise case, or of any other case, made a detection outside a packet. The seven are the 40 dB packet of agc_strong (``--spread 48 --only agc_strong``): on those seeds two DSSS metrics in a row rose above DSSS_THRESH in its short training field, the AGC took half steps on DSSS windows, and the gain was still moving when the field ended. The largest gain error was 4 codes and the largest end error 17 samples.
 
 Each tolerance in the cases is the largest figure over the 48 seeds plus a quarter, rounded up (timing to 1/16 sample). Two have other grounds. The long training tolerance adds 4 samples to the model's spread, for the 3-sample centre of the decimator output and the even ltf_ptr. The end tolerance stays at 50 samples, because the window phase is the RTL's own and moves the end by up to one 40-sample window against the model's.
 
