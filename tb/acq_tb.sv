@@ -372,6 +372,49 @@ module acq_tb;
     return (phase == 1) ? 300 + draw % 212 : -300 - draw % 213;
   endfunction
 
+  // Gaussian ADC codes of a given rms on each rail, as a radio's own noise at full
+  // gain, independent of agc_gain (Box-Muller on the bench's xorshift).
+  bit noise_codes = 1'b0;
+  real noise_rms = 3.0;
+  int unsigned noise_state = 32'h6b5f_0c3d;
+
+  function automatic real noise_uniform();
+    noise_state ^= noise_state << 13;
+    noise_state ^= noise_state >> 17;
+    noise_state ^= noise_state << 5;
+    return (real'(noise_state) + 1.0) / 4294967296.0;
+  endfunction
+
+  function automatic void noise_pair(output int code_i, output int code_q);
+    real radius;
+    real angle;
+    radius = noise_rms * $sqrt(-2.0 * $ln(noise_uniform()));
+    angle = 6.283185307179586 * noise_uniform();
+    code_i = saturate(round_half_away(radius * $cos(angle)), 10);
+    code_q = saturate(round_half_away(radius * $sin(angle)), 10);
+  endfunction
+
+  // A radio that settles in radio_settle_ns keeps the previous gain for samples
+  // taken sooner than that after agc_gain changes. 0 applies each new gain to
+  // the next sample driven.
+  real radio_settle_ns = 0.0;
+  int gain_now = INITIAL_GAIN;
+  int gain_before = INITIAL_GAIN;
+  realtime gain_changed_ns = 0.0;
+
+  always @(agc_gain) begin
+    gain_before = gain_now;
+    gain_now = int'(agc_gain);
+    gain_changed_ns = $realtime;
+  end
+
+  // the sample driven now is taken at the next rising adc_clk edge, half a period later
+  function automatic int radio_gain();
+    if (radio_settle_ns > 0.0 && $realtime + 12.5 - gain_changed_ns < radio_settle_ns)
+      return gain_before;
+    return int'(agc_gain);
+  endfunction
+
   always @(negedge adc_clk) begin
     int antenna_i;
     int antenna_q;
@@ -401,9 +444,11 @@ module acq_tb;
         sent_i[sent_count] = direct_code();
         sent_q[sent_count] = direct_code();
         direct_count++;
+      end else if (noise_codes) begin
+        noise_pair(sent_i[sent_count], sent_q[sent_count]);
       end else begin
-        sent_i[sent_count] = adc_code(antenna_i * antenna_scale, int'(agc_gain));
-        sent_q[sent_count] = adc_code(antenna_q * antenna_scale, int'(agc_gain));
+        sent_i[sent_count] = adc_code(antenna_i * antenna_scale, radio_gain());
+        sent_q[sent_count] = adc_code(antenna_q * antenna_scale, radio_gain());
       end
       adc_i = 10'(sent_i[sent_count]);
       adc_q = 10'(sent_q[sent_count]);
@@ -495,6 +540,7 @@ module acq_tb;
   int mode_errors = 0;
   int agc_errors = 0;
   int hready_reset_errors = 0;
+  bit log_gain = 1'b0;
 
   function automatic void monitor_core();
     int current;
@@ -558,6 +604,8 @@ module acq_tb;
       if ((agc_gain != prev_gain) != agc_strobe && within_limit(agc_errors, 4))
         check(0, $sformatf("agc_gain %0d->%0d with agc_strobe %b", prev_gain, agc_gain, agc_strobe));
       if (agc_strobe) begin
+        if (log_gain)
+          note($sformatf("agc_gain %0d -> %0d at file sample %0d", prev_gain, agc_gain, file_position - lead_in));
         if (core_cycle - last_strobe_cycle < 50 && within_limit(agc_errors, 4))
           check(0, $sformatf("two gain changes %0d cycles apart, within one window", core_cycle - last_strobe_cycle));
         if (handoff_running && within_limit(agc_errors, 4))
@@ -2484,6 +2532,8 @@ module acq_tb;
 
     reset_all();
     run_ofdm_enable_again();
+    run_quiet_noise();
+    run_strong_after_quiet();
   endtask
 
   // The engine searches on noise with CTRL = 0x7. CTRL is written 0x3, 2 us later 0x7, and
@@ -2521,6 +2571,88 @@ module acq_tb;
     wait_us(2.0);
     streaming = 1'b0;
     check_case("agc_low, ofdm_enable set again");
+  endtask
+
+  // Zero-mean noise of a few LSB at full gain, with AGC.target at 0xFF. The DC removal
+  // must add no DC of its own (interface, Sample ingress), so the mean of 512 history
+  // words stays within 0.6 LSB of 0 (4 standard deviations of the mean at 3 LSB rms),
+  // and the noise must give no OFDM plateau, decision or hand-off.
+  localparam int QUIET_WORDS = 512;
+  localparam real QUIET_MEAN_LIMIT = 0.6;
+
+  task automatic run_quiet_noise();
+    logic [31:0] word;
+    real sum_i;
+    real sum_q;
+    int differ;
+    int first;
+    reset_all();
+    packet_total = 0;
+    bring_up(CTRL_RUN);
+    ahb_write(REG_AGC, 32'h0000_40FF);
+    noise_codes = 1'b1;
+    streaming = 1'b1;
+    for (int level = 3; level >= 2; level--) begin
+      noise_rms = real'(level);
+      wait_us(40.0);
+      check(handoff_total == 0 && !handoff_running,
+            $sformatf("quiet noise: no hand-off on %0d LSB rms of noise, saw %0d", level, handoff_total));
+      expect_read(REG_CFO, 32'h0, 32'h0000_3000, $sformatf("quiet noise: no decision on %0d LSB rms (CFO mode)", level));
+      expect_read(REG_METRICS, 32'h0, 32'hFFFF_0000,
+                  $sformatf("quiet noise: no OFDM plateau on %0d LSB rms (METRICS)", level));
+    end
+    streaming = 1'b0;
+    noise_codes = 1'b0;
+    wait_us(1.0);
+    check(int'(agc_gain) == 127, $sformatf("quiet noise: agc_gain %0d, expected 127", agc_gain));
+
+    sum_i = 0.0;
+    sum_q = 0.0;
+    differ = 0;
+    first = mirror_count - QUIET_WORDS;
+    for (int h = first; h < mirror_count; h++) begin
+      read_history_word(h, word);
+      sum_i += real'(sign_extend(32'(word[9:0]), 10));
+      sum_q += real'(sign_extend(32'(word[19:10]), 10));
+      if (word[19:0] != history_expected(h))
+        differ++;
+    end
+    check(differ == 0, $sformatf("quiet noise: %0d of %0d history words differ from the DC removal formula", differ,
+                                 QUIET_WORDS));
+    sum_i /= real'(QUIET_WORDS);
+    sum_q /= real'(QUIET_WORDS);
+    note($sformatf("quiet noise: mean of %0d history words I %0.3f Q %0.3f LSB", QUIET_WORDS, sum_i, sum_q));
+    check(sum_i < QUIET_MEAN_LIMIT && sum_i > -QUIET_MEAN_LIMIT && sum_q < QUIET_MEAN_LIMIT && sum_q > -QUIET_MEAN_LIMIT,
+          $sformatf("quiet noise: history mean I %0.3f Q %0.3f LSB, within %0.1f of 0 expected", sum_i, sum_q,
+                    QUIET_MEAN_LIMIT));
+  endtask
+
+  // Strong OFDM packets after a quiet channel, through a radio that takes a new gain
+  // radio_settle_ns after agc_gain changes, the settling time that the AGC is built for
+  // (interface, Power windows). Every packet must be handed off (interface, AGC and
+  // Metrics and mode decision), with the usual checks of the case.
+  task automatic run_strong_after_quiet();
+    bit ended;
+    reset_all();
+    load_case("agc_strong");
+    bring_up(CTRL_RUN);
+    radio_settle_ns = expect_real("radio_settle_ns", 150.0);
+    log_gain = 1'b1;
+    ready_pattern = READY_ALWAYS;
+    watching_registers = 1'b1;
+    fork
+      watch_registers();
+    join_none
+    start_stream();
+    wait_file_played(0, 1200.0);
+    wait_handoff_end(40.0, ended);
+    check(ended, "hand-off ends within 40 us after the case");
+    wait_us(2.0);
+    streaming = 1'b0;
+    watching_registers = 1'b0;
+    radio_settle_ns = 0.0;
+    wait_us(1.0);
+    check_case("agc_strong");
   endtask
 
   // run selection and watchdog
