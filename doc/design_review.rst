@@ -191,7 +191,7 @@ Changes after the first synthesis
    * - C4
      - A first DSSS boundary found on noise moved the AGC to fine steps before the OFDM short training arrived, so the gain had not settled for the plateau search.
      - serious
-     - A DSSS boundary moves the AGC to fine only after two metrics in a row above DSSS_THRESH. DSSS detection needs four consecutive metrics above the threshold.
+     - A DSSS boundary moves the AGC to fine only after two metrics in a row above DSSS_THRESH, and only once a window has left the gain unchanged. DSSS detection needs four consecutive metrics above the threshold.
      - agc_low, ofdm_pos, ofdm_neg, back_to_back
    * - C5
      - Timed from the port, the crossing of hresetn into the core-side reset synchronizer included the 13 ns AHB input budget and could never meet its 12.5 ns bound (-2.13 ns in run place-3).

@@ -206,7 +206,7 @@ The AGC changes agc_gain at most once per window, and agc_strobe is 1 in the fir
      - at the first boundary of a search
    * - fine
      - restarted on each boundary of the group that gave the first one, 40 samples for DSSS and 32 for OFDM
-     - at the first boundary of a search. For DSSS that is the first symbol boundary after two M_dsss in a row above DSSS_THRESH. For OFDM it is the 16th M_ofdm in a row above OFDM_THRESH, none of them held. If both come in one cycle, DSSS gives the boundaries
+     - at the first boundary of a search. For DSSS that is the first symbol boundary after two M_dsss in a row above DSSS_THRESH at which the latest finished window has left agc_gain unchanged. For OFDM it is the 16th M_ofdm in a row above OFDM_THRESH, none of them held. If both come in one cycle, DSSS gives the boundaries
      - at the mode decision
    * - frozen
      - 40 samples, the gain does not move

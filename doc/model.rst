@@ -52,7 +52,7 @@ The model has to decide some points that the interface and unit pages do not fix
    * - AGC timing
      - the new gain reaches the ADC 6 samples after the window's last sample, and the window after a gain step begins 13 samples after it (the RTL's 19 settling cycles at one sample per two cycles). A window that a boundary strobe cuts short by up to 2 samples still closes and is normalised as a full one.
    * - boundary strobe before a decision
-     - DSSS gives its first boundary once two metrics in a row (from the eighth symbol) exceed DSSS_THRESH, OFDM after 16 consecutive outputs above OFDM_THRESH
+     - DSSS gives its first boundary once two metrics in a row (from the eighth symbol) exceed DSSS_THRESH, and the AGC takes it, or a later one, only after a window that kept the gain. OFDM after 16 consecutive outputs above OFDM_THRESH
    * - plateau and gain changes
      - a gain change restarts the count, and outputs whose 32-sample span holds the change are not counted
    * - P in M_ofdm
@@ -145,7 +145,7 @@ Results
      - 
      - 
 
-Every packet was detected in its own mode in every run but seven, and no run of the noise case, or of any other case, made a detection outside a packet. The seven are the 40 dB packet of agc_strong (``--spread 48 --only agc_strong``): on those seeds two DSSS metrics in a row rose above DSSS_THRESH in its short training field, the AGC took half steps on DSSS windows, and the gain was still moving when the field ended. The largest gain error was 4 codes and the largest end error 17 samples.
+Every packet was detected in its own mode in every run, and no run of the noise case, or of any other case, made a detection outside a packet. The largest gain error was 4 codes and the largest end error 17 samples.
 
 Each tolerance in the cases is the largest figure over the 48 seeds plus a quarter, rounded up (timing to 1/16 sample). Two have other grounds. The long training tolerance adds 4 samples to the model's spread, for the 3-sample centre of the decimator output and the even ltf_ptr. The end tolerance stays at 50 samples, because the window phase is the RTL's own and moves the end by up to one 40-sample window against the model's.
 

@@ -140,6 +140,7 @@ class Agc:
         self.pending = []
         self.settled = 0
         self.visited = []
+        self.steady = False
         self.restart("coarse", 40, 0)
 
     def restart(self, state, length, index):
@@ -183,12 +184,14 @@ class Agc:
     def close(self, index):
         level = bitexact.window_log2(self.total, self.length == 32)
         movable = self.state == "coarse" or (self.state in ("fine", "tracking") and self.on_boundary)
+        self.steady = True
         if movable:
             new_gain = bitexact.gain_update(self.gain, self.config.agc_target, level,
                                             self.state != "coarse")
             if abs(new_gain - self.gain) > self.config.agc_deadband:
                 self.pending.append((index + AGC_DELAY, new_gain))
                 self.settled = index + self.config.agc_settle
+                self.steady = False
         start = self.start
         self.open(index + 1)
         return start, level
@@ -612,8 +615,12 @@ class Engine:
         agc = self.agc
         if strobe is None or self.mode == 2:
             return
-        if strobe == "first" and agc.state == "coarse":
-            agc.restart("fine", 40, index + 1)
+        if strobe in ("first", "boundary") and agc.state == "coarse":
+            # The first symbols of a strong OFDM short training field can lift two metrics
+            # over DSSS_THRESH while the coarse steps are still large, so a DSSS boundary
+            # counts only after a window that kept the gain.
+            if agc.steady:
+                agc.restart("fine", 40, index + 1)
         elif agc.state in ("fine", "tracking") and agc.length == 40:
             self.window_closed(index, agc.strobe(index))
         if strobe == "handoff":

@@ -88,6 +88,7 @@ module acq #(
   logic [1:0]                    agc_state;
   logic                          agc_boundary;
   logic                          agc_short;
+  logic                          agc_steady;
 
   // AHB to registers
   logic        bus_valid;
@@ -322,6 +323,7 @@ module acq #(
       .win_log2_valid       (win_log2_valid),
       .win_log2             (win_log2),
       .win_log2_start_ptr   (win_log2_start_ptr),
+      .agc_steady           (agc_steady),
       .cfg_agc_target       (cfg_agc_target),
       .cfg_agc_initial_gain (cfg_agc_initial_gain),
       .agc_gain             (agc_gain),
@@ -480,6 +482,7 @@ module acq #(
       .agc_state             (agc_state),
       .agc_boundary          (agc_boundary),
       .agc_short             (agc_short),
+      .agc_steady            (agc_steady),
       .start_ptr             (start_ptr),
       .dsss_clear            (dsss_clear),
       .dsss_clear_done       (dsss_clear_done),

@@ -29,6 +29,7 @@ module acq_agc
     output logic                          win_log2_valid,
     output logic [7:0]                    win_log2,
     output hist_ptr_t                     win_log2_start_ptr,
+    output logic                          agc_steady,
 
     // configuration
     input  logic [7:0]                    cfg_agc_target,
@@ -237,13 +238,18 @@ module acq_agc
   // Until its first update the gain follows AGC.initial_gain, which reaches
   // the core some cycles after reset. Every change of agc_gain strobes, that
   // one too. Windows reach the gain only while CTRL.enable is set.
+  // agc_steady tells the arbiter whether the last window left the gain alone.
   always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       agc_gain <= AGC_GAIN_RESET;
       agc_strobe <= 1'b0;
       gain_loaded <= 1'b0;
+      agc_steady <= 1'b0;
     end else begin
       agc_strobe <= 1'b0;
+      if (gain_valid) begin
+        agc_steady <= !(updating && gain_candidate != agc_gain);
+      end
       if (updating) begin
         agc_gain <= gain_candidate;
         agc_strobe <= gain_candidate != agc_gain;

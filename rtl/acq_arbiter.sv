@@ -36,6 +36,7 @@ module acq_arbiter
     output logic [1:0]  agc_state,
     output logic        agc_boundary,
     output logic        agc_short,
+    input  logic        agc_steady,
 
     // both groups
     output logic [10:0] start_ptr,
@@ -399,10 +400,11 @@ module acq_arbiter
     // AGC state and strobe source
     // Before a decision the strobe comes from the group that first reported a boundary.
     // The DSSS group reports its first Barker peak two symbols after the start even on
-    // noise, so its boundaries count only after two metrics in a row above DSSS_THRESH.
-    // Otherwise a noise peak, or the first symbol of a strong OFDM short training field
-    // entering the profile, puts the AGC into fine steps on DSSS windows, and the gain is
-    // still moving when the plateau should be counted.
+    // noise, so its boundaries count only after two metrics in a row above DSSS_THRESH,
+    // and only after a window that left the gain unchanged. Otherwise a noise peak, or
+    // the first symbols of a strong OFDM short training field entering the profile, put
+    // the AGC into half steps on DSSS windows while it is still far from its target, and
+    // the gain is still moving when the plateau should be counted.
     logic       dsss_heard;
     logic       dsss_edge;
     logic       strobe_ofdm;
@@ -410,7 +412,7 @@ module acq_arbiter
     logic [1:0] agc_next;
     logic       strobe_now;
 
-    assign dsss_edge = dsss_heard && (dsss_first_boundary || dsss_boundary);
+    assign dsss_edge = dsss_heard && agc_steady && (dsss_first_boundary || dsss_boundary);
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
