@@ -140,7 +140,7 @@ Results
      - 
      - 
    * - agc_strong
-     - 11, 6 and 4
+     - 11, 7, 4 and 3
      - 1.0 (LTF)
      - 
      - 
