@@ -276,7 +276,7 @@ The log2 of a window sum S in Q5.3 is computed as follows. For S = 0 it is 0. Ot
      - 10
      - 10
 
-With the error err = AGC.target - log2 in Q5.3 codes, the step is floor((193 err + 128) / 256) in the coarse state and floor((193 err + 256) / 512) in the fine and tracking states, which is round(err * 193/256) and half of it, rounded half up. One Q5.3 code of power is 3.01/8 dB and one gain code 0.5 dB, hence the factor 193/256 (about 0.753). A step of magnitude 2 codes or less is not applied, so the gain holds within 1 dB of its target and small corrections do not restart the OFDM plateau count. Otherwise the new gain is the old one plus the step, clamped to 0..127. The step size follows the state two cycles before the gain register loads, and whether the window may move the gain follows the state in the cycle of the load. In the coarse state every window may. In the fine and tracking states only a window that began on a boundary may, and in the frozen state none.
+With the error err = AGC.target - log2 in Q5.3 codes, the step is floor((193 err + 128) / 256) in the coarse state and floor((193 err + 256) / 512) in the fine and tracking states, which is round(err * 193/256) and half of it, rounded half up. One Q5.3 code of power is 3.01/8 dB and one gain code 0.5 dB, hence the factor 193/256 (about 0.753). A step of magnitude 2 codes or less is not applied, so the gain holds within 1 dB of its target. Otherwise the new gain is the old one plus the step, clamped to 0..127. The step size follows the state two cycles before the gain register loads, and whether the window may move the gain follows the state in the cycle of the load. In the coarse state every window may. In the fine and tracking states only a window that began on a boundary may, and in the frozen state none.
 
 After a core reset agc_gain is 64 (no strobe) until the configuration reaches the core, and then follows AGC.initial_gain, with a strobe at each change, until the first window whose step is applied (more than 2 codes), even where the clamp leaves the gain unchanged. From then on AGC.initial_gain has no effect until the next core reset, and a restart of the search keeps the gain. Windows move the gain only while CTRL.enable is 1, so with the engine stopped the gain does not move, except to follow AGC.initial_gain before the first update.
 
@@ -298,7 +298,7 @@ The OFDM metric is formed for every decimated sample y[k] (20 MS/s, the decimato
 
 The delay lines start from zero at each search.
 
-A plateau is 32 M_ofdm values in a row above OFDM_THRESH, none of them held. A held or low value starts the count again. A value is held when a gain step can reach its span. The output at even index n is marked when the gain field changes between x[n-2] and x[n-1] or between x[n-1] and x[n], and the marked output and the 33 after it are held (34 outputs, 1.7 us). The first 34 outputs of every search are held too, because the delay lines start from zero. Bit 31 of OFDM_PROFILE1 shows the hold of each output.
+A plateau is 32 M_ofdm values in a row above OFDM_THRESH, none of them held. A held or low value starts the count again. A value is held when a gain step of 4 codes or more can reach its span. The output at even index n is marked when the gain field changes by 4 codes or more between x[n-2] and x[n-1] or between x[n-1] and x[n], and the marked output and the 33 after it are held (34 outputs, 1.7 us). A smaller step scales M_ofdm by at most 2^(3/12) either way and is not held. The first 34 outputs of every search are held too, because the delay lines start from zero. Bit 31 of OFDM_PROFILE1 shows the hold of each output.
 
 DSSS is detected when M_dsss is above DSSS_THRESH in four symbols in a row, counted from the start of the search, so that a packet that starts inside the 16-symbol window is not locked on a partial profile. OFDM is detected when a plateau is found. Both comparisons are strict, and a mode whose enable bit is 0 is never detected. The first detection is the mode decision. If both modes are detected in the same cycle, the engine takes 16 cycles to compare M_dsss x OFDM_THRESH with M_ofdm x DSSS_THRESH, where M_ofdm is the largest value of the plateau, and DSSS wins when its product is larger or equal. A detection of the other mode after the decision is ignored until the next restart.
 

@@ -54,7 +54,7 @@ The model has to decide some points that the interface and unit pages do not fix
    * - boundary strobe before a decision
      - DSSS gives its first boundary once two metrics in a row (from the eighth symbol) exceed DSSS_THRESH, and the AGC takes it, or a later one, only after a window that kept the gain. OFDM after 16 consecutive outputs above OFDM_THRESH
    * - plateau and gain changes
-     - a gain change restarts the count, and outputs whose 32-sample span holds the change are not counted
+     - a gain change of 4 codes or more restarts the count, and outputs whose 32-sample span holds it are not counted
    * - P in M_ofdm
      - power of the newest 16 samples
    * - OFDM CFO
@@ -74,7 +74,7 @@ The model has to decide some points that the interface and unit pages do not fix
    * - DSSS CFO
      - sum of 8 differential products of the early plus late correlation at the peak lag, each negated when its real part is negative, from the second symbol after the lock. The hand-off starts at the next symbol boundary.
 
-The study options of the model (``--set`` with ``--spread`` or ``--drift``) change these and some rules of the interface page: el_normalize (gain_lock, gain or power), el_reference_gain, loop_slope, integral_carry (none, frozen or always), held_rate (integral, none, average of the last average_symbols corrections, fit for the least-squares rate over the tracked symbols, or cfo for the rate from the CFO estimate at carrier_hz), barker_gate (on by the specification), gate_drop (the threshold is the reference less the reference shifted right by gate_drop, 2 by the specification), gate_symbols (passes in a row, 2 by the specification), restart_codes (smallest gain change that restarts the plateau count), agc_deadband (largest gain step that is not applied, 2 by the interface page), dsss_confirm (consecutive symbols above DSSS_THRESH for a detection, 4 by the interface page), agc_settle (samples from the last sample of a window that moved the gain to the first sample of the next window, 13 by the interface page, 1 for windows that run on) and radio_delay (samples by which the radio takes a new gain later than the model's gain field, for a radio that settles slowly; a case sets it from its radio_settle_ns).
+The study options of the model (``--set`` with ``--spread`` or ``--drift``) change these and some rules of the interface page: el_normalize (gain_lock, gain or power), el_reference_gain, loop_slope, integral_carry (none, frozen or always), held_rate (integral, none, average of the last average_symbols corrections, fit for the least-squares rate over the tracked symbols, or cfo for the rate from the CFO estimate at carrier_hz), barker_gate (on by the specification), gate_drop (the threshold is the reference less the reference shifted right by gate_drop, 2 by the specification), gate_symbols (passes in a row, 2 by the specification), restart_codes (smallest gain change that restarts the plateau count, 4 by the interface page), agc_deadband (largest gain step that is not applied, 2 by the interface page), dsss_confirm (consecutive symbols above DSSS_THRESH for a detection, 4 by the interface page), agc_settle (samples from the last sample of a window that moved the gain to the first sample of the next window, 13 by the interface page, 1 for windows that run on) and radio_delay (samples by which the radio takes a new gain later than the model's gain field, for a radio that settles slowly; a case sets it from its radio_settle_ns).
 
 Results
 -------
@@ -140,7 +140,7 @@ Results
      - 
      - 
    * - agc_strong
-     - 11, 7, 4 and 3
+     - 10, 4, 3 and 3
      - 1.0 (LTF)
      - 
      - 
@@ -222,7 +222,7 @@ Held integral after the freeze. The integrator at the freeze holds the sample cl
 
 No setting of the TRACK fields reaches 0.1 chip. 184 symbols is the longest tracking that a long preamble allows (SYNC, SFD and the 1 Mb/s header after the lock), and about 88 after a short one. The drift study (``model/drift_study.py --cck``, about 4 minutes on 4 cores) then compared a least-squares rate, a rate from the CFO estimate and a loop that keeps tracking every Barker-coded symbol, on 1 Mb/s and on 11 Mb/s CCK payloads. Its table and the reasons for the choice are in the specification, section DSSS acquisition and tracking. The RTL now tracks every symbol that passes the Barker gate, which holds a 1 Mb/s payload within 0.063 chip. A CCK payload still runs on the held rate.
 
-AGC dither and the plateau count. In the coarse state round(e * 193/256) moves the gain for an error of a single Q5.3 step (0.375 dB), so on a short training field the gain would move by a code every window or two. Each move restarts the plateau count, and 32 clean outputs never come. This is why the interface page skips steps of 2 codes or less. Over 12 seeds (``--spread 12 --set agc_deadband=N``) the OFDM packets that were not detected were:
+AGC dither and the plateau count. In the coarse state round(e * 193/256) moves the gain for an error of a single Q5.3 step (0.375 dB), so on a short training field the gain would move by a code every window or two. If every move held the metric, each would restart the plateau count and 32 clean outputs would never come. Over 12 seeds with every gain change held (``--spread 12 --set restart_codes=1,agc_deadband=N``) the OFDM packets that were not detected were:
 
 .. list-table::
    :header-rows: 1
@@ -233,16 +233,18 @@ AGC dither and the plateau count. In the coarse state round(e * 193/256) moves t
      - back_to_back (OFDM)
    * - none
      - 12
-     - 2
-     - 11
+     - 4
+     - 5
    * - 1 code
-     - 1
+     - 0
      - 0
      - 0
    * - 2 codes or less
      - 0
      - 0
      - 0
+
+With the hold of the interface page, which only steps of 4 codes or more trigger, all three cases detect every packet even with no dead band. The dead band of 2 codes stays, so that the gain holds within 1 dB of its target without moving on every window.
 
 Early-late normalization. Multiplying late minus early power by 2^(-(g - 64) / 6) refers the error to the antenna, so the loop gain follows the antenna signal power, 2 times for every 3 dB, and no pair of shift gains is both stable at the top and settled at the bottom. Normalizing relative to the gain word at lock keeps the loop gain constant and still follows every later gain change. The level study (``--levels 6``, a short-preamble packet at 60 kHz) gives the largest on-time phase error over the first 32 handed-off symbols, in samples:
 

@@ -290,7 +290,7 @@ The AGC measures power over windows of the DC-corrected stream and moves the gai
 - Frozen holds the gain during timing acquisition, for OFDM from the plateau to the end of the packet, and for DSSS from the start of the hand-off to its end, because the CCK symbols of a payload do not line up with the 1 us window.
 - Tracking (DSSS only) updates on symbol boundaries from lock until the hand-off starts.
 
-The fine and tracking steps are half the coarse ones, and a step of 2 codes or less is dropped (the step rule is in :doc:`interface`). Without the dead band, the reference model showed a one-code dither that changed the gain in every window. Each change restarted the count of the OFDM plateau, and OFDM was never detected.
+The fine and tracking steps are half the coarse ones, and a step of 2 codes or less is dropped, so the gain does not dither by a code from window to window (the step rule is in :doc:`interface`). Only a step of 4 codes or more holds the OFDM metric. A smaller step scales M_ofdm by at most 2^(3/12) (1.5 dB) either way and leaves the angle of C alone, because the gain is real, so a short training field 20 dB above the noise (M_ofdm near 256) stays well above OFDM_THRESH (176). Such a step can come late in the field. A clipped coarse window reads the power low (by about 3.5 Q5.3 codes at 40 dB), the step lands about 3 codes high, and the correction can follow 5.2 us into the field, too late for a plateau after a hold of 34 outputs.
 
 The metric test on DSSS boundaries also protects the OFDM search. The DSSS search finds a Barker peak on noise too, and such a peak used to move the AGC to fine steps before the OFDM short training arrived, so the gain had not settled when the plateau search began. DSSS detection itself needs the metric above DSSS_THRESH in four consecutive symbols (:doc:`interface`).
 

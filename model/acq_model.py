@@ -51,9 +51,9 @@ class Config:
     carrier_hz: float = 2437e6
     ltf_derotate: bool = True
     plateau_restart: bool = True
-    restart_codes: int = 1
 
     # rules of the interface page, kept as options for the studies
+    restart_codes: int = 4
     agc_deadband: int = 2
     dsss_confirm: int = DSSS_CONFIRM
     agc_settle: int = AGC_SETTLE
@@ -458,7 +458,7 @@ class OfdmEngine:
 
     def gain_changed(self, index):
         # The autocorrelation spans 32 outputs, so no window that straddles a
-        # gain step counts towards the plateau.
+        # large gain step counts towards the plateau.
         self.run = 0
         self.run_max = 0
         self.hold_until = index // 2 + 32

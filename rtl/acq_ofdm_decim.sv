@@ -49,8 +49,8 @@ module acq_ofdm_decim
   localparam logic [7:0] SYM_FIRST_DATA = 8'd160;
   localparam logic [7:0] SYM_LAST = 8'd239;
 
-  // A metric whose span of 32 outputs, each 7 samples wide, holds a gain step mixes two gains:
-  // 34 outputs from the first one that contains a sample at the new gain.
+  // A metric whose span of 32 outputs, each 7 samples wide, holds a large gain step mixes two
+  // gains: 34 outputs from the first one that contains a sample at the new gain.
   localparam logic [5:0] HOLD_OUTPUTS = 6'd34;
 
   typedef enum logic [1:0] {
@@ -219,13 +219,16 @@ module acq_ofdm_decim
   end
 
   // Gain steps
-  // A step between any two samples since the last output marks the next output. The first
-  // output of a search is marked too, because the delay lines start from zero.
-  logic [6:0] last_gain;
-  logic       step_seen;
-  logic       x_step;
+  // A step of 4 codes or more between any two samples since the last output marks the next
+  // output. Smaller steps scale M_ofdm by at most 2^(3/12) either way, so they are not held.
+  // The first output of a search is marked too, because the delay lines start from zero.
+  logic [6:0]        last_gain;
+  logic signed [7:0] gain_change;
+  logic              step_seen;
+  logic              x_step;
 
-  assign x_step = step_seen || (x_gain != last_gain);
+  assign gain_change = signed'({1'b0, x_gain}) - signed'({1'b0, last_gain});
+  assign x_step = step_seen || gain_change > 8'sd3 || gain_change < -8'sd3;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
