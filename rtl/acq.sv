@@ -82,9 +82,10 @@ module acq #(
   logic                          win_was_short;
   logic                          win_restart;
   logic                          win_short;
-  logic                          win_log2_valid;
-  logic [7:0]                    win_log2;
-  hist_ptr_t                     win_log2_start_ptr;
+  logic                          loss_restart;
+  logic                          loss_log2_valid;
+  logic [7:0]                    loss_log2;
+  hist_ptr_t                     loss_start_ptr;
   logic [1:0]                    agc_state;
   logic                          agc_boundary;
   logic                          agc_short;
@@ -313,12 +314,20 @@ module acq #(
       .win_was_short        (win_was_short),
       .win_restart          (win_restart),
       .win_short            (win_short),
+      .sample_valid         (hist_wr_valid),
+      .sample_i             (hist_wr_data.i),
+      .sample_q             (hist_wr_data.q),
+      .sample_ptr           (wr_ptr),
       .agc_state            (agc_state),
       .agc_boundary         (agc_boundary),
       .agc_short            (agc_short),
-      .win_log2_valid       (win_log2_valid),
-      .win_log2             (win_log2),
-      .win_log2_start_ptr   (win_log2_start_ptr),
+      .win_log2_valid       (),
+      .win_log2             (),
+      .win_log2_start_ptr   (),
+      .loss_restart         (loss_restart),
+      .loss_log2_valid      (loss_log2_valid),
+      .loss_log2            (loss_log2),
+      .loss_start_ptr       (loss_start_ptr),
       .cfg_agc_target       (cfg_agc_target),
       .cfg_agc_initial_gain (cfg_agc_initial_gain),
       .agc_gain             (agc_gain),
@@ -471,9 +480,10 @@ module acq #(
       .abort                 (abort),
       .adc_restart           (adc_restart),
       .wr_ptr                (wr_ptr),
-      .win_log2_valid        (win_log2_valid),
-      .win_log2              (win_log2),
-      .win_log2_start_ptr    (win_log2_start_ptr),
+      .loss_restart          (loss_restart),
+      .loss_log2_valid       (loss_log2_valid),
+      .loss_log2             (loss_log2),
+      .loss_start_ptr        (loss_start_ptr),
       .agc_state             (agc_state),
       .agc_boundary          (agc_boundary),
       .agc_short             (agc_short),

@@ -1,9 +1,10 @@
 // Automatic gain control from window power.
 // Each finished window's power becomes a log2 in Q5.3, normalized to 40
-// samples, which also goes to the arbiter. The gain moves by the error against
-// AGC.target at about 6.02 codes per octave of power, by the full step in the
-// coarse state and by half of it in fine and tracking, and is clamped to
-// 0..127. In fine and tracking only a window that began on a boundary strobe
+// samples. The arbiter gets the same log2 from separate 40-sample windows of
+// the history writes, which boundaries do not restart. The gain moves by the
+// error against AGC.target at about 6.02 codes per octave of power, by the
+// full step in the coarse state and by half of it in fine and tracking, and is
+// clamped to 0..127. In fine and tracking only a window that began on a boundary strobe
 // moves the gain, and in the frozen state nothing does.
 module acq_agc
   import acq_pkg::*;
@@ -22,6 +23,12 @@ module acq_agc
     output logic                          win_restart,
     output logic                          win_short,
 
+    // history writes, for the carrier-loss windows
+    input  logic                          sample_valid,
+    input  logic signed [SAMPLE_WIDTH-1:0] sample_i,
+    input  logic signed [SAMPLE_WIDTH-1:0] sample_q,
+    input  hist_ptr_t                     sample_ptr,
+
     // arbiter
     input  logic [1:0]                    agc_state,
     input  logic                          agc_boundary,
@@ -29,6 +36,10 @@ module acq_agc
     output logic                          win_log2_valid,
     output logic [7:0]                    win_log2,
     output hist_ptr_t                     win_log2_start_ptr,
+    input  logic                          loss_restart,
+    output logic                          loss_log2_valid,
+    output logic [7:0]                    loss_log2,
+    output hist_ptr_t                     loss_start_ptr,
 
     // configuration
     input  logic [7:0]                    cfg_agc_target,
@@ -68,11 +79,48 @@ module acq_agc
   logic        update_allowed;
   logic [3:0]  window_age;
 
+  // log2 in Q5.3 of a 40-sample window, as in the fraction table below
+  function automatic logic [7:0] window_log2(input logic [WINDOW_POWER_WIDTH-1:0] sum);
+    logic [4:0] position;
+    logic [3:0] top;
+    logic [3:0] code;
+    position = '0;
+    for (int bit_index = 1; bit_index < WINDOW_POWER_WIDTH; bit_index++) begin
+      if (sum[bit_index]) begin
+        position = 5'(bit_index);
+      end
+    end
+    top = 4'((30'(sum) << 4) >> position);
+    case (top)
+      4'd0:  code = 4'd0;
+      4'd1:  code = 4'd1;
+      4'd2:  code = 4'd2;
+      4'd3:  code = 4'd2;
+      4'd4:  code = 4'd3;
+      4'd5:  code = 4'd3;
+      4'd6:  code = 4'd4;
+      4'd7:  code = 4'd4;
+      4'd8:  code = 4'd5;
+      4'd9:  code = 4'd5;
+      4'd10: code = 4'd6;
+      4'd11: code = 4'd6;
+      4'd12: code = 4'd7;
+      4'd13: code = 4'd7;
+      4'd14: code = 4'd7;
+      default: code = 4'd8;
+    endcase
+    if (sum == '0) begin
+      return 8'd0;
+    end
+    return {position + {4'd0, code[3]}, code[2:0]};
+  endfunction
+
   // Clock gate
   // The gate stays open until the pipeline has drained, so that no pulse is
   // left standing when CTRL.enable falls. It is also open until the first
   // update, so that agc_gain follows AGC.initial_gain while the search is off.
-  assign busy = win_log2_valid || step_valid || gain_valid || agc_strobe || win_restart || !gain_loaded;
+  assign busy = win_log2_valid || step_valid || gain_valid || agc_strobe || win_restart || !gain_loaded
+                || loss_log2_valid;
 
   acq_clock_gate u_clock_gate (
       .clk         (clk),
@@ -253,6 +301,72 @@ module acq_agc
         agc_strobe <= cfg_agc_initial_gain != agc_gain;
       end
     end
+  end
+
+  // Carrier-loss windows
+  // These run free in 40-sample windows from the last loss_restart (the cycle
+  // after the mode decision) and ignore the boundary restarts, so that a window
+  // completes every 40 samples however the symbol boundaries move. The restart
+  // drops the open window and everything in this pipeline, so no window that
+  // began before the decision reaches the arbiter after it.
+  logic [5:0]  loss_count;
+  logic        loss_first;
+  logic        loss_last;
+  logic        loss_power_valid;
+  logic        loss_power_first;
+  logic        loss_power_last;
+  logic [19:0] loss_power;
+  hist_ptr_t   loss_power_ptr;
+  hist_ptr_t   loss_first_ptr;
+  logic        loss_done;
+  logic [WINDOW_POWER_WIDTH-1:0] loss_sum;
+
+  assign loss_first = loss_count == 6'd0;
+  assign loss_last = loss_count == 6'(WINDOW_LONG - 1);
+
+  always_ff @(posedge gated_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      loss_count <= '0;
+      loss_power_valid <= 1'b0;
+      loss_power_last <= 1'b0;
+      loss_done <= 1'b0;
+    end else begin
+      loss_power_valid <= sample_valid && !loss_restart;
+      loss_power_last <= loss_last;
+      loss_done <= loss_power_valid && loss_power_last && !loss_restart;
+      if (loss_restart) begin
+        loss_count <= '0;
+      end else if (sample_valid) begin
+        loss_count <= loss_last ? 6'd0 : loss_count + 6'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    loss_power <= 20'(sample_i * sample_i) + 20'(sample_q * sample_q);
+    loss_power_first <= loss_first;
+    loss_power_ptr <= sample_ptr;
+    if (loss_power_valid) begin
+      if (loss_power_first) begin
+        loss_sum <= WINDOW_POWER_WIDTH'(loss_power);
+        loss_first_ptr <= loss_power_ptr;
+      end else begin
+        loss_sum <= loss_sum + WINDOW_POWER_WIDTH'(loss_power);
+      end
+    end
+  end
+
+  always_ff @(posedge gated_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      loss_log2_valid <= 1'b0;
+    end else begin
+      loss_log2_valid <= loss_done && cfg_enable && !loss_restart;
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    loss_log2 <= window_log2(loss_sum);
+    loss_start_ptr <= loss_first_ptr;
   end
 
   // Latency and boundary checks

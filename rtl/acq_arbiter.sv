@@ -30,9 +30,10 @@ module acq_arbiter
 
     // history and AGC
     input  logic [10:0] wr_ptr,
-    input  logic        win_log2_valid,
-    input  logic [7:0]  win_log2,
-    input  logic [10:0] win_log2_start_ptr,
+    output logic        loss_restart,
+    input  logic        loss_log2_valid,
+    input  logic [7:0]  loss_log2,
+    input  logic [10:0] loss_start_ptr,
     output logic [1:0]  agc_state,
     output logic        agc_boundary,
     output logic        agc_short,
@@ -235,7 +236,7 @@ module acq_arbiter
     logic        loss_behind;
     logic        loss_reached;
 
-    assign window_low = win_log2 < loss_thresh;
+    assign window_low = loss_log2 < loss_thresh;
     assign low_count_next = (low_count == 4'd15) ? low_count : low_count + 4'd1;
     assign loss_behind = 1'((active_rd_ptr - loss_ptr) >> 10);
     assign loss_reached = loss_armed && !loss_behind;
@@ -475,6 +476,17 @@ module acq_arbiter
     end
 
     // carrier loss windows, counted from the lock
+    // The AGC runs these windows apart from its own, and starts them again in the
+    // cycle after each decision. A window that it reports in that cycle began
+    // before the decision and is not counted.
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            loss_restart <= 1'b0;
+        end else begin
+            loss_restart <= choose_dsss || choose_ofdm;
+        end
+    end
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             low_count <= 4'd0;
@@ -483,11 +495,11 @@ module acq_arbiter
         end else if (state != ST_LOCKED && state != ST_HANDOFF) begin
             low_count <= 4'd0;
             loss_armed <= 1'b0;
-        end else if (win_log2_valid) begin
+        end else if (loss_log2_valid && !loss_restart) begin
             if (window_low) begin
                 low_count <= low_count_next;
                 if (low_count == 4'd0) begin
-                    loss_ptr <= win_log2_start_ptr;
+                    loss_ptr <= loss_start_ptr;
                 end
                 if (low_count_next >= loss_windows) begin
                     loss_armed <= 1'b1;
