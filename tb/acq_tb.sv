@@ -1392,6 +1392,70 @@ module acq_tb;
     check_ofdm_profiles_at_rest($sformatf("%s, after the restart", case_name));
   endtask
 
+  // The dsss_pos packet cut after 12 whole symbols and placed about 10 us into the
+  // noise case, then the rest of the noise and the whole dsss_pos case. The search is
+  // running when the cut packet arrives, so it decides about 7 us before the carrier
+  // ends, and a hand-off would start about 3 us after. AGC.target 0xFF pins the gain
+  // at 127, so the packet stays about 20 dB over the noise whatever the AGC does.
+  // TRACK.kp = 0 lets the loop follow the noise once the carrier has gone, so the
+  // symbol boundaries move by a sample and cut the AGC's own windows short. The
+  // search must restart with no hand-off (interface, End of a hand-off) and then
+  // find the second packet.
+  task automatic run_cut_packet(input int lead, input int cut_symbols);
+    int noise_i [$];
+    int noise_q [$];
+    int cut;
+    int second;
+    int started;
+    bit found;
+    logic [31:0] word;
+
+    load_case("dsss_pos");
+    read_samples("noise", noise_i, noise_q);
+    cut = lead + int'($floor(real'(expect_int(packet_key(0, "symbol_pos512"), 0)) / 512.0
+                             + real'(cut_symbols) * expect_real(packet_key(0, "symbol_period"), 40.0)));
+    second = noise_i.size() + expect_int(packet_key(0, "start_index"), 0);
+    for (int k = 0; k < noise_i.size(); k++) begin
+      if (k >= lead && k < cut) begin
+        noise_i[k] = case_i[k - lead];
+        noise_q[k] = case_q[k - lead];
+      end
+    end
+    case_i = {noise_i, case_i};
+    case_q = {noise_q, case_q};
+    case_length = case_i.size();
+    packet_total = 0;
+    note($sformatf("cut packet: carrier from file sample %0d to %0d, second packet from %0d",
+                   lead + expect_int(packet_key(0, "start_index"), 0), cut, second));
+
+    bring_up(CTRL_RUN);
+    ahb_write(REG_AGC, 32'(INITIAL_GAIN << 8) | 32'hFF);
+    ahb_write(REG_TRACK, 32'h0000_A060);
+    wait_us(0.5);
+    ready_pattern = READY_ALWAYS;
+    start_stream();
+
+    while (file_position < second)
+      @(negedge adc_clk);
+    check(handoff_total == 0, $sformatf("cut packet: no hand-off before the second packet, saw %0d", handoff_total));
+    if (handoff_total > 0) begin
+      started = 0;
+      while (started < sent_count && sent_ns[started] <= handoff[0].start_ns)
+        started++;
+      note($sformatf("cut packet: hand-off started %0d samples after the carrier ended and delivered %0d chips",
+                     started - stream_origin - cut, handoff[0].count));
+    end
+    ahb_read(REG_PACKETS, word);
+    check(word[15:0] == 16'd0, $sformatf("cut packet: PACKETS reads %0d hand-offs started, expected 0", word[15:0]));
+
+    wait_handoff_start(60.0, found);
+    check(found && handoff_total == 1 && handoff[0].mode == 1,
+          $sformatf("cut packet: the search restarted and found the second packet (%0d hand-offs)", handoff_total));
+    streaming = 1'b0;
+    wait_us(1.0);
+    expect_registers_after(1, 0, 0, 0, "cut packet, second packet");
+  endtask
+
   // Sustained DSSS stream with the hand-off running. Throughput comes from two reads
   // of SAMPLE_COUNT 20,000 samples apart. The profile rate comes from the moments at
   // which PROFILE_COUNT is seen to step, at least 200 profiles apart and inside the
@@ -2403,7 +2467,11 @@ module acq_tb;
       end
     join_none
     case (test_name)
-      "dsss_pos": run_packet("dsss_pos", READY_ALWAYS, 1, 0);
+      "dsss_pos": begin
+        run_packet("dsss_pos", READY_ALWAYS, 1, 0);
+        reset_all();
+        run_cut_packet(408, 12);
+      end
       "dsss_neg": run_packet("dsss_neg", READY_RANDOM, 16, 48);
       "ofdm_pos": run_packet("ofdm_pos", READY_ALWAYS, 1, 0);
       "ofdm_neg": run_packet("ofdm_neg", READY_RANDOM, 1, 0);
