@@ -524,6 +524,9 @@ class Engine:
         self.handoffs = []
         self.low_windows = 0
         self.low_start = 0
+        self.loss_total = 0
+        self.loss_count = 0
+        self.loss_first = 0
         self.restart_at = CLEAR_SAMPLES
 
         for index in range(len(words_i)):
@@ -557,11 +560,26 @@ class Engine:
         if index % 2 == 0:
             self.z.append(complex(bitexact.decimate_at(self.history_i, index),
                                   bitexact.decimate_at(self.history_q, index)))
-        self.window_closed(index, agc.add(index, y_i * y_i + y_q * y_q))
+        power = y_i * y_i + y_q * y_q
+        agc.add(index, power)
+        self.loss_window(index, power)
+
+    def loss_window(self, index, power):
+        # Carrier loss has 40-sample windows of its own, free-running from the
+        # decision, so that boundary restarts of the AGC's windows cannot hide it.
+        if self.current is None:
+            return
+        if self.loss_count == 0:
+            self.loss_first = index
+        self.loss_total += power
+        self.loss_count += 1
+        if self.loss_count == 40:
+            level = bitexact.window_log2(self.loss_total)
+            self.loss_total = 0
+            self.loss_count = 0
+            self.window_closed(index, (self.loss_first, level))
 
     def window_closed(self, index, window):
-        if window is None or self.current is None:
-            return
         start, level = window
         if level >= self.config.loss_threshold:
             self.low_windows = 0
@@ -588,7 +606,7 @@ class Engine:
         if strobe == "first" and agc.state == "coarse":
             agc.restart("fine", 40, index + 1)
         elif agc.state in ("fine", "tracking") and agc.length == 40:
-            self.window_closed(index, agc.strobe(index))
+            agc.strobe(index)
         if strobe == "handoff":
             self.current.start_index = int(round(self.dsss.handoff_position))
             self.current.cfo_angle = self.dsss.cfo_angle
@@ -600,7 +618,7 @@ class Engine:
         if strobe == "first" and agc.state == "coarse" and self.mode == 0:
             agc.restart("fine", 32, index + 1)
         elif strobe == "boundary" and agc.state == "fine" and agc.length == 32:
-            self.window_closed(index, agc.strobe(index))
+            agc.strobe(index)
         elif strobe == "ltf":
             ofdm = self.ofdm
             literal, literal_contrast = ofdm.ltf_result(ofdm.ltf_literal)
@@ -629,6 +647,8 @@ class Engine:
             ofdm_ratio = ofdm.metric / self.config.ofdm_thresh
             pick = 1 if dsss_ratio >= ofdm_ratio else 2
         self.mode = pick
+        self.loss_total = 0
+        self.loss_count = 0
         if pick == 1:
             dsss.lock()
             ofdm.active = False
