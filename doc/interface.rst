@@ -184,7 +184,9 @@ The power window sums y_i^2 + y_q^2 over 40 samples (1 us), or over 32 samples (
 
 In the fine and tracking states each boundary of the engine (a DSSS symbol boundary or an OFDM short-training period) restarts the window. The first sample that leaves the FIFO three clk_core cycles or more after the group's boundary strobe begins a new window, and the unfinished window is dropped. The only exception is a restart that arrives together with the window's last sample, which then completes as usual. Windows are not realigned when the AGC leaves those states. In the coarse and frozen states they run free from the last restart, and they are 40 samples long. A 32-sample window that is still open when the AGC leaves the fine OFDM state ends at 40 samples.
 
-Windows complete whatever CTRL.enable is, but a window reaches the AGC and the carrier-loss check only if CTRL.enable is 1 in the cycle in which it completes.
+Windows complete whatever CTRL.enable is, but a window reaches the AGC only if CTRL.enable is 1 in the cycle in which it completes.
+
+Carrier loss is judged on windows of its own, which the AGC's states and the engine's boundaries never restart. They sum y_i^2 + y_q^2 over 40 samples and run free from the mode decision. The first of them begins with the first sample that the history accepts two clk_core cycles or more after the decision cycle, and a window still open at a decision is dropped. Their log2 is that of a 40-sample AGC window, and a window reaches the carrier-loss check only if CTRL.enable is 1 in the cycle in which it completes.
 
 AGC
 ---
@@ -385,9 +387,9 @@ A hand-off ends in exactly one clk_core cycle, the end cycle. A transfer at the 
 - overflow, the cycle after the first cycle in which the lag is 1,008 or more. STATUS.overflow is set and PACKETS counts the overflow.
 - rst_core_n falls. dm_valid and dm_mode fall asynchronously at once, with the rest of the core.
 
-Carrier loss is judged on the 40-sample windows of the frozen AGC, counted from the mode decision. A window is low when its log2 power is below LOSS.threshold (strictly). Once LOSS.windows windows in a row have been low (a value of 0 counts as 1), the loss is armed and stays armed for the rest of the hand-off, even if a later window is strong. The engine keeps the history index at which the first of those low windows began, the loss index. When the reader reaches the loss index, or is already past it, the hand-off stops taking samples from the reader in the next cycle, lets the output stage drain through normal transfers, and ends in the cycle of the last transfer, or at once if the stage is empty. While it drains, dm_ready is waited for as long as it takes, LENGTH keeps counting, and any other end in that time ends the hand-off at once and drops what is left.
+Carrier loss is judged on the carrier-loss windows (Power windows), 40 samples long and counted from the mode decision. A window is low when its log2 power is below LOSS.threshold (strictly). Once LOSS.windows windows in a row have been low (a value of 0 counts as 1), the loss is armed and stays armed for the rest of the hand-off, even if a later window is strong. The engine keeps the history index at which the first of those low windows began, the loss index. When the reader reaches the loss index, or is already past it, the hand-off stops taking samples from the reader in the next cycle, lets the output stage drain through normal transfers, and ends in the cycle of the last transfer, or at once if the stage is empty. While it drains, dm_ready is waited for as long as it takes, LENGTH keeps counting, and any other end in that time ends the hand-off at once and drops what is left.
 
-Every sample before the loss index is delivered, except those still inside the reader when it reaches that index. For OFDM that is up to three outputs, those of the history indices from the loss index less 6 to the loss index less 1. For DSSS it is up to two chips. A DSSS reader that runs close to the writer is usually past the loss index when the loss is armed, because the loss needs LOSS.windows whole windows and the reader lags by only about 20 samples. Such a hand-off then also delivers the chips read until the loss was armed (about 60 samples past the loss index with LOSS.windows = 2 in the measured runs), and at most one chip inside the interpolator is dropped.
+Every sample before the loss index is delivered, except those still inside the reader when it reaches that index. For OFDM that is up to three outputs, those of the history indices from the loss index less 6 to the loss index less 1. For DSSS it is up to two chips. A DSSS reader that runs close to the writer is usually past the loss index when the loss is armed, because the loss needs LOSS.windows whole windows and the reader lags by only about 20 samples. Such a hand-off then also delivers the chips read until the loss was armed (about 60 samples past the loss index with LOSS.windows = 2, 58 to 66 in the measured runs), and at most one chip inside the interpolator is dropped.
 
 A carrier loss after the decision and before the hand-off starts restarts the search, with no hand-off.
 
