@@ -108,9 +108,9 @@ Results
      - 0.27
      - 0
    * - dsss_drift, CCK packet
-     - 10
-     - 0.24
-     - 0.47
+     - 9
+     - 0.35
+     - 0.49
      - see below
    * - workload
      - 2
@@ -138,7 +138,7 @@ Results
      - 
      - 
 
-Every packet was detected in its own mode in every run, and no run of the noise case, or of any other case, made a detection outside a packet. The largest gain error was 4 codes and the largest end error 17 samples.
+Every packet was detected in its own mode in every run, and no run of the noise case, or of any other case, made a detection outside a packet. The largest gain error was 4 codes and the largest end error 25 samples.
 
 Each tolerance in the cases is the largest figure over the 48 seeds plus a quarter, rounded up (timing to 1/16 sample). Two have other grounds. The long training tolerance adds 4 samples to the model's spread, for the 3-sample centre of the decimator output and the even ltf_ptr. The end tolerance stays at 50 samples, because the window phase is the RTL's own and moves the end by up to one 40-sample window against the model's.
 
@@ -158,13 +158,13 @@ Each tolerance in the cases is the largest figure over the 48 seeds plus a quart
      - 8, 28, 45, 15 codes
      - 10, 35, 57, 19 codes
    * - DSSS timing, first 32 symbols
-     - 0.345 samples
+     - 0.347 samples
      - 224/512 sample
    * - drift (dsss_pos, dsss_neg, dsss_long, back_to_back, workload)
      - 0.070, 0.158, 0.082, 0.055, 0.050 samples
      - 64, 128, 64, 64, 32 in 1/512 sample
    * - drift, dsss_drift
-     - 0.272 and 0.473 samples
+     - 0.272 and 0.492 samples
      - 186/512 sample (the 0.1-chip target itself) for the 1 Mb/s packet, 320/512 for the CCK packet
    * - gain
      - 4 codes
@@ -173,10 +173,10 @@ Each tolerance in the cases is the largest figure over the 48 seeds plus a quart
      - 1.1 samples
      - 6 samples
    * - hand-off end
-     - 17 samples
+     - 25 samples
      - 50 samples
 
-Drift with the Barker gate. The 1 Mb/s packet of ``dsss_drift`` (12 dB, 80 ppm, 936-symbol payload, loop frozen after 48 symbols) drifts by at most 0.272 samples (0.075 chip) over the 48 seeds, with no chip slip, so its drift_tol512 is the 0.1-chip target (186/512 sample) and not the model's figure with margin. Without the gate the model drifts by 5.4 samples on the same file and slips chips. The CCK packet, on whose payload the loop holds the rate, drifts by up to 0.47 samples (0.13 chip) over 100 us and misses the target, as its comment says. Before the gate, a 1,500-symbol 1 Mb/s version of this case at reset values drifted by up to 4.93 samples (1.36 chips) and slipped chips in 16 of 48 seeds. ``dsss_long`` drifted by up to 0.74 samples then and now stays within 0.08. ``dsss_neg`` and ``back_to_back`` hand off fewer symbols than TRACK.symbols, so the gate does not change them.
+Drift with the Barker gate. The 1 Mb/s packet of ``dsss_drift`` (12 dB, 80 ppm, 936-symbol payload, loop frozen after 48 symbols) drifts by at most 0.272 samples (0.075 chip) over the 48 seeds, with no chip slip, so its drift_tol512 is the 0.1-chip target (186/512 sample) and not the model's figure with margin. Without the gate the model drifts by 5.4 samples on the same file and slips chips. The CCK packet, on whose payload the loop holds the rate, drifts by up to 0.49 samples (0.14 chip) over 100 us and misses the target, as its comment says. Before the gate, a 1,500-symbol 1 Mb/s version of this case at reset values drifted by up to 4.93 samples (1.36 chips) and slipped chips in 16 of 48 seeds. ``dsss_long`` drifted by up to 0.74 samples then and now stays within 0.08. ``dsss_neg`` and ``back_to_back`` hand off fewer symbols than TRACK.symbols, so the gate does not change them.
 
 Findings for the specification
 -------------------------------

@@ -44,7 +44,7 @@ def margin512(worst_samples):
 
 
 DSSS_CFO_TOL = margin(8)
-DSSS_PHASE_TOL512 = margin512(0.345)
+DSSS_PHASE_TOL512 = margin512(0.347)
 GAIN_TOL = margin(4)
 
 # The decimator output is centred 3 samples late and ltf_ptr is even, so 4 samples
@@ -106,7 +106,7 @@ CASES = [
                                       sco_ppm=80.0, phase=0.5, drift_worst=0.272, cfo_tol=margin(10),
                                       drift_at_target=True),
                                Packet("dsss", 45740.7, 12, 40e3, "long", cck_symbols=100,
-                                      sco_ppm=80.0, phase=1.9, drift_worst=0.473, cfo_tol=margin(10))],
+                                      sco_ppm=80.0, phase=1.9, drift_worst=0.492, cfo_tol=margin(10))],
          track=0xA530,
          note="936-symbol 1 Mb/s PSDU, then 100 us of 11 Mb/s CCK, both at 12 dB and 80 ppm,"
               " loop frozen after 48 symbols"),
