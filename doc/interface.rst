@@ -347,7 +347,7 @@ Reader lag and overflow
 
 Both kinds of hand-off read the history, so a stall on dm_ready makes the reader lag without loss. With W the write index (the index that the next written sample will get) and R the reader's index, the lag is (W - R) mod 2048. For DSSS, R is the history index at or just before the sampling instant of the chip that the NCO is on. For OFDM, R is the index of the next sample the replay will read. The DSSS reader runs about 20 samples behind the writer (19 to 23 measured). The OFDM replay starts 6 samples before the long training field, which puts it 473 samples (11.8 us) behind the writer at its first output in every measured run. That leaves about 13 us of stall before overflow. When the long-training search ends at its 400-output limit, the replay starts further back, and if that is 1,008 samples or more the hand-off ends by overflow before its first transfer, with dm_mode falling three cycles after it rose.
 
-The end cycle of an overflow (below) is the cycle after the first cycle in which the lag is 1,008 or more, so no sample more than 1,008 behind the writer is ever delivered.
+The end cycle of an overflow (below) is the cycle after the first cycle in which the lag is 1,008 or more, so no sample that the reader reads 1,008 or more behind the writer is delivered, and the reader reads none 1,024 or more behind. A sample in the output stage or inside the reader is up to 7 samples older than R for DSSS and up to 10 for OFDM, and a drain delivers its waiting samples whatever their age.
 
 Sample values
 ~~~~~~~~~~~~~
@@ -393,7 +393,7 @@ Carrier loss is judged on the carrier-loss windows (Power windows), 40 samples l
 
 Every sample before the loss index is delivered, except those still inside the reader when it reaches that index. For OFDM that is up to three outputs, those of the history indices from the loss index less 6 to the loss index less 1. For DSSS it is up to two chips. A DSSS reader that runs close to the writer is usually past the loss index when the loss is armed, because the loss needs LOSS.windows whole windows and the reader lags by only about 20 samples. Such a hand-off then also delivers the chips read until the loss was armed (about 60 samples past the loss index with LOSS.windows = 2, 58 to 66 in the measured runs), and at most one chip inside the interpolator is dropped.
 
-A carrier loss after the decision and before the hand-off starts restarts the search, with no hand-off.
+A carrier loss after the decision and before the hand-off starts restarts the search, with no hand-off. A loss armed in the cycle in which the hand-off starts lets dm_mode rise and ends the hand-off at once, with no transfer.
 
 After the end, the engine clears its profiles and delay lines (256 cycles, 3.2 us) and searches again, starting 8 samples behind the writer.
 
