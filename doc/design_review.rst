@@ -508,3 +508,48 @@ Review of the interface page
      - minor
      - Stated on the page.
      - ahb run; page only
+
+Faults found at the ports of release 1.2
+----------------------------------------
+
+Six faults were found on release 1.2's RTL by driving the ports against the requirements and :doc:`interface`. Each was mended at its cause, and each has a test that fails on release 1.2's RTL and passes on the mended one. The mends went into one new layout (runs/release.rst, release-i). One more cause of P1 was found by the model study and is open: a false first OFDM boundary on noise keeps the AGC in its fine state until the next decision.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 30 19
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - A strong OFDM packet after a quiet channel was lost. The window after a gain step still held about six samples taken at the old gain, so the coarse AGC overshot and settled after 4.7 us of the short training field, too late for the plateau. A strong short training field could also lift two DSSS metrics over the threshold and send the AGC into half steps before it had settled.
+     - serious
+     - The AGC is built for 150 ns of radio settling: every agc_gain change restarts the window, which counts only samples that leave the FIFO 19 cycles or more after the change. DSSS boundaries move the AGC to its fine state only after two DSSS metrics in a row above the threshold and only while the latest window left the gain unchanged. A clipped coarse window left a late 3-code correction, so only gain changes of 4 codes or more hold the OFDM metric, which a 3-code step moves by at most a factor of 2^(3/12).
+     - agc_low run (agc_strong case, four packets at 28 to 40 dB through a 150 ns radio); model study over 20 to 40 dB, 0 of 1,100 lost with 20 seeds. Open: with 40 seeds, 40 of 2,200 lost, all on one noise seed whose false first OFDM boundary holds the AGC in its fine state, which nothing ends before a decision (one such boundary in 80 ms of noise at 2 LSB rms in the model). The case no longer fails without the DSSS fine-state guard alone, since the hold rule moved its DSSS grid
+   * - P2
+     - With ofdm_enable cleared and set again during a search, or dsss_enable set during a search that began without it, that mode was never detected until the next restart. Clearing ofdm_enable between an OFDM decision and its hand-off left the engine waiting.
+     - serious
+     - Setting the bit of a stopped group starts that group's own search from the copy (OFDM after its 3.2 us clear), and a decided OFDM search runs on to its hand-off.
+     - agc_low, dsss_pos and ofdm_pos runs
+   * - P3
+     - The DC removal rounded both shifts down and added about +2.5 LSB of DC, so noise of 2 to 4 LSB rms at full gain gave OFDM decisions.
+     - serious
+     - Both shifts round to nearest (128 and 512 added before the shifts).
+     - agc_low run (quiet noise at 3 and 2 LSB rms, history mean and formula)
+   * - P4
+     - A DSSS carrier loss between the decision and the hand-off was missed, and the hand-off started after the carrier had gone. The loss check counted the AGC's tracking windows, which restart on every symbol boundary, so with boundaries under 40 samples apart no window completed.
+     - serious
+     - Carrier loss has 40-sample windows of its own, with their own power sum and log2, which run free from the mode decision in both modes.
+     - dsss_pos run (a packet cut after 12 symbols, with TRACK.kp = 0, restarts the search with no hand-off); the default TRACK did not show the fault on release 1.2
+   * - P5
+     - A replay that started 1,024 or more samples behind the writer (long-training search ended at its limit) made priming reads that the history's lag assertion stopped, although the hand-off ends by overflow before any transfer.
+     - minor
+     - The decimator's reader makes no read while the lag is 1,024 or more. The assertion is unchanged.
+     - overflow run (a packet with no long training field)
+   * - P6
+     - hresetn alone could give the running core a second abort, a spurious memory read or a sticky STATUS bit with no event, because flops of one reset took combinations of flops that another reset clears at any moment. The sample FIFO's write pointer took the ADC port's valid flop, which rst_adc_n cleared at once, in the same way.
+     - serious
+     - Every register is reset only by its own domain's reset, and the other side's reset reaches it through a synchronizer (link_idle for hresetn, a two-flop enable for rst_adc_n on the ADC side). rst_adc_n must now stay low for six adc_clk cycles.
+     - make rdc (reset cone check of the block, skewed-reset simulation of acq_regs); ahb and resets runs
