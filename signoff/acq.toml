@@ -71,14 +71,14 @@ reason = "In test mode the reset synchronizers are bypassed and the tester drive
 # Scan outputs
 # Listed first, so that the chain ends are taken before the entries of their
 # own crossings. The scan stage stitches chains by location, so the last
-# flop of each chain follows the placement: port_i[7] and a configuration
-# hold register in the netlist of run route-4.
+# flop of each chain follows the placement: an ADC port register and a
+# configuration hold register.
 [[crossing]]
 scheme = "other"
-from = ["port_i[7]_reg", "u_regs.cfg_hold*"]
+from = ["port_i*", "port_q*", "u_regs.cfg_hold*"]
 to = ["scan_out"]
 modes = ["func"]
-reason = "The last flops of the adc_clk chain and of the hclk chain drive scan_out[8] and scan_out[5], which the SDC times against clk_core. scan_out carries nothing in functional mode; the tester reads it only in shift mode, where scan_clk clocks every flop."
+reason = "The last flops of the adc_clk chain (an ADC port register) and of the hclk chain (a configuration hold register) drive their scan_out bits, which the SDC times against clk_core. scan_out carries nothing in functional mode; the tester reads it only in shift mode, where scan_clk clocks every flop."
 
 # Sample FIFO, adc_clk to clk_core
 [[crossing]]
