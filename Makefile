@@ -58,9 +58,9 @@ $(BUILD)/groute.inputs: FORCE
 $(BUILD)/route.inputs: FORCE
 	$(call stamp,$@,flow/droute.tcl flow/layers.tcl flow/antennas.tcl $(SETTINGS))
 $(BUILD)/eco.inputs: FORCE
-	$(call stamp,$@,flow/eco.tcl flow/eco_groups.tcl flow/eco_route.tcl flow/corners.tcl flow/wire_rc.tcl flow/layers.tcl flow/antennas.tcl constraints/acq_func.sdc constraints/acq_flow.sdc $(SETTINGS))
+	$(call stamp,$@,flow/eco.tcl flow/eco_groups.tcl flow/eco_clock_slew.tcl flow/eco_route.tcl flow/corners.tcl flow/wire_rc.tcl flow/layers.tcl flow/antennas.tcl constraints/acq_func.sdc constraints/acq_flow.sdc $(SETTINGS))
 $(BUILD)/eco2.inputs: FORCE
-	$(call stamp,$@,flow/eco.tcl flow/eco_groups.tcl flow/eco_route.tcl flow/corners.tcl flow/wire_rc.tcl flow/layers.tcl flow/antennas.tcl constraints/acq_func.sdc constraints/acq_flow.sdc $(SETTINGS))
+	$(call stamp,$@,flow/eco.tcl flow/eco_groups.tcl flow/eco_clock_slew.tcl flow/eco_route.tcl flow/corners.tcl flow/wire_rc.tcl flow/layers.tcl flow/antennas.tcl constraints/acq_func.sdc constraints/acq_flow.sdc $(SETTINGS))
 $(BUILD)/final.inputs: FORCE
 	$(call stamp,$@,flow/final.tcl $(SETTINGS))
 $(BUILD)/gds.inputs: FORCE

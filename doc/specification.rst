@@ -707,7 +707,7 @@ RTL freeze
 
 The RTL is frozen at the netlist of run synth-3, which follows the test-mode reset fix found by the scan shift simulation (review item C6). It has 67,102 logic cells, 6,330 flops and six macros, and gives the die outline above: 4,669.92 x 867.68 um, die_area_um2 4,051,996, with the core at 46.0% at the floorplan. Any later RTL change needs a reason from a report, a review or a failing test, and is recorded in the design review with the run that showed it.
 
-Three changes followed, each from a finding of the first routed design: registers beside the consumers of static configuration and a word register per memory source in the core read path (review item C13), tracking through every Barker-coded symbol after the loop freezes (C14), and the OFDM group's clocking, a gate for each unit and the profile macros on the ungated clock (C7, D1). The netlist of run synth-4 has 68,854 logic cells and 6,562 flops and fills 46.3% of the frozen outline at the floorplan.
+Three changes followed, each from a finding of the first routed design: registers beside the consumers of static configuration and a word register per memory source in the core read path (review item C13), tracking through every Barker-coded symbol after the loop freezes (C14), and the OFDM group's clocking, a gate for each unit and the profile macros on the ungated clock (C7, D1). The netlist of run synth-4 has 68,854 logic cells and 6,562 flops and fills 46.3% of the frozen outline at the floorplan. Six more changes came from faults found at the ports of release 1.2 (review items P1 to P6): the AGC's window restart after each gain change and its fine-state and hold rules, enable bits that act during a search, rounding in the DC removal, windows of its own for the carrier-loss check, the replay reader's lag guard, and registers reset only by their own domain's reset. The netlist of run synth-5 has 69,353 logic cells and 6,651 flops.
 
 Open items
 ----------

@@ -425,6 +425,9 @@ if {$eco_out eq "eco2"} {
 # hold repair sees the new arrivals.
 source flow/eco_groups.tcl
 
+# Clock nets over the slew limit get repeaters ahead of their far loads.
+source flow/eco_clock_slew.tcl
+
 # Timing
 # Hold takes 0.1 ns of margin at ss and ff because tt, which the flow does
 # not load, came out 0.18 ns below ss on the SRAM address pins in eco-1.

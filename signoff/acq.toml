@@ -64,18 +64,18 @@ reason = "hresetn reaches clk_core only as link_idle, an hclk register that it s
 
 [[crossing]]
 scheme = "other"
-from = ["rst_core_n", "rst_adc_n"]
+from = ["rst_core_n"]
 modes = ["shift"]
-reason = "In test mode the reset synchronizers are bypassed and the tester drives both resets against scan_clk, which clocks every flop."
+reason = "In test mode the reset synchronizers are bypassed and the tester drives rst_core_n against scan_clk, which clocks every flop. rst_adc_n resets no register; it enters adc_clk and clk_core only through synchronizers."
 
 # Scan outputs
 # Listed first, so that the chain ends are taken before the entries of their
 # own crossings. The scan stage stitches chains by location, so the last
-# flop of each chain follows the placement: an ADC port register and a
-# configuration hold register.
+# flop of each chain follows the placement: port_q[9] and a configuration
+# hold register in the netlist of run synth-5.
 [[crossing]]
 scheme = "other"
-from = ["port_i*", "port_q*", "u_regs.cfg_hold*"]
+from = ["port_q[9]_reg", "u_regs.cfg_hold*"]
 to = ["scan_out"]
 modes = ["func"]
 reason = "The last flops of the adc_clk chain (an ADC port register) and of the hclk chain (a configuration hold register) drive their scan_out bits, which the SDC times against clk_core. scan_out carries nothing in functional mode; the tester reads it only in shift mode, where scan_clk clocks every flop."
