@@ -368,6 +368,11 @@ Changes after the first synthesis
      - minor
      - The report traces latches and capture registers through the delay cells that hold repair uses (dlygate, clkdlybuf, dlymetal) as through buffers.
      - release-g's database read again: skew 0.495 ns, 227 profile_early members, 325 capture registers as before; release-h: skew 0.459 ns at ss, 227 profile_early members
+   * - C40
+     - clock_ahb_local drives the twelve hclk branch buffers on one net, which reached from x = 89 um to 1,808 um once the register file's reset mend moved the AHB port registers' branch 1,340 um west of it: 13 pins at up to 1.049 ns of slew at ss (signoff-14, release-i). The routed ECO's slew repair passes over clock nets.
+     - serious
+     - The routed ECO puts a clkbuf_16 ahead of the loads more than 300 um from the driver of any clock net with a pin over 0.6 ns at ss, one on each side of the driver (flow/eco_clock_slew.tcl).
+     - release-i's second pass (eco-30, signoff-15): S15_ELECTRICAL
 
 Review of the closure redesign
 ------------------------------

@@ -4,11 +4,14 @@
 # violating_nets and repair_design leave clock nets alone. In run release-i
 # the hclk branch buffers hung on one net of clock_ahb_local that reached
 # from x = 89 um to 1,808 um, and its far pins came to 1.05 ns at ss
-# (signoff-14). Each clock net with a pin over 0.6 ns at ss gets a
+# (signoff-14). Each clock net with a pin over the limit at ss gets a
 # clkbuf_16 ahead of its loads more than 300 um from the driver, one on
 # each side of the driver, placed at the nearest of those loads, so that
 # the far loads see one short net and the near ones lose the long wire.
 # Hold repair after this pass sees the new arrivals.
+# Only nets over the limit itself are taken: at 0.6 ns the pass also cut a
+# net of clk_core's trunk (clock_south_quarter_1_net), whose taps must keep
+# equal stages.
 
 proc clock_slew_nets {limit} {
     set_max_transition $limit [current_design]
@@ -35,7 +38,7 @@ proc split_far_clock_loads {} {
     set dbu [$block getDbUnitsPerMicron]
     set reach [expr {300 * $dbu}]
     set repeaters 0
-    dict for {net_name net} [clock_slew_nets 0.6] {
+    dict for {net_name net} [clock_slew_nets 0.75] {
         set db_net [$block findNet $net_name]
         set source [$db_net getFirstOutput]
         if {$source eq "NULL"} continue

@@ -484,3 +484,23 @@ The other own checks on the final database: the four-state reset simulation of t
 ``doc/images/route.png`` and ``doc/images/congestion.png`` are now release-h's final GDS and global route (groute-49: peak 0.99 horizontal and 1.04 vertical of the open tracks, 4 gcells over); its placement draws the same picture as ``doc/images/place.png``.
 
 After it, in its checkout (fast-forwarded to commit ef904b3, the records of this run, so that the pending list is the one above): ``signoff run signoff/acq.toml --release -j 12`` on the same build (signoff-13) ended ``SIGNOFF PASS acq: 31 passed; not applicable: frozen, rebuilt, levels``, its record check comparing runs/signoff.csv with the run's figures, and ``make views`` wrote the hand-off views (views-5, runs/views.rst). release-h is release 1.2.
+
+release-i
+---------
+
+release-i lays out the RTL with the six mends of review items P1 to P6 (synth-5: 69,353 logic cells, 6,651 flops). It is ``make signoff SIGNOFF_ARGS=--record SIGNOFF_JOBS=14 THREADS=12`` in a clean checkout of commit 2b36643 with an empty build folder, at twelve OpenROAD threads, with stages place-19, cts-47, groute-50, route-13, eco-28, eco-29 and signoff-14. It began at 00:56 and reached the GDS at 02:08, 1 h 12 min: synthesis to scan 13 minutes, clock tree 11, global route 7, detailed route with the antenna rounds 22, the two ECO rounds with their extractions 19. The sign-off command and the own checks took 30 minutes.
+
+Stage by stage at ss: clock tree -0.172 ns, global route -0.583 ns (hold at ff +0.023 ns), routed -0.089 ns on the sign-off command's extraction before the ECO (hold at ff +0.004 ns). The first ECO round (eco-28) routed 9 clock nets again that went far round, buffered 44 nets across the macro row through a channel, changed 226 cells and routed 478 nets again. The second (eco-29) took 55 drivers one size up, put one clock buffer ahead of a profile_early leaf that had come out early (2.394 ns at ss, then 2.608 ns), changed 65 cells and routed 170 nets again.
+
+signoff-14 (recorded in runs/signoff.csv, then replaced by signoff-15's figures)::
+
+    SIGNOFF FAIL acq (not signed off): 28 passed; failed: crossings, electrical; not applicable: frozen, rebuilt, levels, record
+
+Setup +0.196 / +3.325 / +4.255 ns at ss / tt / ff in functional mode and +14.782 ns at ss in shift mode; hold +0.102 ns at worst (ff); removal +0.146 ns at worst; clock pin slew 128 ps at tt; port-register skew 0.233 ns at ss (0.294 ns under scan_clk); IR drop 0.41%; DRC and LVS pass; power 140.0 mW. Two checks failed:
+
+- electrical: 13 pins over the slew limit at ss, all on one hclk net: ``clock_ahb_branch_0/A 1.049 ns (at most 0.75)``. clock_ahb_local drives the twelve hclk branch buffers, which reach from x = 89 um (the AHB port registers' branch) to x = 1,808 um, and the ECO's repair passes leave clock nets alone. The RTL's register file mend moved the AHB port registers' branch 1,340 um west of the local buffer.
+- crossings: the adc_clk scan chain ends on ``port_q[9]_reg`` in this netlist, not on the ``port_i[7]_reg`` that the scan-out entry named, and ``rst_adc_n``, which now resets no register, matched nothing in the shift-mode reset entry.
+
+The own checks on signoff-14's database all passed: the clock report met every target in both modes (functional insertion 3.383 ns, skew 0.408 ns, profile_early 2.438 to 2.755 ns, history_early 1.877 to 2.139 ns at ss, capture lag 0.070 ns; shift mode insertion 3.433 ns and skew 0.577 ns at ss), the scan shift simulation passed all 16 chains, the four-state reset simulation of the final netlist and the reset-domain checks passed, utilization 52.0% and hold buffers 0.33% (219 cells).
+
+The fix: the routed ECO gets a pass for clock nets (flow/eco_clock_slew.tcl). Each clock net with a pin over 0.6 ns at ss gets a clkbuf_16 ahead of its loads more than 300 um from the driver, one on each side, placed at the nearest of those loads. The sign-off configuration names ``port_q[9]_reg`` as the adc_clk chain's end and drops rst_adc_n from the shift-mode reset entry. Both are in commit fe75138. The checkout was fast-forwarded to that commit at 02:30, while signoff-14 ran its last checks (the planted faults and the record, which read none of the changed files), and ``make signoff`` was run again at 02:39 in the same build folder, which rebuilt only the ECO rounds and what follows them (eco-30, eco-31, signoff-15).
