@@ -372,7 +372,7 @@ Changes after the first synthesis
      - clock_ahb_local drives the twelve hclk branch buffers on one net, which reached from x = 89 um to 1,808 um once the register file's reset mend moved the AHB port registers' branch 1,340 um west of it: 13 pins at up to 1.049 ns of slew at ss (signoff-14, release-i). The routed ECO's slew repair passes over clock nets.
      - serious
      - The routed ECO puts a clkbuf_16 ahead of the loads more than 300 um from the driver of any clock net with a pin over 0.6 ns at ss, one on each side of the driver (flow/eco_clock_slew.tcl).
-     - release-i's second pass (eco-30, signoff-15): S15_ELECTRICAL
+     - release-i's second pass (eco-30, eco-31, signoff-15): electrical passes, no pin over the slew limit; open: the repeaters left hclk's flops spread over 0.890 ns at ss (0.897 ns under scan_clk in shift mode), against 0.6, on the pending list
 
 Review of the closure redesign
 ------------------------------

@@ -391,7 +391,7 @@ A hand-off ends in exactly one clk_core cycle, the end cycle. A transfer at the 
 
 Carrier loss is judged on the carrier-loss windows (Power windows), 40 samples long and counted from the mode decision. Their alignment cannot be seen at the ports and is free. A window is low when its log2 power is below LOSS.threshold (strictly). Once LOSS.windows windows in a row have been low (a value of 0 counts as 1), the loss is armed and stays armed for the rest of the hand-off, even if a later window is strong. The engine keeps the history index at which the first of those low windows began, the loss index. When the reader reaches the loss index, or is already past it, the hand-off stops taking samples from the reader in the next cycle, lets the output stage drain through normal transfers, and ends in the cycle of the last transfer, or at once if the stage is empty. While it drains, dm_ready is waited for as long as it takes, LENGTH keeps counting, and any other end in that time ends the hand-off at once and drops what is left.
 
-Every sample before the loss index is delivered, except those still inside the reader when it reaches that index. For OFDM that is up to three outputs, those of the history indices from the loss index less 6 to the loss index less 1. For DSSS it is up to two chips. A DSSS reader that runs close to the writer is usually past the loss index when the loss is armed, because the loss needs LOSS.windows whole windows and the reader lags by only about 20 samples. Such a hand-off then also delivers the chips read until the loss was armed (about 60 samples past the loss index with LOSS.windows = 2, 58 to 66 in the measured runs), and at most one chip inside the interpolator is dropped.
+Every sample before the loss index is delivered, except those still inside the reader when it reaches that index. For OFDM that is up to three outputs, those of the history indices from the loss index less 6 to the loss index less 1. For DSSS it is up to two chips. A DSSS reader that runs close to the writer is usually past the loss index when the loss is armed, because the loss needs LOSS.windows whole windows and the reader lags by only about 20 samples. Such a hand-off then also delivers the chips read until the loss was armed (with LOSS.windows = 2 the reader was 58 to 66 samples past the loss index when the loss was armed, and the last chip delivered 55 to 63, in the measured runs), and at most one chip inside the interpolator is dropped. An OFDM replay that has caught up with the writer delivers the outputs read until the loss was armed, up to 40 x LOSS.windows - 3 samples past the loss index.
 
 A carrier loss after the decision and before the hand-off starts restarts the search, with no hand-off. A loss armed in the cycle in which the hand-off starts lets dm_mode rise and ends the hand-off at once, with no transfer.
 

@@ -649,6 +649,7 @@ Besides the sign-off command, our scripts check:
 
 - a scan shift simulation through each chain,
 - a four-state simulation in Icarus, in which no control output is unknown after reset,
+- reset-domain crossings, which the sign-off command does not judge: a cone check of the RTL, in which no register takes a register of another reset except through a synchronizer, and an Icarus simulation of acq_regs in which every asynchronously reset register takes hresetn and rst_core_n at a time of its own (``make rdc``),
 - the floorplan and scan targets on the placed database (utilization, keep-outs and channels, pin sides, macro orientation, routing layers, chain count). CI checks them on the globally placed database, and leaves the cells in keep-outs and beside the macro faces, and the chains, to later databases and to the scan shift simulation,
 - the targets that the sign-off command does not measure: insertion delay, skew among unscheduled flops, each scheduled group against its planned latency at ss and ff, the capture registers against their macro's clock pin, and the hold-buffer area.
 
@@ -696,18 +697,18 @@ The reference model (model/) is written from this specification and :doc:`interf
 
 RTL assertions check the loop latency (at most 15 cycles on each loop iteration), the AGC latency (at most 8 cycles, and gain changes only on boundary windows in the fine and tracking states) and the chip step spacing (at least 7 cycles). They are active in all bench runs.
 
-All twelve runs pass on the RTL with the assertions active. The workload run reports sample_cycles_x100 200 and profile_ns 1000, so the block takes one ADC sample every two core cycles and completes one Barker profile per 1 us symbol. Line and branch coverage passes its 90% bar. The mutant check draws 30 mutants over all modules and catches 26, the number needed, and the further draw in control logic catches 17 of 20. The survivors and why the ports cannot show them are in the runs record.
+All twelve runs pass on the RTL with the assertions active. The workload run reports sample_cycles_x100 200 and profile_ns 1000, so the block takes one ADC sample every two core cycles and completes one Barker profile per 1 us symbol. Line and branch coverage passes its 90% bar. The mutant check draws 30 mutants over all modules and catches 26, the number needed, and the further draw in control logic catches 19 of 20 (signoff-15). The survivors and why the ports cannot show them are in the runs record.
 
 The sign-off command then adds gate-level runs on the synthesized and final netlists, line and branch coverage, mutants, equivalence, clock-domain crossings, timing at both corners in both modes with extracted parasitics, the layout checks, power and IR drop. CI runs the lock, design, bench, coverage and mutant checks and the four-state reset simulation on every landing, and beside them the flow through global placement, with the floorplan check and the early sign-off check on the globally placed database.
 
-The flow runs to the GDS from a clean checkout in one ``make signoff``, which then runs the sign-off command and the project's own checks. The latest such run, release-h, ends SIGNOFF PASS (signoff-12, 30 checks). The project's own clock report on the same database meets every functional-mode target and misses shift-mode insertion (3.542 ns against 3.5) and skew (0.654 ns against 0.6) at ss, which stand in the pending list and, with their cause, in the open items below. release-h's database is release 1.2: ``signoff run --release`` on it (signoff-13) ends SIGNOFF PASS, and its hand-off views are views-5.
+The flow runs to the GDS from a clean checkout in one ``make signoff``, which then runs the sign-off command and the project's own checks. The latest such run, release-i, ends SIGNOFF PASS (signoff-15, 30 checks) after its ECO rounds were rebuilt with a pass for clock nets over the slew limit (review item C40). The project's own clock report on the same database meets every clk_core target and shift-mode insertion, and misses the skew among hclk's flops (0.890 ns against 0.6) and among scan_clk's in shift mode (0.897 ns) at ss, which stand in the pending list and, with their cause, in the open items below. release-i's database is release 1.3, and its hand-off views are views-6.
 
 RTL freeze
 ----------
 
 The RTL is frozen at the netlist of run synth-3, which follows the test-mode reset fix found by the scan shift simulation (review item C6). It has 67,102 logic cells, 6,330 flops and six macros, and gives the die outline above: 4,669.92 x 867.68 um, die_area_um2 4,051,996, with the core at 46.0% at the floorplan. Any later RTL change needs a reason from a report, a review or a failing test, and is recorded in the design review with the run that showed it.
 
-Three changes followed, each from a finding of the first routed design: registers beside the consumers of static configuration and a word register per memory source in the core read path (review item C13), tracking through every Barker-coded symbol after the loop freezes (C14), and the OFDM group's clocking, a gate for each unit and the profile macros on the ungated clock (C7, D1). The netlist of run synth-4 has 68,854 logic cells and 6,562 flops and fills 46.3% of the frozen outline at the floorplan. Six more changes came from faults found at the ports of release 1.2 (review items P1 to P6): the AGC's window restart after each gain change and its fine-state and hold rules, enable bits that act during a search, rounding in the DC removal, windows of its own for the carrier-loss check, the replay reader's lag guard, and registers reset only by their own domain's reset. The netlist of run synth-5 has 69,353 logic cells and 6,651 flops.
+Three changes followed, each from a finding of the first routed design: registers beside the consumers of static configuration and a word register per memory source in the core read path (review item C13), tracking through every Barker-coded symbol after the loop freezes (C14), and the OFDM group's clocking, a gate for each unit and the profile macros on the ungated clock (C7, D1). The netlist of run synth-4 has 68,854 logic cells and 6,562 flops and fills 46.3% of the frozen outline at the floorplan. Six more changes came from faults found at the ports of release 1.2 (review items P1 to P6): the AGC's window restart after each gain change and its fine-state and hold rules, enable bits that act during a search, rounding in the DC removal, windows of its own for the carrier-loss check, the replay reader's lag guard, and registers reset only by their own domain's reset. The netlist of run synth-5 has 69,353 logic cells and 6,651 flops and fills 46.4% of the frozen outline at the floorplan.
 
 Open items
 ----------
@@ -723,12 +724,12 @@ Each item gives its figure from the latest run that measured it. The derivations
      - Closed by
    * - 1
      - setup and hold after routing
-     - release-h (signoff-12): SIGNOFF PASS; setup +0.095 ns at ss, hold +0.067 ns at worst (shift mode, ff), no pin over the slew or capacitance limit, port-register skew 0.181 ns at ss
+     - release-i (signoff-15): SIGNOFF PASS; setup +0.241 ns at ss, hold +0.073 ns at worst (shift mode, ff), no pin over the slew or capacitance limit, port-register skew 0.231 ns at ss for clk_core and 0.705 ns for hclk
      - met
    * - 2
      - clock tree: insertion, skew and the scheduled groups at ss and ff
-     - release-h's database (extracted): functional mode met, insertion 3.487 ns, skew 0.459 ns, profile_early 2.465 to 2.782 ns against 2.600 and history_early 1.903 to 2.067 ns against 2.000 at ss (both met at ff), capture lag 0.092 ns; shift mode 3.542 ns of insertion and 0.654 ns of skew at ss (1.301 and 0.221 ns at ff), set by one gate branch's delay stage that routing made 0.06 ns later than the next latest branch, and by the hclk and adc_clk domains' 0.3 ns lead under scan_clk (release-g's database met shift-mode insertion at 3.460 ns)
-     - open in shift mode: delay stages reset on the extraction in the routed ECO, as the groups' are (review item C37), and a smaller lead for the hclk and adc_clk domains
+     - release-i's database (extracted): clk_core met, insertion 3.381 ns, skew 0.422 ns, profile_early 2.438 to 2.757 ns against 2.600 and history_early 1.877 to 2.137 ns against 2.000 at ss (both met at ff), capture lag 0.070 ns; shift-mode insertion 3.432 ns; hclk skew 0.890 ns and shift-mode skew 0.897 ns at ss (0.361 ns at ff), set by the routed ECO's repeaters on the hclk branch net, which cured its slew of 1.049 ns (review item C40; signoff-14's database, without them, met both skews)
+     - open for hclk and shift-mode skew: a repeated line to the far hclk branches with the near branches' delay matched, built in the clock tree stage
    * - 3
      - standard-cell power
      - 76.2 mW in signoff-1 on the workload (22.1 mW clock tree, 22.7 mW sequential, 31.4 mW combinational), against an estimate of about 20 mW, plus 57.3 mW in the SRAMs

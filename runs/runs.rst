@@ -881,5 +881,38 @@ Every run of the flow that reached a checkpoint, newest last. Timing is at ss_10
      - 0 (router and sky130A_mr.drc)
      - 52.0%
      - :doc:`views`
+   * - release-i: synth-5, place-19, cts-47, groute-50, route-13, eco-28, eco-29, signoff-14
+     - ``make signoff SIGNOFF_ARGS=--record SIGNOFF_JOBS=14 THREADS=12`` in a clean checkout of 2b36643 (the mends of review items P1 to P6); clock tree -0.172 ns, global route -0.583 ns, routed -0.089 ns before the ECO; signoff-14 SIGNOFF FAIL on electrical (13 hclk branch pins at up to 1.049 ns of slew, review item C40) and crossings (stale scan-out and reset entries); clock report met every target (insertion 3.383 ns, skew 0.408 ns, hclk 0.201 ns, shift mode 3.433 / 0.577 ns)
+     - 2
+     - 69,353
+     - +0.196
+     - 0
+     - met ss, tt and ff in both modes (+0.102 ns)
+     - 0
+     - 0 (router and sky130A_mr.drc)
+     - 52.0%
+     - :doc:`release`
+   * - release-i: eco-30, eco-31, signoff-15
+     - ``make signoff`` again in the same build folder at eebc016 (the ECO's clock-net pass), which rebuilt the ECO rounds on route-13; two repeaters on the hclk branch net in each round; signoff-15 SIGNOFF PASS (30 passed); clock report: clk_core met (insertion 3.381 ns, skew 0.422 ns, groups and capture lag met), shift-mode insertion 3.432 ns met; hclk skew 0.890 ns and shift-mode skew 0.897 ns (missed)
+     - 2
+     - 69,353
+     - +0.241
+     - 0
+     - met ss, tt and ff in both modes (+0.073 ns)
+     - 0
+     - 0 (router and sky130A_mr.drc)
+     - 52.0%
+     - :doc:`release`
+   * - views-6
+     - ``make views`` on release-i's database (signoff-15); read-back setup +0.246 ns at ss and +4.246 ns at ff, hold +0.434 and +0.103 ns
+     - 2
+     - 69,353
+     - +0.241
+     - 0
+     - met ss, tt and ff in both modes (+0.073 ns)
+     - 0
+     - 0 (router and sky130A_mr.drc)
+     - 52.0%
+     - :doc:`views`
 
 The hold figure is the worst hold slack, with ideal clocks before the clock tree. From groute-1 on, timing is at ss and ff with global-route parasitics and the built clock tree, and from signoff-1 on it is the sign-off command's, with extracted parasitics, in functional mode (both modes for hold from signoff-2 on).

@@ -286,3 +286,20 @@ The read-back's worst hold counts recovery and removal too: at ss it is the remo
      - +0.1
 
 All four agree within the stated 50 ps. The GDS was not read back in KLayout for views-5; it is a copy of the final.gds that signoff-12 read.
+
+views-6
+-------
+
+``make views THREADS=2`` in release-i's checkout (at commit eebc016, whose flow built the database), on its final database and GDS, after signoff-15 and beside its own checks (views-6). The read-back gave::
+
+    lef: acq 4669.92 x 867.68 um, class BLOCK
+    lef: north edge, 31 signal pins, in the order of the pin order file
+    lef: south edge, 87 signal pins, in the order of the pin order file
+    lef: west edge, 92 signal pins, in the order of the pin order file
+    liberty: acq_ss_100C_1v60, 227 pins, 273 arc sets with 542 arcs
+    liberty: acq_tt_025C_1v80, 227 pins, 273 arc sets with 542 arcs
+    liberty: acq_ff_n40C_1v95, 227 pins, 273 arc sets with 542 arcs
+    sta: func ss_100C_1v60, worst setup 0.2460 ns, worst hold 0.4335 ns
+    sta: func ff_n40C_1v95, worst setup 4.2460 ns, worst hold 0.1028 ns
+
+Against signoff-15 (setup +0.2413 ns at ss and +4.2449 ns at ff, hold and removal +0.4335 ns at ss and hold +0.1029 ns at ff) the read-back differs by 4.7 ps in setup at ss and by less than 1.2 ps elsewhere, within the stated 50 ps. The GDS was not read back in KLayout; it is a copy of the final.gds that signoff-15 read.
