@@ -98,7 +98,7 @@ Release 1.3 is the commit titled "Release 1.3": the RTL with the mends of review
 
 The hand-off views (`make views`: GDS, LEF, Liberty at ss, tt and ff, netlists with and without supplies, SPEF at ss, tt and ff, SDC per mode) were built from release-i's database (views-6, runs/views.rst). `doc/integration.rst` and `doc/skew_schedule.rst` carry that database's figures.
 
-The whole release is rebuilt by `make signoff`, then `make views`, from a clean checkout of its commit. Release 1.2 (run release-h, signoff-12 and signoff-13, views-5), whose RTL has the faults of P1 to P6, release 1.1 (run release-c) and release 1.0 (run release-b) are described in runs/release.rst.
+The whole release is rebuilt by `make signoff`, then `make views`, from a clean checkout of its commit. Release 1.2 (run release-h, signoff-12 and signoff-13, views-5), whose RTL has the faults of P1 to P6 and which passed the sign-off command but was not signed off, since its own clock report missed shift-mode insertion and skew, release 1.1 (run release-c) and release 1.0 (run release-b) are described in runs/release.rst.
 
 ## Building and testing
 
