@@ -4,7 +4,7 @@ Portlandite-ACQ is the DSSS/OFDM acquisition engine of an 802.11b/g WLAN chip. I
 
 ![Routed block, run release-i: met1 to met5 of the final GDS, drawn by KLayout (`make picture`)](doc/images/route.png)
 
-Run release-i lays out the RTL with the mends of six faults found at the ports of release 1.2 (review items P1 to P6). One `make signoff` from a clean checkout of commit 2b36643 with an empty build folder reached the GDS, and its sign-off (signoff-14) failed on one hclk clock net over the slew limit and two stale crossing entries. The routed ECO then got a pass for clock nets over the slew limit, and `make signoff` in the same build folder, at commit eebc016, rebuilt the ECO rounds and what follows them (runs/release.rst). It ends **SIGNOFF PASS** (signoff-15, 30 checks, recorded in `runs/signoff.csv`): setup, hold, recovery and removal at ss, tt and ff in both modes, slew, capacitance and fanout, clock pin slew, port-register skew, IR drop, routing, antennas, DRC, LVS, clock-domain crossings and every function check. The project's own checks on the same database pass but for one: the clock report meets clk_core's insertion (3.381 ns), its skew (0.422 ns), both skew groups at ss and ff, the capture lag (0.070 ns) and shift-mode insertion (3.432 ns), and misses the skew among hclk's flops (0.890 ns at ss against 0.6) and among scan_clk's in shift mode (0.897 ns), which the ECO's new repeater on the hclk branch net caused (review item C40). That miss stands in `signoff/pending` (row clock_skew) with its figure and cause, so release-i's database passes the sign-off command and is not signed off. signoff-14's database, without the repeater, met every own target and failed the sign-off command on that net's slew. release 1.2 (release-h) is the last release; the hand-off views of release-i's database are views-6.
+Run release-i lays out the RTL with the mends of six faults found at the ports of release 1.2 (review items P1 to P6). One `make signoff` from a clean checkout of commit 2b36643 with an empty build folder reached the GDS, and its sign-off (signoff-14) failed on one hclk clock net over the slew limit and two stale crossing entries. The routed ECO then got a pass for clock nets over the slew limit, and `make signoff` in the same build folder, at commit eebc016, rebuilt the ECO rounds and what follows them (runs/release.rst). It ends **SIGNOFF PASS** (signoff-15, 30 checks, recorded in `runs/signoff.csv`): setup, hold, recovery and removal at ss, tt and ff in both modes, slew, capacitance and fanout, clock pin slew, port-register skew, IR drop, routing, antennas, DRC, LVS, clock-domain crossings and every function check. The project's own checks on the same database pass but for one: the clock report meets clk_core's insertion (3.381 ns), its skew (0.422 ns), both skew groups at ss and ff, the capture lag (0.070 ns) and shift-mode insertion (3.432 ns), and misses the skew among hclk's flops (0.890 ns at ss against 0.6) and among scan_clk's in shift mode (0.897 ns), which the ECO's new repeater on the hclk branch net caused (review item C40). That miss stands in `signoff/pending` (row clock_skew) with its figure and cause, so release-i's database passes the sign-off command and is not signed off. signoff-14's database, without the repeater, met every own target and failed the sign-off command on that net's slew. release-i's database, with its hand-off views (views-6), is **release 1.3** (below).
 
 The runs since release 1.1: release-d (signoff-8) and release-e (signoff-9) ended SIGNOFF FAIL, on the clk_core port's second cell and on routes that the global route sent round the congested south band (review items C31, C35); release-f (signoff-10) failed only on pending rows with nothing under them, and its own clock report missed history_early by 0.051 ns and shift-mode insertion by 0.046 ns (C36); release-g (signoff-11) failed only on two scan_clk delay stages over the slew limit (C38), and its own clock report on profile_early, 0.043 ns early after routing (C37). release-h (signoff-12) ended SIGNOFF PASS and became release 1.2, with its own clock report missing shift-mode insertion and skew. runs/release.rst records each.
 
