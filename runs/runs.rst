@@ -903,6 +903,17 @@ Every run of the flow that reached a checkpoint, newest last. Timing is at ss_10
      - 0 (router and sky130A_mr.drc)
      - 52.0%
      - :doc:`release`
+   * - signoff-16
+     - ``signoff run --release`` on release-i's database with the pending list of the release-i record: SIGNOFF PASS (31 passed, record included); release 1.3
+     - 2
+     - 69,353
+     - +0.241
+     - 0
+     - met ss, tt and ff in both modes (+0.073 ns)
+     - 0
+     - 0 (router and sky130A_mr.drc)
+     - 52.0%
+     - :doc:`release`
    * - views-6
      - ``make views`` on release-i's database (signoff-15); read-back setup +0.246 ns at ss and +4.246 ns at ff, hold +0.434 and +0.103 ns
      - 2

@@ -52,7 +52,7 @@ Figures of run release-i: `make signoff SIGNOFF_ARGS=--record SIGNOFF_JOBS=14 TH
 | DRC, LVS | no marker; every pin on its net | pass (sky130A_mr.drc); 11 of 11 LVS items | signoff-15 drc, lvs | met |
 | Power on the workload | (estimate about 20 mW of standard cells) | 140.0 mW | signoff-15 power | measured |
 | Own checks planted as faults | each fails on its damaged copy | 4 of 4 | signoff-15 faults | met |
-| Full sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks | signoff-15 | met |
+| Full sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks; with `--release`, 31 | signoff-15, signoff-16 | met |
 | Own checks on the same database | pass | all but the hclk and shift-mode skew of the clock report | release-i | open (pending) |
 
 The full runs of the last two releases and of release-i, with the own checks on their databases (release-d to release-g are in runs/release.rst):
@@ -94,7 +94,7 @@ Open items and known weaknesses at this commit, each described in the specificat
 
 ## Release
 
-Release 1.3 is the commit titled "Release 1.3": the RTL with the mends of review items P1 to P6, laid out by run release-i. It passes the sign-off command (signoff-15, SIGNOFF PASS), and it is not signed off while the pending row clock_skew stands, because the project's own clock report misses the hclk and shift-mode skew on its database. Its flow and constraints are those of commit eebc016. Run release-i built every stage in a clean checkout of commit 2b36643 with an empty build folder at twelve OpenROAD threads (to the GDS in 1 h 12 min, the sign-off command and the own checks in 30 minutes), and, after signoff-14 had failed, rebuilt its ECO rounds and sign-off in the same build folder at commit eebc016 (22 minutes to the GDS, then the sign-off command and the own checks in 45 minutes). `signoff run --release` on the same database and pending list is signoff-16 (runs/release.rst).
+Release 1.3 is the commit titled "Release 1.3": the RTL with the mends of review items P1 to P6, laid out by run release-i. It passes the sign-off command (signoff-15, SIGNOFF PASS), and it is not signed off while the pending row clock_skew stands, because the project's own clock report misses the hclk and shift-mode skew on its database. Its flow and constraints are those of commit eebc016. Run release-i built every stage in a clean checkout of commit 2b36643 with an empty build folder at twelve OpenROAD threads (to the GDS in 1 h 12 min, the sign-off command and the own checks in 30 minutes), and, after signoff-14 had failed, rebuilt its ECO rounds and sign-off in the same build folder at commit eebc016 (22 minutes to the GDS, then the sign-off command and the own checks in 45 minutes). `signoff run --release` on the same database and pending list, signoff-16, ended `SIGNOFF PASS acq: 31 passed` (its record check compares `runs/signoff.csv`).
 
 The hand-off views (`make views`: GDS, LEF, Liberty at ss, tt and ff, netlists with and without supplies, SPEF at ss, tt and ff, SDC per mode) were built from release-i's database (views-6, runs/views.rst). `doc/integration.rst` and `doc/skew_schedule.rst` carry that database's figures.
 
