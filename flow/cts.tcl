@@ -163,7 +163,7 @@ proc move_pin {iterm net} {
 # loop gate with bounded leaves drove 31 branch buffers and its branch came
 # 0.35 ns later than any other (experiment on run cts-9's placement); with
 # the gates copied by region (below) their leaves take 300 um.
-proc cluster_level {loads fanout name master {at ""} {span 0}} {
+proc split_loads {loads fanout {span 0}} {
     global block
     set dbu [$block getDbUnitsPerMicron]
     set parts [list $loads]
@@ -186,17 +186,26 @@ proc cluster_level {loads fanout name master {at ""} {span 0}} {
         lappend parts [lmap entry [lrange $sorted 0 $half-1] {lindex $entry 2}]
         lappend parts [lmap entry [lrange $sorted $half end] {lindex $entry 2}]
     }
+    return $done
+}
+
+proc part_centre {part} {
+    set sum_x 0
+    set sum_y 0
+    foreach iterm $part {
+        lassign [pin_point $iterm] x y
+        incr sum_x $x
+        incr sum_y $y
+    }
+    return [list [expr {$sum_x / [llength $part]}] [expr {$sum_y / [llength $part]}]]
+}
+
+proc cluster_level {loads fanout name master {at ""} {span 0}} {
+    global block
     set inputs {}
     set index 0
-    foreach part $done {
-        set sum_x 0
-        set sum_y 0
-        foreach iterm $part {
-            lassign [pin_point $iterm] x y
-            incr sum_x $x
-            incr sum_y $y
-        }
-        set point [list [expr {$sum_x / [llength $part]}] [expr {$sum_y / [llength $part]}]]
+    foreach part [split_loads $loads $fanout $span] {
+        set point [part_centre $part]
         if {$at ne ""} {
             set point $at
         }
@@ -771,9 +780,9 @@ foreach input $inputs {
 # The AHB slave and the register file sit in the west half, about 1.4 mm
 # from the hclk pin on the west edge. A root buffer beside the pin drives
 # a line to the middle of the sinks, where the clock mux, at its strongest
-# drive, feeds one buffer, which drives branch buffers, each at the middle
-# of up to five leaves within 300 um; the clkbuf_16 leaves take up to 24
-# sinks within 200 um.
+# drive, feeds one buffer, which drives the feeds (below) to branch
+# buffers, each at the middle of up to five leaves within 300 um; the
+# clkbuf_16 leaves take up to 24 sinks within 200 um.
 # - With the mux beside the pin, scan_clk in shift mode ran 2.3 mm west to
 #   it and hclk 1.4 mm back east, and the hclk registers set the insertion
 #   in shift mode (3.646 ns at ss, run signoff-7's database; 3.73 ns at
@@ -801,9 +810,40 @@ set inputs [cluster_level $ahb_loads 24 clock_ahb_leaf sky130_fd_sc_hd__clkbuf_1
 lassign [sinks_centre $ahb_loads] ahb_x ahb_y
 set inputs [cluster_level $inputs 5 clock_ahb_branch sky130_fd_sc_hd__clkbuf_16 "" 300]
 set ahb_local [clock_buffer clock_ahb_local sky130_fd_sc_hd__clkbuf_16 $ahb_net $ahb_x $ahb_y]
-foreach input $inputs {
-    $input connect $ahb_local
+
+# hclk feeds
+# A few port and synchronizer registers lie up to 1.4 mm from the rest, so
+# the local buffer drove 12 branch buffers over 1.7 mm of spread (1.05 ns
+# of slew at ss after routing, run release-i); the routed ECO's repeaters
+# on that net then put the far branches 0.89 ns after the near ones. The
+# branches are grouped by position instead, each group fed by a driver
+# beside the local buffer over a line repeated every 800 um, and the
+# schedule rounds below pad every feed to the latest one. A feed that needs
+# a repeater hangs on the mux itself, one stage ahead of the others: behind
+# the local buffer the western feed came 0.75 ns after the nearest one and
+# took hclk to 3.31 ns at global route (runs cts-48 and groute-51).
+set ahb_feeds {}
+set saved_segment $max_segment
+set max_segment [expr {800 * $dbu}]
+set index 0
+foreach part [split_loads $inputs 4 400] {
+    lassign [part_centre $part] fx fy
+    set source $ahb_local
+    if {[stages_for $ahb_x $ahb_y $fx $fy] > 1} {
+        set source $ahb_net
+    }
+    set driver [clock_buffer clock_ahb_feed_$index sky130_fd_sc_hd__clkbuf_16 $source $ahb_x $ahb_y]
+    set net [clock_line $driver $ahb_x $ahb_y $fx $fy clock_ahb_feed_${index}_line]
+    set sinks {}
+    foreach input $part {
+        $input connect $net
+        lappend sinks {*}[sinks_below $input]
+    }
+    dict set ahb_feeds clock_ahb_feed_$index [list [$net getName] $part hclk $sinks]
+    incr index
 }
+set max_segment $saved_segment
+puts "hclk: [llength $inputs] branches on [dict size $ahb_feeds] feeds"
 set ahb_pin [[lindex [[$block findBTerm hclk] getBPins] 0] getBBox]
 set pin_x [expr {[$core xMin] + 2000}]
 set pin_y [expr {([$ahb_pin yMin] + [$ahb_pin yMax]) / 2}]
@@ -1114,12 +1154,22 @@ dict for {name entry} $branches {
 }
 set target_mean [expr {max($mean_latency, $natural - 0.2)}]
 puts [format "unscheduled mean target %.3f ns (plan %.3f, latest branch %.3f)" $target_mean $mean_latency $natural]
+set ahb_target 0.0
+dict for {name entry} $ahb_feeds {
+    set ahb_target [expr {max($ahb_target, [branch_mean [lindex $entry 3] ss])}]
+}
+set branches [dict merge $branches $ahb_feeds]
+puts [format "hclk feed target %.3f ns" $ahb_target]
 
 for {set round 0} {$round < 8} {incr round} {
     set inserted {}
     dict for {name entry} $branches {
         lassign $entry net load_pins group sinks
-        set target [expr {$target_mean + ($group eq "" ? 0.0 : [dict get $schedule $group])}]
+        if {$group eq "hclk"} {
+            set target $ahb_target
+        } else {
+            set target [expr {$target_mean + ($group eq "" ? 0.0 : [dict get $schedule $group])}]
+        }
         set mean [branch_mean $sinks ss]
         puts [format "round %d  %-44s %-14s %4d sinks  %.3f ns, plan %.3f" $round $name $group [llength $sinks] $mean $target]
         set cell [pad $net $load_pins [expr {$target - $mean}]]
@@ -1132,6 +1182,10 @@ for {set round 0} {$round < 8} {incr round} {
     sta::worst_slack_cmd max
     set gains {}
     dict for {name record} $inserted {
+        # Stages on an hclk feed gave less than their estimate and, shared
+        # out, took the estimates down until later rounds padded branches
+        # past their plan (hclk feeds up to 0.16 ns over, run cts-48).
+        if {[dict exists $ahb_feeds $name]} continue
         lassign $record cell before
         lappend gains $cell [expr {[branch_mean [lindex [dict get $branches $name] 3] ss] - $before}]
     }
