@@ -464,7 +464,7 @@ class OfdmEngine:
         self.hold_until = index // 2 + 32
 
     def sample(self, m):
-        """Decimated output m; returns 'first', 'boundary' or 'ltf' on an event."""
+        """Decimated output m; returns 'first', 'boundary', 'end' or 'ltf' on an event."""
         if m - self.first < 32:
             return None
         window = self.z[m - 15:m + 1]
@@ -485,6 +485,11 @@ class OfdmEngine:
         else:
             self.run = 0
             self.run_max = 0
+            # A low metric outside a hold ends the short training field that gave the
+            # boundaries, so a false first boundary cannot keep the AGC in its fine state.
+            if self.boundary_at is not None and m >= self.hold_until:
+                self.boundary_at = None
+                return "end"
         if self.boundary_at is None and self.run == FIRST_PERIOD:
             self.boundary_at = m
             return "first"
@@ -653,6 +658,10 @@ class Engine:
             agc.restart("fine", 32, index + 1)
         elif strobe == "boundary" and agc.state == "fine" and agc.length == 32:
             agc.strobe(index)
+        elif strobe == "end" and agc.state == "fine" and agc.length == 32 and self.mode == 0:
+            # The open window runs on to 40 samples, as in the coarse state.
+            agc.state = "coarse"
+            agc.length = 40
         elif strobe == "ltf":
             ofdm = self.ofdm
             literal, literal_contrast = ofdm.ltf_result(ofdm.ltf_literal)

@@ -72,6 +72,7 @@ class Packet:
     cfo_tol: int = DSSS_CFO_TOL
     drift_worst: float = 0.0
     drift_at_target: bool = False
+    cut_samples: int = 0
 
 
 @dataclass
@@ -85,6 +86,8 @@ class Case:
     track: int = DEFAULT_TRACK
     noise_rms: float = NOISE_RMS
     radio_settle_ns: float = 0.0
+    # cut-off bursts on the air, which are not packets to be found
+    fragments: list = field(default_factory=list)
 
 
 # cfo_tol and drift_worst (samples) come from the spread of each packet
@@ -123,6 +126,10 @@ CASES = [
                               Packet("ofdm", 6711.6, 40, 60e3, phase=-1.0, cfo_tol=margin(3))],
          noise_rms=32.0, radio_settle_ns=150.0,
          note="strong packets after 2 LSB of noise at gain 64, radio settling in 150 ns"),
+    Case("agc_cut", 2900, [Packet("ofdm", 1100.6, 40, 60e3, phase=1.0, cfo_tol=margin(4))],
+         noise_rms=32.0, radio_settle_ns=150.0,
+         fragments=[Packet("ofdm", 600.3, 4, -50e3, phase=0.3, cut_samples=76)],
+         note="1.9 us of short training at 4 dB cut off, then 10 us of noise and a strong packet"),
     Case("workload", 12000, [Packet("dsss", 200.68, 25, 70e3, "stream", stream_symbols=300,
                                     phase=0.3, drift_worst=0.050)], dc=8.0,
          note="DBPSK stream past the end of the file"),
@@ -138,7 +145,7 @@ def build(case, seed):
     rng = np.random.default_rng(seed)
     clean = np.zeros(case.samples, dtype=complex)
     truth = []
-    for packet in case.packets:
+    for packet in case.packets + case.fragments:
         level = case.noise_rms * 10 ** (packet.snr_db / 20)
         if packet.kind == "dsss":
             chips = None
@@ -163,13 +170,15 @@ def build(case, seed):
         else:
             whole = int(math.floor(packet.start))
             burst = signals.ofdm_ppdu(packet.data_symbols, packet.start - whole, rng)
+            if packet.cut_samples:
+                burst = burst[:packet.cut_samples]
             wave = np.zeros(case.samples, dtype=complex)
             wave[whole:whole + len(burst)] = burst
             truth.append(dict(mode=2, first=packet.start, ltf=packet.start + STF_SAMPLES,
                               end=whole + len(burst)))
         clean += level * signals.rotate(wave, packet.cfo_hz, packet.phase)
     words_i, words_q = signals.antenna_words(clean, case.noise_rms, rng, case.dc)
-    return words_i, words_q, truth
+    return words_i, words_q, truth[:len(case.packets)]
 
 
 def cfo_code(packet):

@@ -186,6 +186,7 @@ module acq #(
   logic [15:0] ofdm_metric;
   logic        ofdm_first_boundary;
   logic        ofdm_boundary;
+  logic        ofdm_boundary_end;
   logic        ofdm_lock;
   logic        ofdm_cfo_valid;
   logic [11:0] ofdm_cfo;
@@ -433,6 +434,7 @@ module acq #(
       .metric            (ofdm_metric),
       .first_boundary    (ofdm_first_boundary),
       .boundary          (ofdm_boundary),
+      .boundary_end      (ofdm_boundary_end),
       .lock              (ofdm_lock),
       .cfo_valid         (ofdm_cfo_valid),
       .cfo               (ofdm_cfo),
@@ -519,6 +521,7 @@ module acq #(
       .ofdm_metric           (ofdm_metric),
       .ofdm_first_boundary   (ofdm_first_boundary),
       .ofdm_boundary         (ofdm_boundary),
+      .ofdm_boundary_end     (ofdm_boundary_end),
       .ofdm_lock             (ofdm_lock),
       .ofdm_cfo_valid        (ofdm_cfo_valid),
       .ofdm_cfo              (ofdm_cfo),

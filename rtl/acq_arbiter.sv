@@ -70,6 +70,7 @@ module acq_arbiter
     input  logic [15:0] ofdm_metric,
     input  logic        ofdm_first_boundary,
     input  logic        ofdm_boundary,
+    input  logic        ofdm_boundary_end,
     output logic        ofdm_lock,
     input  logic        ofdm_cfo_valid,
     input  logic [11:0] ofdm_cfo,
@@ -405,7 +406,9 @@ module acq_arbiter
     // and only after a window that left the gain unchanged. Otherwise a noise peak, or
     // the first symbols of a strong OFDM short training field entering the profile, put
     // the AGC into half steps on DSSS windows while it is still far from its target, and
-    // the gain is still moving when the plateau should be counted.
+    // the gain is still moving when the plateau should be counted. A fine state on OFDM
+    // boundaries returns to coarse when the group's boundaries end, so that a false first
+    // boundary on noise does not leave a strong packet that follows to half steps.
     logic       dsss_heard;
     logic       dsss_edge;
     logic       strobe_ofdm;
@@ -437,6 +440,8 @@ module acq_arbiter
                         strobe_ofdm_next = !dsss_edge;
                         strobe_now = 1'b1;
                     end
+                end else if (strobe_ofdm && ofdm_boundary_end) begin
+                    agc_next = AGC_COARSE;
                 end else begin
                     strobe_now = strobe_ofdm ? (ofdm_first_boundary || ofdm_boundary)
                                              : (dsss_first_boundary || dsss_boundary);

@@ -23,6 +23,7 @@ module acq_ofdm (
     output logic [15:0] metric,
     output logic        first_boundary,
     output logic        boundary,
+    output logic        boundary_end,
 
     input  logic        lock,
     output logic        cfo_valid,
@@ -279,6 +280,7 @@ module acq_ofdm (
       .metric            (metric),
       .first_boundary    (first_boundary),
       .boundary          (boundary),
+      .boundary_end      (boundary_end),
       .cordic_req_valid  (cordic_req_valid),
       .cordic_req_x      (cordic_req_x),
       .cordic_req_y      (cordic_req_y),

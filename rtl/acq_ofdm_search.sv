@@ -1,10 +1,11 @@
 // OFDM search and group control.
 // Before lock it counts metrics above the threshold: 16 in a row give the first short-training
-// boundary for the AGC, then a boundary every 16 samples, and 32 in a row are a plateau. C is
-// summed over the run that makes the plateau, and at lock the sum goes to the CORDIC, whose
-// angle then derotates the long training correlator. The two long symbols give correlation
-// peaks 64 samples apart, so the search keeps the largest sum of the magnitude and the
-// magnitude 64 samples before it, which peaks on the second long symbol.
+// boundary for the AGC, then a boundary every 16 samples until a low metric that is not held
+// ends them, and 32 in a row are a plateau. C is summed over the run that makes the plateau,
+// and at lock the sum goes to the CORDIC, whose angle then derotates the long training
+// correlator. The two long symbols give correlation peaks 64 samples apart, so the search
+// keeps the largest sum of the magnitude and the magnitude 64 samples before it, which peaks
+// on the second long symbol.
 module acq_ofdm_search (
     input  logic        clk,
     input  logic        rst_n,
@@ -38,6 +39,7 @@ module acq_ofdm_search (
     output logic [15:0] metric,
     output logic        first_boundary,
     output logic        boundary,
+    output logic        boundary_end,
 
     output logic        cordic_req_valid,
     output logic [15:0] cordic_req_x,
@@ -171,7 +173,9 @@ module acq_ofdm_search (
   end
 
   // Plateau and short-training boundaries
-  // A metric marked by a gain step does not count and restarts the run.
+  // A metric marked by a gain step does not count and restarts the run. A low metric that is
+  // not marked ends the boundaries too, because the run that gave the first one was then
+  // noise or a cut-off field, and the AGC must not stay in its fine state on it.
   logic        watching;
   logic        counted;
   logic [5:0]  run;
@@ -194,10 +198,12 @@ module acq_ofdm_search (
       metric <= '0;
       first_boundary <= 1'b0;
       boundary <= 1'b0;
+      boundary_end <= 1'b0;
     end else begin
       metric_valid <= 1'b0;
       first_boundary <= 1'b0;
       boundary <= 1'b0;
+      boundary_end <= 1'b0;
       if (state != SEARCH_PLATEAU) begin
         run <= 6'd0;
         seen_first <= 1'b0;
@@ -222,6 +228,9 @@ module acq_ofdm_search (
             seen_first <= 1'b1;
             period_phase <= 4'd1;
           end
+        end else if (!counted && !metric_in_hold) begin
+          seen_first <= 1'b0;
+          boundary_end <= 1'b1;
         end else begin
           boundary <= period_phase == 4'd0;
           period_phase <= period_phase + 4'd1;
@@ -345,6 +354,6 @@ module acq_ofdm_search (
 
   assign busy = (state == SEARCH_CLEAR) || (state == SEARCH_PLATEAU) || (state == SEARCH_LTF)
                 || (cfo_state != CFO_IDLE) || clear_done || metric_valid || first_boundary
-                || boundary || cfo_valid || ltf_found;
+                || boundary || boundary_end || cfo_valid || ltf_found;
 
 endmodule

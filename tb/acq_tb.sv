@@ -2598,6 +2598,7 @@ module acq_tb;
     run_ofdm_enable_again();
     run_quiet_noise();
     run_strong_after_quiet();
+    run_strong_after_cut_training();
   endtask
 
   // The engine searches on noise with CTRL = 0x7. CTRL is written 0x3, 2 us later 0x7, and
@@ -2717,6 +2718,33 @@ module acq_tb;
     radio_settle_ns = 0.0;
     wait_us(1.0);
     check_case("agc_strong");
+  endtask
+
+  // A short training field at 5 dB cut off after 2.2 us, long enough for the first OFDM
+  // boundary and too short for a plateau, then 10 us of noise and a strong packet, through
+  // the same radio. The fine state belongs to the cut-off field, so the search must return
+  // the AGC to coarse steps (interface, AGC) and the strong packet must be handed off.
+  task automatic run_strong_after_cut_training();
+    bit ended;
+    reset_all();
+    load_case("agc_cut");
+    bring_up(CTRL_RUN);
+    radio_settle_ns = expect_real("radio_settle_ns", 150.0);
+    ready_pattern = READY_ALWAYS;
+    watching_registers = 1'b1;
+    fork
+      watch_registers();
+    join_none
+    start_stream();
+    wait_file_played(0, 1200.0);
+    wait_handoff_end(40.0, ended);
+    check(ended, "agc_cut: hand-off ends within 40 us after the case");
+    wait_us(2.0);
+    streaming = 1'b0;
+    watching_registers = 1'b0;
+    radio_settle_ns = 0.0;
+    wait_us(1.0);
+    check_case("agc_cut");
   endtask
 
   // run selection and watchdog
