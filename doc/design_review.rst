@@ -517,7 +517,7 @@ Review of the interface page
 Faults found at the ports of release 1.2
 ----------------------------------------
 
-Six faults were found on release 1.2's RTL by driving the ports against the requirements and :doc:`interface`. Each was mended at its cause, and each has a test that fails on release 1.2's RTL and passes on the mended one. The mends went into one new layout (runs/release.rst, release-i). One more cause of P1 was found by the model study and is open: a false first OFDM boundary on noise keeps the AGC in its fine state until the next decision.
+Six faults were found on release 1.2's RTL by driving the ports against the requirements and :doc:`interface`. Each was mended at its cause, and each has a test that fails on release 1.2's RTL and passes on the mended one. The mends went into one new layout (runs/release.rst, release-i). One more cause of P1 was found by the model study after release 1.3: a false first OFDM boundary on noise kept the AGC in its fine state until the next decision. Its test (agc_cut case) fails on release 1.3's RTL.
 
 .. list-table::
    :header-rows: 1
@@ -531,8 +531,8 @@ Six faults were found on release 1.2's RTL by driving the ports against the requ
    * - P1
      - A strong OFDM packet after a quiet channel was lost. The window after a gain step still held about six samples taken at the old gain, so the coarse AGC overshot and settled after 4.7 us of the short training field, too late for the plateau. A strong short training field could also lift two DSSS metrics over the threshold and send the AGC into half steps before it had settled.
      - serious
-     - The AGC is built for 150 ns of radio settling: every agc_gain change restarts the window, which counts only samples that leave the FIFO 19 cycles or more after the change. DSSS boundaries move the AGC to its fine state only after two DSSS metrics in a row above the threshold and only while the latest window left the gain unchanged. A clipped coarse window left a late 3-code correction, so only gain changes of 4 codes or more hold the OFDM metric, which a 3-code step moves by at most a factor of 2^(3/12).
-     - agc_low run (agc_strong case, four packets at 28 to 40 dB through a 150 ns radio); model study over 20 to 40 dB, 0 of 1,100 lost with 20 seeds. Open: with 40 seeds, 40 of 2,200 lost, all on one noise seed whose false first OFDM boundary holds the AGC in its fine state, which nothing ends before a decision (one such boundary in 80 ms of noise at 2 LSB rms in the model). The case no longer fails without the DSSS fine-state guard alone, since the hold rule moved its DSSS grid
+     - The AGC is built for 150 ns of radio settling: every agc_gain change restarts the window, which counts only samples that leave the FIFO 19 cycles or more after the change. DSSS boundaries move the AGC to its fine state only after two DSSS metrics in a row above the threshold and only while the latest window left the gain unchanged. A clipped coarse window left a late 3-code correction, so only gain changes of 4 codes or more hold the OFDM metric, which a 3-code step moves by at most a factor of 2^(3/12). A fine state on OFDM boundaries returns to coarse at the first metric after the first boundary that is at or below OFDM_THRESH and not held.
+     - agc_low run (agc_strong case, four packets at 28 to 40 dB through a 150 ns radio, and agc_cut case, a 40 dB packet after a first boundary on 1.9 us of short training at 4 dB); model study over 20 to 40 dB, 0 of 2,200 lost with 40 seeds with the ideal and the 150 ns radio (40 of 2,200 without the return to coarse, all on one noise seed). The agc_strong case no longer fails without the DSSS fine-state guard alone, since the hold rule moved its DSSS grid
    * - P2
      - With ofdm_enable cleared and set again during a search, or dsss_enable set during a search that began without it, that mode was never detected until the next restart. Clearing ofdm_enable between an OFDM decision and its hand-off left the engine waiting.
      - serious

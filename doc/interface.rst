@@ -204,12 +204,12 @@ The AGC changes agc_gain at most once per window, and agc_strobe is 1 in the fir
      - Ends
    * - coarse
      - free-running, 40 samples
-     - at a core reset, and at every restart of the search (any end of a hand-off, an abort, CTRL.enable cleared, rst_adc_n, carrier loss after a decision), and while the engine is idle
-     - at the first boundary of a search
+     - at a core reset, at every restart of the search (any end of a hand-off, an abort, CTRL.enable cleared, rst_adc_n, carrier loss after a decision), while the engine is idle, and when the OFDM boundaries of a fine state end before a decision
+     - at a first boundary
    * - fine
      - restarted on each boundary of the group that gave the first one, 40 samples for DSSS and 32 for OFDM
-     - at the first boundary of a search. For DSSS that is the first symbol boundary after two M_dsss in a row above DSSS_THRESH at which the latest finished window has left agc_gain unchanged. For OFDM it is the 16th M_ofdm in a row above OFDM_THRESH, none of them held. If both come in one cycle, DSSS gives the boundaries
-     - at the mode decision
+     - at a first boundary in a search. For DSSS that is the first symbol boundary after two M_dsss in a row above DSSS_THRESH at which the latest finished window has left agc_gain unchanged. For OFDM it is the 16th M_ofdm in a row above OFDM_THRESH, none of them held. If both come in one cycle, DSSS gives the boundaries
+     - at the mode decision. On OFDM boundaries the state also ends at the first M_ofdm after the first boundary that is at or below OFDM_THRESH and not held, because the short training field that gave the boundary has then ended. The AGC returns to coarse, and the next 16 M_ofdm in a row above OFDM_THRESH give a new first boundary
    * - frozen
      - 40 samples, the gain does not move
      - at the mode decision, and for the 16 cycles of a decision between two detections

@@ -52,7 +52,7 @@ The model has to decide some points that the interface and unit pages do not fix
    * - AGC timing
      - the new gain reaches the ADC 6 samples after the window's last sample, and the window after a gain step begins 13 samples after it (the RTL's 19 settling cycles at one sample per two cycles). A window that a boundary strobe cuts short by up to 2 samples still closes and is normalised as a full one.
    * - boundary strobe before a decision
-     - DSSS gives its first boundary once two metrics in a row (from the eighth symbol) exceed DSSS_THRESH, and the AGC takes it, or a later one, only after a window that kept the gain. OFDM after 16 consecutive outputs above OFDM_THRESH
+     - DSSS gives its first boundary once two metrics in a row (from the eighth symbol) exceed DSSS_THRESH, and the AGC takes it, or a later one, only after a window that kept the gain. OFDM after 16 consecutive outputs above OFDM_THRESH, and its boundaries end at the next output at or below OFDM_THRESH outside a hold, where a fine state on them returns to coarse with its open window run on to 40 samples
    * - plateau and gain changes
      - a gain change of 4 codes or more restarts the count, and outputs whose 32-sample span holds it are not counted
    * - P in M_ofdm
@@ -142,6 +142,11 @@ Results
    * - agc_strong
      - 10, 4, 3 and 3
      - 1.0 (LTF)
+     - 
+     - 
+   * - agc_cut
+     - 4
+     - 0.4 (LTF)
      - 
      - 
 

@@ -286,7 +286,7 @@ The AGC
 The AGC measures power over windows of the DC-corrected stream and moves the gain at most once per window. It has four states:
 
 - Coarse uses free-running 40-sample windows from the start of a search until the first boundary estimate (the first Barker peak or the 0.8 us short-training period). A Barker peak counts only after two DSSS metrics in a row above DSSS_THRESH, and only once a window has left the gain unchanged, because the first symbols of a strong OFDM short training field can lift two metrics over it while the coarse steps are still large.
-- Fine uses windows that restart on the boundary strobe, so each gain change lands on a symbol boundary. The windows are 40 samples for DSSS and 32 samples (one short-training period) for OFDM, so that an OFDM fine window completes inside the short training field.
+- Fine uses windows that restart on the boundary strobe, so each gain change lands on a symbol boundary. The windows are 40 samples for DSSS and 32 samples (one short-training period) for OFDM, so that an OFDM fine window completes inside the short training field. On OFDM boundaries the AGC returns to coarse when a metric at or below OFDM_THRESH that is not held ends the run, because a first boundary on noise or on a cut-off short training field would otherwise leave a strong packet that follows to half steps.
 - Frozen holds the gain during timing acquisition, for OFDM from the plateau to the end of the packet, and for DSSS from the start of the hand-off to its end, because the CCK symbols of a payload do not line up with the 1 us window.
 - Tracking (DSSS only) updates on symbol boundaries from lock until the hand-off starts.
 

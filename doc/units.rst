@@ -181,7 +181,10 @@ acq_ofdm
      - pulse when a plateau is found, with the plateau's largest M_ofdm
    * - first_boundary, boundary
      - out
-     - first short-training period found, then a pulse every 32 samples on it, until lock
+     - first short-training period found, then a pulse every 32 samples on it, until lock or boundary_end
+   * - boundary_end
+     - out
+     - pulse at the first metric after first_boundary that is at or below OFDM_THRESH and not held. The boundaries stop until the next first_boundary
    * - lock
      - in
      - pulse: the arbiter chose OFDM. Estimate the CFO, search for the long training peak
@@ -222,7 +225,7 @@ The front group's internal interfaces (FIFO, ingress, AGC, history, AHB, registe
 
 - ingress writes each sample into the history (port 0 first) and gives the arbiter the window power and the history index at which each window began.
 - the arbiter drives the clear, start, lock, handoff and stall of both groups, ends hand-offs as the interface page says, and registers the hand-off ports. On restart it issues clear to both groups, waits for both clear_done, then start with start_ptr = wr_ptr - 8 (even).
-- the AGC takes its boundary strobe from the group that the arbiter selects. Before a decision it follows the OFDM group's first_boundary, or the DSSS group's once a DSSS metric has exceeded DSSS_THRESH, whichever comes first.
+- the AGC takes its boundary strobe from the group that the arbiter selects. Before a decision it follows the OFDM group's first_boundary, or the DSSS group's once a DSSS metric has exceeded DSSS_THRESH, whichever comes first. A fine state on the OFDM group's boundaries returns to coarse on its boundary_end.
 
 Instance names
 --------------

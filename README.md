@@ -83,7 +83,7 @@ Open items and known weaknesses at this commit, each described in the specificat
 - The antenna repair in the global route stage can leave the router without routes (EST-0005); the stage then routes again in a second session, which costs about 8 minutes.
 - The trunk's rule of twice the width and spacing broke at antenna diodes (15 open nets in signoff-2), so the ECO takes it off and routes the trunk again; the clock tree stage still assigns it (review item C16).
 - Repair at global route is left to the ECO.
-- The AGC has one more cause of P1 (review item P1): a false first OFDM boundary on noise puts the AGC in its fine state, which nothing ends before a mode decision, so a strong packet that follows settles in half steps and can be lost. The model saw one such boundary in 80 ms of noise at 2 LSB rms (eight runs of 10 ms), and the AGC study lost 40 of 2,200 packets at 20 to 40 dB, all on one noise seed (0 of 1,100 with 20 seeds). A way out of the fine state while the search runs (for example when the run of metrics above OFDM_THRESH breaks) is not yet designed.
+- The DSSS entry to the AGC's fine state still has no exit before a decision. Once two DSSS metrics in a row have passed DSSS_THRESH, DSSS boundaries come every symbol until the search ends. The model found no such fine state in 320 ms of noise at 2 LSB rms (32 runs of 10 ms, against 5 false first OFDM boundaries) and none in the AGC study, so the OFDM exit has no DSSS counterpart.
 - The agc_strong case fails on release 1.2's RTL and on the RTL before the hold rule, but no longer fails with the DSSS fine-state guard alone taken out, since the hold rule moved its DSSS grid. Built from noise seed 26, the same case fails one check on every RTL (the CFO register shows a later lock's estimate), which has not been looked into.
 - The carrier-loss test (dsss_pos run) fails on release 1.2's RTL only with TRACK.kp = 0 and at a few packet positions; with the default TRACK the old windows kept completing in every setting tried.
 - The reset-domain checks (`make rdc`) model reset skew but not metastability, and the skewed-reset simulation covers acq_regs only; the FIFO and the ADC port rest on the cone check and the resets run.
