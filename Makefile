@@ -12,7 +12,7 @@ THREADS ?= 8
 export THREADS
 OPENROAD := openroad -threads $(THREADS) -no_splash -exit
 
-.PHONY: synth floorplan pdn global_place place scan cts groute route eco eco2 final gds views signoff picture check-floorplan clock-report area-report skew-table own-checks early xcheck xcheck-netlist rdc scan-shift ci-flow ci cases clean FORCE
+.PHONY: synth floorplan pdn global_place place scan cts groute route eco eco2 eco3 final gds views signoff picture check-floorplan clock-report area-report skew-table own-checks early xcheck xcheck-netlist rdc scan-shift ci-flow ci cases clean FORCE
 
 synth: $(BUILD)/synth.v
 floorplan: $(BUILD)/floorplan.odb
@@ -25,6 +25,7 @@ groute: $(BUILD)/groute.odb
 route: $(BUILD)/route.odb
 eco: $(BUILD)/eco.odb
 eco2: $(BUILD)/eco2.odb
+eco3: $(BUILD)/eco3.odb
 final: $(BUILD)/final.odb
 gds: $(BUILD)/final.gds
 picture: $(BUILD)/place.png $(BUILD)/congestion.png $(BUILD)/route.png
@@ -60,6 +61,8 @@ $(BUILD)/route.inputs: FORCE
 $(BUILD)/eco.inputs: FORCE
 	$(call stamp,$@,flow/eco.tcl flow/eco_groups.tcl flow/eco_clock_slew.tcl flow/eco_route.tcl flow/corners.tcl flow/wire_rc.tcl flow/layers.tcl flow/antennas.tcl constraints/acq_func.sdc constraints/acq_flow.sdc $(SETTINGS))
 $(BUILD)/eco2.inputs: FORCE
+	$(call stamp,$@,flow/eco.tcl flow/eco_groups.tcl flow/eco_clock_slew.tcl flow/eco_route.tcl flow/corners.tcl flow/wire_rc.tcl flow/layers.tcl flow/antennas.tcl constraints/acq_func.sdc constraints/acq_flow.sdc $(SETTINGS))
+$(BUILD)/eco3.inputs: FORCE
 	$(call stamp,$@,flow/eco.tcl flow/eco_groups.tcl flow/eco_clock_slew.tcl flow/eco_route.tcl flow/corners.tcl flow/wire_rc.tcl flow/layers.tcl flow/antennas.tcl constraints/acq_func.sdc constraints/acq_flow.sdc $(SETTINGS))
 $(BUILD)/final.inputs: FORCE
 	$(call stamp,$@,flow/final.tcl $(SETTINGS))
@@ -128,7 +131,19 @@ $(BUILD)/eco2.odb: $(BUILD)/eco.odb $(BUILD)/eco2.inputs
 	done; \
 	echo "ECO: still no access point after six rounds"; exit 1
 
-$(BUILD)/final.odb: $(BUILD)/eco2.odb $(BUILD)/final.inputs
+# A third round repairs what the second one's route left over the limits:
+# in run release-j the second round's route left one new repeater's net
+# across the macro row at 0.881 ns of slew (signoff-17).
+$(BUILD)/eco3.odb: $(BUILD)/eco2.odb $(BUILD)/eco3.inputs
+	signoff run signoff/acq.toml --only parasitics -D stage=eco2 -j 8 --out $(abspath $(BUILD)/..)/signoff/acq.eco2 > $(LOGS)/eco2_signoff.log 2>&1
+	ECO_STAGE=eco3 ECO_SPEF_DIR=$(abspath $(BUILD)/..)/signoff/acq.eco2/parasitics $(OPENROAD) flow/eco.tcl 2>&1 | tee $(LOGS)/eco3.log
+	for round in 1 2 3 4 5 6; do \
+	    ECO_STAGE=eco3 $(OPENROAD) flow/eco_route.tcl 2>&1 | tee -a $(LOGS)/eco3.log && exit 0; \
+	    [ $${PIPESTATUS[0]} -eq 3 ] || exit 1; \
+	done; \
+	echo "ECO: still no access point after six rounds"; exit 1
+
+$(BUILD)/final.odb: $(BUILD)/eco3.odb $(BUILD)/final.inputs
 	$(OPENROAD) flow/final.tcl 2>&1 | tee $(LOGS)/final.log
 
 $(BUILD)/final.gds: $(BUILD)/final.odb $(BUILD)/gds.inputs

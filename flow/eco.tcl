@@ -3,9 +3,10 @@ source flow/settings.tcl
 set_thread_count $threads
 
 # ECO_STAGE names the round: the first works on route.odb and writes
-# eco.odb, the second on eco.odb and writes eco2.odb.
-set eco_in [expr {[info exists ::env(ECO_STAGE)] && $::env(ECO_STAGE) eq "eco2" ? "eco" : "route"}]
-set eco_out [expr {$eco_in eq "eco" ? "eco2" : "eco"}]
+# eco.odb, the second on eco.odb and writes eco2.odb, the third on eco2.odb
+# and writes eco3.odb.
+set eco_out [expr {[info exists ::env(ECO_STAGE)] ? $::env(ECO_STAGE) : "eco"}]
+set eco_in [dict get {eco route eco2 eco eco3 eco2} $eco_out]
 read_db $build_dir/$eco_in.odb
 source flow/corners.tcl
 source flow/wire_rc.tcl
@@ -378,15 +379,15 @@ dict for {net_name record} $long_nets {
     rsz::repair_net_cmd $net [sta::distance_ui_sta $max_length] 0 0
 }
 
-# Drivers near the slew limit (second round)
+# Drivers near the slew limit (second and third rounds)
 # The first round's route moves the nets beside the ones it changed, and
 # the second round's moved seven pins that the first had left at 0.746 to
 # 0.748 ns to 0.751 to 0.755 ns (run eco-15). Holding the second round's
 # repair to 0.72 ns cut more nets, whose new segments came out of the route
-# at up to 0.805 ns (11 pins, run eco-16). So in the second round a net
+# at up to 0.805 ns (11 pins, run eco-16). So in the later rounds a net
 # from 0.70 ns up to the limit only gets its driver one size up, which
 # moves no wire but the driver's own pins.
-if {$eco_out eq "eco2"} {
+if {$eco_out ne "eco"} {
     set_max_transition 0.70 [current_design]
     set near [violating_nets]
     set_max_transition 0.75 [current_design]

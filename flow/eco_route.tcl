@@ -2,7 +2,7 @@
 source flow/settings.tcl
 set_thread_count $threads
 
-set eco_out [expr {[info exists ::env(ECO_STAGE)] && $::env(ECO_STAGE) eq "eco2" ? "eco2" : "eco"}]
+set eco_out [expr {[info exists ::env(ECO_STAGE)] ? $::env(ECO_STAGE) : "eco"}]
 read_db $build_dir/${eco_out}_released.odb
 source flow/layers.tcl
 set reports $build_dir/reports

@@ -2,7 +2,7 @@
 source flow/settings.tcl
 set_thread_count $threads
 
-read_db $build_dir/eco2.odb
+read_db $build_dir/eco3.odb
 set reports $build_dir/reports
 
 # Filler

@@ -71,11 +71,12 @@ reason = "In test mode the reset synchronizers are bypassed and the tester drive
 # Scan outputs
 # Listed first, so that the chain ends are taken before the entries of their
 # own crossings. The scan stage stitches chains by location, so the last
-# flop of each chain follows the placement: port_q[9] and a configuration
-# hold register in the netlist of run synth-5.
+# flop of each chain follows the placement: an ADC port register (port_q[9]
+# in run release-i, port_i[5] in release-j) and a configuration hold
+# register.
 [[crossing]]
 scheme = "other"
-from = ["port_q[9]_reg", "u_regs.cfg_hold*"]
+from = ["port_*_reg", "u_regs.cfg_hold*"]
 to = ["scan_out"]
 modes = ["func"]
 reason = "The last flops of the adc_clk chain (an ADC port register) and of the hclk chain (a configuration hold register) drive their scan_out bits, which the SDC times against clk_core. scan_out carries nothing in functional mode; the tester reads it only in shift mode, where scan_clk clocks every flop."
