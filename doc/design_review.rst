@@ -371,8 +371,18 @@ Changes after the first synthesis
    * - C40
      - clock_ahb_local drives the twelve hclk branch buffers on one net, which reached from x = 89 um to 1,808 um once the register file's reset mend moved the AHB port registers' branch 1,340 um west of it: 13 pins at up to 1.049 ns of slew at ss (signoff-14, release-i). The routed ECO's slew repair passes over clock nets.
      - serious
-     - The routed ECO puts a clkbuf_16 ahead of the loads more than 300 um from the driver of any clock net with a pin over 0.6 ns at ss, one on each side of the driver (flow/eco_clock_slew.tcl).
-     - release-i's second pass (eco-30, eco-31, signoff-15): electrical passes, no pin over the slew limit; open: the repeaters left hclk's flops spread over 0.890 ns at ss (0.897 ns under scan_clk in shift mode), against 0.6, on the pending list
+     - The clock tree stage groups the hclk branch buffers by position, up to four within 400 um, and feeds each group from a driver beside the local buffer over a line repeated every 800 um; a feed that needs a repeater hangs on the mux output. The schedule rounds pad every feed to the latest one. The routed ECO still puts a clkbuf_16 ahead of the far loads of any clock net over the slew limit (flow/eco_clock_slew.tcl).
+     - release-i's second pass (signoff-15): no pin over the slew limit, but the ECO's repeaters spread hclk over 0.890 ns at ss; cts-48 (groute-51): hclk skew 0.204 ns at global route; release-j (signoff-18): no clock pin over the slew limit, the ECO added no clock repeater, hclk 2.566 to 2.709 ns at ss (skew 0.143 ns, met) and hclk port-register skew 0.110 ns (0.705 ns in release-i)
+   * - C41
+     - The second ECO round's repair_design put a buf_4 on a net across the macro row, and that round's route took the new segment round through a channel 300 um away: 0.881 ns of slew at ss on wire47501/A, which the sign-off command's electrical check fails (signoff-17, release-j's first pass). No round followed to repair it.
+     - serious
+     - A third ECO round (eco3) repairs from the sign-off command's extraction of the second round's database, with the second round's rules; the final stage reads its database.
+     - release-j (eco-34): the net buffered at both mouths of its channel, 7 cells changed and 25 nets routed again; signoff-18: no pin over the slew limit at any corner in either mode (worst 0.617 ns at ss)
+   * - C42
+     - South tap 3 held 480 registers in release-j, split into four parts of 120, and the tree builder gave each part 16 leaf buffers where parts of 106 to 111 registers got 8. Each part's buffer drove 0.198 pF in 0.90 ns at ss, behind the quarter buffer's 0.97 ns, and on the extraction those parts came about 0.2 ns later than at the clock tree stage's global route, which had read 3.28 ns. They set clk_core's insertion at 3.505 ns at ss against 3.5, and with the scan_clk path shift-mode insertion at 3.560 ns.
+     - serious
+     - Open. Larger tree builder clusters (150 um) gave the same leaf counts (cts-51). Parts sized to the tree builder's leaf count, or leaves built under the tap parts as under the gates, are the next attempts.
+     - release-j (signoff-18): clk_core insertion 3.505 ns and skew 0.579 ns at ss, shift-mode insertion 3.560 ns and skew 0.903 ns; on the pending list (clock_insertion, shift_clock)
 
 Review of the closure redesign
 ------------------------------

@@ -79,7 +79,7 @@ The study options of the model (``--set`` with ``--spread`` or ``--drift``) chan
 Results
 -------
 
-``python3 model/gen_cases.py`` regenerates the cases, prints the seed-0 results and exits with status 0 when every case is within its tolerances, as all are. The files are the same on every run. ``--spread 48`` runs every case on 48 other seeds (about a minute on 15 cores). The table gives the largest value over those seeds. The DSSS rows are from reruns with the Barker gate (``--spread 48 --only`` with the DSSS cases), and the OFDM rows from the run before them, which the gate does not affect. Timing errors are in samples, on the dm_sym chips of the first 32 handed-off symbols, and drift is the change of the timing error from the freeze (or from symbol 32 when the packet ends before it) to the end of the hand-off.
+``python3 model/gen_cases.py`` regenerates the cases, prints the seed-0 results and exits with status 0 when every case is within its tolerances, as all are. The files are the same on every run. ``--spread 48`` runs every case on 48 other seeds (about a minute on 15 cores). The table gives the largest value over those seeds. The DSSS rows are from reruns with the Barker gate (``--spread 48 --only`` with the DSSS cases), and the OFDM rows from ``--spread 48`` on the model of commit 550d658, which has the AGC's window restart, hold and fine-state rules. Timing errors are in samples, on the dm_sym chips of the first 32 handed-off symbols, and drift is the change of the timing error from the freeze (or from symbol 32 when the packet ends before it) to the end of the hand-off.
 
 .. list-table::
    :header-rows: 1
@@ -120,22 +120,22 @@ Results
      - 0.05
      - 0
    * - back_to_back
-     - 2 and 15
+     - 2 and 13
      - 0.09 and 0.6 (LTF)
      - 0.06
      - 0
    * - ofdm_pos
-     - 8
+     - 5
      - 0.7 (LTF)
      - 
      - 
    * - ofdm_neg
-     - 28
+     - 22
      - 0.4 (LTF)
      - 
      - 
    * - ofdm_low
-     - 45
+     - 66
      - 1.1 (LTF)
      - 
      - 
@@ -150,7 +150,7 @@ Results
      - 
      - 
 
-Every packet was detected in its own mode in every run, and no run of the noise case, or of any other case, made a detection outside a packet. The largest gain error was 4 codes and the largest end error 25 samples.
+Every packet was detected in its own mode in every run, and no run of the noise case, or of any other case, made a detection outside a packet. The largest gain error was 2 codes and the largest end error 35 samples. One seed of ofdm_low gave a CFO error of 66 codes, outside that case's tolerance of 57, which was set from an earlier model's spread (45 codes). The tolerance is unchanged, and the committed file's seed is within it.
 
 Each tolerance in the cases is the largest figure over the 48 seeds plus a quarter, rounded up (timing to 1/16 sample). Two have other grounds. The long training tolerance adds 4 samples to the model's spread, for the 3-sample centre of the decimator output and the even ltf_ptr. The end tolerance stays at 50 samples, because the window phase is the RTL's own and moves the end by up to one 40-sample window against the model's.
 
@@ -167,7 +167,7 @@ Each tolerance in the cases is the largest figure over the 48 seeds plus a quart
      - 10 codes
      - 13 codes
    * - OFDM CFO (ofdm_pos, ofdm_neg, ofdm_low, back_to_back)
-     - 8, 28, 45, 15 codes
+     - 8, 28, 45, 15 codes (an earlier model; 5, 22, 66 and 13 codes in the run above)
      - 10, 35, 57, 19 codes
    * - DSSS timing, first 32 symbols
      - 0.347 samples

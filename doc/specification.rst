@@ -47,7 +47,7 @@ There are two modes. In ``func`` test_mode and scan_en are 0. In ``shift`` both 
 
 Sign-off times each mode with its own constraints (acq_func.sdc and acq_shift.sdc). The flow's timing repair works against one set that holds both (acq_flow.sdc): the functional constraints with test_mode and scan_en left free and scan_clk added, physically exclusive with the functional clocks. Every clock mux then passes both clocks, so the repair sees the functional paths under their own clocks and every path, including the functional crossings, under scan_clk, where it is a same-clock path with a hold check. With scan_en free, the functional D paths are also timed under scan_clk. That is the capture cycle of a scan test (test_mode 1, scan_en 0), which sign-off doesn't time, but a scan test needs its hold, so the flow repairs it too, and its hold buffers count in the 8% budget. Scan inputs (SCD) are timed under the functional clocks too, since a scan flop's setup check on its scan input holds whatever scan_en is and sign-off's functional mode times it: runs signoff-2 and signoff-3 found a lockup latch's path into a history capture register's scan input at -1.477 and -0.872 ns, which the flow had kept out on the reasoning that functional mode holds scan_en at 0 (review item C17). A lockup latch ahead of a read-capture register now stands beside that register, so the half cycle after the latch carries no wire across the strip. Only the paths through the lockup latches stay out of the flow's constraints: with scan_en free the latch is timed as if it borrowed most of a half cycle, which showed those paths at -1.75 ns, while the functional constraints gave the same paths +3.0 ns and more (runs/release.rst).
 
-Under scan_clk the three domains are one clock, and the requirements hold insertion (3.5 ns) and skew (0.6 ns among unscheduled flops) in both modes, but the domains' trees differ in depth. adc_clk and hclk each have a shallow tree (about 1.5 ns at ss for adc_clk beside its pin: the clock mux, a root buffer and one level of leaves; about 2.6 ns for hclk: a root buffer beside the pin drives a 1.4 mm line to the middle of its sinks, where the mux stands with one buffer that drives branch buffers at the middle of their leaves, review items C25 and C29), while clk_core's is about 3.2 ns deep. scan_clk reaches the hclk mux over a line of about 1.2 mm from the south edge, and the adc_clk mux over one of about 0.65 mm, each driven by a clkbuf_16 of its own beside the port buffer: with both lines on the port buffer's net, the first delay stages saw 0.91 and 0.81 ns of slew at ss (release-g, review item C38); with the mux beside the pin on the west edge it had run 2.3 mm to it, and hclk 1.4 mm back, and the hclk registers set the shift-mode insertion (3.65 ns at ss in release-c). The scan_clk inputs of the adc_clk and hclk muxes therefore get clock buffers as delay stages until each domain's mean scan_clk arrival is within one stage (about 0.2 ns at ss) of 0.3 ns before clk_core's, since at global route the hclk and adc_clk domains came 0.3 to 0.35 ns after their placement estimates in shift mode and clk_core's within 0.05 ns (runs groute-30 and groute-31). They sit on the scan_clk lines only, so functional timing doesn't see them. With hclk first built by the tree builder in three levels, its flops came up to 0.8 ns after clk_core's in shift mode, with 4.3 ns of insertion and 0.95 ns of skew (run cts-4). What crossings remain unbalanced get hold buffers from the flow's repair.
+Under scan_clk the three domains are one clock, and the requirements hold insertion (3.5 ns) and skew (0.6 ns among unscheduled flops) in both modes, but the domains' trees differ in depth. adc_clk and hclk each have a shallow tree (about 1.5 ns at ss for adc_clk beside its pin: the clock mux, a root buffer and one level of leaves; about 2.7 ns for hclk: a root buffer beside the pin drives a 1.4 mm line to the middle of its sinks, where the mux stands with one buffer; its branch buffers, at the middle of their leaves, are grouped by position, up to four within 400 um, and each group is fed from a driver beside that buffer over a line repeated every 800 um, a feed that needs a repeater hanging on the mux itself, and every feed is padded to the latest one, review items C25, C29 and C40), while clk_core's is about 3.2 ns deep. scan_clk reaches the hclk mux over a line of about 1.2 mm from the south edge, and the adc_clk mux over one of about 0.65 mm, each driven by a clkbuf_16 of its own beside the port buffer: with both lines on the port buffer's net, the first delay stages saw 0.91 and 0.81 ns of slew at ss (release-g, review item C38); with the mux beside the pin on the west edge it had run 2.3 mm to it, and hclk 1.4 mm back, and the hclk registers set the shift-mode insertion (3.65 ns at ss in release-c). The scan_clk inputs of the adc_clk and hclk muxes therefore get clock buffers as delay stages until each domain's mean scan_clk arrival is within one stage (about 0.2 ns at ss) of 0.3 ns before clk_core's, since at global route the hclk and adc_clk domains came 0.3 to 0.35 ns after their placement estimates in shift mode and clk_core's within 0.05 ns (runs groute-30 and groute-31). They sit on the scan_clk lines only, so functional timing doesn't see them. With hclk first built by the tree builder in three levels, its flops came up to 0.8 ns after clk_core's in shift mode, with 4.3 ns of insertion and 0.95 ns of skew (run cts-4). What crossings remain unbalanced get hold buffers from the flow's repair.
 
 Resets
 ------
@@ -697,18 +697,18 @@ The reference model (model/) is written from this specification and :doc:`interf
 
 RTL assertions check the loop latency (at most 15 cycles on each loop iteration), the AGC latency (at most 8 cycles, and gain changes only on boundary windows in the fine and tracking states) and the chip step spacing (at least 7 cycles). They are active in all bench runs.
 
-All twelve runs pass on the RTL with the assertions active. The workload run reports sample_cycles_x100 200 and profile_ns 1000, so the block takes one ADC sample every two core cycles and completes one Barker profile per 1 us symbol. Line and branch coverage passes its 90% bar. The mutant check draws 30 mutants over all modules and catches 26, the number needed, and the further draw in control logic catches 19 of 20 (signoff-15). The survivors and why the ports cannot show them are in the runs record.
+All twelve runs pass on the RTL with the assertions active. The workload run reports sample_cycles_x100 200 and profile_ns 1000, so the block takes one ADC sample every two core cycles and completes one Barker profile per 1 us symbol. Line and branch coverage passes its 90% bar. The mutant check draws 30 mutants over all modules and catches 26, the number needed, and the further draw in control logic catches 20 of 20 (signoff-18). The survivors and why the ports cannot show them are in the runs record.
 
 The sign-off command then adds gate-level runs on the synthesized and final netlists, line and branch coverage, mutants, equivalence, clock-domain crossings, timing at both corners in both modes with extracted parasitics, the layout checks, power and IR drop. CI runs the lock, design, bench, coverage and mutant checks and the four-state reset simulation on every landing, and beside them the flow through global placement, with the floorplan check and the early sign-off check on the globally placed database.
 
-The flow runs to the GDS from a clean checkout in one ``make signoff``, which then runs the sign-off command and the project's own checks. The latest such run, release-i, ends SIGNOFF PASS (signoff-15, 30 checks) after its ECO rounds were rebuilt with a pass for clock nets over the slew limit (review item C40). The project's own clock report on the same database meets every clk_core target and shift-mode insertion, and misses the skew among hclk's flops (0.890 ns against 0.6) and among scan_clk's in shift mode (0.897 ns) at ss, which stand in the pending list and, with their cause, in the open items below. release-i's database is release 1.3, and its hand-off views are views-6.
+The flow runs to the GDS from a clean checkout in one ``make signoff``, which then runs the sign-off command and the project's own checks. The latest such run, release-j, ends SIGNOFF PASS (signoff-18, 30 checks) after its ECO rounds were rebuilt with a third round (review item C41). The project's own clock report on the same database meets hclk's skew (0.143 ns), clk_core's skew, history_early and the capture lag, and misses clk_core's insertion (3.505 ns against 3.5), profile_early (16 ps late at ss) and shift-mode insertion and skew (3.560 and 0.903 ns) at ss, which stand in the pending list and, with their causes, in the open items below. release-j's database is release 1.4, and its hand-off views are views-7.
 
 RTL freeze
 ----------
 
 The RTL is frozen at the netlist of run synth-3, which follows the test-mode reset fix found by the scan shift simulation (review item C6). It has 67,102 logic cells, 6,330 flops and six macros, and gives the die outline above: 4,669.92 x 867.68 um, die_area_um2 4,051,996, with the core at 46.0% at the floorplan. Any later RTL change needs a reason from a report, a review or a failing test, and is recorded in the design review with the run that showed it.
 
-Three changes followed, each from a finding of the first routed design: registers beside the consumers of static configuration and a word register per memory source in the core read path (review item C13), tracking through every Barker-coded symbol after the loop freezes (C14), and the OFDM group's clocking, a gate for each unit and the profile macros on the ungated clock (C7, D1). The netlist of run synth-4 has 68,854 logic cells and 6,562 flops and fills 46.3% of the frozen outline at the floorplan. Six more changes came from faults found at the ports of release 1.2 (review items P1 to P6): the AGC's window restart after each gain change and its fine-state and hold rules, enable bits that act during a search, rounding in the DC removal, windows of its own for the carrier-loss check, the replay reader's lag guard, and registers reset only by their own domain's reset. The netlist of run synth-5 has 69,353 logic cells and 6,651 flops and fills 46.4% of the frozen outline at the floorplan.
+Three changes followed, each from a finding of the first routed design: registers beside the consumers of static configuration and a word register per memory source in the core read path (review item C13), tracking through every Barker-coded symbol after the loop freezes (C14), and the OFDM group's clocking, a gate for each unit and the profile macros on the ungated clock (C7, D1). The netlist of run synth-4 has 68,854 logic cells and 6,562 flops and fills 46.3% of the frozen outline at the floorplan. Six more changes came from faults found at the ports of release 1.2 (review items P1 to P6): the AGC's window restart after each gain change and its fine-state and hold rules, enable bits that act during a search, rounding in the DC removal, windows of its own for the carrier-loss check, the replay reader's lag guard, and registers reset only by their own domain's reset. One more came from the model's AGC study of that RTL: the AGC's fine state on OFDM boundaries returns to coarse when the short-training run ends. The netlist of run synth-6 has 69,196 logic cells and 6,652 flops and fills 46.4% of the frozen outline at the floorplan.
 
 Open items
 ----------
@@ -724,19 +724,19 @@ Each item gives its figure from the latest run that measured it. The derivations
      - Closed by
    * - 1
      - setup and hold after routing
-     - release-i (signoff-15): SIGNOFF PASS; setup +0.241 ns at ss, hold +0.073 ns at worst (shift mode, ff), no pin over the slew or capacitance limit, port-register skew 0.231 ns at ss for clk_core and 0.705 ns for hclk
+     - release-j (signoff-18): SIGNOFF PASS; setup +0.101 ns at ss, hold +0.098 ns at worst (shift mode, ff), no pin over the slew or capacitance limit, port-register skew 0.339 ns at ss for clk_core and 0.110 ns for hclk
      - met
    * - 2
      - clock tree: insertion, skew and the scheduled groups at ss and ff
-     - release-i's database (extracted): clk_core met, insertion 3.381 ns, skew 0.422 ns, profile_early 2.438 to 2.757 ns against 2.600 and history_early 1.877 to 2.137 ns against 2.000 at ss (both met at ff), capture lag 0.070 ns; shift-mode insertion 3.432 ns; hclk skew 0.890 ns and shift-mode skew 0.897 ns at ss (0.361 ns at ff), set by the routed ECO's repeaters on the hclk branch net, which cured its slew of 1.049 ns (review item C40; signoff-14's database, without them, met both skews)
-     - open for hclk and shift-mode skew: a repeated line to the far hclk branches with the near branches' delay matched, built in the clock tree stage
+     - release-j's database (extracted): hclk skew 0.143 ns (review item C40), clk_core skew 0.579 ns, history_early 1.904 to 2.204 ns against 2.000, capture lag 0.194 ns, every ff figure met; clk_core insertion 3.505 ns at ss, set by south tap 3's parts under 16 tree builder leaves each (C42); profile_early 2.475 to 2.866 ns against 2.600 at ss; shift-mode insertion 3.560 ns and skew 0.903 ns at ss, the early end the hclk domain
+     - open for clk_core and shift-mode insertion, profile_early and shift-mode skew: tap parts sized to the tree builder's leaf count or leaves built under them, and the hclk scan line's lead at 0.1 ns
    * - 3
      - standard-cell power
      - 76.2 mW in signoff-1 on the workload (22.1 mW clock tree, 22.7 mW sequential, 31.4 mW combinational), against an estimate of about 20 mW, plus 57.3 mW in the SRAMs
      - the estimate was low by a factor of almost four; no requirement bounds the power, so this stays as a figure
    * - 4
      - static IR drop on each rail
-     - 7.4 mV (0.41%) in signoff-7 (release-c), as in signoff-5, limit 54 mV (10.5 mV, 0.58%, in signoff-1)
+     - 7.4 mV (0.41%) in signoff-18 (release-j), as in signoff-7 and signoff-15, limit 54 mV (10.5 mV, 0.58%, in signoff-1)
      - met
    * - 5
      - DSSS payload drift after the loop freezes

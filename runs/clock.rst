@@ -231,6 +231,39 @@ cts-44, groute-46
 
     Every target of the own clock report is met at global route, at ss and ff, in both modes: insertion 3.348 ns, skew 0.293 ns, shift 3.409 / 0.295 ns, profile_early 0.028 ns inside its window at the latest, history_early 0.197 ns, capture lag 0.073 ns. No clock net is over the slew limit at ss and no register clock pin over 150 ps at tt; setup -0.633 ns, hold at ff -0.006 ns (both left to the routed ECO, as in every run). Taken (commit "Flow: a clkbuf_16 feed for each face's profile lines ..."), and started as a full run (release-g).
 
+The hclk branch net of release-i
+--------------------------------
+
+release-i's routed database failed the slew limit on clock_ahb_local_net (13 pins at up to 1.049 ns at ss, review item C40), and the routed ECO's repeaters on that net then put the far hclk branches 0.89 ns after the near ones. The run below starts from release-i's scanned database (place-19 and its scan stage), with the hclk branch buffers grouped by position into parts of up to four within 400 um, each part fed from a driver beside the local buffer over a line repeated every 800 um, and each feed padded in the schedule rounds to the latest one.
+
+cts-48, groute-51
+    Before padding the seven feeds came at 2.19 to 2.53 ns and the western one, which drives the AHB port registers' branch 1,340 um away through one repeater, at 3.115 ns on the stage's own global route (clock_ahb_feed_2 0.50 ns, its repeater 0.61 ns, against about 0.3 ns for a near feed). After five rounds the feeds lay at 3.11 to 3.28 ns: their stages gave less than the shared estimates, which then fell and let later rounds pad past the target. 259 delay cells (232 in cts-47). The clock report at global route (``CLOCK_PARASITICS=global_route``)::
+
+        clk_core     ss       6209  3.154  1.829  3.372  |        5866  3.197  3.035  3.372  0.337
+        hclk         ss        282  3.247  3.109  3.312  |         282  3.247  3.109  3.312  0.204
+        scan_clk     ss       6679  3.212  1.890  3.433  |        6336  3.251  2.966  3.433  0.467   (shift mode)
+
+    hclk's skew is 0.204 ns and no clock pin is over the slew limit at global route, but hclk's insertion rose by about 0.5 ns, which left the hclk domain in shift mode later than clk_core's mean (3.223 against 3.198 ns in the stage's log, with no delay stage on its scan line), and setup at global route was -0.673 ns (-0.583 in groute-50). profile_early missed its window at ss (2.492 to 2.930 ns); cts-47's database, read by the same report on placement parasitics, missed it too (2.417 to 2.871 ns), and release-i met it after the routed ECO. Taken with two changes (commit "Clock tree: hclk branches grouped by position ..."): a feed that needs a repeater hangs on the mux output, a stage ahead of the others, and the feeds' stages are left out of the shared estimates. Started as a full run (release-j) without a run of its own.
+
+Shift mode and south tap 3 in release-j
+---------------------------------------
+
+release-j's clock tree (cts-49, with the mux-fed western hclk feed) brought hclk to 2.765 to 2.844 ns in its schedule rounds and left it 0.39 ns short of clk_core's mean in shift mode (2.790 against 3.184 ns on placement parasitics), less than a stage short of the 0.3 ns lead, so its scan line got no delay stage. Two runs on release-j's scanned database:
+
+cts-50, groute-53
+    The hclk scan line's lead at 0.1 ns instead of 0.3. The line got one clkbuf_8 (2.790 to 3.000 ns in shift mode on placement parasitics). At global route (``CLOCK_PARASITICS=global_route``)::
+
+        clk_core     ss       6210  3.178  1.876  3.363  |        5867  3.221  3.041  3.363  0.322
+        hclk         ss        282  2.789  2.678  2.856  |         282  2.789  2.678  2.856  0.178
+        scan_clk     ss       6680  3.225  1.937  3.424  |        6337  3.264  2.943  3.424  0.480   (shift mode)
+
+    against 0.698 ns of shift-mode skew in release-j's own global route (groute-52, scan_clk from 2.716 ns). Not taken into a full run, because release-j's extraction showed clk_core's latest branch 0.2 ns later than at global route, which this change does not move (below).
+
+cts-51
+    The tree builder alone, with its clusters bounded at 150 um instead of 100. Every tap net got as many leaf buffers as with 100 um: 16 under each of south tap 3's four parts of 120 registers and under north tap 1's two parts, 8 under the parts of 106 to 111 registers. The bound does not decide the leaf count here. Not taken.
+
+On release-j's extraction, south tap 3's four parts were clk_core's latest branches (means 3.56 to 3.65 ns by the late arrival at ss, against 3.28 ns at global route in the clock tree stage). Each part's buffer drove its 16 leaves with 0.198 pF in 0.90 ns, behind the quarter buffer's 0.97 ns (release-i: 8 leaves, 0.104 pF, 0.70 ns). That sets clk_core's insertion (review item C42).
+
 Not checked
 -----------
 

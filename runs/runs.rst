@@ -925,5 +925,60 @@ Every run of the flow that reached a checkpoint, newest last. Timing is at ss_10
      - 0 (router and sky130A_mr.drc)
      - 52.0%
      - :doc:`views`
+   * - cts-48, groute-51
+     - release-i's scanned database with the hclk branches on feeds of their own, every feed behind the local buffer; hclk 3.109 to 3.312 ns at global route (skew 0.204 ns), shift mode 3.433 / 0.467 ns; no clock pin over the slew limit
+     - 2
+     - 69,353
+     - -0.673 (global route)
+     - -36.38
+     - +0.264 ss, +0.013 ff
+     - 0
+     - 
+     - 
+     - :doc:`clock`
+   * - release-j: synth-6, place-20, cts-49, groute-52, route-14, eco-32, eco-33, signoff-17
+     - ``make signoff SIGNOFF_ARGS=--record SIGNOFF_JOBS=14 THREADS=12`` in a clean checkout of 550d658 (the AGC's fine-state exit, hclk feeds); clock tree -0.142 ns, global route -0.700 ns, routed +0.138 ns before the ECO; signoff-17 stopped before DRC, with electrical failed (one net of the second ECO round at 0.881 ns of slew, review item C41) and crossings failed (the adc_clk chain's new last flop); clock report: clk_core 3.493 / 0.568 ns, hclk skew 0.143 ns, profile_early to 2.866 ns, shift mode 3.549 / 0.892 ns
+     - 2
+     - 69,196
+     - slack check passed
+     - 0
+     - slack check passed
+     - 0
+     - not run
+     - 
+     - :doc:`release`
+   * - release-j: eco-32, eco-33, eco-34, signoff-18
+     - ``make signoff`` again in the same build folder at 9d94067 (a third ECO round, the scan-out entry by pattern), which rebuilt the three ECO rounds on route-14; signoff-18 SIGNOFF PASS (30 passed); clock report: hclk skew 0.143 ns, clk_core skew 0.579 ns, history_early and capture lag (0.194 ns) met; clk_core insertion 3.505 ns, profile_early to 2.866 ns, shift mode 3.560 / 0.903 ns (missed)
+     - 2
+     - 69,196
+     - +0.101
+     - 0
+     - met ss, tt and ff in both modes (+0.098 ns)
+     - 0
+     - 0 (router and sky130A_mr.drc)
+     - 52.0%
+     - :doc:`release`
+   * - cts-50, groute-53
+     - release-j's scanned database with the hclk scan line's lead at 0.1 ns (one clkbuf_8 on the line); shift-mode skew 0.480 ns at global route (0.698 ns in groute-52), insertion 3.424 ns; clk_core 3.363 / 0.322 ns
+     - 2
+     - 69,196
+     - -0.674 (global route)
+     - -38.74
+     - -0.088 ss, -0.017 ff
+     - 0
+     - 
+     - 
+     - :doc:`clock`
+   * - cts-51
+     - the tree builder alone on release-j's scanned database with clusters of 150 um; every tap net got the same number of leaves as with 100 um (16 under south tap 3's parts)
+     - 2
+     - 69,196
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - :doc:`clock`
 
 The hold figure is the worst hold slack, with ideal clocks before the clock tree. From groute-1 on, timing is at ss and ff with global-route parasitics and the built clock tree, and from signoff-1 on it is the sign-off command's, with extracted parasitics, in functional mode (both modes for hold from signoff-2 on).

@@ -1,16 +1,16 @@
 name,figure,value
 acq,bench_profile_ns,1000
 acq,bench_sample_cycles_x100,200
-acq,cell_area_um2,671874
+acq,cell_area_um2,672147
 acq,core_area_um2,3.93326e+06
 acq,die_area_um2,4.052e+06
-acq,excepted_endpoints,460
+acq,excepted_endpoints,454
 acq,exceptions,12
-acq,hold_slack_ns,0.073452
+acq,hold_slack_ns,0.098438
 acq,max_delays_ns,12.5
 acq,period_ns,12.5
-acq,power_mw,140.037
-acq,setup_slack_ns,0.241299
-acq,synth_cells,71414
-acq,timed_endpoints,30173
-acq,wire_length_um,3.58753e+06
+acq,power_mw,139.036
+acq,setup_slack_ns,0.101355
+acq,synth_cells,71233
+acq,timed_endpoints,30178
+acq,wire_length_um,3.5734e+06

@@ -303,3 +303,21 @@ views-6
     sta: func ff_n40C_1v95, worst setup 4.2460 ns, worst hold 0.1028 ns
 
 Against signoff-15 (setup +0.2413 ns at ss and +4.2449 ns at ff, hold and removal +0.4335 ns at ss and hold +0.1029 ns at ff) the read-back differs by 4.7 ps in setup at ss and by less than 1.2 ps elsewhere, within the stated 50 ps. The GDS was not read back in KLayout; it is a copy of the final.gds that signoff-15 read.
+
+views-7
+-------
+
+``make views THREADS=6`` in release-j's checkout (at commit 9d94067, whose flow built the database), on its final database and GDS, after signoff-18 and its own checks (views-7). The read-back gave::
+
+    lef: acq 4669.92 x 867.68 um, class BLOCK
+    lef: north edge, 31 signal pins, in the order of the pin order file
+    lef: south edge, 87 signal pins, in the order of the pin order file
+    lef: west edge, 92 signal pins, in the order of the pin order file
+    liberty: acq_ss_100C_1v60, 227 pins, 273 arc sets with 542 arcs
+    liberty: acq_tt_025C_1v80, 227 pins, 273 arc sets with 542 arcs
+    liberty: acq_ff_n40C_1v95, 227 pins, 273 arc sets with 542 arcs
+    sta: func ss_100C_1v60, worst setup 0.1025 ns, worst hold 0.4601 ns
+    sta: func ff_n40C_1v95, worst setup 4.3468 ns, worst hold 0.1007 ns
+
+Against signoff-18 (setup +0.1014 ns at ss and +4.3455 ns at ff, hold and removal +0.4573 ns at ss and hold +0.0998 ns at ff) the read-back differs by 1.1 ps in setup at ss, 1.3 ps at ff, and by less than 3 ps in hold, within the stated 50 ps. The GDS was not read back in KLayout; it is a copy of the final.gds that signoff-18 read.
+
