@@ -980,5 +980,27 @@ Every run of the flow that reached a checkpoint, newest last. Timing is at ss_10
      - 
      - 
      - :doc:`clock`
+   * - signoff-19
+     - ``signoff run --release`` on release-j's database with the pending list of commit 474749e: SIGNOFF PASS (31 passed, record included); release 1.4
+     - 2
+     - 69,196
+     - +0.101
+     - 0
+     - met ss, tt and ff in both modes (+0.098 ns)
+     - 0
+     - 0 (router and sky130A_mr.drc)
+     - 52.0%
+     - :doc:`release`
+   * - views-7
+     - ``make views`` on release-j's database (signoff-18); read-back setup +0.1025 ns at ss and +4.3468 ns at ff, hold +0.4601 and +0.1007 ns
+     - 2
+     - 69,196
+     - +0.101
+     - 0
+     - met ss, tt and ff in both modes (+0.098 ns)
+     - 0
+     - 0 (router and sky130A_mr.drc)
+     - 52.0%
+     - :doc:`views`
 
 The hold figure is the worst hold slack, with ideal clocks before the clock tree. From groute-1 on, timing is at ss and ff with global-route parasitics and the built clock tree, and from signoff-1 on it is the sign-off command's, with extracted parasitics, in functional mode (both modes for hold from signoff-2 on).

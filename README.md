@@ -52,7 +52,7 @@ Figures of run release-j: `make signoff SIGNOFF_ARGS=--record SIGNOFF_JOBS=14 TH
 | DRC, LVS | no marker; every pin on its net | pass (sky130A_mr.drc); 11 of 11 LVS items | signoff-18 drc, lvs | met |
 | Power on the workload | (estimate about 20 mW of standard cells) | 139.0 mW | signoff-18 power | measured |
 | Own checks planted as faults | each fails on its damaged copy | 4 of 4 | signoff-18 faults | met |
-| Full sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks | signoff-18 | met |
+| Full sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks; with `--release`, 31 | signoff-18, signoff-19 | met |
 | Own checks on the same database | pass | all but clk_core insertion, profile_early at ss and shift-mode insertion and skew in the clock report | release-j | open (pending) |
 
 The full runs of the last three releases and of release-j, with the own checks on their databases (release-c to release-g are in runs/release.rst):
@@ -96,7 +96,7 @@ Open items and known weaknesses at this commit, each described in the specificat
 
 ## Release
 
-Release 1.4 is the commit titled "Release 1.4": the RTL with the mends of review items P1 to P6 and the AGC's fine-state exit, laid out by run release-j. It passes the sign-off command (signoff-18, SIGNOFF PASS), and it is not signed off while the pending rows clock_insertion, profile_early and shift_clock stand, because the project's own clock report misses those figures on its database. Its flow and constraints are those of commit 9d94067. Run release-j built every stage in a clean checkout of commit 550d658 with an empty build folder at twelve OpenROAD threads (to the GDS in 1 h 28 min), and, after signoff-17 had failed, rebuilt its ECO rounds and sign-off in the same build folder at commit 9d94067 (35 minutes to the GDS, then the sign-off command and the own checks in 36 minutes).
+Release 1.4 is the commit titled "Release 1.4": the RTL with the mends of review items P1 to P6 and the AGC's fine-state exit, laid out by run release-j. It passes the sign-off command (signoff-18, SIGNOFF PASS), and it is not signed off while the pending rows clock_insertion, profile_early and shift_clock stand, because the project's own clock report misses those figures on its database. Its flow and constraints are those of commit 9d94067. Run release-j built every stage in a clean checkout of commit 550d658 with an empty build folder at twelve OpenROAD threads (to the GDS in 1 h 28 min), and, after signoff-17 had failed, rebuilt its ECO rounds and sign-off in the same build folder at commit 9d94067 (35 minutes to the GDS, then the sign-off command and the own checks in 36 minutes). `signoff run --release` on the same database and pending list, signoff-19, ended `SIGNOFF PASS acq: 31 passed` (its record check compares `runs/signoff.csv`).
 
 The hand-off views (`make views`: GDS, LEF, Liberty at ss, tt and ff, netlists with and without supplies, SPEF at ss, tt and ff, SDC per mode) were built from release-j's database (views-7, runs/views.rst). `doc/integration.rst` and `doc/skew_schedule.rst` carry that database's figures.
 
