@@ -381,7 +381,7 @@ Changes after the first synthesis
    * - C42
      - South tap 3 held 480 registers in release-j, split into four parts of 120, and the tree builder gave each part 16 leaf buffers where parts of 106 to 111 registers got 8. Each part's buffer drove 0.198 pF in 0.90 ns at ss, behind the quarter buffer's 0.97 ns, and on the extraction those parts came about 0.2 ns later than at the clock tree stage's global route, which had read 3.28 ns. They set clk_core's insertion at 3.505 ns at ss against 3.5, and with the scan_clk path shift-mode insertion at 3.560 ns.
      - serious
-     - Open. Larger tree builder clusters (150 um) gave the same leaf counts (cts-51). Parts sized to the tree builder's leaf count, or leaves built under the tap parts as under the gates, are the next attempts.
+     - Open. Larger tree builder clusters (150 um) gave the same leaf counts (cts-51). Sections split at 100 registers gave south tap 3 eight parts of 60 under 8 leaves each (cts-52), which global route cannot judge, since it read the old parts 0.2 ns early; that change in a full run, or leaves built under the tap parts as under the gates, are the next attempts.
      - release-j (signoff-18): clk_core insertion 3.505 ns and skew 0.579 ns at ss, shift-mode insertion 3.560 ns and skew 0.903 ns; on the pending list (clock_insertion, shift_clock)
 
 Review of the closure redesign

@@ -262,6 +262,15 @@ cts-50, groute-53
 cts-51
     The tree builder alone, with its clusters bounded at 150 um instead of 100. Every tap net got as many leaf buffers as with 100 um: 16 under each of south tap 3's four parts of 120 registers and under north tap 1's two parts, 8 under the parts of 106 to 111 registers. The bound does not decide the leaf count here. Not taken.
 
+cts-52, groute-54
+    Sections of more than 100 registers split into parts of 100 or fewer (150 before). South tap 3's 480 registers then lie in eight parts of 60, each under 8 tree builder leaves (its part buffers' nets span 31 to 106 um), and clock_south_quarter_1_net carries 12 loads instead of 8. At global route (``CLOCK_PARASITICS=global_route``)::
+
+        clk_core     ss       6210  3.178  1.909  3.374  |        5867  3.222  3.022  3.374  0.352
+        hclk         ss        282  2.816  2.672  2.951  |         282  2.816  2.672  2.951  0.280
+        scan_clk     ss       6680  3.216  1.970  3.435  |        6337  3.255  2.711  3.435  0.723   (shift mode)
+
+    On the guides the tap parts read as they did in groute-52 (3.22 to 3.29 ns before padding, against 3.23 to 3.27), which is where release-j's extraction later differed by 0.2 ns, so global route cannot judge this change; hclk's skew came out at 0.280 ns (0.142 in groute-52), profile_early again over its window (to 2.995 ns), and hold at ss -0.393 ns at global route (left to the routed ECO, as every run's). Not in a full run.
+
 On release-j's extraction, south tap 3's four parts were clk_core's latest branches (means 3.56 to 3.65 ns by the late arrival at ss, against 3.28 ns at global route in the clock tree stage). Each part's buffer drove its 16 leaves with 0.198 pF in 0.90 ns, behind the quarter buffer's 0.97 ns (release-i: 8 leaves, 0.104 pF, 0.70 ns). That sets clk_core's insertion (review item C42).
 
 Not checked

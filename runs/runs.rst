@@ -980,6 +980,17 @@ Every run of the flow that reached a checkpoint, newest last. Timing is at ss_10
      - 
      - 
      - :doc:`clock`
+   * - cts-52, groute-54
+     - release-j's scanned database with sections split at 100 registers: south tap 3 in eight parts of 60 under 8 leaves each, quarter net 12 loads; clk_core 3.374 / 0.352 ns, hclk skew 0.280 ns, shift mode 3.435 / 0.723 ns at global route
+     - 2
+     - 69,196
+     - -0.689 (global route)
+     - -40.64
+     - -0.393 ss, -0.123 ff
+     - 0
+     - 
+     - 
+     - :doc:`clock`
    * - signoff-19
      - ``signoff run --release`` on release-j's database with the pending list of commit 474749e: SIGNOFF PASS (31 passed, record included); release 1.4
      - 2

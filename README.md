@@ -77,7 +77,7 @@ The SRAMs have a typical view only, so every SRAM-dependent timing figure is an 
 
 Open items and known weaknesses at this commit, each described in the specification, the design review or the run records:
 
-- Clock insertion and groups (pending rows clock_insertion, profile_early and shift_clock): in release-j clk_core's insertion is 3.505 ns at ss against 3.5, profile_early's latest member 2.866 ns against 2.85, and in shift mode scan_clk's insertion 3.560 ns and its skew 0.903 ns. South tap 3's four parts of 120 registers, which the tree builder gave 16 leaves each, set the insertion in both modes (review item C42), the long training profile's capture registers set profile_early and the capture lag of 0.194 ns, and the hclk domain, 0.39 ns short of clk_core's mean in shift mode, sets the early end there. A lead of 0.1 ns on the hclk scan line took the shift-mode skew at global route from 0.698 to 0.480 ns (cts-50) and has not been in a full run. Shift-mode insertion or skew has missed in release-h, release-i and release-j, each time for a different cause.
+- Clock insertion and groups (pending rows clock_insertion, profile_early and shift_clock): in release-j clk_core's insertion is 3.505 ns at ss against 3.5, profile_early's latest member 2.866 ns against 2.85, and in shift mode scan_clk's insertion 3.560 ns and its skew 0.903 ns. South tap 3's four parts of 120 registers, which the tree builder gave 16 leaves each, set the insertion in both modes (review item C42), the long training profile's capture registers set profile_early and the capture lag of 0.194 ns, and the hclk domain, 0.39 ns short of clk_core's mean in shift mode, sets the early end there. A lead of 0.1 ns on the hclk scan line took the shift-mode skew at global route from 0.698 to 0.480 ns (cts-50), and sections split at 100 registers put 8 leaves under each of south tap 3's parts (cts-52); neither has been in a full run, and global route cannot show the 0.2 ns by which those parts came late on the extraction. Shift-mode insertion or skew has missed in release-h, release-i and release-j, each time for a different cause.
 - The groups, the delay stages and the tap parts move by up to 0.2 ns between a tree's global route and its extraction (runs/clock.rst, review items C37 and C42), so a tree that meets every clock target at global route can miss on the routed database.
 - release-j's first pass built every stage from an empty build folder at commit 550d658; its ECO rounds and sign-off were rebuilt at commit 9d94067 in the same build folder. No run has built 9d94067's flow from an empty build folder in one go.
 - Clock pin slew at tt is 149.8 ps against 150 on a lockup latch's gate, and the worst SRAM output 27.31 fF against 27.56 at ss: both pass with little to spare.
@@ -121,7 +121,7 @@ The budget is four threads, two sign-off jobs for the function checks and two Op
 | early sign-off: lock, placement, exceptions, constrained, sdc | 5 passed | 98 s |
 | `.ci/run`, both halves | pass | 12 min 40 s |
 
-Run ci-6 repeated it on the release 1.0 commit, on an otherwise idle machine: every step passed in 14 min 10 s. Run ci-7 repeated it on the release 1.1 commit (2ac0529), in a fresh clone with an empty home folder on an otherwise idle machine: every step passed in 16 min 14 s. Run ci-8 repeated it on commit bd61cdb (the records of release-d), in a fresh clone with an empty home folder, with an eight-thread clock tree run beside it: every step passed in 17 min 7 s. Run ci-10 repeated it on commit 2e4be37, in a fresh clone with an empty home folder, beside a full run's ECO at eight threads: `.ci/run` exited 0 after 15 min 46 s. Run ci-11 repeated it on commit 4ca3e2e (the records of release-e), in a fresh clone with an empty home folder on an otherwise idle machine: `.ci/run` exited 0 after 13 min 0 s. Run ci-12 repeated it on commit bc7a648, in a fresh clone with an empty home folder, beside the start of a full run at eight threads: `.ci/run` exited 0 after 11 min 29 s. Run ci-13 repeated it on commit ef904b3 (the records of release-h), in a fresh clone with an empty home folder, beside the release check and `make views` on release-h's database: `.ci/run` exited 0 after 15 min 9 s. Run ci-14 repeated it on the release 1.2 commit (40f9880), in a fresh clone with an empty home folder on an otherwise idle machine: `.ci/run` exited 0 after 16 min 21 s. Run ci-15 repeated it on commit eebc016 (release-i's flow and RTL), in a fresh clone with an empty home folder, beside release-i's ECO at twelve threads: `.ci/run` exited 0 after 14 min 18 s, with `make rdc` in the function half. Run ci-16 repeated it on commit 9d94067 (release-j's flow and RTL), in a fresh clone with an empty home folder, beside release-j's ECO rounds at twelve threads: `.ci/run` exited 0 after 12 min 45 s.
+Run ci-6 repeated it on the release 1.0 commit, on an otherwise idle machine: every step passed in 14 min 10 s. Run ci-7 repeated it on the release 1.1 commit (2ac0529), in a fresh clone with an empty home folder on an otherwise idle machine: every step passed in 16 min 14 s. Run ci-8 repeated it on commit bd61cdb (the records of release-d), in a fresh clone with an empty home folder, with an eight-thread clock tree run beside it: every step passed in 17 min 7 s. Run ci-10 repeated it on commit 2e4be37, in a fresh clone with an empty home folder, beside a full run's ECO at eight threads: `.ci/run` exited 0 after 15 min 46 s. Run ci-11 repeated it on commit 4ca3e2e (the records of release-e), in a fresh clone with an empty home folder on an otherwise idle machine: `.ci/run` exited 0 after 13 min 0 s. Run ci-12 repeated it on commit bc7a648, in a fresh clone with an empty home folder, beside the start of a full run at eight threads: `.ci/run` exited 0 after 11 min 29 s. Run ci-13 repeated it on commit ef904b3 (the records of release-h), in a fresh clone with an empty home folder, beside the release check and `make views` on release-h's database: `.ci/run` exited 0 after 15 min 9 s. Run ci-14 repeated it on the release 1.2 commit (40f9880), in a fresh clone with an empty home folder on an otherwise idle machine: `.ci/run` exited 0 after 16 min 21 s. Run ci-15 repeated it on commit eebc016 (release-i's flow and RTL), in a fresh clone with an empty home folder, beside release-i's ECO at twelve threads: `.ci/run` exited 0 after 14 min 18 s, with `make rdc` in the function half. Run ci-16 repeated it on commit 9d94067 (release-j's flow and RTL), in a fresh clone with an empty home folder, beside release-j's ECO rounds at twelve threads: `.ci/run` exited 0 after 12 min 45 s. Run ci-17 repeated it on the release 1.4 commit (bc5bdee), in a fresh clone with an empty home folder, beside a four-thread clock tree experiment: `.ci/run` exited 0 after 11 min 27 s.
 
 The whole flow and the sign-off are run by:
 
