@@ -517,7 +517,7 @@ A write to a read-only register or a memory window is ignored and completes with
      - OFDM_PROFILE1
      - RO
      - clk_core
-     - 256 words, long-training window: word (n/2) mod 256 holds [11:0] I and [23:12] Q of the decimated sample at history index n, [30:24] its long-training magnitude, and [31] its hold (see Metrics and mode decision). With R + jI half the correlation of the signs of the 64 derotated samples ending at this one with the sign words 0x862467D937CC48C2 (real) and 0x3084FC1E0F81BDE6 (imaginary), whose bit m is 1 where sample m of the long training symbol is negative and whose bit 0 meets the oldest of the 64 samples, the magnitude is the larger of abs(R) and abs(I) plus half the smaller (floor), 0 to 96. A zero component counts as positive, in the sign words and in the derotated samples. The samples are derotated by the CFO estimate after the decision and not before
+     - 256 words, long-training window: word (n/2) mod 256 holds [11:0] I and [23:12] Q of the decimated sample at history index n, [30:24] its long-training magnitude, and [31] its hold (see Metrics and mode decision). With R + jI half the correlation of the signs of the 64 derotated samples ending at this one with the sign words 0x862467D937CC48C2 (real) and 0x3084FC1E0F81BDE6 (imaginary), whose bit m is 1 where sample m of the long training symbol is negative and whose bit 0 meets the oldest of the 64 samples, the magnitude is the larger of abs(R) and abs(I) plus half the smaller (floor), 0 to 96. A zero component counts as positive, in the sign words and in the derotated samples. The samples pass the block's derotator, with the CFO estimate after the decision and with phase 0 before it. Its residual of up to 3.6 degrees can flip components near an axis, so the magnitude is approximate and its exact value is free.
 
 CTRL.enable starts the search. The first search begins once the profiles have been cleared after the core reset (3.2 us), 8 samples behind the writer, and every later search likewise after the clear that follows a hand-off or a restart. A profile word is written when the next sample arrives, so the newest word can still hold its previous value, and words whose samples precede the start of the search hold no defined value. Clearing CTRL.enable ends any hand-off as an abort does, and stops the engine after the clear. Writing 1 to CTRL.enable when it is already 1 changes nothing.
 
