@@ -516,6 +516,8 @@ dict for {group iterms} $early {
         dict lappend macro_members $owner $iterm
     }
 }
+set line_branches {}
+set line_group {}
 set index 0
 dict for {macro iterms} $macro_members {
     set group [dict get $group_of $macro]
@@ -554,7 +556,9 @@ dict for {macro iterms} $macro_members {
         foreach input $inputs {
             $input connect $net
             dict set branches [[$input getInst] getName] [list [$net getName] [list $input] $group [sinks_below $input]]
+            dict lappend line_branches ${name}_$face [[$input getInst] getName]
         }
+        dict set line_group ${name}_$face $group
     }
     incr index
 }
@@ -746,8 +750,8 @@ foreach gate $gates {
 # global router needed 62 rounds to clear its overflow (13 in release-d),
 # sent a gate copy's branch net up to the north band and back (insertion
 # 3.97 ns, runs cts-40 and cts-41); with the lines at the default width it
-# needed 13 and the insertion was 3.42 ns at global route (run cts-42). The routed ECO takes the rule off the
-# trunk too before it routes the trunk again.
+# needed 13 and the insertion was 3.42 ns at global route (run cts-42). The
+# trunk keeps the rule through the routed ECO.
 create_ndr -name clock_trunk -width {met3 0.6 met4 0.6} -spacing {met3 0.6 met4 0.6}
 foreach net $trunk_nets {
     assign_ndr -ndr clock_trunk -net [$net getName]
@@ -1145,6 +1149,38 @@ proc learn {gains} {
 # goes to that mean plus its offset.
 measure
 sta::worst_slack_cmd max
+
+# Late profile lines
+# A profile line whose latest branch comes more than half the group's
+# window (0.125 ns) after the group's plan before any delay stage has its
+# driver moved from the face's group feed to the mux itself, a stage
+# ahead, and its branches are padded like any other. On the feed, the
+# north line of profile 0, 2.5 mm long, brought its branches to 2.68 to
+# 2.99 ns against a plan of 2.60 ns (run cts-49), and its capture
+# registers were profile_early's latest members on the extraction (2.866 ns
+# against a window that ends at 2.85; review item C43); the north line of
+# profile 3 came to 2.74 to 2.80 ns. Each driver moved is one clkbuf_16
+# input more on the mux, about 0.02 ns for every sink.
+set late_line 0.125
+set rehung 0
+dict for {driver names} $line_branches {
+    set group [dict get $line_group $driver]
+    if {$group ne "profile_early"} continue
+    set latest 0.0
+    foreach name $names {
+        set latest [expr {max($latest, [branch_mean [lindex [dict get $branches $name] 3] ss])}]
+    }
+    set plan [expr {$mean_latency + [dict get $schedule $group]}]
+    if {$latest > $plan + $late_line} {
+        move_pin [[$block findInst $driver] findITerm A] $core_clock
+        incr rehung
+        puts [format "late line %-28s latest branch %.3f ns, plan %.3f: on the mux" $driver $latest $plan]
+    }
+}
+if {$rehung > 0} {
+    measure
+    sta::worst_slack_cmd max
+}
 set natural 0.0
 dict for {name entry} $branches {
     lassign $entry net load_pins group sinks
@@ -1304,13 +1340,16 @@ estimate_parasitics -placement
 # 1.5 ns against clk_core near 3 ns at ss). Delay stages on the adc_clk and
 # hclk muxes' scan inputs bring each domain's mean scan_clk arrival to
 # within a stage of clk_core's. Functional mode doesn't pass through them.
-# Both are brought to 0.3 ns short of it: at global route the hclk domain
-# came 0.35 ns after its placement estimate in shift mode, clk_core's
-# within 0.05 ns, and set the shift-mode insertion (3.76 ns at ss, run
-# groute-30); with hclk so brought, adc_clk's domain, 0.3 ns after its
-# estimate, set it instead (3.64 ns, run groute-31).
+# adc_clk's domain is brought to 0.3 ns short of it: 0.3 ns after its
+# estimate at global route, it set the shift-mode insertion with less lead
+# (3.64 ns, run groute-31). hclk's is brought to 0.1 ns short: on feeds of
+# its own (run release-j) its domain stayed 0.39 ns short of clk_core's
+# mean, less than a stage short of a 0.3 ns lead, and set the shift-mode
+# skew (0.903 ns at ss on the extraction); with a lead of 0.1 ns its line
+# got a stage and the skew at global route fell from 0.698 to 0.480 ns
+# (run cts-50).
 set scan_targets [list clock_scan_adc $adc_sinks clock_scan_ahb $ahb_loads]
-set scan_lead {clock_scan_adc 0.3 clock_scan_ahb 0.3}
+set scan_lead {clock_scan_adc 0.3 clock_scan_ahb 0.1}
 for {set round 0} {$round < 6} {incr round} {
     sta::worst_slack_cmd max
     set core_mean [branch_mean $unscheduled ss scan_clk]

@@ -47,20 +47,23 @@ report_checks -path_delay min -group_path_count 20 -format end -scenes {ss ff} >
 report_check_types -max_slew -max_capacitance -violators -scenes ss > $reports/${eco_out}_drv_before.txt
 
 # Trunk nets
-# The clock trunk's nets carry a rule of twice the width and spacing. In run
-# route-4 the detailed router left 15 of them open at antenna diodes it had
-# added and broke met3 and met4 minimum area on them, while its own check
-# passed, so sign-off found the opens and could not extract those nets.
-# They lose the rule and their wires before the incremental route, which
-# stops on a pin that its net's wire no longer reaches (GRT-0703).
+# The clock trunk's nets keep their rule of twice the width and spacing,
+# and their wires unless their pins change. Taken off with the wires before
+# the incremental route (a cure for opens that the detailed router of run
+# route-4 had left at its antenna diodes on those nets, which the routing
+# check finds no more on the main route: run release-j's route.odb), the
+# rule cost the latest branch 0.3 ns: south tap 3's parts came at 3.27 ns
+# at ss on route.odb and at 3.57 ns after the three rounds, where the
+# quarter net's wire to them went from 0.05 to 0.20 ns, and clk_core's
+# insertion rose from 3.321 to 3.505 ns (sign-off's extraction of both).
 #
-# Clock nets routed far round go with them. Clearing overflow, the global
+# Clock nets routed far round lose their wires. Clearing overflow, the global
 # router sent a gate copy's branch net, from (1,947, 166) to leaves 520 um
 # east and 260 um west, up to the north band and back: 0.68 pF, 1.2 ns of
 # slew at its far leaf and 3.97 ns of insertion (runs cts-40 and cts-41),
-# and routing it again in the same global route took the same way. Here
-# the trunk nets give up their wider wires first. A clock net counts as
-# routed far round when its guides reach more than 100 um beyond its pins.
+# and routing it again in the same global route took the same way. A
+# clock net counts as routed far round when its guides reach more than
+# 100 um beyond its pins.
 proc routed_far_round {net} {
     set dbu [[ord::get_db_block] getDbUnitsPerMicron]
     set guides [$net getGuides]
@@ -76,23 +79,20 @@ proc routed_far_round {net} {
         [tcl::mathfunc::max {*}[lmap b $boxes {$b yMax}]] - [tcl::mathfunc::max {*}[lmap b $pins {$b yMax}]])}]
     return [expr {$beyond > 100 * $dbu}]
 }
-set widened {}
 set far_round {}
+set trunk 0
 foreach net [$block getNets] {
-    set wide [expr {[$net getNonDefaultRule] ne "NULL"}]
-    if {!$wide && ([$net getSigType] ne "CLOCK" || ![routed_far_round $net])} continue
-    if {$wide} {
-        $net setNonDefaultRule NULL
-    } else {
-        lappend far_round [$net getName]
+    if {[$net getNonDefaultRule] ne "NULL"} {
+        incr trunk
     }
+    if {[$net getSigType] ne "CLOCK" || ![routed_far_round $net]} continue
     set wire [$net getWire]
     if {$wire ne "NULL"} {
         odb::dbWire_destroy $wire
     }
-    lappend widened $net
+    lappend far_round $net
 }
-puts "ECO: [llength $far_round] clock nets routed far round: $far_round"
+puts "ECO: [llength $far_round] clock nets routed far round: [lmap net $far_round {$net getName}]"
 
 # Cells and connections before the ECO
 set before {}
@@ -494,7 +494,7 @@ foreach net [$block getNets] {
     }
 }
 
-foreach net $widened {
+foreach net $far_round {
     dict set touched [$net getName] $net
 }
 dict for {name net} $touched {
@@ -503,7 +503,7 @@ dict for {name net} $touched {
         odb::dbWire_destroy $wire
     }
 }
-puts "ECO: $changed new, resized or moved cells, [llength $widened] trunk nets at the default width, [dict size $touched] nets routed again"
+puts "ECO: $changed new, resized or moved cells, $trunk trunk nets keep their rule, [dict size $touched] nets routed again"
 global_route -end_incremental -congestion_report_file $reports/${eco_out}_congestion.rpt
 
 puts [exec cat $reports/${eco_out}_slack.txt]
