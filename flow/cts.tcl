@@ -1147,22 +1147,22 @@ proc learn {gains} {
 # short of the latest of them if that is later, which keeps their skew
 # within 0.6 ns without delaying the rest more than that needs. Each group
 # goes to that mean plus its offset.
-measure
-sta::worst_slack_cmd max
-
 # Late profile lines
 # A profile line whose latest branch comes more than half the group's
-# window (0.125 ns) after the group's plan before any delay stage has its
-# driver moved from the face's group feed to the mux itself, a stage
-# ahead, and its branches are padded like any other. On the feed, the
-# north line of profile 0, 2.5 mm long, brought its branches to 2.68 to
-# 2.99 ns against a plan of 2.60 ns (run cts-49), and its capture
-# registers were profile_early's latest members on the extraction (2.866 ns
-# against a window that ends at 2.85; review item C43); the north line of
-# profile 3 came to 2.74 to 2.80 ns. Each driver moved is one clkbuf_16
-# input more on the mux, about 0.02 ns for every sink.
+# window (0.125 ns) after the group's plan, on placement parasitics before
+# any delay stage, has its driver moved from the face's group feed to the
+# mux itself, a stage ahead, and its branches are padded like any other.
+# On the feed, the north line of profile 0, 2.5 mm long, brought its
+# branches to 2.68 to 2.99 ns at global route against a plan of 2.60 ns
+# (run cts-49), and its capture registers were profile_early's latest
+# members on the extraction (2.866 ns against a window that ends at 2.85;
+# review item C43); the north line of profile 3 came to 2.74 to 2.80 ns.
+# Each driver moved is one clkbuf_16 input more on the mux, about 0.02 ns
+# for every sink. The move comes before the first global route: made
+# after one, the next global route left pins without routes (EST-0026) and
+# the first delay stage stopped the session (EST-0104).
 set late_line 0.125
-set rehung 0
+sta::worst_slack_cmd max
 dict for {driver names} $line_branches {
     set group [dict get $line_group $driver]
     if {$group ne "profile_early"} continue
@@ -1171,16 +1171,17 @@ dict for {driver names} $line_branches {
         set latest [expr {max($latest, [branch_mean [lindex [dict get $branches $name] 3] ss])}]
     }
     set plan [expr {$mean_latency + [dict get $schedule $group]}]
-    if {$latest > $plan + $late_line} {
+    set moved [expr {$latest > $plan + $late_line}]
+    if {$moved} {
         move_pin [[$block findInst $driver] findITerm A] $core_clock
-        incr rehung
-        puts [format "late line %-28s latest branch %.3f ns, plan %.3f: on the mux" $driver $latest $plan]
     }
+    puts [format "profile line %-28s latest branch %.3f ns on placement, plan %.3f%s" $driver $latest $plan [expr {$moved ? ": on the mux" : ""}]]
 }
-if {$rehung > 0} {
-    measure
-    sta::worst_slack_cmd max
-}
+estimate_parasitics -placement
+
+measure
+sta::worst_slack_cmd max
+
 set natural 0.0
 dict for {name entry} $branches {
     lassign $entry net load_pins group sinks

@@ -47,22 +47,24 @@ report_checks -path_delay min -group_path_count 20 -format end -scenes {ss ff} >
 report_check_types -max_slew -max_capacitance -violators -scenes ss > $reports/${eco_out}_drv_before.txt
 
 # Trunk nets
-# The clock trunk's nets keep their rule of twice the width and spacing,
-# and their wires unless their pins change. Taken off with the wires before
-# the incremental route (a cure for opens that the detailed router of run
-# route-4 had left at its antenna diodes on those nets, which the routing
-# check finds no more on the main route: run release-j's route.odb), the
-# rule cost the latest branch 0.3 ns: south tap 3's parts came at 3.27 ns
-# at ss on route.odb and at 3.57 ns after the three rounds, where the
-# quarter net's wire to them went from 0.05 to 0.20 ns, and clk_core's
-# insertion rose from 3.321 to 3.505 ns (sign-off's extraction of both).
+# The clock trunk's nets keep their rule of twice the width and spacing
+# and are routed again with it. With the rule taken off before the
+# incremental route (a cure for 15 opens at antenna diodes after run eco-5),
+# the default-width trunk cost the latest branch 0.3 ns: south tap 3's parts
+# came at 3.27 ns at ss on release-j's route.odb and at 3.57 ns after its
+# three rounds, the quarter net's wire to them went from 0.05 to 0.20 ns,
+# and clk_core's insertion rose from 3.321 to 3.505 ns (sign-off's
+# extraction of both). With the rule and the wires kept, the incremental
+# detailed route left 19 trunk and tap nets open whose pins had not changed
+# (run eco-35, on release-j's route.odb), so their wires go and the router
+# lays them afresh, as the main route does without a fault.
 #
-# Clock nets routed far round lose their wires. Clearing overflow, the global
-# router sent a gate copy's branch net, from (1,947, 166) to leaves 520 um
-# east and 260 um west, up to the north band and back: 0.68 pF, 1.2 ns of
-# slew at its far leaf and 3.97 ns of insertion (runs cts-40 and cts-41),
-# and routing it again in the same global route took the same way. A
-# clock net counts as routed far round when its guides reach more than
+# Clock nets routed far round lose their wires too. Clearing overflow, the
+# global router sent a gate copy's branch net, from (1,947, 166) to leaves
+# 520 um east and 260 um west, up to the north band and back: 0.68 pF,
+# 1.2 ns of slew at its far leaf and 3.97 ns of insertion (runs cts-40 and
+# cts-41), and routing it again in the same global route took the same way.
+# A clock net counts as routed far round when its guides reach more than
 # 100 um beyond its pins.
 proc routed_far_round {net} {
     set dbu [[ord::get_db_block] getDbUnitsPerMicron]
@@ -80,19 +82,22 @@ proc routed_far_round {net} {
     return [expr {$beyond > 100 * $dbu}]
 }
 set far_round {}
-set trunk 0
+set rerouted {}
 foreach net [$block getNets] {
     if {[$net getNonDefaultRule] ne "NULL"} {
-        incr trunk
+        # trunk net: routed again with its rule
+    } elseif {[$net getSigType] eq "CLOCK" && [routed_far_round $net]} {
+        lappend far_round [$net getName]
+    } else {
+        continue
     }
-    if {[$net getSigType] ne "CLOCK" || ![routed_far_round $net]} continue
     set wire [$net getWire]
     if {$wire ne "NULL"} {
         odb::dbWire_destroy $wire
     }
-    lappend far_round $net
+    lappend rerouted $net
 }
-puts "ECO: [llength $far_round] clock nets routed far round: [lmap net $far_round {$net getName}]"
+puts "ECO: [llength $far_round] clock nets routed far round: $far_round"
 
 # Cells and connections before the ECO
 set before {}
@@ -494,7 +499,7 @@ foreach net [$block getNets] {
     }
 }
 
-foreach net $far_round {
+foreach net $rerouted {
     dict set touched [$net getName] $net
 }
 dict for {name net} $touched {
@@ -503,7 +508,7 @@ dict for {name net} $touched {
         odb::dbWire_destroy $wire
     }
 }
-puts "ECO: $changed new, resized or moved cells, $trunk trunk nets keep their rule, [dict size $touched] nets routed again"
+puts "ECO: $changed new, resized or moved cells, [expr {[llength $rerouted] - [llength $far_round]}] trunk nets routed again with their rule, [dict size $touched] nets routed again"
 global_route -end_incremental -congestion_report_file $reports/${eco_out}_congestion.rpt
 
 puts [exec cat $reports/${eco_out}_slack.txt]
