@@ -139,9 +139,60 @@ proc worst_lag {sinks corner {shift 0}} {
     return $worst
 }
 
+# Late profile lines
+# The clock tree stage moves a profile line from its face's group feed to
+# the mux when the line comes more than 0.125 ns after the plan on placement
+# parasitics. The north line of profile 3 stayed on its feed at 2.711 ns
+# there and came to 2.74 to 2.79 ns at global route (run cts-54), within
+# 0.015 ns of the window's end. Here a profile line driver on a group feed
+# whose latest sink is less than 0.05 ns inside the window at ss or ff is
+# moved to the feed's own input, the mux output, which takes the feed's
+# stage (about 0.3 ns at ss) off its sinks, where they must then stay
+# 0.05 ns inside the window. The moved nets' wires go with the ECO's other
+# changed nets, and their sinks are left out of the early pass below, since
+# their new arrivals are known only from the next extraction, which the
+# next round reads. On run eco-36's database the north line of profile 0
+# (2.589 to 2.860 ns at ss) stays on its feed, as 0.328 ns less would take
+# its earliest sink out of the window.
+proc move_late_lines {} {
+    global block skew_schedule group_tolerance group_margin
+    set moved {}
+    foreach inst [$block getInsts] {
+        if {![regexp {^clock_profile_[0-9]+_(north|south)$} [$inst getName]]} continue
+        set input [$inst findITerm A]
+        set feed [[$input getNet] getFirstDriverInst]
+        if {$feed eq "NULL" || ![string match clock_group_feed_* [$feed getName]]} continue
+        set sinks [cone_sinks $inst]
+        if {[llength $sinks] == 0} continue
+        lassign [dict get $skew_schedule profile_early] plan_ss plan_ff
+        lassign [cone_span $sinks ss] first last
+        lassign [cone_span $sinks ff] first_ff last_ff
+        if {$last <= $plan_ss + $group_tolerance - $group_margin && $last_ff <= $plan_ff + $group_tolerance - $group_margin} continue
+        # The sinks must stay inside the window with the same margin once
+        # the feed's stage is gone.
+        set stage_ss [expr {[core_arrival $input ss] - [core_arrival [$feed findITerm A] ss]}]
+        set stage_ff [expr {[core_arrival $input ff] - [core_arrival [$feed findITerm A] ff]}]
+        if {$first - $stage_ss < $plan_ss - $group_tolerance + $group_margin || $first_ff - $stage_ff < $plan_ff - $group_tolerance + $group_margin} {
+            puts [format "ECO: %s (profile_early) at %.3f to %.3f ns at ss stays on %s: %.3f ns less would take it out of the window" \
+                [$inst getName] $first $last [$feed getName] $stage_ss]
+            continue
+        }
+        set source [[$feed findITerm A] getNet]
+        $input disconnect
+        $input connect $source
+        foreach iterm $sinks {
+            dict set moved [$iterm getName] 1
+        }
+        puts [format "ECO: %s (profile_early, %d sinks) at %.3f to %.3f ns at ss (%.3f to %.3f at ff), moved from %s to %s" \
+            [$inst getName] [llength $sinks] $first $last $first_ff $last_ff [$feed getName] [$source getName]]
+    }
+    puts "ECO: [dict size $moved] sinks of late profile lines moved to the mux"
+    return $moved
+}
+
 # The pass runs inside a procedure, so that its variables leave the ECO's
 # own (the cells before the ECO, the nets to route again) alone.
-proc move_early_groups {} {
+proc move_early_groups {{group_moved {}}} {
     global block dbu skew_schedule group_tolerance group_margin group_lag_limit group_cell group_steps
     set group_cones {}
     foreach inst [$block getInsts] {
@@ -154,7 +205,6 @@ proc move_early_groups {} {
     }
     set group_cones [lsort -decreasing -integer -command {apply {{a b} {expr {[llength [lindex $a 2]] - [llength [lindex $b 2]]}}}} $group_cones]
 
-    set group_moved {}
     set group_buffers 0
     foreach cone $group_cones {
         lassign $cone inst group sinks
@@ -209,4 +259,4 @@ proc move_early_groups {} {
     }
     puts "ECO: $group_buffers clock buffers ahead of early skew group lines"
 }
-move_early_groups
+move_early_groups [move_late_lines]
