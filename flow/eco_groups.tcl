@@ -259,4 +259,83 @@ proc move_early_groups {{group_moved {}}} {
     }
     puts "ECO: $group_buffers clock buffers ahead of early skew group lines"
 }
-move_early_groups [move_late_lines]
+# Macro clock pins behind their capture registers
+# The clock tree stage pads a macro's clock pin towards its capture
+# registers and takes its driver down to clkbuf_4 where the latest register
+# still trails, by estimates. In run release-k the long training profile's
+# read-capture registers lay on leaves from 2.416 to 2.663 ns at ss and its
+# clk1 pin at 2.439 ns on the extraction of route.odb, a lag of 0.224 ns
+# against the clock report's 0.2; a smaller driver gains nothing on a pin of
+# 0.007 pF (clkbuf_2 and clkbuf_1 read 2.407 and 2.425 ns). Here a pin
+# whose capture registers trail it by more than 0.17 ns at ss or ff gets
+# clkbuf_2 stages ahead of it, measured after each, up to three, while the
+# pin stays 0.05 ns inside its group's window and not after the latest of
+# those registers. Pins of lines moved above are left to the next round.
+proc delay_lagging_macro_pins {group_moved} {
+    global block dbu skew_schedule group_tolerance group_margin group_lag_limit group_steps
+    set captured {}
+    foreach inst [$block getInsts] {
+        set ck [$inst findITerm CLK]
+        if {$ck eq "NULL"} continue
+        set pin [capture_clock_pin $ck]
+        if {$pin eq "NULL"} continue
+        dict lappend captured [$pin getName] $ck
+    }
+    set stages 0
+    dict for {pin_name registers} $captured {
+        if {[dict exists $group_moved $pin_name]} continue
+        set skip 0
+        foreach iterm $registers {
+            if {[dict exists $group_moved [$iterm getName]]} {
+                set skip 1
+            }
+        }
+        if {$skip} continue
+        lassign [split $pin_name /] macro_name term
+        set pin [[$block findInst $macro_name] findITerm $term]
+        set group [expr {[string match *profile* [[[$pin getNet] getFirstDriverInst] getName]] ? "profile_early" : "history_early"}]
+        lassign [dict get $skew_schedule $group] plan_ss plan_ff
+        sta::worst_slack_cmd max
+        set lag_ss [worst_lag [concat $registers [list $pin]] ss]
+        set lag_ff [worst_lag [concat $registers [list $pin]] ff]
+        if {$lag_ss <= $group_lag_limit && $lag_ff <= $group_lag_limit} continue
+        set before [core_arrival $pin ss]
+        set added 0
+        while {$added < $group_steps && ($lag_ss > $group_lag_limit || $lag_ff > $group_lag_limit)} {
+            set stem macro_delay_${stages}_
+            lassign [pin_point_of $pin] x y
+            insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_2 -net [get_nets [[$pin getNet] getName]] \
+                -load_pins [list [sta::find_pin $pin_name]] \
+                -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+                -buffer_name $stem -net_name ${stem}net
+            set buffer [[$pin getNet] getFirstDriverInst]
+            if {$buffer eq "NULL" || ![string match $stem* [$buffer getName]]} {
+                error "ECO: insert_buffer put no $stem* ahead of $pin_name"
+            }
+            [[$buffer findITerm X] getNet] setSigType CLOCK
+            incr stages
+            incr added
+            sta::worst_slack_cmd max
+            set lag_ss [worst_lag [concat $registers [list $pin]] ss]
+            set lag_ff [worst_lag [concat $registers [list $pin]] ff]
+            set at [core_arrival $pin ss]
+            set latest [tcl::mathfunc::max {*}[lmap iterm $registers {core_arrival $iterm ss}]]
+            if {$at > $plan_ss + $group_tolerance - $group_margin || $at > $latest} {
+                puts [format "ECO: WARNING %s at %.3f ns at ss after %d stages (latest register %.3f)" $pin_name $at $added $latest]
+                break
+            }
+        }
+        puts [format "ECO: %s from %.3f to %.3f ns at ss behind %d clkbuf_2, capture lag %.3f ns at ss and %.3f at ff (%d registers)" \
+            $pin_name $before [core_arrival $pin ss] $added $lag_ss $lag_ff [llength $registers]]
+    }
+    puts "ECO: $stages clock buffers ahead of macro clock pins"
+}
+
+proc pin_point_of {iterm} {
+    set box [$iterm getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+set late_moved [move_late_lines]
+move_early_groups $late_moved
+delay_lagging_macro_pins $late_moved

@@ -273,7 +273,50 @@ cts-52, groute-54
 
 On release-j's extraction, south tap 3's four parts were clk_core's latest branches (means 3.56 to 3.65 ns by the late arrival at ss, against 3.28 ns at global route in the clock tree stage). Each part's buffer drove its 16 leaves with 0.198 pF in 0.90 ns, behind the quarter buffer's 0.97 ns (release-i: 8 leaves, 0.104 pF, 0.70 ns). That sets clk_core's insertion (review item C42).
 
+The trunk through the routed ECO
+--------------------------------
+
+The clock report on release-j's route.odb, before any ECO round, with the sign-off command's extraction of it (``SPEF_SS`` and ``SPEF_FF``)::
+
+    clk_core     ss       6210  3.064  1.902  3.321  |        5867  3.105  2.830  3.321  0.491
+    profile_early  ss      2.600  2.558  2.364  2.844  227
+    scan_clk     ss       6680  3.102  1.957  3.377  |        6337  3.139  2.666  3.377  0.711   (shift mode)
+
+against 3.505 ns of insertion on its final database. Along the path to ``stat_cfo[10]_reg`` at ss the quarter buffer's input wire went from 0.149 to 0.215 ns and its output wire to south tap 3's first part from 0.047 to 0.200 ns (0.278 to 0.321 pF of wire), and the branch from 3.273 to 3.572 ns: the first ECO round takes the trunk's rule of twice the width and spacing off and routes the trunk again at the default width. The rule came off after run eco-5, whose route left 15 trunk nets open at antenna diodes; the routing check passes release-j's route.odb, where the main route laid the trunk with the rule. Three trials on release-j's route.odb, each with the sign-off command's extraction of its first round:
+
+eco-35
+    The trunk keeps its rule and its wires. The round's detailed route left 19 trunk and tap nets with no or partial parasitics (``clock_south_tap_3_0_net`` among them), whose pins had not changed; the parasitics check failed and the round stopped there.
+
+eco-36
+    The trunk keeps its rule and loses its wires, so the router lays it afresh with the rule, as the main route does. The parasitics check passes (no open net), 42 trunk nets and 9 clock nets that went far round were routed again, and the clock report on eco.odb reads::
+
+        clk_core     ss       6210  3.089  1.906  3.315  |        5867  3.128  2.839  3.315  0.476
+        profile_early  ss      2.600  2.641  2.444  2.871  227
+        scan_clk     ss       6680  3.125  1.961  3.370  |        6337  3.159  2.673  3.370  0.698   (shift mode)
+
+    clk_core's insertion falls from 3.505 to 3.315 ns. profile_early and shift-mode skew still miss on this tree (release-j's). Taken (commit "Clock tree: late profile lines move to the mux ...").
+
+Late profile lines and the hclk scan lead (release-k)
+-----------------------------------------------------
+
+release-j's clock tree stage put profile 0's north line, 2.5 mm from its driver at the root, at 2.68 to 2.99 ns before padding against a plan of 2.60 ns, and its capture registers were profile_early's latest members on the extraction. A profile line whose latest branch is more than 0.125 ns (half the window) after the plan before any delay stage now has its driver moved from the face's group feed to the mux, a stage earlier; the hclk scan line's lead is 0.1 ns (cts-50).
+
+cts-53
+    The move made after the first global route: the next global route left pins without routes (EST-0026, over 1,000 warnings) and the first delay stage stopped the session (EST-0104, inconsistent parasitics state). The move now comes before the first global route, on placement parasitics.
+
+cts-54, groute-55
+    On placement parasitics profile 0's north line reached 2.944 ns and moved to the mux; profile 3's north line reached 2.711 ns and stayed on its feed. After padding, profile 0's north forks came at 2.56 to 2.75 ns and profile 3's at 2.74 to 2.79 ns; the hclk scan line got one stage. 187 clock delay cells. At global route (``CLOCK_PARASITICS=global_route``)::
+
+        clk_core     ss       6210  3.189  1.905  3.364  |        5867  3.233  3.083  3.364  0.282
+        hclk         ss        282  2.787  2.677  2.823  |         282  2.787  2.677  2.823  0.147
+        profile_early  ss      2.600  2.644  2.509  2.837  227
+        history_early  ss      2.000  2.028  1.905  2.132  116
+        capture lag  ss     worst 0.195 ns at u_ofdm.ltf_bus_data\[28\]_reg (325 registers)
+        scan_clk     ss       6680  3.234  1.965  3.425  |        6337  3.274  2.927  3.425  0.498   (shift mode)
+
+    Every target of the clock report is met at global route, profile_early by 0.013 ns at its latest (profile 3's north line). Since the move works on placement parasitics, the routed ECO now judges each profile line on the extraction as well: a line on a group feed whose latest sink is less than 0.05 ns inside the window at ss or ff moves to the mux, if its sinks then stay 0.05 ns inside (flow/eco_groups.tcl). On eco-36's database that pass leaves profile 0's north line (2.589 to 2.860 ns) on its feed, since 0.328 ns less would take its earliest sink out of the window.
+
 Not checked
 -----------
 
-Every figure above is on placement parasitics or, where marked, global-route parasitics, and the SRAMs have a typical view only, so their clock pins' arrivals at ss and ff are estimates.
+Every figure above is on placement parasitics or, where marked, global-route parasitics or the sign-off command's extraction, and the SRAMs have a typical view only, so their clock pins' arrivals at ss and ff are estimates.
