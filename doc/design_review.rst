@@ -251,8 +251,8 @@ Changes after the first synthesis
    * - C16
      - In run route-4 the detailed router left 15 clock trunk nets, all with the rule of twice the width and spacing, open at antenna diodes that it had added, and broke met3 and met4 minimum area on them, while its own check reported no violation. Sign-off's routing and LVS checks found the opens (signoff-2), and the extraction could not annotate those nets.
      - serious
-     - The routed ECO takes the rule off and routes those nets again at the default width. The clock tree stage should not assign it until a route with diodes is shown clean.
-     - signoff-3 routing, lvs and parasitics checks
+     - The main route lays the trunk with the rule, and the routed ECO destroys the trunk's wires and routes its nets again with the rule, from no wires (C42). Up to release-j the ECO took the rule off instead, which slowed the trunk by up to 0.15 ns.
+     - signoff-3 routing, lvs and parasitics checks; release-k (signoff-20): routing, lvs and parasitics pass with the trunk on the rule
    * - C17
      - The flow's constraints kept the scan inputs (SCD) out of the functional clocks on the reasoning that functional mode holds scan_en at 0, but sign-off's functional mode times them, and a lockup latch's path into a history capture register's scan input missed setup by 1.477 ns (signoff-2).
      - serious
@@ -379,10 +379,20 @@ Changes after the first synthesis
      - A third ECO round (eco3) repairs from the sign-off command's extraction of the second round's database, with the second round's rules; the final stage reads its database.
      - release-j (eco-34): the net buffered at both mouths of its channel, 7 cells changed and 25 nets routed again; signoff-18: no pin over the slew limit at any corner in either mode (worst 0.617 ns at ss)
    * - C42
-     - South tap 3 held 480 registers in release-j, split into four parts of 120, and the tree builder gave each part 16 leaf buffers where parts of 106 to 111 registers got 8. Each part's buffer drove 0.198 pF in 0.90 ns at ss, behind the quarter buffer's 0.97 ns, and on the extraction those parts came about 0.2 ns later than at the clock tree stage's global route, which had read 3.28 ns. They set clk_core's insertion at 3.505 ns at ss against 3.5, and with the scan_clk path shift-mode insertion at 3.560 ns.
+     - South tap 3 held 480 registers in release-j, split into four parts of 120, under 16 tree builder leaves each, and those parts set clk_core's insertion at 3.505 ns at ss against 3.5 on the final database (3.560 ns in shift mode). On release-j's route.odb the same branch came at 3.273 ns and the insertion at 3.321 ns (the sign-off command's extraction of each): the first ECO round took the trunk's rule of twice the width and spacing off and routed the trunk again at the default width, which took the quarter net's wire to the tap parts from 0.047 to 0.200 ns.
      - serious
-     - Open. Larger tree builder clusters (150 um) gave the same leaf counts (cts-51). Sections split at 100 registers gave south tap 3 eight parts of 60 under 8 leaves each (cts-52), which global route cannot judge, since it read the old parts 0.2 ns early; that change in a full run, or leaves built under the tap parts as under the gates, are the next attempts.
-     - release-j (signoff-18): clk_core insertion 3.505 ns and skew 0.579 ns at ss, shift-mode insertion 3.560 ns and skew 0.903 ns; on the pending list (clock_insertion, shift_clock)
+     - The routed ECO keeps the trunk's rule and routes the trunk nets again with it, from no wires (flow/eco.tcl). With the rule and the wires both kept, the round's detailed route left 19 trunk and tap nets open whose pins had not changed (eco-35).
+     - eco-36 on release-j's route.odb: no open net, insertion 3.315 ns at ss after the first round (3.505 ns before); release-k (signoff-20's database): clk_core 3.335 ns and skew 0.472 ns at ss, shift mode 3.391 / 0.492 ns, met
+   * - C43
+     - Each profile line hangs on the group feed of its face. Profile 0's north line, 2.5 mm from its driver, brought its branches to 2.68 to 2.99 ns before padding against a plan of 2.60 ns (cts-49), and its capture registers set profile_early's latest member at 2.866 ns at ss on release-j's final database, past the window's end at 2.85 ns.
+     - serious
+     - The clock tree stage moves a profile line whose latest branch is more than 0.125 ns after the plan on placement parasitics to the mux, a stage earlier, before the first global route; the routed ECO moves a line on a feed whose latest sink is less than 0.05 ns inside the window on the extraction, where its sinks stay 0.05 ns inside (flow/eco_groups.tcl).
+     - cts-54 (groute-55): profile 0's north line moved, profile_early 2.509 to 2.837 ns at ss at global route; route-15: 2.416 to 2.739 ns on the extraction; release-k (signoff-20's database): profile_early 2.422 to 2.756 ns at ss and 0.909 to 1.040 ns at ff, met
+   * - C44
+     - With profile 0's north line on the mux (C43), the long training profile's capture registers lay on leaves from 2.416 to 2.663 ns at ss and its clk1 pin at 2.439 ns on release-k's route.odb: a capture lag of 0.224 ns against 0.2. The clock tree stage's trim had taken the pin's driver to clkbuf_4, and a smaller one gains nothing on a pin of 0.007 pF.
+     - serious
+     - The routed ECO puts clkbuf_2 stages ahead of a macro clock pin whose capture registers trail it by more than 0.17 ns at ss or ff, measured after each, while the pin stays 0.05 ns inside its group's window and not after its latest register (flow/eco_groups.tcl).
+     - trial on route-15 with its extraction: one clkbuf_2, pin at 2.611 ns, lag 0.052 ns at ss and 0.031 ns at ff; release-k: one clkbuf_2 in the first ECO round (eco-39, pin 2.439 to 2.611 ns at ss); capture lag 0.080 ns at ss and 0.036 ns at ff on signoff-20's database, met
 
 Review of the closure redesign
 ------------------------------

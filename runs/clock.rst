@@ -316,6 +316,30 @@ cts-54, groute-55
 
     Every target of the clock report is met at global route, profile_early by 0.013 ns at its latest (profile 3's north line). Since the move works on placement parasitics, the routed ECO now judges each profile line on the extraction as well: a line on a group feed whose latest sink is less than 0.05 ns inside the window at ss or ff moves to the mux, if its sinks then stay 0.05 ns inside (flow/eco_groups.tcl). On eco-36's database that pass leaves profile 0's north line (2.589 to 2.860 ns) on its feed, since 0.328 ns less would take its earliest sink out of the window.
 
+route-15
+    The route.odb of release-k's first start (cts-54 and groute-55 at eight threads, on copies of release-j's scanned database), with the sign-off command's extraction of it (``SPEF_SS`` and ``SPEF_FF``), before any ECO round::
+
+        clk_core     ss       6210  3.048  1.902  3.339  |        5867  3.088  2.864  3.339  0.474
+        hclk         ss        282  2.680  2.573  2.713  |         282  2.680  2.573  2.713  0.140
+        profile_early  ss      2.600  2.553  2.416  2.739  227
+        history_early  ss      2.000  2.017  1.902  2.147  116
+        FAIL  u_ofdm.ltf_bus_data\[0\]_reg trails u_ofdm.u_ltf_corr.u_profile.u_macro/clk1 by 0.224 ns at ss (limit 0.2)
+        scan_clk     ss       6680  3.097  1.957  3.394  |        6337  3.133  2.917  3.394  0.477   (shift mode)
+
+    Insertion, skew, both groups and shift mode are met; the long training profile's capture registers, on profile 0's leaves from 2.416 to 2.663 ns, trail its clk1 pin (2.439 ns, behind the clkbuf_4 that the clock tree stage's trim left) by up to 0.224 ns (five registers over 0.2). A smaller driver gains nothing on that pin (0.007 pF: clkbuf_2 2.407 ns, clkbuf_1 2.425 ns), and one clkbuf_2 ahead of it took the pin to 2.611 ns and the lag to 0.052 ns at ss and 0.031 ns at ff (trial on the same database). The routed ECO now gives a macro clock pin whose capture registers trail it by more than 0.17 ns clkbuf_2 stages ahead of it, measured after each (review item C44). The first ECO chain on route-15 (eco-37, eco-38), on the flow without that pass, was stopped in its third round; the second, with it, ended with its machine, and its build folder with it.
+
+route-16, eco-39
+    release-k from an empty build folder at twelve threads (runs/release.rst): its clock tree stage moved the same line (2.944 ns on placement) and its global route read -0.621 ns at ss, as groute-55, and the clock report on its route.odb with the sign-off command's extraction gave route-15's figures for insertion, skew, both groups, the capture lag (0.224 ns) and shift mode; it lists eight capture registers over 0.2 ns, where route-15's record above says five. In the first ECO round (eco-39) the late-line pass moved nothing, the early pass added nothing, and the macro pass put one clkbuf_2 ahead of the long training profile's clk1 pin (2.439 to 2.611 ns at ss; 32 capture registers) and routed 42 trunk nets again with their rule. The clock report on eco.odb with the sign-off command's extraction of it::
+
+        clk_core     ss       6210  3.064  1.911  3.335  |        5867  3.105  2.864  3.335  0.471
+        hclk         ss        282  2.690  2.583  2.722  |         282  2.690  2.583  2.722  0.140
+        profile_early  ss      2.600  2.552  2.399  2.728  227
+        history_early  ss      2.000  2.014  1.911  2.142  116
+        capture lag  ss     worst 0.081 ns at u_dsss.gen_hyp\[1\].u_corr.bus_rd_data\[1\]_reg (325 registers)
+        scan_clk     ss       6680  3.111  1.966  3.391  |        6337  3.148  2.899  3.391  0.491   (shift mode)
+
+    Every target of the clock report is met after the first round, at ss and at ff (clk_core 1.238 / 0.180 ns, shift mode 1.258 / 0.180 ns at ff).
+
 Not checked
 -----------
 

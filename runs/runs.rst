@@ -1013,5 +1013,71 @@ Every run of the flow that reached a checkpoint, newest last. Timing is at ss_10
      - 0 (router and sky130A_mr.drc)
      - 52.0%
      - :doc:`views`
+   * - eco-35
+     - first ECO round on release-j's route.odb with the trunk's rule and wires kept: 19 trunk and tap nets left open by the round's detailed route, parasitics check failed, round stopped
+     - 2
+     - 69,196
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - :doc:`clock`
+   * - eco-36
+     - first ECO round on release-j's route.odb with the trunk's rule kept and its wires destroyed: no open net, 42 trunk nets routed again with the rule; clock report on its extraction: clk_core 3.315 / 0.476 ns, profile_early 2.444 to 2.871 ns, shift mode 3.370 / 0.698 ns
+     - 2
+     - 69,196
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - :doc:`clock`
+   * - cts-53
+     - release-j's scanned database with late profile lines moved to the mux after the first global route: stopped by EST-0104 at the first delay stage
+     - 2
+     - 69,196
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - :doc:`clock`
+   * - cts-54, groute-55
+     - release-k's first start at eight threads on copies of release-j's scanned database: profile 0's north line on the mux, hclk scan lead 0.1 ns, 187 delay cells; at global route clk_core 3.364 / 0.282 ns, hclk skew 0.147 ns, profile_early 2.509 to 2.837 ns, capture lag 0.195 ns, shift mode 3.425 / 0.498 ns
+     - 2
+     - 69,196
+     - -0.621 (global route)
+     - 
+     - 
+     - 0
+     - 
+     - 
+     - :doc:`clock`
+   * - route-15, eco-37, eco-38
+     - cts-54's detailed route: +0.116 ns at ss before the ECO; clock report on its extraction: clk_core 3.339 / 0.474 ns, profile_early 2.416 to 2.739 ns, shift mode 3.394 / 0.477 ns, capture lag 0.224 ns (missed); its ECO chain without the macro pin pass stopped in the third round; a second chain ended with the machine
+     - 2
+     - 69,196
+     - +0.116 (routed)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - :doc:`clock`
+   * - release-k: synth-6, place-20, cts-55, groute-56, route-16, eco-39, eco-40, eco-41, signoff-20
+     - ``make signoff SIGNOFF_ARGS=--record SIGNOFF_JOBS=14 THREADS=12`` in a clean checkout of b3e13ef with an empty build folder (late profile lines on the mux, hclk scan lead 0.1 ns, the trunk routed again with its rule in the ECO, clkbuf_2 stages ahead of a lagging macro clock pin); synthesis and placement repeated synth-6 and place-20; global route -0.621 ns, routed +0.116 ns before the ECO; signoff-20 SIGNOFF PASS (30 passed); clock report: clk_core 3.335 / 0.472 ns, hclk skew 0.138 ns, profile_early 2.422 to 2.756 ns, history_early 1.911 to 2.144 ns, capture lag 0.080 ns, shift mode 3.391 / 0.492 ns, all met
+     - 2
+     - 69,196
+     - +0.102
+     - 0
+     - met ss, tt and ff in both modes (+0.102 ns)
+     - 0
+     - 0 (router and sky130A_mr.drc)
+     - 52.0%
+     - :doc:`release`
 
 The hold figure is the worst hold slack, with ideal clocks before the clock tree. From groute-1 on, timing is at ss and ff with global-route parasitics and the built clock tree, and from signoff-1 on it is the sign-off command's, with extracted parasitics, in functional mode (both modes for hold from signoff-2 on).
