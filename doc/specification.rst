@@ -701,7 +701,7 @@ All twelve runs pass on the RTL with the assertions active. The workload run rep
 
 The sign-off command then adds gate-level runs on the synthesized and final netlists, line and branch coverage, mutants, equivalence, clock-domain crossings, timing at both corners in both modes with extracted parasitics, the layout checks, power and IR drop. CI runs the lock, design, bench, coverage and mutant checks and the four-state reset simulation on every landing, and beside them the flow through global placement, with the floorplan check and the early sign-off check on the globally placed database.
 
-The flow runs to the GDS from a clean checkout in one ``make signoff``, which then runs the sign-off command and the project's own checks. The latest such run, release-j, ends SIGNOFF PASS (signoff-18, 30 checks) after its ECO rounds were rebuilt with a third round (review item C41). The project's own clock report on the same database meets hclk's skew (0.143 ns), clk_core's skew, history_early and the capture lag, and misses clk_core's insertion (3.505 ns against 3.5), profile_early (16 ps late at ss) and shift-mode insertion and skew (3.560 and 0.903 ns) at ss, which stand in the pending list and, with their causes, in the open items below. release-j's database is release 1.4, and its hand-off views are views-7.
+The flow runs to the GDS from a clean checkout in one ``make signoff``, which then runs the sign-off command and the project's own checks. The latest such run, release-k, built every stage from an empty build folder and ends SIGNOFF PASS (signoff-20, 30 checks), and the project's own checks on the same database pass, every figure of the clock report among them (clk_core's insertion 3.335 ns and skew 0.472 ns at ss, shift mode 3.391 and 0.492 ns, profile_early and history_early inside their windows, capture lag 0.080 ns). The pending list is empty. release-k's database is release 1.5, and its hand-off views are views-8.
 
 RTL freeze
 ----------
@@ -724,19 +724,19 @@ Each item gives its figure from the latest run that measured it. The derivations
      - Closed by
    * - 1
      - setup and hold after routing
-     - release-j (signoff-18): SIGNOFF PASS; setup +0.101 ns at ss, hold +0.098 ns at worst (shift mode, ff), no pin over the slew or capacitance limit, port-register skew 0.339 ns at ss for clk_core and 0.110 ns for hclk
+     - release-k (signoff-20): SIGNOFF PASS; setup +0.102 ns at ss, hold +0.102 ns at worst (ff, both modes), no pin over the slew or capacitance limit, port-register skew 0.193 ns at ss for clk_core and 0.108 ns for hclk
      - met
    * - 2
      - clock tree: insertion, skew and the scheduled groups at ss and ff
-     - release-j's database (extracted): hclk skew 0.143 ns (review item C40), clk_core skew 0.579 ns, history_early 1.904 to 2.204 ns against 2.000, capture lag 0.194 ns, every ff figure met; clk_core insertion 3.505 ns at ss, set by south tap 3's parts under 16 tree builder leaves each (C42); profile_early 2.475 to 2.866 ns against 2.600 at ss; shift-mode insertion 3.560 ns and skew 0.903 ns at ss, the early end the hclk domain
-     - open for clk_core and shift-mode insertion, profile_early and shift-mode skew: tap parts sized to the tree builder's leaf count or leaves built under them, and the hclk scan line's lead at 0.1 ns
+     - release-k's database (extracted): clk_core insertion 3.335 ns and skew 0.472 ns at ss (1.238 and 0.181 ns at ff), hclk skew 0.138 ns, profile_early 2.422 to 2.756 ns against 2.600, history_early 1.911 to 2.144 ns against 2.000, capture lag 0.080 ns, shift-mode insertion 3.391 ns and skew 0.492 ns at ss; the trunk routed again with its rule in the ECO (review item C42), late profile lines on the mux (C43), clkbuf_2 stages ahead of a lagging macro clock pin (C44) and the hclk scan line's lead at 0.1 ns
+     - met
    * - 3
      - standard-cell power
      - 76.2 mW in signoff-1 on the workload (22.1 mW clock tree, 22.7 mW sequential, 31.4 mW combinational), against an estimate of about 20 mW, plus 57.3 mW in the SRAMs
      - the estimate was low by a factor of almost four; no requirement bounds the power, so this stays as a figure
    * - 4
      - static IR drop on each rail
-     - 7.4 mV (0.41%) in signoff-18 (release-j), as in signoff-7 and signoff-15, limit 54 mV (10.5 mV, 0.58%, in signoff-1)
+     - 7.4 mV (0.41%) in signoff-20 (release-k), as in signoff-7, signoff-15 and signoff-18, limit 54 mV (10.5 mV, 0.58%, in signoff-1)
      - met
    * - 5
      - DSSS payload drift after the loop freezes

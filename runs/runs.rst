@@ -1079,5 +1079,16 @@ Every run of the flow that reached a checkpoint, newest last. Timing is at ss_10
      - 0 (router and sky130A_mr.drc)
      - 52.0%
      - :doc:`release`
+   * - views-8
+     - ``make views`` on release-k's database (signoff-20); read-back setup +0.1025 ns at ss and +4.3340 ns at ff, hold +0.4550 and +0.1029 ns
+     - 2
+     - 69,196
+     - +0.102
+     - 0
+     - met ss, tt and ff in both modes (+0.102 ns)
+     - 0
+     - 0 (router and sky130A_mr.drc)
+     - 52.0%
+     - :doc:`views`
 
 The hold figure is the worst hold slack, with ideal clocks before the clock tree. From groute-1 on, timing is at ss and ff with global-route parasitics and the built clock tree, and from signoff-1 on it is the sign-off command's, with extracted parasitics, in functional mode (both modes for hold from signoff-2 on).

@@ -321,3 +321,20 @@ views-7
 
 Against signoff-18 (setup +0.1014 ns at ss and +4.3455 ns at ff, hold and removal +0.4573 ns at ss and hold +0.0998 ns at ff) the read-back differs by 1.1 ps in setup at ss, 1.3 ps at ff, and by less than 3 ps in hold, within the stated 50 ps. The GDS was not read back in KLayout; it is a copy of the final.gds that signoff-18 read.
 
+
+views-8
+-------
+
+``make views`` in release-k's checkout (at commit b3e13ef, whose flow built the database; the checkout moved to commit e4b81c5, which changes records only, while it ran), on its final database and GDS, after signoff-20 and its own checks, beside the release check signoff-21 (views-8). Each corner's timing view was written by an OpenROAD session with only that corner loaded. The read-back gave::
+
+    lef: acq 4669.92 x 867.68 um, class BLOCK
+    lef: north edge, 31 signal pins, in the order of the pin order file
+    lef: south edge, 87 signal pins, in the order of the pin order file
+    lef: west edge, 92 signal pins, in the order of the pin order file
+    liberty: acq_ss_100C_1v60, 227 pins, 273 arc sets with 542 arcs
+    liberty: acq_tt_025C_1v80, 227 pins, 273 arc sets with 542 arcs
+    liberty: acq_ff_n40C_1v95, 227 pins, 273 arc sets with 542 arcs
+    sta: func ss_100C_1v60, worst setup 0.1025 ns, worst hold 0.4550 ns
+    sta: func ff_n40C_1v95, worst setup 4.3340 ns, worst hold 0.1029 ns
+
+Against signoff-20 (setup +0.1023 ns at ss and +4.3332 ns at ff, hold and removal +0.4543 ns at ss and hold +0.1015 ns at ff) the read-back differs by 0.2 ps in setup at ss, 0.8 ps at ff, and by less than 1.5 ps in hold, within the stated 50 ps. The GDS was not read back in KLayout; it is a copy of the final.gds that signoff-20 read.
