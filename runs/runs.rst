@@ -1090,5 +1090,38 @@ Every run of the flow that reached a checkpoint, newest last. Timing is at ss_10
      - 0 (router and sky130A_mr.drc)
      - 52.0%
      - :doc:`views`
+   * - signoff-21
+     - ``signoff run --release`` on release-k's database with the empty pending list of commit e4b81c5: SIGNOFF PASS (31 passed, record included); release 1.5
+     - 2
+     - 69,196
+     - +0.102
+     - 0
+     - met ss, tt and ff in both modes (+0.102 ns)
+     - 0
+     - 0 (router and sky130A_mr.drc)
+     - 52.0%
+     - :doc:`release`
+   * - ci-18
+     - ``.ci/run`` in a fresh clone of b3e13ef with an empty home folder, beside release-k's first 26 minutes: every step printed its pass, no make error, 25 min 59 s; exit status not kept
+     - 2
+     - 69,196
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - README
+   * - ci-19
+     - ``.ci/run`` in a fresh clone of be87c61 with an empty home folder, beside signoff-21 at twelve jobs: exit 0 after 27 min 6 s
+     - 2
+     - 69,196
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - README
 
 The hold figure is the worst hold slack, with ideal clocks before the clock tree. From groute-1 on, timing is at ss and ff with global-route parasitics and the built clock tree, and from signoff-1 on it is the sign-off command's, with extracted parasitics, in functional mode (both modes for hold from signoff-2 on).
